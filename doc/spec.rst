@@ -1,0 +1,603 @@
+.. ===========================================================================
+.. spec.rst : Oristano-BCM specification and implementation plan
+.. ===========================================================================
+
+=======================================
+Oristano-BCM bidirectional TCP merger
+=======================================
+
+1. Design
+=========
+
+Oristano-BCM merges the client and server taps of four 100GbE links into four
+causally ordered segment streams for the inspection engines. A segment that
+acknowledges sequence A is held until the opposite direction's segment ending
+at A has left the chip, or until its timeout expires. Segments are otherwise
+released in skew-corrected timestamp order.
+
+The design is built in ASAP7 at 800 MHz as four copies of one hardened lane
+partition (``bcm_lane``) and a shared top (``bcm_top``) that holds the
+connection table. The level names are also the sign-off configuration names
+and the top module names.
+
+The following table lists the levels.
+
+====== ========= ============== ================ ======================
+Level  Module    Instances      Own cells (plan) SRAMs
+====== ========= ============== ================ ======================
+lane   bcm_lane  u_lane0..3     28,000           4 x fakeram_256x128
+top    bcm_top   1              18,000           8 x fakeram7_256x256
+====== ========= ============== ================ ======================
+
+2. Units
+========
+
+2.1 Lane units
+--------------
+
+The lane units are listed below in data-flow order, west to east.
+
+================ ========== ===================================================
+Unit             Clock      Function
+================ ========== ===================================================
+bcm_tap_rx (x2)  clk_div4_i captures one tap bus
+bcm_gearbox (x2) clk_div2   512-bit beats to 256-bit beats, empty halves dropped
+bcm_hdr_extract  clk_div2   header parse, descriptor, symmetric 5-tuple hash
+(x2)
+bcm_seg_buf (x2) clk_root   one direction's segment buffer, two SRAMs
+bcm_release      clk_root   descriptor queues, table requests, merge, holds
+bcm_out_stage    clk_root   256-bit output with a two-beat skid buffer
+bcm_lane_regs    clk_root   lane registers and counters
+bcm_clk_div      clk_root   clk_div2 and clk_div4 dividers, scan bypass
+================ ========== ===================================================
+
+2.2 Top units
+-------------
+
+The top holds the root clock mux (``bcm_clk_mux``), its own ``bcm_clk_div``
+(clk_div4 only), the register port ``bcm_reg_port`` (clk_div4, north edge), the
+crossbar ``bcm_xbar`` and ``NUM_BANKS`` instances of ``bcm_bank``. NUM_BANKS
+is 4.
+
+2.3 Wrappers
+------------
+
+SRAMs, clock gates and clock muxes stand behind wrappers, so that a change of
+cell or kit touches only the wrapper.
+
+================== =================================================
+Wrapper            Contents
+================== =================================================
+bcm_sram_256x128   fakeram_256x128
+bcm_sram_256x256   fakeram7_256x256
+bcm_clk_gate       ICGx1_ASAP7_75t_R, test enable on scan_en
+bcm_clk_mux        static clock select for the scan bypass
+================== =================================================
+
+Every flop resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The fakeram simulation models of the kit OR a write into
+the old word, so the project uses its own models with the same pins
+(``tb/models``). Each SRAM reads in the cycle after its address is
+presented (one cycle of latency) and writes the whole word when ``we_in`` is
+high.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+All clocks are synchronous to clk_root. The constraints use exactly these
+names.
+
+========== ======== ========================== ==================================
+Clock      Period   Source                     Clocks
+========== ======== ========================== ==================================
+clk_root   1.25 ns  port clk_root, north edge  table, crossbar, segment buffers,
+                                               release, output, lane registers
+clk_div2   2.5 ns   divider in each lane       gearboxes, header extraction
+clk_div4   5.0 ns   divider in each lane and   tap capture (lanes), register
+                    one at the top             port (top)
+scan_clk   10 ns    port scan_clk, north edge  every flop, in shift mode only
+========== ======== ========================== ==================================
+
+Each divider is a 2-bit counter ``c`` clocked by clk_root. Its clock outputs
+are registers followed by the scan bypass mux, and the generated clock is
+defined on the mux output. clk_div2 is high while ``c`` is 0 or 2, clk_div4
+while ``c`` is 0 or 1, so both rise on the clk_root edge at which ``c``
+becomes 0. The counter value is also given to the logic of the clk_root domain
+as the phase (``phase`` = ``c``), so that clk_root logic knows which of its
+edges coincide with divided edges.
+
+The divider counts while its reset is high. On the clk_root edge after its
+registered reset falls, it is forced to ``c`` = 0 and counts on from there.
+Every divider receives rst through exactly three flops from the rst pin (two
+at the top, one in the lane, or three at the top for the top's own divider),
+so every clk_div2 and clk_div4 edge in the chip coincides with a clk_root
+edge of phase 0 or 2 after every reset.
+
+The lane's clk_div4 leaves on ``clk_div4_o`` and returns on ``clk_div4_i``,
+which clocks the tap capture registers, so the lane's timing views time the
+tap ports against a clock at the lane boundary. The top joins the two pins of
+each lane in the channel, and its constraints define clk_div4 on its own
+divider and clk_div4_lane0 to clk_div4_lane3 on the lanes' ``clk_div4_o``
+pins.
+
+The top forwards its clk_div4 on two outputs, ``clk_div4_w`` on the west edge
+for the MACs and ``clk_div4_n`` on the north edge for the register master,
+because a port on a divided clock must see that clock or its phase at the
+boundary. Interface section 2.5 gives the timing of the tap and register ports
+against these outputs.
+
+3.2 Crossings
+-------------
+
+Every crossing between clk_root and a divided clock is a timed synchronous
+path with no logic between the launching and the capturing register. The
+receiving side takes each word exactly once, as follows.
+
+* clk_div4 to clk_div2 (tap capture to gearbox): the tap register carries a
+  toggle bit that flips with every captured beat. The gearbox samples it on
+  every clk_div2 edge and takes a beat when the bit has changed. A word
+  launched on a clk_div4 edge is first seen on the clk_div2 edge one
+  clk_div2 period later.
+* clk_div2 to clk_root (gearbox and header extraction to segment buffer and
+  release): the clk_root logic samples divided registers only in the root
+  cycle of phase 1 or 3, that is one clk_root period after the divided edge.
+* clk_root to clk_div2 and clk_div4 (register values to parsing and tap
+  capture): these are static configuration values and are timed as ordinary
+  single-cycle paths.
+
+No multicycle path is used. The crossing flop pairs are hold-critical at the
+fast corner, because the launching divided clock arrives later than clk_root.
+
+3.3 Resets
+----------
+
+The reset port ``rst`` is active high and synchronous to clk_root. Each lane
+also has ``srst``, a software reset from the top's register space.
+
+================== ===========================================================
+Reset              Effect
+================== ===========================================================
+rst                Resets the whole chip, forces every divider's phase, and
+                   starts the table clear (section 6.5).
+lane srst          Drains the lane (section 3.4), then resets everything in
+                   the lane except bcm_clk_div and the srst controller. The
+                   table, the crossbar and the other lanes keep running.
+clk_root domain    Follows rst or srst. It is never asserted alone.
+clk_div2 domain    A flop clocked by clk_div2 samples the clk_root domain's
+                   reset, stretched to eight clk_root cycles, so the domain
+                   sees at least two of its edges in reset.
+clk_div4 domain    As for clk_div2, with a flop clocked by the domain's clock.
+================== ===========================================================
+
+No port accepts a transfer while the logic behind it is in reset. A tap frame
+whose first beat arrives during reset, or whose start was missed, is ignored
+up to and including its tlast. ``out_tvalid``, ``tbl_req_*_valid`` and
+``reg_ack`` are low during reset. The first transfer after a reset ends is
+accepted normally in the first cycle in which the port's domain is out of
+reset.
+
+3.4 Lane software reset
+-----------------------
+
+A lane reset in mid-traffic must not cut a segment on the output or leave a
+table request unanswered, because responses are matched to requests by
+order. When ``srst`` rises the lane therefore drains before it resets:
+
+1. The taps stop accepting frames. A frame in progress is dropped.
+2. No new segment starts. A segment already started is sent to its tlast,
+   at the pace of out_tready.
+3. Every queued departure is sent, and the lane waits until every table
+   request that it has sent has been answered.
+4. The lane's logic is then held in reset for at least 16 clk_root cycles
+   and for as long as ``srst`` stays high.
+
+The lane reports ``srst_busy`` from the rise of ``srst`` until its reset has
+ended. While the lane's srst bit or its ``srst_busy`` is set, the top's
+register port completes accesses to that lane itself: reads return 0 and
+writes are ignored, so a lane in reset never stalls the register port.
+
+3.5 Modes
+---------
+
+================ ============ =============================================
+Mode             scan_mode    Clocks
+================ ============ =============================================
+func             0            clk_root, divided clocks from the dividers
+shift            1            scan_clk through the root mux and every
+                              divider's bypass, scan_en = 1
+================ ============ =============================================
+
+Scan is full scan with eight chains in each lane and eight at the top. Top
+chain k threads the top's own flops and then chain k of lanes 0 to 3. Clock
+gates take scan_en on their test enable. The scan ports stand in the RTL with
+the chains unconnected (scan_out tied low), and the chains are stitched after
+placement.
+
+4. Data path of a segment
+=========================
+
+4.1 Tap capture and gearbox
+---------------------------
+
+Each tap carries one Ethernet frame per packet, without FCS, byte 0 in
+``tdata[7:0]``. ``tkeep`` is contiguous from bit 0 and all ones except on the
+last beat. ``tuser`` is the frame's 64-bit timestamp, taken from the first
+beat. A frame of 14 to 2,048 bytes is stored. A longer frame is dropped whole
+and counted as an overflow.
+
+The tap receiver registers every beat with ``tvalid`` high. The gearbox
+splits each 512-bit beat into a low and a high 256-bit beat, low first, and
+drops a half whose keep bits are all zero, so each direction gives at most
+one 256-bit beat per clk_div2 cycle, that is one beat every two clk_root
+cycles.
+
+4.2 Header extraction and hash
+------------------------------
+
+The header extractor reads the first three 256-bit beats of each frame
+(bytes 0 to 95), which hold every field it needs. It recognizes up to two
+VLAN tags (TPID 0x8100 or 0x88A8), IPv4 with options (IHL 5 to 15) and IPv6
+with TCP as its next header. A frame is TCP when all of these hold:
+
+* EtherType 0x0800 with IHL of at least 5, protocol 6, and neither MF nor a
+  fragment offset, or EtherType 0x86DD with next header 6;
+* a TCP data offset of at least 5;
+* a payload length that is not negative;
+* the frame holds the TCP header.
+
+Every other frame is non-TCP and bypasses the table. For a TCP frame the
+descriptor holds the source and destination address and port, the sequence
+number, the acknowledgment, the flags (FIN, SYN, RST, PSH, ACK) and the
+payload length, which is the IPv4 total length less both header lengths, or
+the IPv6 payload length less the TCP header length. The segment's end
+sequence is the sequence plus the payload length, plus one for SYN and one
+for FIN, modulo 2^32.
+
+The hash is symmetric, so both directions of a connection reach one entry
+from any lane. Each endpoint is the 144-bit value {address, port}, with an
+IPv4 address zero-extended to 128 bits. The lower endpoint by unsigned
+compare is ``lo`` and the other ``hi``. The key is the 288-bit
+{lo, hi}, sent most significant byte first. The segment's table direction is
+0 when its source endpoint is ``lo`` and 1 otherwise (0 when both are equal).
+
+* The signature is CRC-32 of the 36 key bytes (polynomial 0x04C11DB7,
+  initial value 0xFFFFFFFF, most significant bit first, no reflection and no
+  final inversion).
+* The index hash ``h`` is CRC-32C of the same bytes (polynomial 0x1EDC6F41,
+  same conventions). The bank is ``h[1:0]`` and the index ``h[10:2]``.
+
+4.3 Segment buffer
+------------------
+
+Each direction has a segment buffer of 256 beats in two fakeram_256x128, the
+low and the high 128 bits of each beat. It is a circular buffer. The client
+buffer writes in clk_root cycles of phase 0 and 2 and the server buffer in
+cycles of phase 1 and 3. Each reads in its other cycles, so both taps at full
+rate can leave the lane at one beat per cycle. A frame is written
+speculatively and committed at its last beat. A frame that runs out of
+buffer room, or is longer than 2,048 bytes, is dropped whole and the write
+pointer returns to the frame's start.
+
+4.4 Descriptor queue
+--------------------
+
+Each direction has a descriptor queue of 16 slots, kept in order. A slot is
+reserved when a frame's first beat reaches the segment buffer and records
+the frame's corrected timestamp, which is ``tuser`` plus the direction's
+signed skew register. A frame that finds no free slot is lost: it is not
+stored, and its dependents are released by their timeout. The slot is filled
+by the segment buffer's record of the frame (start, beat count, bytes in the
+last beat, dropped) and by the header extractor's descriptor, which arrive
+in frame order. The slot is then complete.
+
+============= =================================================================
+Slot kind     Meaning
+============= =================================================================
+data          a stored TCP frame
+bypass        a stored non-TCP frame, released without the table
+gap           a TCP frame dropped for lack of buffer room; no beats
+empty         a non-TCP frame that was dropped; removed at the head
+============= =================================================================
+
+4.5 Table requests
+------------------
+
+Each direction of a lane has one request stream to the table and one
+response stream, answered in order. A request is a check or a departure.
+
+* A check is sent for every data slot, in queue order, for up to four slots
+  at the front of the queue at once. It records the segment's acknowledgment
+  and the last-seen time, and is answered grant or hold.
+* A departure is sent when a data segment's last beat is accepted at the east
+  edge, and for a gap slot as soon as it reaches the head. It writes the
+  direction's next sequence. A pure acknowledgment (no payload, no SYN, no
+  FIN) sends no departure.
+
+Departures go ahead of checks on a stream. Every request, a departure too,
+gets one response, so the lane can count what is outstanding. At most eight
+requests of a stream are outstanding.
+
+4.6 Release
+-----------
+
+A slot is eligible at the head of its queue when it is bypass, or when it is
+data and its latest check was answered grant, or when its hold has lasted
+the timeout. The release engine starts at most one segment per direction at
+a time. Between the two heads it starts the eligible one with the earlier
+corrected timestamp, the client on a tie. A head does not start while the
+other direction holds a slot with an earlier timestamp that is reserved but
+not complete, or complete but not yet answered for the first time. A slot
+that was answered hold does not block the other direction.
+
+A head answered hold is checked again every ``RECHECK`` clk_root cycles. Its
+timeout counts clk_root cycles from its first hold answer, and when it
+reaches ``TIMEOUT`` the segment is released and counted. A gap slot sends
+its departure and leaves the queue when it reaches the head, and an empty
+slot leaves at once.
+
+The timeout must be long enough for the opposite segment to arrive, yet a
+held head blocks its buffer. At full tap rate a direction fills its 256
+beats in 512 clk_root cycles, so a ``TIMEOUT`` above about 400 cycles drops
+frames behind a held head whose dependency was lost. The reset value is
+256 cycles (320 ns), and the useful range is 64 to 400.
+
+4.7 Output
+----------
+
+The output carries beats of both directions, interleaved beat by beat.
+``out_tid`` is 0 for the client and 1 for the server, and each direction's
+segments are whole and in order within its tid. ``out_tuser`` is the
+segment's corrected timestamp, ``out_tkeep`` is all ones except on the last
+beat. ``out_tready`` drives the output register's load enable in the same
+cycle. The skid buffer of two beats takes the read data, and its upstream
+ready is registered.
+
+4.8 Latency budget
+------------------
+
+Latency is counted from the clk_root cycle in which a segment's last beat is
+accepted at the west edge to the cycle in which its first beat is accepted
+at the east edge, with no other traffic. It is checked with minimum-size
+frames, whose ports, sequence and acknowledgment arrive in the last half
+beat. The bound is 40 cycles.
+
+================================================== ========
+Step                                               Cycles
+================================================== ========
+tap capture and gearbox                            8
+header extraction and hash (two clk_div2 stages)   4
+crossing to clk_root, buffer write, slot complete  3
+head selection and request to the lane edge        2
+top transport, crossbar, bank, response to lane    9
+read slot, buffer read and output stage            5
+reserve for pipeline stages the layout needs       9
+total                                              40
+================================================== ========
+
+5. Connection table
+===================
+
+5.1 Entry
+---------
+
+Each bank holds 512 connections in two fakeram7_256x256. Index bit 8 selects
+the SRAM and bits 7 to 0 the row. One row is one entry.
+
+========== ======= =========================================================
+Bits       Field   Meaning
+========== ======= =========================================================
+0          valid   entry holds a connection
+32:1       sig     key signature
+64:33      next0   direction 0 next sequence (valid when dep0)
+65         dep0    direction 0 has departed a segment since its last SYN
+66         seen0   direction 0 has been seen by a check or departure
+98:67      ack0    direction 0 latest acknowledgment
+130:99     next1   direction 1 next sequence
+131        dep1
+132        seen1
+164:133    ack1
+196:165    time    last-seen time (low 32 bits of a corrected timestamp)
+255:197    zero
+========== ======= =========================================================
+
+5.2 Requests
+------------
+
+A request word (111 bits) is {kind, syn, ack_flag, dir, bank[1:0],
+index[8:0], sig[31:0], value[31:0], time[31:0]}. ``value`` is the
+acknowledgment for a check and the end sequence for a departure. A response
+(2 bits) is {kind, grant}.
+
+An entry is current when it is valid and its signature equals the
+request's. Otherwise it is replaced first by an empty valid entry with the
+request's signature. With ``d`` the request's direction and ``o`` the other:
+
+* Check: grant when ``ack_flag`` is 0, or when ``dep_o`` is set and
+  ``next_o - value`` is not negative as a 32-bit signed number. Otherwise
+  hold. The entry records ``seen_d`` = 1, ``ack_d`` = value when ``ack_flag``
+  is set, and time. A check with SYN clears ``dep_d``.
+* Departure: ``next_d`` becomes value when SYN is set or ``dep_d`` is clear,
+  and otherwise the later of ``next_d`` and value by the same wraparound
+  compare. The entry records ``dep_d`` = 1, ``seen_d`` = 1 and time. A
+  departure is answered grant.
+
+An opposite direction that was never seen, or that has not departed since
+its SYN, is answered hold. Such a segment leaves by that direction's
+departure or by its timeout. This holds a SYN-ACK behind its SYN across
+lanes, and a reused 5-tuple cannot grant on the old connection's sequence.
+
+5.3 Bank pipeline
+-----------------
+
+A bank accepts one request every two clk_root cycles. It reads the SRAM on
+one edge and writes the updated entry two edges later, while the next
+request is read on the edge between. The read-modify-write loop is one cycle
+from the SRAM output, through the forwarding select, the sequence compare
+and the update, to the write data register. The forwarding select takes the
+write data register instead of the SRAM output when the request's 9-bit
+index equals that of the update still being written. The response leaves
+with the write data, a fixed number of cycles after the request was
+accepted.
+
+5.4 Crossbar
+------------
+
+The crossbar links the eight request streams (lane L direction D is stream
+2L + D) to the banks. Each stream has an input queue. Its head request goes
+to its bank, which arbitrates round robin among the streams whose heads
+address it. A stream's next request is presented only when its head has been
+accepted, so each stream's responses return in order, each a fixed number of
+cycles after acceptance. The input queue keeps room for the requests that a
+lane can send after ``tbl_req_*_ready`` falls.
+
+5.5 Capacity
+------------
+
+With 64-byte frames at 100GbE line rate a direction offers one frame every
+5.4 clk_root cycles, which needs a check and at most a departure. The eight
+streams therefore offer about 1.5 requests per cycle against a capacity of
+two with four banks.
+
+5.6 Table clear
+---------------
+
+The SRAMs are not reset. After rst each bank writes all 512 entries invalid,
+both SRAMs together, in 256 clk_root cycles. The crossbar accepts no request
+until every bank has finished.
+
+6. Protocol models
+==================
+
+Two Murphi models check the release protocol and the bank pipeline before
+their RTL; ``make model`` runs them. Their scope, what they leave out and
+what they found are given in ``model/murphi/README.rst``, and their
+counterexamples are bench cases.
+
+7. Floorplan
+============
+
+7.1 Lane
+--------
+
+The lane is a rectangle using M1 to M6. Taps enter on the west edge and the
+output leaves on the east edge. The table interface, the register bus, the
+clocks, the resets and the scan pins are on the north edge. The four SRAMs
+stand in one row in the middle third, each direction's pair mirrored so that
+both pin edges face one channel that holds that direction's write and read
+registers. The tap receivers, gearboxes and header extraction fill the west
+third, client above server. Release and output fill the east third.
+
+The outline is sized for 53% utilization of the placed standard cells and
+SRAMs, with the flow's derivation recorded in ``flow/lane/floorplan.tcl``.
+
+7.2 Top
+-------
+
+The top uses M1 to M7. From south to north it holds lane 0 (R0), lane 1 (R0),
+the table strip, lane 2 (MX) and lane 3 (MX), so that every lane's north
+edge faces the strip. Channels between partitions are at most 12 um wide and
+hold only wires, repeaters and clock buffers. Bands along the west and east
+edges hold the port buffers.
+
+8. Power
+========
+
+The lane has M1 and M2 rails and M5 and M6 straps, and its supply pins are
+its M6 straps. The top adds M7 straps over the whole die. The 3% static drop
+is shared as 1.5% in the lane and 1.5% at the top. An SRAM counts 2.5 mW
+(256x128) or 9 mW (256x256).
+
+9. Timing
+=========
+
+Setup closes at SS (0.63 V, 100 C) and hold at SS and FF. Uncertainty is 3%
+of each period for setup and 8 ps for hold, with 5% OCV.
+
+The following table lists the port budgets of the top.
+
+============== ========= ============ ==========================
+Ports          Clock     Delay        Edge
+============== ========= ============ ==========================
+tapL_D_*       clk_div4  in 2.5 ns    west
+outL_* (out)   clk_root  out 0.55 ns  east
+outL_tready    clk_root  in 0.55 ns   east
+reg_*          clk_div4  2.0 ns in    north
+               (top)     and out
+============== ========= ============ ==========================
+
+The lane's budgets follow from these. A tap pin reaches its lane through the
+top's edge band and about 1 um of channel, so the lane takes 2.6 ns of input
+delay on ``tap_*`` against ``clk_div4_i``. The output path from a lane's
+output register to the top's east edge crosses the lane's east pins and the
+east band, so the lane keeps its own part to 0.2 ns of output delay against
+clk_root, leaving the rest to the top. ``out_tready`` enters the top's east
+edge with 0.55 ns of input delay and reaches the lane's load enable through
+a buffer in the band, so the lane takes 0.65 ns on it and has about 560 ps
+for the enable tree of about 360 flops. Every other lane port is driven and
+received by a flop and is timed at 50% of its clock period at each level.
+
+10. Unit interfaces
+===================
+
+10.1 Front end to back end
+--------------------------
+
+Each direction's front end (tap receiver, gearbox, header extractor) hands
+the back end two streams in the clk_div2 domain. Every signal is driven by a
+clk_div2 register.
+
+================ ====== ==========================================================
+Signal           Width  Meaning
+================ ====== ==========================================================
+gb_valid         1      a 256-bit beat in this clk_div2 cycle
+gb_first         1      first beat of a frame
+gb_last          1      last beat of a frame
+gb_data          256    beat bytes, byte 0 in bits 7:0
+gb_keep          32     byte enables
+gb_user          64     frame timestamp, valid with gb_first
+hx_valid         1      one descriptor, one cycle, once per frame in frame order
+hx_tcp           1      the frame is TCP (section 4.2)
+hx_syn           1      SYN flag
+hx_fin           1      FIN flag
+hx_ack_flag      1      ACK flag
+hx_pure_ack      1      TCP with no payload, no SYN and no FIN
+hx_seq           32     sequence number
+hx_end_seq       32     end sequence (section 4.2)
+hx_ack           32     acknowledgment number
+hx_dir           1      table direction
+hx_bank          2      table bank
+hx_index         9      table index
+hx_sig           32     key signature
+================ ====== ==========================================================
+
+``hx_valid`` comes after the frame's ``gb_last`` and before the next frame's
+descriptor, at most 6 clk_div2 cycles after ``gb_last``. A frame gives one
+descriptor whatever its length or content.
+
+10.2 Tap receiver to gearbox
+----------------------------
+
+The tap receiver registers {tvalid, tdata, tkeep, tlast, tuser} in the
+clk_div4_i domain with a toggle bit that flips whenever a beat is captured.
+It drops the beats of a frame whose start it did not see. The gearbox takes
+a beat when the toggle bit has changed since its last clk_div2 edge.
+
+10.3 Wrappers
+-------------
+
+================ ====================================================================
+Wrapper          Ports
+================ ====================================================================
+bcm_sram_256x128 clk, ce, we, addr[7:0], wdata[127:0], rdata[127:0]
+bcm_sram_256x256 clk, ce, we, addr[7:0], wdata[255:0], rdata[255:0]
+bcm_clk_gate     clk_i, en_i, test_en_i, clk_o
+bcm_clk_mux      clk0_i, clk1_i, sel_i, clk_o (clk1_i when sel_i is 1)
+bcm_clk_div      clk_i, rst_i, scan_mode_i, clk_div2_o, clk_div4_o, phase_o[1:0],
+                 rst_o; parameter HAS_DIV2
+================ ====================================================================
+
+``bcm_clk_div`` registers ``rst_i`` once (the third flop from the rst pin)
+and gives that register on ``rst_o`` to the clk_root logic.
