@@ -329,8 +329,14 @@ the timeout. The release engine starts at most one segment per direction at
 a time. Between the two heads it starts the eligible one with the earlier
 corrected timestamp, the client on a tie. A head does not start while the
 other direction holds a slot with an earlier timestamp that is reserved but
-not complete, or complete but not yet answered for the first time. A slot
-that was answered hold does not block the other direction.
+not complete, or complete but not yet answered for the first time, so that a
+short frame cannot overtake a long one that started earlier. A slot that was
+answered hold does not block the other direction, because a hold can last
+until the timeout.
+
+Segment starts are pipelined so that a direction with queued eligible
+segments gives one beat every two cycles across segment boundaries. Both
+taps at full bus rate then leave the lane at one beat per cycle.
 
 A head answered hold is checked again every ``RECHECK`` clk_root cycles. Its
 timeout counts clk_root cycles from its first hold answer, and when it
