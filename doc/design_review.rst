@@ -1,0 +1,102 @@
+.. ===========================================================================
+.. design_review.rst : review findings and their coverage
+.. ===========================================================================
+
+==============================
+Oristano-BCM design review
+==============================
+
+1. Scope
+========
+
+The plan was reviewed twice against the requirements before the RTL, by
+working concrete cases through it. Each finding below gives its failing
+case, the fix that the specification now carries, and the test or run that
+covers it. The bench runs are named by their ``+test`` argument.
+
+2. First review
+===============
+
+The following table lists the findings of the first review.
+
+==== ======== ================================== =============================== ==============================
+Id   Severity Failing case                       Fix                             Covered by
+==== ======== ================================== =============================== ==============================
+R1   high     A grant advanced the opposite      Grants are checks against the   bench ``split``; release
+              direction's next sequence. A       departed next sequence. Only    model
+              48-beat server segment held by     the departure sent when the
+              back-pressure on lane 2 was        last beat is accepted at the
+              granted, and its acknowledgment    east edge advances it
+              on lane 0 left first               (specification 4.5, 5.2).
+R2   high     Only the head asked the table. At  Up to four checks in flight     bench ``linerate``; bank
+              64-byte line rate about 46% of     per direction, answered in      model
+              the acknowledgments were dropped.  order (specification 4.5).
+R3   high     out_tready went into a flop, so a  out_tready drives the output    bench ``tready``; top timing
+              beat shown when tready fell was    register's load enable in the   of outL_tready at SS and FF
+              replaced or sent twice.            same cycle; the skid buffer's
+                                                 upstream ready is registered.
+R4   medium   A same-lane start rule held every  The rule is removed.            bench ``bulk``
+              acknowledgment of an upload
+              behind the download, and the
+              server buffer overflowed.
+R5   medium   The latency rows added to 24 of a  Budget of 31 cycles with 9 in   bench ``latency``
+              stated 28 and left out header      reserve, checked with
+              extraction.                        minimum-size frames
+                                                 (specification 4.8).
+R6   high     A lane software reset restarted    Only rst touches the dividers;  bench ``reset`` and its
+              its dividers off the common        srst resets the rest of the     divider alignment assertion
+              phase, so tap capture ran at an    lane (specification 3.3).
+              untimed phase.
+R7   medium   A segment dropped for lack of      A dropped segment queues a gap  bench ``overflow``
+              room left its dependents to the    slot whose departure is sent
+              timeout, and the hold spread.      at the head (specification
+                                                 4.4, 4.6).
+R8   high     The tap clock was made inside the  clk_div4 leaves on clk_div4_o   top timing on the tap pins;
+              lane, so every tap arc was tied to and returns on clk_div4_i,      flat timing script
+              clk_root and the top saw about     which clocks tap capture.
+              -1.3 ns on the tap pins.
+R9   high     Matching the lane tree to the      clk_root sinks near 600 ps,     insertion, skew and crossing
+              divider put clk_root sinks near    divided sinks about 50 ps       skew scripts at SS and FF
+              700 ps, over the 600 ps limit.     later at SS.
+R10  medium   NUM_BANKS set from the synthesis   Cells counted at synthesis and  cell counts in the runs
+              count left out about 37,000 port   first placement; SRAM clocks    record
+              and hold buffers.                  lead their input registers.
+==== ======== ================================== =============================== ==============================
+
+3. Second review
+================
+
+The following table lists the findings of the second review. Each held for
+the plan as it was written.
+
+==== ======== ================================== =============================== ==============================
+Id   Severity Failing case                       Fix                             Covered by
+==== ======== ================================== =============================== ==============================
+S1   high     A client SYN held by back-pressure An opposite direction that was  bench ``cases`` (SYN-ACK on
+              on lane 0; the SYN-ACK on lane 1   never seen, or has not          another lane); release
+              was granted because the table had  departed since its SYN, is      model
+              no client state, and left first.   answered hold (specification
+                                                 5.2).
+S2   high     The top gave the MACs and the      The top forwards clk_div4 on    bench drives the taps and the
+              register master neither clk_div4   clk_div4_w and clk_div4_n, and  register port from the
+              nor its phase, so a MAC on another the interface states the        forwarded clocks; top timing
+              phase missed setup by 2.5 ns.      transfers against them          of the forwarded clocks
+                                                 (interface 2.5).
+S3   high     srst in mid-segment cut the output A lane drains before it resets: bench ``reset`` (srst in
+              and left responses in the          no new segment, the running     mid-segment with checks in
+              crossbar that were then matched to one finished, every request     flight); release model
+              the wrong checks.                  answered (specification 3.4).
+S4   high     A register read of a lane in srst  The top completes accesses to a bench ``reset`` (read during
+              was never acknowledged and locked  lane in srst itself: reads 0,   srst)
+              the register port.                 writes ignored (specification
+                                                 3.4).
+S5   high     A reused 5-tuple kept the old next A check with SYN clears its     bench ``cases`` (reused
+              sequence, so acknowledgments of    direction's departed bit, and   5-tuple); release model
+              the new connection were granted    its departure loads the new
+              early.                             value (specification 5.2).
+S6   medium   A short later frame overtook a     A head does not start while the bench ``cases`` (long frame
+              long earlier one still arriving.   other direction has an earlier  then short frame)
+                                                 slot that is incomplete or not
+                                                 yet answered (specification
+                                                 4.6).
+==== ======== ================================== =============================== ==============================
