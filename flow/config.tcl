@@ -1,0 +1,175 @@
+# ============================================================================
+# config.tcl : layout settings of both levels, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+
+set platform_dir   [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) \
+                          : "$::env(FLOW_HOME)/platforms/asap7"}]
+set lib_dir        $platform_dir/lib/NLDM
+set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
+set site_name      asap7sc7p5t
+set row_height     0.270
+set site_width     0.054
+set threads        4
+
+# Every Vt is read because synthesis may mix them. R comes first, so that the
+# tap, tie and filler cells are the RVT ones.
+set vt_flavors     {R L SL}
+set vt_tags        {R RVT L LVT SL SLVT}
+
+set corner_names   {ss ff}
+set corner_tag(ss) SS
+set corner_tag(ff) FF
+
+set lane_macros    {fakeram_256x128}
+set top_macros     {fakeram7_256x256}
+
+set tap_cell       TAPCELL_ASAP7_75t_R
+set port_buffer    BUFx2_ASAP7_75t_R
+set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+proc read_lefs {macros} {
+  global platform_dir tech_lef vt_flavors
+  read_lef $tech_lef
+  foreach flavor $vt_flavors {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+}
+
+# With more than one corner, define_corners must come first.
+proc read_libs {macros corners} {
+  global lib_dir vt_flavors vt_tags corner_tag
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set tag $corner_tag($corner)
+    foreach flavor $vt_flavors {
+      set vt [dict get $vt_tags $flavor]
+      foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                         OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                         SEQ_${vt}_${tag}_nldm_220123.lib] {
+        read_liberty {*}$option $lib_dir/asap7sc7p5t_$file
+      }
+    }
+    foreach macro $macros {
+      read_liberty {*}$option $lib_dir/$macro.lib
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Growth from the synthesized netlist to the routed block, as shares of the
+# netlist's standard-cell area. Scan is counted exactly from the flops.
+set growth(repair)           0.08 ;# repair_design, timing repair and clock tree
+set growth(hold)             0.05 ;# hold buffers on the crossings
+set growth(top_scan)         0.10 ;# top's scan flops, not counted one by one
+set sram_hold_buffers        5    ;# per SRAM input, 50 ps of hold at each corner
+set hold_buffer              BUFx2_ASAP7_75t_R
+
+set utilization(lane)        0.53
+
+# The lane's height is fixed first, because it sets the top's lane pitch. It
+# must hold an SRAM (84 um) with its halo and two short rows above and below.
+set core_height(lane)        94.500 ;# 350 rows
+set core_margin(lane)        0.810  ;# die edge to core, three rows for pin access
+set core_margin(top)         0.810
+
+set macro_halo(lane)         1.000  ;# standard-cell keep-out around each SRAM
+set macro_halo(top)          1.000
+set pin_channel(lane)        8.000  ;# between the pin edges of a pair
+set back_gap(lane)           4.000  ;# between the two pairs, halos included
+
+# SRAM pairs of the lane (g_buf[0] client, g_buf[1] server), by instance
+# name. Each pair's first SRAM (the low half) is placed MY, west of its
+# channel.
+set sram_pair(client)        {*g_buf?0?.u_seg_buf.u_ram_lo.u_ram *g_buf?0?.u_seg_buf.u_ram_hi.u_ram}
+set sram_pair(server)        {*g_buf?1?.u_seg_buf.u_ram_lo.u_ram *g_buf?1?.u_seg_buf.u_ram_hi.u_ram}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layers_hor(lane)     {M4 M6}
+set pin_layers_ver(lane)     {M5}
+set pin_layers_hor(top)      {M4 M6}
+set pin_layers_ver(top)      {M5 M7}
+set pin_corner_keepout       2.0
+
+# The platform's M4 and M6 tracks start 12 and 16 nm up, which lets no
+# mirrored lane (MX at the top) have both its M4 and M6 edge pins on track.
+# M6 starts 28 nm up at both levels, so that both layers align in R0 and MX.
+set m6_track_offset          0.028
+
+proc make_level_tracks {} {
+  global platform_dir m6_track_offset
+  source $platform_dir/openRoad/make_tracks.tcl
+  set block [ord::get_db_block]
+  set m6 [[[ord::get_db] getTech] findLayer M6]
+  odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
+  make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset $m6_track_offset -y_pitch 0.064
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+# Signoff allows 30 um from a tap along each well; 25 um leaves room for the
+# short rows cut by the halos.
+set tap_distance             25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width               0.018
+set rail_pitch               0.540
+set strap_m5_width           0.120
+set strap_m5_spacing         0.072
+set strap_m5_pitch           5.400
+set strap_m5_offset          0.300
+set strap_m6_width           0.288
+set strap_m6_spacing         0.096
+set strap_m6_pitch           5.400
+set strap_m6_offset          0.513
+set strap_m7_width           0.544
+set strap_m7_spacing         0.192
+set strap_m7_pitch           10.800
+set strap_m7_offset          2.000
+# pdngen's default V6 cuts stand 34 nm apart against a rule of 45.
+set via_m6_m7_cut_pitch      {0.34 0.08}
+set macro_grid_halo          1.0    ;# at most the row cut around each macro
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set routing_layers(lane)     M2-M6
+set routing_layers(top)      M2-M7
+set clock_layers(lane)       M4-M6
+set clock_layers(top)        M4-M7
+set place_density(lane)      0.62
+set place_density(top)       0.60
+set ocv_derate               0.05
+set scan_chains              8
+
+# Scan flop for each plain flop; both keep QN.
+set scan_map                 {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 \
+                              DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan_enable_fanout       24   ;# sinks per leaf buffer of the scan_en tree
+set scan_enable_buffer       BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+set channel_width(top)       12.0   ;# between partitions, wires and repeaters only
+set edge_band(top)           7.5    ;# west and east port buffer bands
+set bank_logic_width(top)    12.0   ;# between a bank's two SRAMs
