@@ -1,0 +1,236 @@
+// ============================================================================
+// bcm_xbar.sv : request crossbar from eight streams to the banks
+// ============================================================================
+
+module bcm_xbar
+  import bcm_pkg::*;
+#(
+  parameter int NUM_BANKS = 4
+) (
+  input  logic                                 clk_i,
+  input  logic                                 rst_i,
+  input  logic                                 scan_en_i,
+
+  input  logic [7:0]                           str_req_valid_i,
+  input  logic [7:0][TBL_REQ_W-1:0]            str_req_data_i,
+  output logic [7:0]                           str_req_ready_o,
+  output logic [7:0]                           str_rsp_valid_o,
+  output logic [7:0][TBL_RSP_W-1:0]            str_rsp_data_o,
+
+  input  logic [NUM_BANKS-1:0]                 bank_ready_i,
+  input  logic [NUM_BANKS-1:0]                 bank_clear_busy_i,
+  output logic [NUM_BANKS-1:0]                 bank_req_valid_o,
+  output logic [NUM_BANKS-1:0][TBL_REQ_W-1:0]  bank_req_data_o,
+  output logic [NUM_BANKS-1:0][2:0]            bank_req_tag_o,
+  input  logic [NUM_BANKS-1:0]                 bank_rsp_valid_i,
+  input  logic [NUM_BANKS-1:0][TBL_RSP_W-1:0]  bank_rsp_data_i,
+  input  logic [NUM_BANKS-1:0][2:0]            bank_rsp_tag_i
+);
+
+  localparam int STREAMS = 8;
+  localparam int BANK_W  = (NUM_BANKS > 1) ? $clog2(NUM_BANKS) : 1;
+
+  // A lane may send four requests after the ready register at its pins falls.
+  // One more is on its way while that register follows the decision made
+  // here, and one more is allowed by the decision itself, so ready requires
+  // room for six. The seventh slot keeps a stream at full rate.
+  localparam int DEPTH   = 7;
+  localparam int ROOM    = 6;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  // --------------------------------------------------------------------------
+  // Table clear
+  // --------------------------------------------------------------------------
+
+  logic table_ready_q;
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      table_ready_q <= 1'b0;
+    end else begin
+      table_ready_q <= !(|bank_clear_busy_i);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Input queues
+  // --------------------------------------------------------------------------
+
+  logic [STREAMS-1:0]                 head_valid;
+  logic [STREAMS-1:0][TBL_REQ_W-1:0]  head_data;
+  logic [STREAMS-1:0][BANK_W-1:0]     head_bank;
+  logic [STREAMS-1:0]                 pop;
+
+  for (genvar s = 0; s < STREAMS; s++) begin : g_queue
+    logic [DEPTH-1:0]   write_ptr_q;
+    logic [DEPTH-1:0]   read_ptr_q;
+    logic [DEPTH-1:0]   bank_ptr_q;
+    logic [COUNT_W-1:0] count_q;
+    logic               push;
+
+    logic [DEPTH-1:0][TBL_REQ_W-1:0] slot;
+
+    assign push = str_req_valid_i[s];
+
+    // Pointers and fill level. bank_ptr_q is a copy of read_ptr_q that only
+    // selects the head's bank field, so the arbitration path does not carry
+    // the fanout of the head data select.
+    always_ff @(posedge clk_i) begin
+      if (rst_i) begin
+        write_ptr_q <= DEPTH'(1);
+        read_ptr_q  <= DEPTH'(1);
+        bank_ptr_q  <= DEPTH'(1);
+        count_q     <= '0;
+      end else begin
+        if (push) begin
+          write_ptr_q <= {write_ptr_q[DEPTH-2:0], write_ptr_q[DEPTH-1]};
+        end
+        if (pop[s]) begin
+          read_ptr_q <= {read_ptr_q[DEPTH-2:0], read_ptr_q[DEPTH-1]};
+          bank_ptr_q <= {bank_ptr_q[DEPTH-2:0], bank_ptr_q[DEPTH-1]};
+        end
+        count_q <= count_q + COUNT_W'(push) - COUNT_W'(pop[s]);
+      end
+    end
+
+    // Slots
+    for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+      logic                 slot_clk;
+      logic [TBL_REQ_W-1:0] slot_q;
+
+      bcm_clk_gate u_slot_gate (
+        .clk_i     (clk_i),
+        .en_i      (push && write_ptr_q[i]),
+        .test_en_i (scan_en_i),
+        .clk_o     (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_q <= str_req_data_i[s];
+      end
+
+      assign slot[i] = slot_q;
+    end
+
+    // Head
+    always_comb begin
+      head_data[s] = '0;
+      head_bank[s] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        head_data[s] = head_data[s] | ({TBL_REQ_W{read_ptr_q[i]}} & slot[i]);
+        head_bank[s] = head_bank[s] | ({BANK_W{bank_ptr_q[i]}} & slot[i][REQ_BANK_LSB +: BANK_W]);
+      end
+    end
+
+    assign head_valid[s]      = (count_q != '0);
+    assign str_req_ready_o[s] = table_ready_q && (count_q <= COUNT_W'(DEPTH - ROOM));
+
+    // A lane that sends beyond its ready contract would overwrite the head
+    queue_never_overflows : assert property (@(posedge clk_i) disable iff (rst_i !== 1'b0)
+      !(push && !pop[s] && count_q == COUNT_W'(DEPTH)));
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank arbitration
+  // --------------------------------------------------------------------------
+
+  // Round robin per bank, starting at the stream after the last one served.
+  logic [NUM_BANKS-1:0][STREAMS-1:0] grant;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_arb
+    logic [STREAMS-1:0] last_q;
+    logic [STREAMS-1:0] request;
+    logic [STREAMS-1:0] after_last;
+    logic [STREAMS-1:0] first_after;
+    logic [STREAMS-1:0] first_any;
+    logic [STREAMS-1:0] masked;
+
+    always_comb begin
+      for (int s = 0; s < STREAMS; s++) begin
+        request[s] = head_valid[s] && (head_bank[s] == BANK_W'(b));
+      end
+    end
+
+    always_comb begin
+      for (int s = 0; s < STREAMS; s++) begin
+        after_last[s] = |(last_q & ~({STREAMS{1'b1}} << s));
+      end
+    end
+
+    assign masked      = request & after_last;
+    assign first_after = masked & (~masked + STREAMS'(1));
+    assign first_any   = request & (~request + STREAMS'(1));
+
+    always_comb begin
+      if (!bank_ready_i[b]) begin
+        grant[b] = '0;
+      end else if (masked != '0) begin
+        grant[b] = first_after;
+      end else begin
+        grant[b] = first_any;
+      end
+    end
+
+    always_ff @(posedge clk_i) begin
+      if (rst_i) begin
+        last_q <= STREAMS'(1) << (STREAMS - 1);
+      end else if (grant[b] != '0) begin
+        last_q <= grant[b];
+      end
+    end
+
+    // Request to the bank
+    always_comb begin
+      bank_req_data_o[b] = '0;
+      bank_req_tag_o[b]  = '0;
+      for (int s = 0; s < STREAMS; s++) begin
+        bank_req_data_o[b] = bank_req_data_o[b] | ({TBL_REQ_W{grant[b][s]}} & head_data[s]);
+        bank_req_tag_o[b]  = bank_req_tag_o[b] | ({3{grant[b][s]}} & 3'(s));
+      end
+    end
+
+    assign bank_req_valid_o[b] = (grant[b] != '0);
+  end
+
+  always_comb begin
+    pop = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      pop = pop | grant[b];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Responses
+  // --------------------------------------------------------------------------
+
+  // Every bank answers a fixed time after acceptance and a stream is accepted
+  // at most once a cycle, so at most one bank answers a stream in any cycle.
+  logic [STREAMS-1:0]                rsp_valid;
+  logic [STREAMS-1:0][TBL_RSP_W-1:0] rsp_data;
+
+  always_comb begin
+    rsp_valid = '0;
+    rsp_data  = '0;
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (bank_rsp_valid_i[b] && bank_rsp_tag_i[b] == 3'(s)) begin
+          rsp_valid[s] = 1'b1;
+          rsp_data[s]  = rsp_data[s] | bank_rsp_data_i[b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      str_rsp_valid_o <= '0;
+    end else begin
+      str_rsp_valid_o <= rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    str_rsp_data_o <= rsp_data;
+  end
+
+endmodule
