@@ -228,11 +228,18 @@ last beat. ``tuser`` is the frame's 64-bit timestamp, taken from the first
 beat. A frame of 14 to 2,048 bytes is stored. A longer frame is dropped whole
 and counted as an overflow.
 
-The tap receiver registers every beat with ``tvalid`` high. The gearbox
-splits each 512-bit beat into a low and a high 256-bit beat, low first, and
-drops a half whose keep bits are all zero, so each direction gives at most
-one 256-bit beat per clk_div2 cycle, that is one beat every two clk_root
-cycles.
+The tap receiver registers every beat with ``tvalid`` high. While its reset
+is high it takes an idle tap cycle as a frame boundary, so its frame
+tracking is known after power-up. A frame that pauses during a reset and
+continues after it is therefore taken as a new frame from the first beat
+after the pause, and is parsed as non-TCP. The gearbox splits each 512-bit
+beat into a low and a high 256-bit beat, low first, and drops a high half
+whose keep bits are all zero. It reads the high half straight from the tap
+registers on the second clk_div2 edge after the capture, so it holds no
+word register. Each direction therefore gives at most one 256-bit beat per
+clk_div2 cycle, that is one beat every two clk_root cycles. A last beat with
+no byte enabled is not expected, and it would give one beat with no byte
+enabled.
 
 4.2 Header extraction and hash
 ------------------------------
@@ -248,7 +255,9 @@ with TCP as its next header. A frame is TCP when all of these hold:
 * a payload length that is not negative;
 * the frame holds the TCP header.
 
-Every other frame is non-TCP and bypasses the table. For a TCP frame the
+Every other frame is non-TCP and bypasses the table. The IP version field
+and the IPv4 total length against the frame length are not checked. IPv6
+extension headers and a third VLAN tag make a frame non-TCP. For a TCP frame the
 descriptor holds the source and destination address and port, the sequence
 number, the acknowledgment, the flags (FIN, SYN, RST, PSH, ACK) and the
 payload length, which is the IPv4 total length less both header lengths, or
@@ -438,9 +447,10 @@ lanes, and a reused 5-tuple cannot grant on the old connection's sequence.
 5.3 Bank pipeline
 -----------------
 
-A bank accepts one request every two clk_root cycles. It reads the SRAM on
-one edge and writes the updated entry two edges later, while the next
-request is read on the edge between. The read-modify-write loop is one cycle
+A bank accepts one request every two clk_root cycles. Reads and writes
+alternate on the SRAMs. A request is read on one edge and its updated entry
+is written on the third edge after it, while the next request is read on
+the edge between. The read-modify-write loop is one cycle
 from the SRAM output, through the forwarding select, the sequence compare
 and the update, to the write data register. The forwarding select takes the
 write data register instead of the SRAM output when the request's 9-bit
@@ -471,8 +481,10 @@ two with four banks.
 ---------------
 
 The SRAMs are not reset. After rst each bank writes all 512 entries invalid,
-both SRAMs together, in 256 clk_root cycles. The crossbar accepts no request
-until every bank has finished.
+both SRAMs together, in 256 clk_root cycles. Only the valid bit of a cleared
+row is defined. The crossbar accepts no request until every bank has
+finished. A request that finds an entry that is not current, a cleared one
+included, replaces it and counts in BANK_REPL.
 
 6. Protocol models
 ==================
