@@ -1,0 +1,115 @@
+# ============================================================================
+# bcm_lane_func.sdc : lane partition, functional mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# clk_root
+# ----------------------------------------------------------------------------
+
+create_clock -name clk_root -period 1250 [get_ports clk_root]
+
+# ----------------------------------------------------------------------------
+# Divided clocks
+# ----------------------------------------------------------------------------
+
+# Defined on the AO22 of each bypass mux, one gate after the divider
+# register, because a generated clock on a register output stops the tree
+# builder. The register is the only live input of the mux in this mode.
+create_generated_clock -name clk_div2 -source [get_ports clk_root] -divide_by 2 \
+    [get_pins u_clk_div.g_div2.u_div2_mux.u_clk_ao/Y]
+
+# Same as above, for the divide-by-4 output that leaves on clk_div4_o.
+create_generated_clock -name clk_div4 -source [get_ports clk_root] -divide_by 4 \
+    [get_pins u_clk_div.u_div4_mux.u_clk_ao/Y]
+
+# The tap clock is clk_div4 back from the channel. It is generated from
+# clk_div4 with -divide_by 1, so that the tap-to-gearbox crossing is timed as
+# a single-cycle path to the next clk_div2 edge and every divided clock stays
+# in clk_root's family. The loop out and back has no path in the lane, so
+# here the tap clock starts at its port; the top's flat timing has the loop.
+create_generated_clock -name clk_div4_i -source [get_pins u_clk_div.u_div4_mux.u_clk_ao/Y] \
+    -master_clock clk_div4 -divide_by 1 [get_ports clk_div4_i]
+
+# clk_div4 forwarded to the channel, so that the lane's port is a clock output
+# with its own clock and no data endpoint.
+create_generated_clock -name clk_div4_o -source [get_pins u_clk_div.u_div4_mux.u_clk_ao/Y] \
+    -master_clock clk_div4 -divide_by 1 [get_ports clk_div4_o]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode: the bypass muxes pass the divider registers.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Functional mode: no shift, clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Margins
+# ----------------------------------------------------------------------------
+
+set_clock_uncertainty -setup 37.5 [get_clocks clk_root]
+set_clock_uncertainty -setup 75   [get_clocks clk_div2]
+set_clock_uncertainty -setup 150  [get_clocks {clk_div4 clk_div4_i clk_div4_o}]
+set_clock_uncertainty -hold  8    [all_clocks]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------------
+# Port loads and drivers
+# ----------------------------------------------------------------------------
+
+set_load 5 [all_outputs]
+
+# Left out when the timing views are written (SDC_TIMING_VIEWS set), because
+# the abstract would count the clock port's driver into every arc.
+if {![info exists ::env(SDC_TIMING_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+# ----------------------------------------------------------------------------
+# Taps (west, clk_div4_i)
+# ----------------------------------------------------------------------------
+
+set tap_clock [at_mean_arrival clk_div4_i]
+set tap_ports [get_ports {tap_c_* tap_s_*}]
+
+set_input_delay {*}$tap_clock -max 2600 $tap_ports
+set_input_delay {*}$tap_clock -min 0    $tap_ports
+
+# ----------------------------------------------------------------------------
+# Output stream (east, clk_root)
+# ----------------------------------------------------------------------------
+
+set root_clock [at_mean_arrival clk_root]
+set out_ports  [get_ports {out_tvalid out_tdata* out_tkeep* out_tlast out_tid out_tuser*}]
+
+set_output_delay {*}$root_clock -max 1050 $out_ports
+set_output_delay {*}$root_clock -min 0    $out_ports
+
+set_input_delay {*}$root_clock -max 650 [get_ports out_tready]
+set_input_delay {*}$root_clock -min 0   [get_ports out_tready]
+
+# ----------------------------------------------------------------------------
+# Table, register bus, resets, scan (north, clk_root)
+# ----------------------------------------------------------------------------
+
+set north_in  [get_ports {tbl_req_c_ready tbl_req_s_ready tbl_rsp_* rbus_req rbus_we rbus_addr* \
+                          rbus_wdata* rst srst scan_in*}]
+set north_out [get_ports {tbl_req_c_valid tbl_req_c_data* tbl_req_s_valid tbl_req_s_data* \
+                          rbus_ack rbus_rdata* srst_busy scan_out*}]
+
+set_input_delay  {*}$root_clock -max 625 $north_in
+set_input_delay  {*}$root_clock -min 0   $north_in
+set_output_delay {*}$root_clock -max 625 $north_out
+set_output_delay {*}$root_clock -min 0   $north_out
