@@ -550,12 +550,23 @@ The lane's budgets follow from these. A tap pin reaches its lane through the
 top's edge band and about 1 um of channel, so the lane takes 2.6 ns of input
 delay on ``tap_*`` against ``clk_div4_i``. The output path from a lane's
 output register to the top's east edge crosses the lane's east pins and the
-east band, so the lane keeps its own part to 0.2 ns of output delay against
-clk_root, leaving the rest to the top. ``out_tready`` enters the top's east
+east band, so the lane keeps its own part of the path to 0.2 ns, so its output delay on
+``out_*`` is 1.05 ns against clk_root and the rest is left to the top. ``out_tready`` enters the top's east
 edge with 0.55 ns of input delay and reaches the lane's load enable through
 a buffer in the band, so the lane takes 0.65 ns on it and has about 560 ps
 for the enable tree of about 360 flops. Every other lane port is driven and
-received by a flop and is timed at 50% of its clock period at each level.
+received by a flop and is timed at 50% of its clock period at each level. In
+shift mode every port is timed at 50% of the scan_clk period.
+
+The lane's tap clock ``clk_div4_i`` is defined as clk_div4 divided by one,
+so the tap to gearbox crossing stays a synchronous path. The lane's own views
+see that clock start at its port, because the loop out through
+``clk_div4_o`` and the channel has no path inside the lane. Only the top's
+flat timing sees the loop, so the tap registers' clock must arrive within
+the crossing skew of the lane's clk_div2 registers once the loop is counted.
+
+Cells may use SLVT for at most 28% of the cells. LVT is unrestricted and
+gives the flops and clock buffers.
 
 10. Unit interfaces
 ===================

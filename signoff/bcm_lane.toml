@@ -22,6 +22,46 @@ name = "shift"
 sdc  = ["constraints/bcm_lane_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets of the lane, derived from the top's in the specification
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name     = "tap_*"
+modes    = ["func"]
+input_ns = [0.0, 2.6]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 5
+
+[[timing.port]]
+name     = "out_tready"
+modes    = ["func"]
+input_ns = [0.0, 0.65]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 5
+
+[[timing.port]]
+name      = "out_*"
+modes     = ["func"]
+output_ns = [0.0, 1.05]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

@@ -23,6 +23,25 @@ name = "shift"
 sdc  = ["constraints/bcm_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports that the specification leaves to the project
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
 # Macros and the hardened lane
 # ----------------------------------------------------------------------------
 [[macro]]
