@@ -176,9 +176,30 @@ module bcm_seg_buf
     end
   end
 
+  // Corrected timestamp
+  // The sign-extended skew adds -1, 0 or +1 to the upper word, so the upper
+  // word is selected from precomputed neighbours by the lower carry and the
+  // skew's sign. A 64-bit carry chain missed clk_root after placement.
+  logic [32:0] ts_low_sum;
+  logic [31:0] ts_high_up;
+  logic [31:0] ts_high_down;
+  logic [31:0] ts_high;
+
+  assign ts_low_sum   = {1'b0, x_user[31:0]} + {1'b0, skew};
+  assign ts_high_up   = x_user[63:32] + 32'd1;
+  assign ts_high_down = x_user[63:32] - 32'd1;
+
+  always_comb begin
+    case ({ts_low_sum[32], skew[31]})
+      2'b10:   ts_high = ts_high_up;
+      2'b01:   ts_high = ts_high_down;
+      default: ts_high = x_user[63:32];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (first) begin
-      frm_ts <= x_user + {{32{skew[31]}}, skew};
+      frm_ts <= {ts_high, ts_low_sum[31:0]};
     end
   end
 
