@@ -6,8 +6,12 @@
 # flow's settings, prints PASS or FAIL for each item and exits 1 on any FAIL.
 # Runs in openroad or the router.
 
+# The routed lane is sized for 53%. The tree and hold repair still add 3 to
+# 6 points after placement, so a placed lane must lie 6 points below to 1
+# point above the target.
 set target_utilization 53.0
-set utilization_margin 3.0    ;# points either way; hold buffers come later
+set placed_below       6.0
+set placed_above       1.0
 set target_chains      8
 set top_layer          M6
 set lane_layers        {M1 M2 M3 M4 M5 M6}
@@ -48,8 +52,11 @@ foreach inst [$block getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set used [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-record utilization [expr {abs($used - $target_utilization) <= $utilization_margin}] \
-  [format "%.1f %% of the core, target %.0f +- %.0f" $used $target_utilization $utilization_margin]
+set placed_low  [expr {$target_utilization - $placed_below}]
+set placed_high [expr {$target_utilization + $placed_above}]
+record utilization [expr {$used >= $placed_low && $used <= $placed_high}] \
+  [format "%.1f %% of the core, placed window %.0f to %.0f for a routed %.0f" \
+     $used $placed_low $placed_high $target_utilization]
 record setting:utilization [expr {abs(100 * $utilization(lane) - $target_utilization) < 0.01}] \
   "flow sizes the core for [expr {100 * $utilization(lane)}] %"
 

@@ -82,9 +82,19 @@ estimate_parasitics -placement
 # Checks
 # ----------------------------------------------------------------------------
 
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
 foreach line [split $unconstrained "\n"] {
   if {[regexp {^\s+(\S+)$} $line -> endpoint]} {
+    # A forwarded clock's output port carries its own clock, not data
+    if {$endpoint in $clock_sources} {
+      continue
+    }
     lappend failures "unconstrained endpoint $endpoint"
   }
 }
