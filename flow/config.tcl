@@ -20,9 +20,13 @@ set threads        4
 set vt_flavors     {R L SL}
 set vt_tags        {R RVT L LVT SL SLVT}
 
+# Timing runs load the slow and fast corners. The typical one only gives the
+# lane's third timing view, which sign-off asks of a hardened block.
 set corner_names   {ss ff}
+set view_corners   {ss ff tt}
 set corner_tag(ss) SS
 set corner_tag(ff) FF
+set corner_tag(tt) TT
 
 set lane_macros    {fakeram_256x128}
 set top_macros     {fakeram7_256x256}

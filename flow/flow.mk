@@ -77,6 +77,11 @@ $(LANE_DIR)/views/bcm_lane_ff.lib: $(LANE_DIR)/abstract.inputs
 	  $(call PNR_RUN,flow/lane/abstract.tcl,$(LANE_DIR)/abstract_ff.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(LANE_DIR)/abstract_ff.log; exit 1)
 
+$(LANE_DIR)/views/bcm_lane_tt.lib: $(LANE_DIR)/abstract.inputs
+	CORNER=tt SDC=$(LANE_SDC) BUILD_DIR=$(LANE_DIR) \
+	  $(call PNR_RUN,flow/lane/abstract.tcl,$(LANE_DIR)/abstract_tt.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(LANE_DIR)/abstract_tt.log; exit 1)
+
 $(LANE_DIR)/views/bcm_lane.lef: $(LANE_DIR)/views/bcm_lane_ss.lib
 
 $(LANE_DIR)/check.inputs: $(LANE_DIR)/place.odb scripts/check_floorplan.tcl $(FLOW_CONFIG) flow-inputs
@@ -91,7 +96,8 @@ $(LANE_DIR)/check_floorplan.rpt: $(LANE_DIR)/check.inputs
 lane-floorplan: $(LANE_DIR)/floorplan.odb
 lane-pdn:       $(LANE_DIR)/pdn.odb
 lane-place:     $(LANE_DIR)/place.odb
-lane-abstract:  $(LANE_DIR)/views/bcm_lane_ss.lib $(LANE_DIR)/views/bcm_lane_ff.lib
+lane-abstract:  $(LANE_DIR)/views/bcm_lane_ss.lib $(LANE_DIR)/views/bcm_lane_ff.lib \
+                $(LANE_DIR)/views/bcm_lane_tt.lib
 lane-check:     $(LANE_DIR)/check_floorplan.rpt
 lane:           lane-check lane-abstract
 

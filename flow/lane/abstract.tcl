@@ -8,8 +8,8 @@ set_thread_count $threads
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bcm_lane"}]
 set sdc_file  [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/bcm_lane_func.sdc"}]
 set corner    $::env(CORNER)
-if {$corner ni $corner_names} {
-  utl::error FLW 40 "CORNER must be one of $corner_names"
+if {$corner ni $view_corners} {
+  utl::error FLW 40 "CORNER must be one of $view_corners"
 }
 set views_dir $build_dir/views
 file mkdir $views_dir
