@@ -15,7 +15,7 @@ include flow/flow.mk
 
 LEVELS := bcm_lane bcm_top
 
-.PHONY: all test ci bench mutants early check signoff clean
+.PHONY: all test ci bench mutants early eq-lane-placed signoff clean
 
 # ----------------------------------------------------------------------------
 # Everything up to placement
@@ -30,7 +30,7 @@ all: lane-place lane-check top-place
 # The README's test command. Each step fails the run on its own failure.
 test: ci
 
-ci: bench lane-place lane-check eq-bcm_lane early
+ci: bench lane-place lane-check eq-lane-placed early
 	@echo "CI: all steps passed"
 
 bench:
@@ -41,7 +41,11 @@ bench:
 mutants:
 	signoff run signoff/bcm_top.toml --only mutants --out build/signoff/mutants_top
 
-early: build/bcm_lane/place.def build/bcm_top/synth/bcm_top.v
+# The placed lane's netlist, scan chains stitched, against the RTL
+eq-lane-placed: lane-place
+	$(MAKE) eq-bcm_lane EQ_NETLIST=build/bcm_lane/place.v
+
+early: lane-place lane-abstract synth-bcm_top
 	signoff run signoff/bcm_lane.toml --early build/bcm_lane/place.def --out build/signoff/early_lane
 	signoff run signoff/bcm_top.toml --early build/bcm_top/synth/bcm_top.v --out build/signoff/early_top
 
