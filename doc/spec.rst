@@ -490,8 +490,8 @@ included, replaces it and counts in BANK_REPL.
 ==================
 
 Two Murphi models check the release protocol and the bank pipeline before
-their RTL; ``make model`` runs them. Their scope, what they leave out and
-what they found are given in ``model/murphi/README.rst``, and their
+their RTL, and ``make model`` runs them. Their scope, what they leave out and
+what they found are given in the protocol models document, and their
 counterexamples are bench cases.
 
 7. Floorplan
@@ -508,8 +508,13 @@ both pin edges face one channel that holds that direction's write and read
 registers. The tap receivers, gearboxes and header extraction fill the west
 third, client above server. Release and output fill the east third.
 
-The outline is sized for 53% utilization of the placed standard cells and
-SRAMs, with the flow's derivation recorded in ``flow/lane/floorplan.tcl``.
+The outline is sized for 53% utilization of the routed standard cells and
+SRAMs. The floorplan stage derives it from the synthesized netlist's area
+with 8% growth for repair and the clock tree, 5% for hold buffers, the scan
+flops counted one by one, and about five hold buffers per SRAM input. The
+height is fixed at 94.5 um of core, which holds an 84 um SRAM with its
+halos and sets the top's lane pitch, so the width follows from the area
+(311.5 um at run R04).
 
 7.2 Top
 -------

@@ -29,6 +29,6 @@ R05     bcm_top   placement   -288.1       -1,225.7 \-       \-       \-        
 
 The following records give the cause and the fix of each deciding run.
 
-* ``r01_first_synthesis.rst``: cell counts by level and the bank count.
-* ``r03_timestamp_adder.rst``: the corrected timestamp's carry chain.
-* ``r05_top_first_placement.rst``: the top's scan input paths.
+* R01 First synthesis and the bank count: cell counts by level and unit.
+* R03 Corrected timestamp after placement: the timestamp's carry chain.
+* R05 First top placement: the top's scan input paths.
