@@ -20,14 +20,24 @@ partition (``bcm_lane``) and a shared top (``bcm_top``) that holds the
 connection table. The level names are also the sign-off configuration names
 and the top module names.
 
-The following table lists the levels.
+The following table lists the levels with their measured size.
 
-====== ========= ============== ================ ======================
-Level  Module    Instances      Own cells (plan) SRAMs
-====== ========= ============== ================ ======================
-lane   bcm_lane  u_lane0..3     28,000           4 x fakeram_256x128
-top    bcm_top   1              18,000           8 x fakeram7_256x256
-====== ========= ============== ================ ======================
+====== ========= ============ ============ ============ ====================
+Level  Module    Instances    Synthesized  Placed       SRAMs
+====== ========= ============ ============ ============ ====================
+lane   bcm_lane  u_lane0..3   43,535       54,042       4 x fakeram_256x128
+top    bcm_top   1            21,323       51,490       8 x fakeram7_256x256
+====== ========= ============ ============ ============ ====================
+
+The first plan estimated 28,000 cells per lane and 18,000 at the top, about
+130,000 placed in all. The design as built places about 268,000 cells (run
+R01), because the lane holds 14,527 flops: the 1,284 tap bits are captured
+once, the header window holds 768 bits per direction, and the two
+descriptor queues hold 32 slots of about 200 bits. Taps and endcaps add
+34,000 cells and port buffers 14,500. Neither the bank count nor any change
+that keeps the function brings the total near 130,000, so this size is the
+plan. The synthesized netlists stay within the limits of 56,000 (lane) and
+36,000 (top) cells.
 
 2. Units
 ========
