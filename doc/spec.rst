@@ -317,7 +317,8 @@ Slot kind     Meaning
 ============= =================================================================
 data          a stored TCP frame
 bypass        a stored non-TCP frame, released without the table
-gap           a TCP frame dropped for lack of buffer room; no beats
+gap           a TCP frame dropped for lack of buffer room or for its
+              length; no beats
 empty         a non-TCP frame that was dropped; removed at the head
 ============= =================================================================
 
@@ -352,6 +353,14 @@ not complete, or complete but not yet answered for the first time, so that a
 short frame cannot overtake a long one that started earlier. A slot that was
 answered hold does not block the other direction, because a hold can last
 until the timeout.
+
+The start rule compares each head with the other direction's first slot
+that has no answer yet, so corrected timestamps must not decrease within a
+direction. On equal timestamps the client goes first. The compares use
+timestamps registered one cycle earlier. A timed-out head still waits for a
+recheck that is outstanding, so that responses stay matched to requests.
+A slot is freed when its departure has been sent, or when its last beat is
+accepted if it sends none.
 
 Segment starts are pipelined so that a direction with queued eligible
 segments gives one beat every two cycles across segment boundaries. Both
