@@ -450,18 +450,29 @@ request's. Otherwise it is replaced first by an empty valid entry with the
 request's signature. With ``d`` the request's direction and ``o`` the other:
 
 * Check: grant when ``ack_flag`` is 0, or when ``dep_o`` is set and
-  ``next_o - value`` is not negative as a 32-bit signed number. Otherwise
-  hold. The entry records ``seen_d`` = 1, ``ack_d`` = value when ``ack_flag``
-  is set, and time. A check with SYN clears ``dep_d``.
+  ``next_o - value`` is not negative as a 32-bit signed number. A check
+  with both SYN and ACK (a SYN-ACK) is granted only when ``dep_o`` is set
+  and ``next_o`` equals value. Otherwise hold. The grant is taken from the
+  entry as read. The entry records ``seen_d`` = 1, ``ack_d`` = value when
+  ``ack_flag`` is set, and time. A check with SYN clears ``dep`` of both
+  directions.
 * Departure: ``next_d`` becomes value when SYN is set or ``dep_d`` is clear,
   and otherwise the later of ``next_d`` and value by the same wraparound
   compare. The entry records ``dep_d`` = 1, ``seen_d`` = 1 and time. A
   departure is answered grant.
 
 An opposite direction that was never seen, or that has not departed since
-its SYN, is answered hold. Such a segment leaves by that direction's
-departure or by its timeout. This holds a SYN-ACK behind its SYN across
-lanes, and a reused 5-tuple cannot grant on the old connection's sequence.
+the last SYN of the connection, is answered hold. Such a segment leaves by
+that direction's departure or by its timeout. This holds a SYN-ACK behind
+its SYN across lanes. Because checks from different streams reach the bank
+in any order, a SYN-ACK's check can arrive before its SYN's check, so a
+check with SYN clears both directions and the SYN-ACK asks for equality
+with the departed SYN. The release model found the weaker rule (clear the
+own direction only) granting a SYN-ACK on a reused 5-tuple's old next
+sequence. One case stays open: if the opening SYN is never checked (a gap,
+a lost frame or a slot discarded by a lane reset) and the SYN-ACK's check is
+late, a later acknowledgment can still be granted on the old entry. Only a
+limit on the entry's age would close it.
 
 5.3 Bank pipeline
 -----------------

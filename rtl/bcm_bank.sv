@@ -269,6 +269,7 @@ module bcm_bank
   logic        new_dep   [2];
   logic        new_seen  [2];
   logic        grant;
+  logic        new_dep_both;
 
   always_comb begin
     keep_next[0] = current ? entry_next[0] : 32'd0;
@@ -305,9 +306,6 @@ module bcm_bank
             new_next[x] = req_value;
           end
         end else begin
-          if (req_syn) begin
-            new_dep[x] = 1'b0;
-          end
           if (req_ack_flag) begin
             new_ack[x] = req_value;
           end
@@ -316,9 +314,31 @@ module bcm_bank
     end
   end
 
+  // A check with SYN opens the connection anew, so neither direction's next
+  // sequence is trusted until it departs again. Clearing only the own
+  // direction let a SYN-ACK that reached the bank before its SYN be granted
+  // on the old connection's next sequence.
+  always_comb begin
+    if (req_kind == KIND_CHECK && req_syn) begin
+      new_dep_both = 1'b0;
+    end else begin
+      new_dep_both = 1'b1;
+    end
+  end
+
+  // A SYN-ACK acknowledges exactly the opposite SYN, so it needs equality.
+  logic same [2];
+
+  always_comb begin
+    same[0] = (entry_next[0] == req_value);
+    same[1] = (entry_next[1] == req_value);
+  end
+
   always_comb begin
     if (req_kind == KIND_DEPART || !req_ack_flag) begin
       grant = 1'b1;
+    end else if (req_syn) begin
+      grant = req_dir ? (keep_dep[0] && same[0]) : (keep_dep[1] && same[1]);
     end else if (req_dir) begin
       grant = keep_dep[0] && ahead[0];
     end else begin
@@ -330,11 +350,11 @@ module bcm_bank
     update                       = '0;
     update[SIG_LSB +: 32]        = req_sig;
     update[NEXT0_LSB +: 32]      = new_next[0];
-    update[DEP0_BIT]             = new_dep[0];
+    update[DEP0_BIT]             = new_dep[0] && new_dep_both;
     update[SEEN0_BIT]            = new_seen[0];
     update[ACK0_LSB +: 32]       = new_ack[0];
     update[NEXT1_LSB +: 32]      = new_next[1];
-    update[DEP1_BIT]             = new_dep[1];
+    update[DEP1_BIT]             = new_dep[1] && new_dep_both;
     update[SEEN1_BIT]            = new_seen[1];
     update[ACK1_LSB +: 32]       = new_ack[1];
     update[TIME_LSB +: 32]       = req_time;

@@ -112,11 +112,16 @@ module bcm_out_stage
     end
   end
 
+  // tlast and tid steer the engines, so they are known from reset like tvalid
   always_ff @(posedge clk) begin
     if (rst) begin
       out_tvalid <= 1'b0;
+      out_tlast  <= 1'b0;
+      out_tid    <= 1'b0;
     end else if (load) begin
       out_tvalid <= (count != 2'd0) || beat_valid;
+      out_tlast  <= next_entry[1];
+      out_tid    <= next_entry[0];
     end
   end
 
@@ -125,8 +130,6 @@ module bcm_out_stage
       out_tdata <= next_entry[ENTRY_W-1 -: BEAT_DATA_W];
       out_tuser <= next_entry[7 +: TS_W];
       out_tkeep <= next_keep;
-      out_tlast <= next_entry[1];
-      out_tid   <= next_entry[0];
     end
   end
 
