@@ -12,6 +12,7 @@ export FLOW_HOME
 include tools/tools.mk
 include flow/flow.mk
 -include model/murphi/model.mk
+include tests/tests.mk
 
 LEVELS := bcm_lane bcm_top
 

@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+# ============================================================================
+# netlist_case.py : faulty netlist copies for the checks' own tests
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "scan_shift"))
+import scan_trace  # noqa: E402
+
+
+def statement_span(text, instance):
+    if re.match(r"^[A-Za-z_][\w$]*$", instance):
+        pattern = r"\s" + re.escape(instance) + r"\s*\("
+    else:
+        pattern = r"\s" + re.escape("\\" + instance) + r"\s+\("
+    match = re.search(pattern, text)
+    if not match:
+        raise SystemExit(f"netlist_case: no instance {instance}")
+    end = text.index(";", match.end())
+    return match.end(), end
+
+
+def pin_span(text, instance, pin):
+    start, end = statement_span(text, instance)
+    match = re.compile(r"\." + re.escape(pin) + r"\s*\(([^()]*)\)").search(text, start, end)
+    if not match:
+        raise SystemExit(f"netlist_case: {instance} has no pin {pin}")
+    return match.start(1), match.end(1)
+
+
+def split_pin(argument):
+    instance, _, pin = argument.rpartition(".")
+    return instance, pin
+
+
+def chain_flop(netlist, top, chain, position):
+    modules = scan_trace.read_modules([netlist])
+    scan_trace.connect(modules)
+    module = modules[top]
+    net = f"scan_in[{chain}]"
+    for _ in range(position + 1):
+        hops = scan_trace.next_hops(module, modules, net, False, set())
+        if len(hops) != 1 or hops[0][0] != "flop":
+            raise SystemExit(f"netlist_case: chain {chain} has no flop at {position}")
+        flop = hops[0][1]
+        net = module.instances[flop][1]["QN"][0]
+    return flop
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="bcm_lane")
+    parser.add_argument("--cut", action="append", default=[], metavar="INSTANCE.PIN",
+                        help="connect the pin to an undriven wire")
+    parser.add_argument("--swap", nargs=2, action="append", default=[], metavar="INSTANCE.PIN",
+                        help="exchange the nets of two pins")
+    parser.add_argument("--swap-links", nargs=2, action="append", default=[], metavar="CHAIN:POSITION",
+                        help="exchange the SI nets of two flops given by chain and position")
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    with open(args.netlist) as source:
+        text = source.read()
+
+    swaps = [tuple(split_pin(p) for p in pair) for pair in args.swap]
+    for first, second in args.swap_links:
+        flops = [chain_flop(args.netlist, args.top, *map(int, p.split(":"))) for p in (first, second)]
+        swaps.append(((flops[0], "SI"), (flops[1], "SI")))
+        print(f"netlist_case: SI of {flops[0]} and {flops[1]} exchanged")
+
+    for (first, first_pin), (second, second_pin) in swaps:
+        spans = sorted([pin_span(text, first, first_pin) + (0,), pin_span(text, second, second_pin) + (1,)])
+        nets = [text[a:b] for a, b, _ in spans]
+        (a0, b0, _), (a1, b1, _) = spans
+        text = text[:a0] + nets[1] + text[b0:a1] + nets[0] + text[b1:]
+
+    for number, argument in enumerate(args.cut):
+        instance, pin = split_pin(argument)
+        start, end = pin_span(text, instance, pin)
+        wire = f"case_cut_{number}"
+        text = text[:start] + wire + text[end:]
+        header = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\b[^;]*;", text)
+        text = text[:header.end()] + f"\n wire {wire};" + text[header.end():]
+        print(f"netlist_case: {instance}.{pin} cut")
+
+    with open(args.output, "w") as out:
+        out.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,207 @@
+# ============================================================================
+# tests.mk : netlist checks for scan, reset, dividers and cells
+# ============================================================================
+
+ifndef SIM_RUN
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
+include tools/tools.mk
+endif
+
+TEST_DIR          ?= build/tests
+TEST_LANE_NETLIST ?= build/bcm_lane/place.v
+TEST_TOP_NETLIST  ?= build/bcm_top/place.v
+TEST_LANE_DEF     ?= build/bcm_lane/place.def
+TEST_TOP_DEF      ?= build/bcm_top/place.def
+TEST_LANE_LEF     ?= build/bcm_lane/views/bcm_lane.lef
+
+# Expected lane chains from a file instead of the netlist's own trace
+TEST_CHAINS       ?=
+
+TEST_LANE_FILES   := $(TEST_LANE_NETLIST) tb/models/fakeram_256x128.sv
+TEST_TOP_FILES    := $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) \
+                     tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv
+TEST_PHYSICAL     := 'TAPCELL*' 'FILLER*' 'DECAP*'
+
+.PHONY: scan-shift-lane scan-shift-top reset-x-lane reset-x-top divider-lane divider-top \
+        cell-report-lane cell-report-top netlist-tests
+
+netlist-tests: scan-shift-lane reset-x-lane divider-lane cell-report-lane \
+               scan-shift-top reset-x-top divider-top cell-report-top
+
+# ----------------------------------------------------------------------------
+# Common steps
+# ----------------------------------------------------------------------------
+
+# A missing input fails the check
+define require_inputs
+	@for file in $(1); do \
+	  [ -f $$file ] || { echo "$(2): FAIL, missing input $$file"; exit 1; }; \
+	done
+endef
+
+# Cell models for exactly the cells the netlists use
+define cell_models
+	@mkdir -p $(1)
+	@$(PYTHON) tests/models/cell_models.py $(addprefix --lib ,$(SS_CELL_LIBS)) \
+	    $(addprefix --physical ,$(TEST_PHYSICAL)) $(addprefix --netlist ,$(2)) -o $(1)/cells.v
+endef
+
+# Arguments: folder, testbench top, harness, sources, extra file list lines, name
+define run_netlist_sim
+	@printf '%s\n' tests/models/cell_hooks.sv $(1)/cells.v $(4) $(3) $(5) > $(1)/files.f
+	$(call SIM_RUN,$(1)/files.f,$(2),1) > $(1)/sim.log 2>&1; status=$$?; \
+	  grep -E '^(  |scan_shift|reset_x|divider|scan_trace)' $(1)/sim.log; \
+	  if [ $$status -ne 0 ] || ! grep -qE '^[a-z_]+: [a-z]+ PASS$$' $(1)/sim.log \
+	     || grep -qE '^ERROR|FAIL' $(1)/sim.log; then \
+	    tail -20 $(1)/sim.log; echo "$(6): FAIL (exit $$status, log $(1)/sim.log)"; exit 1; \
+	  fi; \
+	  echo "$(6): PASS (log $(1)/sim.log)"
+endef
+
+# Arguments: level, DEF, folder, extra environment
+define cell_report
+	@mkdir -p $(TEST_DIR)/$(3)
+	REPORT_LEVEL=$(1) REPORT_DEF=$(2) REPORT_LANE_LEF=$(TEST_LANE_LEF) \
+	  REPORT_COUNTS=$(TEST_DIR)/$(3)/counts.txt $(4) \
+	  $(call PNR_RUN,scripts/cell_report.tcl,$(TEST_DIR)/$(3)/report.log) > /dev/null 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO) ' $(TEST_DIR)/$(3)/report.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS verdict' $(TEST_DIR)/$(3)/report.log; then \
+	    tail -5 $(TEST_DIR)/$(3)/report.log; echo "$@: FAIL (exit $$status, log $(TEST_DIR)/$(3)/report.log)"; exit 1; \
+	  fi; \
+	  echo "$@: PASS (log $(TEST_DIR)/$(3)/report.log)"
+endef
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+scan-shift-lane:
+	$(call require_inputs,$(TEST_LANE_FILES),$@)
+	$(call cell_models,$(TEST_DIR)/scan_shift_lane,$(TEST_LANE_NETLIST))
+ifeq ($(TEST_CHAINS),)
+	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_lane \
+	    --plusargs $(TEST_DIR)/scan_shift_lane/chains.f $(TEST_LANE_NETLIST) \
+	    || { echo "$@: FAIL, chains do not trace"; exit 1; }
+else
+	cp $(TEST_CHAINS) $(TEST_DIR)/scan_shift_lane/chains.f.new
+	mv $(TEST_DIR)/scan_shift_lane/chains.f.new $(TEST_DIR)/scan_shift_lane/chains.f
+endif
+	$(call run_netlist_sim,$(TEST_DIR)/scan_shift_lane,scan_shift_tb,tests/harness/bcm_lane_harness.sv,\
+	    $(TEST_LANE_FILES),tests/scan_shift/scan_shift_tb.sv -f $(TEST_DIR)/scan_shift_lane/chains.f,$@)
+
+scan-shift-top:
+	$(call require_inputs,$(TEST_TOP_FILES),$@)
+	$(call cell_models,$(TEST_DIR)/scan_shift_top,$(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST))
+	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_top --segments "own u_lane0 u_lane1 u_lane2 u_lane3" \
+	    --plusargs $(TEST_DIR)/scan_shift_top/chains.f $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) \
+	    || { echo "$@: FAIL, chains do not trace"; exit 1; }
+	$(call run_netlist_sim,$(TEST_DIR)/scan_shift_top,scan_shift_tb,tests/harness/bcm_top_harness.sv,\
+	    $(TEST_TOP_FILES),tests/scan_shift/scan_shift_tb.sv -f $(TEST_DIR)/scan_shift_top/chains.f,$@)
+
+# ----------------------------------------------------------------------------
+# Reset X
+# ----------------------------------------------------------------------------
+
+reset-x-lane:
+	$(call require_inputs,$(TEST_LANE_FILES),$@)
+	$(call cell_models,$(TEST_DIR)/reset_x_lane,$(TEST_LANE_NETLIST))
+	$(call run_netlist_sim,$(TEST_DIR)/reset_x_lane,reset_x_tb,tests/harness/bcm_lane_harness.sv,\
+	    $(TEST_LANE_FILES),tests/reset_x/reset_x_tb.sv,$@)
+
+reset-x-top:
+	$(call require_inputs,$(TEST_TOP_FILES),$@)
+	$(call cell_models,$(TEST_DIR)/reset_x_top,$(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST))
+	$(call run_netlist_sim,$(TEST_DIR)/reset_x_top,reset_x_tb,tests/harness/bcm_top_harness.sv,\
+	    $(TEST_TOP_FILES),tests/reset_x/reset_x_tb.sv,$@)
+
+# ----------------------------------------------------------------------------
+# Dividers
+# ----------------------------------------------------------------------------
+
+divider-lane:
+	$(call require_inputs,$(TEST_LANE_FILES),$@)
+	$(call cell_models,$(TEST_DIR)/divider_lane,$(TEST_LANE_NETLIST))
+	$(call run_netlist_sim,$(TEST_DIR)/divider_lane,divider_tb,tests/harness/bcm_lane_harness.sv,\
+	    $(TEST_LANE_FILES),tests/divider/divider_tb.sv,$@)
+
+divider-top:
+	$(call require_inputs,$(TEST_TOP_FILES),$@)
+	$(call cell_models,$(TEST_DIR)/divider_top,$(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST))
+	$(call run_netlist_sim,$(TEST_DIR)/divider_top,divider_tb,tests/harness/bcm_top_harness.sv,\
+	    $(TEST_TOP_FILES),tests/divider/divider_tb.sv,$@)
+
+# ----------------------------------------------------------------------------
+# Cell report
+# ----------------------------------------------------------------------------
+
+cell-report-lane:
+	$(call require_inputs,$(TEST_LANE_DEF),$@)
+	$(call cell_report,lane,$(TEST_LANE_DEF),cell_report_lane,)
+
+cell-report-top:
+	$(call require_inputs,$(TEST_TOP_DEF) $(TEST_LANE_DEF) $(TEST_LANE_LEF),$@)
+	$(call cell_report,lane,$(TEST_LANE_DEF),cell_report_top/lane,)
+	$(call cell_report,top,$(TEST_TOP_DEF),cell_report_top,REPORT_LANE_COUNTS=$(TEST_DIR)/cell_report_top/lane/counts.txt)
+
+# ----------------------------------------------------------------------------
+# Faulty inputs
+# ----------------------------------------------------------------------------
+
+# Each check must fail on its faulty copy of the lane. These copies are made
+# from the current netlist and DEF, so they follow every rebuild.
+CASE_DIR := $(TEST_DIR)/cases
+
+$(CASE_DIR)/lane_links_swapped.v: $(TEST_LANE_NETLIST) tests/cases/netlist_case.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/cases/netlist_case.py --swap-links 0:100 1:700 $< $@
+
+$(CASE_DIR)/lane_si_cut.v: $(TEST_LANE_NETLIST) tests/cases/netlist_case.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/cases/netlist_case.py --cut 'g_buf[0].u_seg_buf.beats[2]$$_SDFFE_PP0P_.SI' $< $@
+
+$(CASE_DIR)/lane_tvalid_cut.v: $(TEST_LANE_NETLIST) tests/cases/netlist_case.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/cases/netlist_case.py --cut 'u_out.out_tvalid$$_SDFFE_PP0P_.D' $< $@
+
+$(CASE_DIR)/lane_dividers_swapped.v: $(TEST_LANE_NETLIST) tests/cases/netlist_case.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/cases/netlist_case.py --swap u_clk_div.g_div2.u_div2_mux.u_clk_ao.A1 \
+	    u_clk_div.u_div4_mux.u_clk_ao.A1 $< $@
+
+# Every cell but the taps becomes SLVT, and every INVx1 an INVx11
+$(CASE_DIR)/lane_slvt_upsized.def: $(TEST_LANE_DEF)
+	@mkdir -p $(dir $@)
+	sed -e '/TAPCELL/!s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /g' -e 's/ INVx1_ASAP7_75t_SL / INVx11_ASAP7_75t_SL /g' $< > $@
+
+# A check that passes on its faulty input, or fails without the expected
+# report, fails this target. Arguments: target, variables, report, log name
+define expect_failure
+	@echo "check-selftest: $(1) with $(2)"
+	@if $(MAKE) --no-print-directory -f tests/tests.mk $(1) $(2) TEST_DIR=$(TEST_DIR)/selftest \
+	      > $(TEST_DIR)/selftest/$(4).log 2>&1; then \
+	  echo "check-selftest: FAIL, $(1) passed on a faulty input (log $(TEST_DIR)/selftest/$(4).log)"; exit 1; \
+	elif ! grep -qE '$(3)' $(TEST_DIR)/selftest/$(4).log; then \
+	  echo "check-selftest: FAIL, $(1) failed without reporting '$(3)' (log $(TEST_DIR)/selftest/$(4).log)"; exit 1; \
+	else \
+	  grep -E '$(3)' $(TEST_DIR)/selftest/$(4).log | sort -u | head -6; \
+	  echo "check-selftest: $(1) failed as it must"; \
+	fi
+endef
+
+.PHONY: check-selftest
+check-selftest: $(CASE_DIR)/lane_links_swapped.v $(CASE_DIR)/lane_si_cut.v $(CASE_DIR)/lane_tvalid_cut.v \
+                $(CASE_DIR)/lane_dividers_swapped.v $(CASE_DIR)/lane_slvt_upsized.def
+	@mkdir -p $(TEST_DIR)/selftest
+	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_lane --plusargs $(TEST_DIR)/selftest/good_chains.f \
+	    $(TEST_LANE_NETLIST) > /dev/null
+	$(call expect_failure,scan-shift-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_links_swapped.v,ends on scan_out,links_trace)
+	$(call expect_failure,scan-shift-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_si_cut.v,reaches no scan cell,si_cut)
+	$(call expect_failure,scan-shift-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_links_swapped.v \
+	    TEST_CHAINS=$(TEST_DIR)/selftest/good_chains.f,^  [01] .* FAIL$$,links_simulation)
+	$(call expect_failure,reset-x-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_tvalid_cut.v,^  out_tvalid .* FAIL$$,tvalid_cut)
+	$(call expect_failure,divider-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_dividers_swapped.v,clk_div(2|4_o) is,dividers_swapped)
+	$(call expect_failure,cell-report-lane,TEST_LANE_DEF=$(CASE_DIR)/lane_slvt_upsized.def,^FAIL (vt|util),slvt_upsized)
+	@echo "check-selftest: PASS, every check failed on its faulty input"
