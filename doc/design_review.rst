@@ -28,10 +28,10 @@ R1   high     A grant advanced the opposite      Grants are checks against the  
               back-pressure on lane 2 was        last beat is accepted at the
               granted, and its acknowledgment    east edge advances it
               on lane 0 left first               (specification 4.5, 5.2).
-R2   high     Only the head asked the table. At  Up to four checks in flight     bench ``linerate``; bank
+R2   high     Only the head asked the table. At  Up to four checks in flight     bench ``line_rate``; bank
               64-byte line rate about 46% of     per direction, answered in      model
               the acknowledgments were dropped.  order (specification 4.5).
-R3   high     out_tready went into a flop, so a  out_tready drives the output    bench ``tready``; top timing
+R3   high     out_tready went into a flop, so a  out_tready drives the output    bench ``stalls``; top timing
               beat shown when tready fell was    register's load enable in the   of outL_tready at SS and FF
               replaced or sent twice.            same cycle; the skid buffer's
                                                  upstream ready is registered.
@@ -43,11 +43,11 @@ R5   medium   The latency rows added to 24 of a  Budget of 31 cycles with 9 in  
               stated 28 and left out header      reserve, checked with
               extraction.                        minimum-size frames
                                                  (specification 4.8).
-R6   high     A lane software reset restarted    Only rst touches the dividers;  bench ``reset`` and its
+R6   high     A lane software reset restarted    Only rst touches the dividers;  bench ``resets`` and its
               its dividers off the common        srst resets the rest of the     divider alignment assertion
               phase, so tap capture ran at an    lane (specification 3.3).
               untimed phase.
-R7   medium   A segment dropped for lack of      A dropped segment queues a gap  bench ``overflow``
+R7   medium   A segment dropped for lack of      A dropped segment queues a gap  bench ``table``   
               room left its dependents to the    slot whose departure is sent
               timeout, and the hold spread.      at the head (specification
                                                  4.4, 4.6).
@@ -72,7 +72,7 @@ the plan as it was written.
 ==== ======== ================================== =============================== ==============================
 Id   Severity Failing case                       Fix                             Covered by
 ==== ======== ================================== =============================== ==============================
-S1   high     A client SYN held by back-pressure An opposite direction that was  bench ``cases`` (SYN-ACK on
+S1   high     A client SYN held by back-pressure An opposite direction that was  bench ``table`` (SYN-ACK on
               on lane 0; the SYN-ACK on lane 1   never seen, or has not          another lane); release
               was granted because the table had  departed since its SYN, is      model
               no client state, and left first.   answered hold (specification
@@ -82,19 +82,19 @@ S2   high     The top gave the MACs and the      The top forwards clk_div4 on   
               nor its phase, so a MAC on another the interface states the        forwarded clocks; top timing
               phase missed setup by 2.5 ns.      transfers against them          of the forwarded clocks
                                                  (interface 2.5).
-S3   high     srst in mid-segment cut the output A lane drains before it resets: bench ``reset`` (srst in
+S3   high     srst in mid-segment cut the output A lane drains before it resets: bench ``resets`` (srst in
               and left responses in the          no new segment, the running     mid-segment with checks in
               crossbar that were then matched to one finished, every request     flight); release model
               the wrong checks.                  answered (specification 3.4).
-S4   high     A register read of a lane in srst  The top completes accesses to a bench ``reset`` (read during
+S4   high     A register read of a lane in srst  The top completes accesses to a bench ``resets`` (read during
               was never acknowledged and locked  lane in srst itself: reads 0,   srst)
               the register port.                 writes ignored (specification
                                                  3.4).
-S5   high     A reused 5-tuple kept the old next A check with SYN clears its     bench ``cases`` (reused
+S5   high     A reused 5-tuple kept the old next A check with SYN clears its     bench ``table`` (reused
               sequence, so acknowledgments of    direction's departed bit, and   5-tuple); release model
               the new connection were granted    its departure loads the new
               early.                             value (specification 5.2).
-S6   medium   A short later frame overtook a     A head does not start while the bench ``cases`` (long frame
+S6   medium   A short later frame overtook a     A head does not start while the bench ``frames`` (long frame
               long earlier one still arriving.   other direction has an earlier  then short frame)
                                                  slot that is incomplete or not
                                                  yet answered (specification
