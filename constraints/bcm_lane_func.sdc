@@ -24,18 +24,26 @@ create_generated_clock -name clk_div2 -source [get_ports clk_root] -divide_by 2 
 create_generated_clock -name clk_div4 -source [get_ports clk_root] -divide_by 4 \
     [get_pins u_clk_div.u_div4_mux.u_clk_ao/Y]
 
-# The tap clock is clk_div4 back from the channel. It is generated from
-# clk_div4 with -divide_by 1, so that the tap-to-gearbox crossing is timed as
-# a single-cycle path to the next clk_div2 edge and every divided clock stays
-# in clk_root's family. The loop out and back has no path in the lane, so
-# here the tap clock starts at its port; the top's flat timing has the loop.
-create_generated_clock -name clk_div4_i -source [get_pins u_clk_div.u_div4_mux.u_clk_ao/Y] \
-    -master_clock clk_div4 -divide_by 1 [get_ports clk_div4_i]
-
 # clk_div4 forwarded to the channel, so that the lane's port is a clock output
 # with its own clock and no data endpoint.
 create_generated_clock -name clk_div4_o -source [get_pins u_clk_div.u_div4_mux.u_clk_ao/Y] \
     -master_clock clk_div4 -divide_by 1 [get_ports clk_div4_o]
+
+# ----------------------------------------------------------------------------
+# Tap clock
+# ----------------------------------------------------------------------------
+
+# clk_div4_i is clk_div4 back from clk_div4_o through the channel, a loop that
+# has no path inside the lane. It is a primary clock in clk_div4's phase, and
+# its source latency is the loop: clk_div4_o's arrival at its port plus the
+# channel wire, measured below at the session's first corner once the tree
+# is built. The tap to gearbox crossing is then timed with the tap registers'
+# real clock instead of one that starts at the port a divider's latency early,
+# which would ask for hold buffers on every tap bit. A generated clock can't
+# carry a source latency of its own, so the sign-off configuration declares
+# clk_div4_i related to clk_root. Early and late take the mean arrival,
+# because flat timing gives the shared root and divider path its CRPR credit.
+create_clock -name clk_div4_i -period 5000 -waveform {0 2500} [get_ports clk_div4_i]
 
 # ----------------------------------------------------------------------------
 # Mode
@@ -76,6 +84,42 @@ set_load 5 [all_outputs]
 if {![info exists ::env(SDC_TIMING_VIEWS)]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
+
+# ----------------------------------------------------------------------------
+# Tap clock loop
+# ----------------------------------------------------------------------------
+
+# Measured after the case analysis and the port load, which both set
+# clk_div4_o's arrival.
+set channel_delay 5
+set loop_latency  0
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks {clk_root clk_div2 clk_div4 clk_div4_o}]
+    set port_pin [sta::get_port_pin [get_ports clk_div4_o]]
+    if {[info commands ::clock_arrival::at_vertex] ne ""} {
+        # OpenSTA: the helper's vertex walk, at the session's own corner,
+        # once the arrivals are up to date
+        sta::worst_slack_cmd max
+        set found [::clock_arrival::at_vertex [lindex [$port_pin vertices] 0] rise 1]
+        if {![dict exists $found clk_div4_o]} {
+            error "no rising clk_div4_o arrival at its port"
+        }
+        set seconds [lindex [dict get $found clk_div4_o] 1]
+        set early [sta::time_sta_ui $seconds]
+        set late  $early
+    } else {
+        set scene_option {}
+        if {[llength [sta::scenes]] > 1} {
+            set scene_option [list -scene [[lindex [sta::scenes] 0] name]]
+        }
+        with_output_to_variable arrival {report_arrival {*}$scene_option -digits 3 [get_ports clk_div4_o]}
+        if {![regexp {\(clk_div4_o \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} {
+            error "no rising clk_div4_o arrival at its port: $arrival"
+        }
+    }
+    set loop_latency [expr {($early + $late) / 2 + $channel_delay}]
+}
+set_clock_latency -source $loop_latency [get_clocks clk_div4_i]
 
 # ----------------------------------------------------------------------------
 # Taps (west, clk_div4_i)

@@ -106,6 +106,7 @@ set pin_layers_ver(lane)     {M5}
 set pin_layers_hor(top)      {M4 M6}
 set pin_layers_ver(top)      {M5 M7}
 set pin_corner_keepout       2.0
+set tap_clock_pins(lane)     {40.0 46.0}   ;# clk_div4_o and clk_div4_i, top edge span
 
 # The platform's M4 and M6 tracks start 12 and 16 nm up, which lets no
 # mirrored lane (MX at the top) have both its M4 and M6 edge pins on track.
@@ -169,6 +170,67 @@ set scan_map                 {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 \
                               DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set scan_enable_fanout       24   ;# sinks per leaf buffer of the scan_en tree
 set scan_enable_buffer       BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer        BUFx16f_ASAP7_75t_L
+set clock_wire_layer         M5     ;# clock wires priced as M5, not the platform's 51 ohm/um
+set clock_max_skew           30     ;# ps, tree skew the builder may not exceed
+set divided_clock_lag        50     ;# ps at SS, divided sinks after clk_root sinks
+set clock_delay_buffer       BUFx4_ASAP7_75t_L
+set divider_cells            {SDFH* SDFHx4_ASAP7_75t_L INVx* INVx4_ASAP7_75t_L \
+                              AO22* AO22x2_ASAP7_75t_L BUF* BUFx4_ASAP7_75t_L}
+set sram_clock_lead          40     ;# ps, SRAM clock ahead of its input registers
+set sram_clock_reach         40.0   ;# um, search radius for the SRAM clock's tree net
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin             5      ;# ps, kept in hand at the tree for the routes
+set hold_margin              5      ;# ps, above the SDC's 8 ps of uncertainty
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set layer_adjustment         {M2 0.50 M3 0.30 M4 0.20 M5 0.20 M6 0.20}
+set fill_cells               {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* \
+                              DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* \
+                              DECAPx10_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Setup at SS and hold at SS and FF, one line a clock: worst slack, total
+# negative slack and failing endpoints.
+proc report_stage_slack {file} {
+  set out [open $file w]
+  puts $out [format "%-12s %-6s %-5s %10s %12s %8s" clock check scene "WNS (ps)" "TNS (ps)" failing]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach {check scene} {max ss min ss min ff} {
+      set worst [find_timing_paths -path_group $name -scene $scene -path_delay $check \
+                   -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $worst] == 0} {
+        puts $out [format "%-12s %-6s %-5s %10s %12s %8s" $name [dict get {max setup min hold} $check] $scene - - -]
+        continue
+      }
+      set failing [find_timing_paths -path_group $name -scene $scene -path_delay $check \
+                     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+      set total 0.0
+      foreach path $failing { set total [expr {$total + [$path slack]}] }
+      puts $out [format "%-12s %-6s %-5s %10.1f %12.1f %8d" $name [dict get {max setup min hold} $check] $scene \
+                   [expr {[[lindex $worst 0] slack] * 1e12}] [expr {$total * 1e12}] [llength $failing]]
+    }
+  }
+  close $out
+  puts [exec cat $file]
+}
 
 # ----------------------------------------------------------------------------
 # Top

@@ -18,8 +18,10 @@ TOP_SDC      ?= constraints/bcm_top_func.sdc
 
 FLOW_CONFIG := flow/config.tcl
 
-.PHONY: lane-floorplan lane-pdn lane-place lane-abstract lane-check lane \
-        top-floorplan top-pdn top-place top flow-inputs
+.PHONY: lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final lane-clocks \
+        lane-abstract lane-check lane \
+        top-floorplan top-pdn top-place top-cts top-route top-final top-gds top-flat top \
+        flow-inputs
 
 # ----------------------------------------------------------------------------
 # Input hashes
@@ -62,7 +64,63 @@ $(LANE_DIR)/place.odb: $(LANE_DIR)/place.inputs
 	  $(call PNR_RUN,flow/lane/place.tcl,$(LANE_DIR)/place.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(LANE_DIR)/place.log; exit 1)
 
-$(LANE_DIR)/abstract.inputs: $(LANE_DIR)/place.odb $(LANE_SDC) flow/lane/abstract.tcl \
+# Clock trees and setup repair with both corners, then hold repair one
+# corner at a time, fast first.
+$(LANE_DIR)/cts.inputs: $(LANE_DIR)/place.odb $(LANE_SDC) flow/lane/cts.tcl flow/lane/hold.tcl \
+                        $(FLOW_CONFIG) flow-inputs
+	$(hash_inputs)
+
+$(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.inputs
+	SDC=$(LANE_SDC) BUILD_DIR=$(LANE_DIR) \
+	  $(call PNR_RUN,flow/lane/cts.tcl,$(LANE_DIR)/cts.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(LANE_DIR)/cts.log; exit 1)
+	CORNER=ff INPUT_DB=$(LANE_DIR)/cts_setup.odb OUTPUT_DB=$(LANE_DIR)/cts_hold_ff.odb \
+	  SDC=$(LANE_SDC) BUILD_DIR=$(LANE_DIR) \
+	  $(call PNR_RUN,flow/lane/hold.tcl,$(LANE_DIR)/hold_ff.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(LANE_DIR)/hold_ff.log; exit 1)
+	CORNER=ss INPUT_DB=$(LANE_DIR)/cts_hold_ff.odb OUTPUT_DB=$@ OUTPUT_DEF=$(LANE_DIR)/cts.def \
+	  SDC=$(LANE_SDC) BUILD_DIR=$(LANE_DIR) \
+	  $(call PNR_RUN,flow/lane/hold.tcl,$(LANE_DIR)/hold_ss.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(LANE_DIR)/hold_ss.log; exit 1)
+
+$(LANE_DIR)/route.inputs: $(LANE_DIR)/cts.odb $(LANE_SDC) flow/lane/route.tcl $(FLOW_CONFIG) flow-inputs
+	$(hash_inputs)
+
+$(LANE_DIR)/route.odb: $(LANE_DIR)/route.inputs
+	SDC=$(LANE_SDC) BUILD_DIR=$(LANE_DIR) \
+	  $(call PNR_RUN,flow/lane/route.tcl,$(LANE_DIR)/route.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(LANE_DIR)/route.log; exit 1)
+
+# The last ECO round on the routed lane, where one is needed, writes eco.odb;
+# the final stage takes it in place of route.odb.
+LANE_ROUTED := $(if $(wildcard flow/lane/eco.tcl),$(LANE_DIR)/eco.odb,$(LANE_DIR)/route.odb)
+
+$(LANE_DIR)/eco.inputs: $(LANE_DIR)/route.odb $(LANE_SDC) $(wildcard flow/lane/eco.tcl) \
+                        $(FLOW_CONFIG) flow-inputs
+	$(hash_inputs)
+
+$(LANE_DIR)/eco.odb: $(LANE_DIR)/eco.inputs
+	SDC=$(LANE_SDC) BUILD_DIR=$(LANE_DIR) \
+	  $(call PNR_RUN,flow/lane/eco.tcl,$(LANE_DIR)/eco.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(LANE_DIR)/eco.log; exit 1)
+
+$(LANE_DIR)/final.inputs: $(LANE_ROUTED) flow/lane/final.tcl $(FLOW_CONFIG) flow-inputs
+	$(hash_inputs)
+
+$(LANE_DIR)/final/bcm_lane.def: $(LANE_DIR)/final.inputs
+	INPUT_DB=$(LANE_ROUTED) BUILD_DIR=$(LANE_DIR) KLAYOUT=klayout \
+	  $(call PNR_RUN,flow/lane/final.tcl,$(LANE_DIR)/final.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(LANE_DIR)/final.log; exit 1)
+
+$(LANE_DIR)/final/bcm_lane.gds: $(LANE_DIR)/final/bcm_lane.def
+
+# One clock report a corner, each in its own session.
+$(LANE_DIR)/clock_%.rpt: $(LANE_DIR)/final/bcm_lane.def scripts/clock_report.tcl $(LANE_SDC)
+	CORNER=$* CLOCK_DEF=$(LANE_DIR)/final/bcm_lane.def SDC=$(LANE_SDC) \
+	  $(call PNR_RUN,scripts/clock_report.tcl,$@.log) > /dev/null 2>&1; \
+	  code=$$?; grep -E '^(PASS|FAIL)' $@.log > $@; tail -3 $@.log; exit $$code
+
+$(LANE_DIR)/abstract.inputs: $(LANE_DIR)/final/bcm_lane.def $(LANE_SDC) flow/lane/abstract.tcl \
                              $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
 
@@ -96,10 +154,14 @@ $(LANE_DIR)/check_floorplan.rpt: $(LANE_DIR)/check.inputs
 lane-floorplan: $(LANE_DIR)/floorplan.odb
 lane-pdn:       $(LANE_DIR)/pdn.odb
 lane-place:     $(LANE_DIR)/place.odb
+lane-cts:       $(LANE_DIR)/cts.odb
+lane-route:     $(LANE_DIR)/route.odb
+lane-final:     $(LANE_DIR)/final/bcm_lane.gds
+lane-clocks:    $(LANE_DIR)/clock_ss.rpt $(LANE_DIR)/clock_ff.rpt
 lane-abstract:  $(LANE_DIR)/views/bcm_lane_ss.lib $(LANE_DIR)/views/bcm_lane_ff.lib \
                 $(LANE_DIR)/views/bcm_lane_tt.lib
 lane-check:     $(LANE_DIR)/check_floorplan.rpt
-lane:           lane-check lane-abstract
+lane:           lane-check lane-final lane-abstract lane-clocks
 
 # ----------------------------------------------------------------------------
 # Top
@@ -126,7 +188,7 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.inputs
 	  || (rm -f $@; tail -20 $(TOP_DIR)/pdn.log; exit 1)
 
 $(TOP_DIR)/place.inputs: $(TOP_DIR)/pdn.odb $(LANE_VIEWS) $(TOP_SDC) flow/top/place.tcl \
-                         $(FLOW_CONFIG) flow-inputs
+                         flow/top/scan.tcl $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.inputs
@@ -134,7 +196,70 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.inputs
 	  $(call PNR_RUN,flow/top/place.tcl,$(TOP_DIR)/place.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_DIR)/place.log; exit 1)
 
+$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(LANE_VIEWS) $(TOP_SDC) flow/top/cts.tcl \
+                       $(FLOW_CONFIG) flow-inputs
+	$(hash_inputs)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
+	SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
+	  $(call PNR_RUN,flow/top/cts.tcl,$(TOP_DIR)/cts.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(TOP_DIR)/cts.log; exit 1)
+
+$(TOP_DIR)/route.inputs: $(TOP_DIR)/cts.odb $(LANE_VIEWS) $(TOP_SDC) flow/top/route.tcl \
+                         $(FLOW_CONFIG) flow-inputs
+	$(hash_inputs)
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
+	SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
+	  $(call PNR_RUN,flow/top/route.tcl,$(TOP_DIR)/route.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(TOP_DIR)/route.log; exit 1)
+
+$(TOP_DIR)/final.inputs: $(TOP_DIR)/route.odb $(LANE_VIEWS) flow/top/final.tcl $(FLOW_CONFIG) flow-inputs
+	$(hash_inputs)
+
+$(TOP_DIR)/final/bcm_top.def: $(TOP_DIR)/final.inputs
+	LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
+	  $(call PNR_RUN,flow/top/final.tcl,$(TOP_DIR)/final.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(TOP_DIR)/final.log; exit 1)
+
+PYTHON_EXE ?= python3
+
+# The top's GDS takes the lane's from its own final stage; the SRAMs are
+# abstracts with no layout.
+TOP_GDS_INPUTS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                  $(LANE_DIR)/final/bcm_lane.gds
+TOP_LEFS       := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(LANE_DIR)/views/bcm_lane.lef
+
+$(TOP_DIR)/final/bcm_top.gds: $(TOP_DIR)/final/bcm_top.def $(TOP_GDS_INPUTS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(TOP_DIR)/final/klayout.lyt \
+	  --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(abspath $(TOP_DIR)/final)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bcm_top -rd in_def=$(TOP_DIR)/final/bcm_top.def \
+	  -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(TOP_DIR)/final/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1 \
+	  || (rm -f $@; tail -20 $(TOP_DIR)/gds.log; exit 1)
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final/bcm_top.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
+	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
+	  || (tail -20 $(TOP_DIR)/picture.log; exit 1)
+
+# Flat timing of the top with its lanes, from each level's final netlist and
+# sign-off parasitics; fails on any negative slack.
+top-flat:
+	MODE=func  $(call PNR_RUN,scripts/flat_timing.tcl,$(TOP_DIR)/flat_timing_func.log) > /dev/null 2>&1 \
+	  || { tail -20 $(TOP_DIR)/flat_timing_func.log; exit 1; }
+	MODE=shift $(call PNR_RUN,scripts/flat_timing.tcl,$(TOP_DIR)/flat_timing_shift.log) > /dev/null 2>&1 \
+	  || { tail -20 $(TOP_DIR)/flat_timing_shift.log; exit 1; }
+
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn:       $(TOP_DIR)/pdn.odb
 top-place:     $(TOP_DIR)/place.odb
-top:           top-place
+top-cts:       $(TOP_DIR)/cts.odb
+top-route:     $(TOP_DIR)/route.odb
+top-final:     $(TOP_DIR)/final/bcm_top.def $(TOP_DIR)/final.png
+top-gds:       $(TOP_DIR)/final/bcm_top.gds
+top:           top-final

@@ -5,6 +5,10 @@
 include = "signoff/bcm_lane.limits.toml"
 design  = "designs/bcm_lane.json"
 
+# clk_div4_i is clk_div4 back through the channel, a primary clock in the
+# lane's SDC only so that it can carry the loop as its source latency.
+related_clocks = [["clk_root", "clk_div4_i"]]
+
 [files]
 synth = "build/bcm_lane/synth/bcm_lane.v"
 def   = "build/bcm_lane/final/bcm_lane.def"

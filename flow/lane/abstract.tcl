@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : lane placed-stage LEF and timing view, one corner
+# abstract.tcl : lane routed LEF and timing view, one corner
 # ============================================================================
 
 source [file join [file dirname [info script]] .. config.tcl]
@@ -17,14 +17,18 @@ file mkdir $views_dir
 # One corner a session: with several loaded, every view would carry the slow
 # clock-to-output and hide hold at the top.
 read_libs $lane_macros $corner
-read_db $build_dir/place.odb
+read_db $build_dir/final/bcm_lane.odb
+
+source $platform_dir/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 # The SDC leaves out set_driving_cell under SDC_TIMING_VIEWS, because the
-# model would count the clock port's driver into every arc.
+# model would count the clock port's driver into every arc. The tap clock's
+# loop stays out of the view as well (no ::clock_tree_built), since the top
+# times the loop through its own channel.
 set ::env(SDC_TIMING_VIEWS) 1
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name bcm_lane_$corner -cell_name bcm_lane $views_dir/bcm_lane_$corner.lib
 

@@ -172,8 +172,14 @@ set top  [expr {$die_height - $pin_corner_keepout}]
 set_io_pin_constraint -pin_names [get_ports tap_c_*] -region left:$half-$top
 set_io_pin_constraint -pin_names [get_ports tap_s_*] -region left:$pin_corner_keepout-$half
 set_io_pin_constraint -pin_names [get_ports out_*]   -region right:*
-set_io_pin_constraint -pin_names [get_ports {tbl_* rbus_* clk_root clk_div4_o clk_div4_i rst srst srst_busy scan_*}] \
+set_io_pin_constraint -pin_names [get_ports {tbl_* rbus_* clk_root rst srst srst_busy scan_*}] \
   -region top:*
+
+# The tap clock leaves on clk_div4_o and comes back on clk_div4_i through the
+# channel. Both pins stand side by side over the tap registers, so that the
+# loop is inside the lane but for a short channel wire.
+lassign $tap_clock_pins(lane) west east
+set_io_pin_constraint -pin_names [get_ports {clk_div4_o clk_div4_i}] -region top:$west-$east
 place_pins -hor_layers $pin_layers_hor(lane) -ver_layers $pin_layers_ver(lane) \
   -corner_avoidance $pin_corner_keepout -min_distance 1 -min_distance_in_tracks
 

@@ -163,6 +163,7 @@ proc stitch_scan_chains {chains} {
     }
   }
   set count [llength $flops]
+  set root_net [[$block findBTerm clk_root] getNet]
   if {$count < $chains} {
     utl::error FLW 22 "$count scan flops for $chains chains"
   }
@@ -191,8 +192,16 @@ proc stitch_scan_chains {chains} {
                 [lrange $members $middle end]]
     set order [concat $west $east]
 
-    for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
-      if {![may_be_first_stage [lindex $order $tail]]} { break }
+    # scan_out is timed against clk_root in the functional mode too, so a
+    # chain ends on a flop clocked straight from clk_root where it can.
+    set tail -1
+    foreach root_only {1 0} {
+      for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
+        set flop [lindex $order $tail]
+        if {[may_be_first_stage $flop]} { continue }
+        if {!$root_only || [[$flop findITerm CLK] getNet] eq $root_net} { break }
+      }
+      if {$tail >= 0} { break }
     }
     if {$tail < 0} {
       utl::error FLW 23 "every flop of slice $slice may be a synchronizer's first stage"
