@@ -15,6 +15,13 @@ source /opt/signoff/sdc.tcl
 create_clock -name scan_clk -period 10000 \
     [concat [get_ports scan_clk] [get_pins {u_lane0/clk_div4_o u_lane1/clk_div4_o u_lane2/clk_div4_o u_lane3/clk_div4_o}]]
 
+# The forwarded clock outputs carry scan_clk through the top divider's bypass,
+# so they are clocks of their own, as in functional mode.
+create_generated_clock -name scan_clk_w -source [get_ports scan_clk] -master_clock scan_clk \
+    -divide_by 1 [get_ports clk_div4_w]
+create_generated_clock -name scan_clk_n -source [get_ports scan_clk] -master_clock scan_clk \
+    -divide_by 1 [get_ports clk_div4_n]
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
@@ -30,8 +37,8 @@ set_case_analysis 1 [get_ports scan_en]
 # Margins
 # ----------------------------------------------------------------------------
 
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold  8   [get_clocks scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks {scan_clk scan_clk_w scan_clk_n}]
+set_clock_uncertainty -hold  8   [get_clocks {scan_clk scan_clk_w scan_clk_n}]
 
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
@@ -65,9 +72,7 @@ if {![info exists ::env(SDC_TIMING_VIEWS)]} {
 set scan_clock [at_mean_arrival scan_clk]
 set data_in    [delete_from_list [all_inputs -no_clocks] [get_ports {clk_root scan_mode scan_en}]]
 
-# clk_div4_w and clk_div4_n carry scan_clk through the divider bypass and
-# are bounded like the data outputs.
-set data_out   [all_outputs]
+set data_out   [delete_from_list [all_outputs] [get_ports {clk_div4_w clk_div4_n}]]
 
 set_input_delay  {*}$scan_clock -max 5000 $data_in
 set_input_delay  {*}$scan_clock -min 0    $data_in

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. config.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 set_thread_count $threads
 
 set build_dir  [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bcm_top"}]
@@ -53,8 +54,11 @@ set_dont_use $dont_use
 set_routing_layers -signal $routing_layers(top) -clock $clock_layers(top)
 
 # ----------------------------------------------------------------------------
-# Global placement
+# Scan swap and global placement
 # ----------------------------------------------------------------------------
+
+top_swap_scan_flops
+global_connect
 
 # Logic is kept in the strip: the channels and the edge bands are blocked
 # during global placement and opened again for port buffers and repeaters.
@@ -84,9 +88,13 @@ global_placement -timing_driven -density $place_density(top)
 foreach blockage $blocks { odb::dbBlockage_destroy $blockage }
 
 # ----------------------------------------------------------------------------
-# Port buffers
+# Scan chains and port buffers
 # ----------------------------------------------------------------------------
 
+set rows_per_band  4
+set divider_flops  {u_clk_div.div4_q* u_clk_div.count_q*}
+top_stitch_scan_chains $scan_chains $rows_per_band u_lane0 $divider_flops
+top_buffer_scan_enable $scan_enable_fanout $scan_enable_buffer
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_connect
 
@@ -178,6 +186,7 @@ set count(taps)    0
 set count(flops)   0
 set count(buffers) 0
 set count(ports)   0
+set count(scan_en) 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
@@ -185,11 +194,12 @@ foreach inst [$block getInsts] {
   incr count(cells)
   set name [$master getName]
   if {$name eq $tap_cell}            { incr count(taps) }
-  if {[string match DFF* $name] || [string match SDF* $name]} { incr count(flops) }
+  if {[string match SDF* $name]} { incr count(flops) }
   if {[string match BUF* $name] || [string match HB* $name]} { incr count(buffers) }
   if {[string match {input*} [$inst getName]] || [string match {output*} [$inst getName]]} {
     incr count(ports)
   }
+  if {[string match scan_en_buffer* [$inst getName]]} { incr count(scan_en) }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set used [expr {100.0 * $cell_area / $core_area}]
@@ -202,9 +212,10 @@ puts $report [format "%-28s %.3f x %.3f um" "core" \
 puts $report [format "%-28s %.1f %%" "utilization" $used]
 puts $report [format "%-28s %d" "standard cells" $count(cells)]
 puts $report [format "%-28s %d" "  taps and endcaps" $count(taps)]
-puts $report [format "%-28s %d" "  flops" $count(flops)]
+puts $report [format "%-28s %d" "  scan flops" $count(flops)]
 puts $report [format "%-28s %d" "  buffers" $count(buffers)]
 puts $report [format "%-28s %d" "    port buffers" $count(ports)]
+puts $report [format "%-28s %d" "    scan_en tree" $count(scan_en)]
 puts $report [format "%-28s %d" "lanes and SRAMs" [llength $macros]]
 puts $report ""
 puts $report [format "%-12s %10s %12s %10s" clock "WNS (ps)" "TNS (ps)" failing]

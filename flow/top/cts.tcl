@@ -1,0 +1,510 @@
+# ============================================================================
+# cts.tcl : top clock tree, lane trunk, SRAM clocks, repair
+# ============================================================================
+
+source [file join [file dirname [info script]] .. config.tcl]
+set_thread_count $threads
+
+set build_dir  [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bcm_top"}]
+set func_sdc   [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/bcm_top_func.sdc"}]
+set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/bcm_lane/views"}]
+
+define_corners {*}$corner_names
+read_libs $top_macros $corner_names
+foreach corner $corner_names {
+  read_liberty -corner $corner $lane_views/bcm_lane_$corner.lib
+}
+read_db $build_dir/place.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+proc dbu {value} { return [expr {round($value * $::dbu)}] }
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set_timing_derate -late  [expr {1.0 + $ocv_derate}]
+read_sdc $func_sdc
+
+source $platform_dir/setRC.tcl
+# The platform prices clock wires as M2; the tree runs on M4 to M7.
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers(top) -clock $clock_layers(top)
+
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+
+set root_mux [$block findInst u_root_mux.u_clk_ao]
+set root_net [[$root_mux findITerm Y] getNet]
+set lanes {}
+foreach index {0 1 2 3} { lappend lanes [$block findInst u_lane$index] }
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $top_macros} { lappend srams $inst }
+}
+
+# The root mux stands in the lane 2 to lane 3 channel under the clk_root
+# pin, where the trunk starts, at a size that the repairs keep.
+set clock_port [[$block findBTerm clk_root] getBBox]
+set channel_23 [expr {([[[lindex $lanes 2] getBBox] yMax] + [[[lindex $lanes 3] getBBox] yMin]) / 2}]
+set lane_pin_x [[[[lindex $lanes 3] findITerm clk_root] getBBox] xCenter]
+$root_mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
+$root_mux setLocation [$clock_port xCenter] $channel_23
+set_dont_touch [get_cells u_root_mux.u_clk_ao]
+
+# A mux's select inverter stands beside it, or its long wire breaks the slew
+# limit at the mux in both modes.
+proc move_select_inverter {mux} {
+  foreach pin {A2 B2} {
+    set net [[$mux findITerm $pin] getNet]
+    if {$net eq "NULL"} { continue }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match INV* [[$inst getMaster] getName]]} {
+        $inst setLocation {*}[$mux getLocation]
+      }
+    }
+  }
+}
+move_select_inverter $root_mux
+
+# The lanes' clk_div4 loops stay plain wires.
+set loop_nets {}
+foreach lane $lanes {
+  lappend loop_nets [[[$lane findITerm clk_div4_o] getNet] getName]
+}
+set_cts_config -skip_nets $loop_nets
+
+# ----------------------------------------------------------------------------
+# Lane and SRAM pins off the tree
+# ----------------------------------------------------------------------------
+
+# The builder would put SRAMs and lanes on a macro tree of their own, far
+# from the registers. SRAMs go back on the register tree after it is built,
+# and the lanes get a trunk of their own.
+foreach sram $srams { [$sram findITerm clk] disconnect }
+foreach lane $lanes { [$lane findITerm clk_root] disconnect }
+
+# ----------------------------------------------------------------------------
+# Register tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers \
+  -max_skew 60 -max_slew 70 -apply_ndr root_only
+set_propagated_clock [all_clocks]
+
+# Trunk nets run on the two top layers, whose resistance is a third of
+# M4's, and estimates price them so from the start.
+proc add_buffer {master name input x y {layers ""}} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net  [odb::dbNet_create $block "${name}_net"]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  if {$layers ne ""} { set_net_routing -layers $layers [get_nets "${name}_net"] }
+  return $net
+}
+
+# One strong buffer in the channel above the lanes' clk_root pins feeds the
+# lane branches and the divider, so that the mux sees a single load besides
+# the register tree. A hub one lane further down starts the branches of
+# lanes 0 to 2.
+set lane_driver  BUFx24_ASAP7_75t_L
+set repeater     BUFx16f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set root_box     [[$root_mux findITerm Y] getBBox]
+set root_x       [$root_box xCenter]
+set root_y       [$root_box yCenter]
+set strip_high   [[[lindex $lanes 2] getBBox] yMin]
+set half_channel [dbu [expr {$channel_width(top) / 2}]]
+set channel_s2   [expr {$strip_high - $half_channel}]
+set trunk_layers M6-M7
+set trunk_net    [add_buffer $lane_driver lane_clock_root $root_net $lane_pin_x $channel_23 $trunk_layers]
+set hub_net      [add_buffer $lane_driver lane_clock_hub $trunk_net $lane_pin_x $channel_s2 $trunk_layers]
+
+proc arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {[regexp {\(clk_root \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc mean_register_latency {clock corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} { continue }
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {[regexp "\\([get_name $clock] \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# ----------------------------------------------------------------------------
+# Divider on an early tap
+# ----------------------------------------------------------------------------
+
+# The divided clock passes the divider register and its mux before its own
+# tree, so the divider's registers get a tap of their own off the trunk,
+# ahead of the register tree. They stand with the inverter and the mux at
+# the root of the divided tree, so that its sinks land near the clk_root
+# registers and the crossings keep within the skew.
+set div_mux  [$block findInst u_clk_div.u_div4_mux.u_clk_ao]
+set div_inv  ""
+foreach iterm [[[$div_mux findITerm A1] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} { set div_inv [$iterm getInst] }
+}
+set div_flops {}
+foreach pattern {u_clk_div.div4_q* u_clk_div.count_q*} {
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} { lappend div_flops $inst }
+  }
+}
+set div_root $div_mux
+foreach iterm [[[$div_mux findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+    set div_root [$iterm getInst]
+  }
+}
+set div_place [$div_root getLocation]
+foreach inst [concat $div_flops [list $div_inv $div_mux]] {
+  $inst setLocation {*}$div_place
+}
+move_select_inverter $div_mux
+set div_tap [add_buffer $repeater divider_clock_tap $trunk_net {*}$div_place]
+foreach flop $div_flops {
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect $div_tap
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ----------------------------------------------------------------------------
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Register that drives a pin, through buffers and inverters at most.
+proc source_register {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match SDF* $name]} { return $inst }
+    if {![string match BUF* $name] && ![string match INV* $name] && ![string match HB* $name]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Each SRAM is clocked from the net one stage ahead of the leaf that clocks
+# most of its input registers, so that it captures before they launch. Only
+# buffers lie between that net and the SRAM's own clock in the netlist.
+set sram_nets {}
+foreach sram $srams {
+  set votes {}
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    if {![regexp {^(addr_in|ce_in|we_in|wd_in|w_mask_in)} [[$iterm getMTerm] getName]]} { continue }
+    set flop [source_register $iterm]
+    if {$flop eq ""} { continue }
+    dict incr votes [[[$flop findITerm CLK] getNet] getName]
+  }
+  set target $root_net
+  if {[dict size $votes] > 0} {
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set leaf_driver [driver_of [$block findNet $best]]
+    if {$leaf_driver ne ""} {
+      set leaf [$leaf_driver getInst]
+      set master_name [[$leaf getMaster] getName]
+      if {[string match BUF* $master_name]} {
+        set target [[$leaf findITerm A] getNet]
+      } elseif {[string match ICG* $master_name]} {
+        set target [[$leaf findITerm CLK] getNet]
+      }
+    }
+  }
+  # A buffer of its own keeps the SRAM's clock load off the register leaves.
+  set pin_box [[$sram findITerm clk] getBBox]
+  set index [llength $sram_nets]
+  set net [add_buffer BUFx8_ASAP7_75t_L sram_clock_$index $target [$pin_box xCenter] [$pin_box yCenter]]
+  [$sram findITerm clk] connect $net
+  lappend sram_nets [list [$sram getName] [$target getName]]
+}
+foreach pair $sram_nets { puts [format "  SRAM clock %-50s on %s" {*}$pair] }
+
+# ----------------------------------------------------------------------------
+# Lane trunk
+# ----------------------------------------------------------------------------
+
+# Clock latency inside the lane, from its timing view.
+proc lane_insertion {lib_file} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set at [string first {pin("clk_root")} $text]
+  if {$at < 0} { utl::error FLW 80 "no clk_root pin in $lib_file" }
+  set text [string range $text $at [expr {$at + 20000}]]
+  # A table over the input slew gives its first, sharpest entry.
+  if {[regexp {max_clock_tree_path;\s*cell_rise\([a-z_0-9]*\)\s*\{\s*values\("([0-9.]+)} \
+         [string map {" " ""} $text] -> value]} {
+    return $value
+  }
+  return 0.0
+}
+estimate_parasitics -placement
+set lane_latency [lane_insertion $lane_views/bcm_lane_ss.lib]
+set top_latency  [mean_register_latency [get_clocks clk_root] ss]
+puts [format "Top registers at %.1f ps, lane tree %.1f ps" $top_latency $lane_latency]
+
+set strip_low    [[[lindex $lanes 1] getBBox] yMax]
+set channel_01   [expr {([[[lindex $lanes 0] getBBox] yMax] + [[[lindex $lanes 1] getBBox] yMin]) / 2}]
+set channel_1s   [expr {$strip_low + $half_channel}]
+set strip_middle [expr {($strip_high + $strip_low) / 2}]
+
+# Each lane pin gets a branch of its own: delay buffers where it starts,
+# then repeater stations about 100 um apart, the last of which drives the
+# pin.
+set lane_start(3) $trunk_net
+set lane_hops(3)  [list $channel_23]
+set lane_start(2) $hub_net
+set lane_hops(2)  [list $channel_s2]
+set lane_start(1) $hub_net
+set lane_hops(1)  [list $strip_middle $channel_1s]
+set lane_start(0) $hub_net
+set lane_hops(0)  [list $strip_middle $channel_1s $channel_01]
+
+proc build_branch {index delays} {
+  global lanes lane_hops lane_start root_x root_y repeater lane_driver delay_buffer block
+  set lane [lindex $lanes $index]
+  set pin  [$lane findITerm clk_root]
+  set pin_x [[$pin getBBox] xCenter]
+  set net $lane_start($index)
+  set start_box [[[driver_of $net] getInst] getBBox]
+  for {set step 0} {$step < $delays} {incr step} {
+    set net [add_buffer $delay_buffer "lane${index}_clock_delay_$step" $net \
+               [$start_box xMin] [$start_box yMin]]
+  }
+  set hops $lane_hops($index)
+  set step 0
+  foreach hop $hops {
+    set master [expr {$step == [llength $hops] - 1 ? $lane_driver : $repeater}]
+    set net [add_buffer $master "lane${index}_clock_$step" $net $pin_x $hop $::trunk_layers]
+    incr step
+  }
+  $pin connect $net
+}
+
+proc remove_branch {index} {
+  set block [ord::get_db_block]
+  set lane [$block findInst u_lane$index]
+  [$lane findITerm clk_root] disconnect
+  foreach inst [$block getInsts] {
+    if {[string match "lane${index}_clock_*" [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+  }
+}
+
+# The lanes are evened out to the latest of them. The top's own tree then
+# waits behind delay buffers at its root only as far as the skew through
+# the hierarchy needs, so that insertion stays as short as the lane's own
+# tree allows; cts.rpt shows both.
+set natural {}
+foreach index {0 1 2 3} { build_branch $index 0 }
+estimate_parasitics -placement
+foreach index {0 1 2 3} { lappend natural [arrival u_lane$index/clk_root ss] }
+set pin_target [tcl::mathfunc::max {*}$natural]
+
+set branch_report {}
+foreach index {0 1 2 3} {
+  set delays 0
+  set pin_arrival [lindex $natural $index]
+  while {$pin_arrival < $pin_target - 15 && $delays < 16} {
+    remove_branch $index
+    incr delays
+    build_branch $index $delays
+    estimate_parasitics -placement
+    set pin_arrival [arrival u_lane$index/clk_root ss]
+  }
+  lappend branch_report [list $index $delays $pin_arrival]
+}
+
+set top_delays 0
+set top_root ""
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} { set top_root $iterm }
+}
+set chain_net $root_net
+set lane_registers [expr {$pin_target + $lane_latency}]
+set hierarchy_skew 100
+while {$top_latency < $lane_registers - $hierarchy_skew + 20 && $top_delays < 24 && $top_root ne ""} {
+  $top_root disconnect
+  set chain_net [add_buffer $delay_buffer "top_clock_delay_$top_delays" $chain_net $root_x $root_y]
+  $top_root connect $chain_net
+  incr top_delays
+  estimate_parasitics -placement
+  set top_latency [mean_register_latency [get_clocks clk_root] ss]
+}
+puts [format "Top tree behind %d delay buffers, registers at %.1f ps, lane registers at %.1f ps" \
+        $top_delays $top_latency $lane_registers]
+
+# The divider's tap follows the top's tree behind the same delay.
+set tap_input [[$block findInst divider_clock_tap] findITerm A]
+$tap_input disconnect
+$tap_input connect $chain_net
+foreach row $branch_report {
+  puts [format "  lane %d: %2d delay buffers, clk_root pin at %.1f ps" {*}$row]
+}
+
+# ----------------------------------------------------------------------------
+# Legalize and repair
+# ----------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+  if {[regexp {^(lane._clock_|lane_clock_root|lane_clock_hub|top_clock_delay_|divider_clock_tap|sram_clock_)} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+  }
+}
+detailed_placement
+global_connect
+
+# The SDC counts the port budgets from the mean register arrival once the
+# tree stands, so it is read again.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Without an arc from clk_root to clk_div4_o in the lane's view, each
+# lane's tap clock starts at that pin with no latency, while the lane's
+# tap registers sit behind its clk_div4_i tree, so every tap bit reads
+# about 100 ps short of hold. Padding that here would cost over 10,000
+# buffers for a miss that the view makes, so the tap pins are left out of
+# hold repair in this session only; the constraints and reports keep them.
+proc has_timing_arcs {lib_file pin} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set at [string first "pin(\"$pin\")" $text]
+  set next [string first "pin(" $text [expr {$at + 5}]]
+  return [expr {$at >= 0 && [string first "timing()" [string range $text $at $next]] >= 0}]
+}
+if {![has_timing_arcs $lane_views/bcm_lane_ss.lib clk_div4_o]} {
+  puts "Lane views without a clk_div4_o arc: tap hold against clk_div4_laneN is not repaired"
+  set_false_path -hold -to [get_pins u_lane*/tap_*]
+}
+
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose -report_file_name $build_dir/cts_check.rpt
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# The divider's registers sit on their early tap on purpose and are shown
+# apart.
+proc clock_row {report clock corner {skip {}}} {
+  set latencies {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} { continue }
+    if {[lsearch -exact $skip [get_full_name [$pin instance]]] >= 0} { continue }
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {[regexp "\\([get_name $clock] \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend latencies $early $late
+    }
+  }
+  if {[llength $latencies] == 0} { return }
+  set low  [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  puts $report [format "%-10s %-4s %8d %10.1f %10.1f %10.1f" [get_name $clock] $corner \
+                  [expr {[llength $latencies] / 2}] $low $high [expr {$high - $low}]]
+}
+
+set report [open $build_dir/cts.rpt w]
+puts $report "Register clock arrival (ps), early and late, derates included"
+puts $report [format "%-10s %-4s %8s %10s %10s %10s" clock corner sinks earliest latest spread]
+set div_names [lmap flop $div_flops { $flop getName }]
+foreach corner $corner_names {
+  clock_row $report [get_clocks clk_root] $corner $div_names
+  clock_row $report [get_clocks clk_div4] $corner
+}
+puts $report ""
+puts $report "Divider registers on the early tap (ps)"
+foreach corner $corner_names {
+  foreach flop $div_flops {
+    set pin [string map {[ \\[ ] \\]} [$flop getName]]/CLK
+    with_output_to_variable text { report_arrival -scene $corner -digits 1 [get_pins $pin] }
+    regexp {\(clk_root \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+    puts $report [format "  %-32s %-4s %8s %8s" [$flop getName] $corner $early $late]
+  }
+}
+puts $report ""
+puts $report "Lane clk_root pins (ps), lane tree from its view: $lane_latency"
+foreach corner $corner_names {
+  foreach index {0 1 2 3} {
+    puts $report [format "  u_lane%d/clk_root %-4s %8.1f" $index $corner [arrival u_lane$index/clk_root $corner]]
+  }
+}
+puts $report ""
+puts $report [format "%-12s %-4s %10s %12s %10s %10s" clock corner "WNS (ps)" "TNS (ps)" failing "hold (ps)"]
+foreach corner $corner_names {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set setup [find_timing_paths -path_group $name -scene $corner -path_delay max \
+                 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    set hold  [find_timing_paths -path_group $name -scene $corner -path_delay min \
+                 -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $setup] == 0} { continue }
+    set worst 1e30
+    set total 0.0
+    set failing 0
+    foreach path $setup {
+      set slack [expr {[$path slack] * 1e12}]
+      set worst [expr {min($worst, $slack)}]
+      if {$slack < 0} { set total [expr {$total + $slack}]; incr failing }
+    }
+    set hold_slack [expr {[llength $hold] ? [[lindex $hold 0] slack] * 1e12 : 0.0}]
+    puts $report [format "%-12s %-4s %10.1f %12.1f %10d %10.1f" $name $corner $worst $total $failing $hold_slack]
+  }
+}
+close $report
+puts [exec cat $build_dir/cts.rpt]
+
+report_checks -path_delay max -scene ss -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -format full_clock_expanded > $build_dir/cts_paths.rpt
+report_checks -path_delay min -scene ff -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -format full_clock_expanded >> $build_dir/cts_paths.rpt
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+
+write_db  $build_dir/cts.odb
+write_def $build_dir/cts.def
