@@ -16,7 +16,7 @@ include tests/tests.mk
 
 LEVELS := bcm_lane bcm_top
 
-.PHONY: all test ci bench mutants early eq-lane-placed signoff clean
+.PHONY: all test ci bench mutants early eq-lane-placed signoff handoff netlist-checks clean
 
 # ----------------------------------------------------------------------------
 # Everything up to placement
@@ -51,12 +51,42 @@ early: lane-place lane-abstract synth-bcm_top
 	signoff run signoff/bcm_top.toml --early build/bcm_top/synth/bcm_top.v --out build/signoff/early_top
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF := build/handoff
+
+define spef_rule
+$(HANDOFF)/$(1).spef: build/$(1)/final/$(1).odb
+	mkdir -p $(HANDOFF)
+	LEVEL=$(1) INPUT_DB=$$< OUTPUT_SPEF=$$@ \
+	  LANE_LEF=build/bcm_lane/views/bcm_lane.lef LANE_LIB=build/bcm_lane/views/bcm_lane_ss.lib \
+	  $$(call PNR_RUN,flow/spef.tcl,$(HANDOFF)/spef_$(1).log) > /dev/null 2>&1 \
+	  || (rm -f $$@; tail -20 $(HANDOFF)/spef_$(1).log; exit 1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call spef_rule,$(level))))
+
+handoff: lane lane-abstract top-gds $(HANDOFF)/bcm_lane.spef $(HANDOFF)/bcm_top.spef
+	mkdir -p $(HANDOFF)
+	cp build/bcm_top/final/bcm_top.gds build/bcm_lane/final/bcm_lane.gds $(HANDOFF)/
+	cp build/bcm_top/final/bcm_top.v build/bcm_lane/final/bcm_lane.v $(HANDOFF)/
+	cp build/bcm_lane/views/bcm_lane.lef build/bcm_lane/views/bcm_lane_*.lib $(HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------------
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
 
-signoff:
+# Own checks that the sign-off command does not make
+netlist-checks: lane top
+	$(MAKE) scan-shift-lane reset-x-lane divider-lane cell-report-lane lane-clocks
+	$(MAKE) scan-shift-top reset-x-top divider-top cell-report-top top-flat
+
+signoff: handoff
 	signoff run signoff/bcm_lane.toml --out build/signoff/bcm_lane
 	signoff run signoff/bcm_top.toml --out build/signoff/bcm_top
+	$(MAKE) netlist-checks
 
 clean:
 	rm -rf build/*
