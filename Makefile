@@ -31,7 +31,7 @@ all: lane-place lane-check top-place
 # The README's test command. Each step fails the run on its own failure.
 test: ci
 
-ci: bench lane-place lane-check eq-lane-placed early
+ci: bench mutants lane-place lane-check eq-lane-placed early
 	@echo "CI: all steps passed"
 
 bench:
