@@ -90,13 +90,42 @@ S4   high     A register read of a lane in srst  The top completes accesses to a
               was never acknowledged and locked  lane in srst itself: reads 0,   srst)
               the register port.                 writes ignored (specification
                                                  3.4).
-S5   high     A reused 5-tuple kept the old next A check with SYN clears its     bench ``table`` (reused
-              sequence, so acknowledgments of    direction's departed bit, and   5-tuple); release model
-              the new connection were granted    its departure loads the new
-              early.                             value (specification 5.2).
+S5   high     A reused 5-tuple kept the old next A check with SYN clears the      bench ``table`` (reused
+              sequence, so acknowledgments of    departed bits of both           5-tuple); release model
+              the new connection were granted    directions, a SYN-ACK needs
+              early.                             equality with the departed SYN,
+                                                 and a departure after the clear
+                                                 loads its value (specification
+                                                 5.2).
 S6   medium   A short later frame overtook a     A head does not start while the bench ``frames`` (long frame
               long earlier one still arriving.   other direction has an earlier  then short frame)
                                                  slot that is incomplete or not
                                                  yet answered (specification
                                                  4.6).
+==== ======== ================================== =============================== ==============================
+
+4. Later findings
+=================
+
+The following table lists the findings made while the design was built and
+checked. Both follow from the table rule of the specification, section 5.2,
+and are still open.
+
+==== ======== ================================== =============================== ==============================
+Id   Severity Failing case                       Fix                             Covered by
+==== ======== ================================== =============================== ==============================
+L1   medium   A server that speaks first (SMTP,  None yet. Departures for pure   bench ``table`` (server speaks
+              SSH). The SYN-ACK's check clears   acknowledgments would end the   first) prints the hold as a
+              the client's departed bit, and the wait but nearly double the      note; found by reasoning and
+              client's pure acknowledgment sends requests at 64-byte frames,     confirmed there
+              no departure, so every server      beyond the banks' capacity
+              segment before the client's first  (specification 5.5). Listed as
+              payload waits for its timeout and  open.
+              holds the server queue's head.
+L2   low      The opening SYN is never checked   None yet. Only a limit on an    found by reasoning; no bench
+              (a gap, a lost frame, or a slot    entry's age would close it.     case
+              discarded by a lane reset) and the Listed as open.
+              SYN-ACK's check is late, so a
+              later acknowledgment is granted on
+              the reused 5-tuple's old entry.
 ==== ======== ================================== =============================== ==============================

@@ -226,6 +226,12 @@ gates take scan_en on their test enable. The scan ports stand in the RTL with
 the chains unconnected (scan_out tied low), and the chains are stitched after
 placement.
 
+The divider's two clock-generating registers (``div2_q``, ``div4_q``) are
+plain flops outside every chain. They are clocked from the clk_root pin ahead
+of the tree, so a chain link out of them would miss hold at the next flop,
+and in shift mode the bypass muxes take them out of the clock paths. They
+are the lane's only registers without scan.
+
 4. Data path of a segment
 =========================
 
@@ -474,6 +480,16 @@ a lost frame or a slot discarded by a lane reset) and the SYN-ACK's check is
 late, a later acknowledgment can still be granted on the old entry. Only a
 limit on the entry's age would close it.
 
+The rule also costs latency where the server speaks first (SMTP, SSH). The
+SYN-ACK's check clears the client's ``dep``, and the client's pure
+acknowledgment sends no departure, so the client direction has not departed
+again until its first payload leaves. Every server segment before that is
+answered hold, leaves by its timeout (``TIMEOUT`` cycles after its first hold
+answer, 320 ns at reset) and holds its queue's head meanwhile. Departures for
+pure acknowledgments would remove the wait, but at 64-byte frames they would
+nearly double the requests and exceed the banks' capacity (section 5.5).
+Both cases are open findings in the design review.
+
 5.3 Bank pipeline
 -----------------
 
@@ -506,6 +522,10 @@ With 64-byte frames at 100GbE line rate a direction offers one frame every
 5.4 clk_root cycles, which needs a check and at most a departure. The eight
 streams therefore offer about 1.5 requests per cycle against a capacity of
 two with four banks.
+
+This figure assumes that the hash spreads the connections evenly over the
+banks. A bank takes one request every two cycles, so streams that all
+address one bank share that rate, and their taps can then lose frames.
 
 5.6 Table clear
 ---------------
