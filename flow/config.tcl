@@ -181,7 +181,7 @@ set clock_wire_layer         M5     ;# clock wires priced as M5, not the platfor
 set clock_max_skew           30     ;# ps, tree skew the builder may not exceed
 set divided_clock_lag        50     ;# ps at SS, divided sinks after clk_root sinks
 set clock_delay_buffer       BUFx4_ASAP7_75t_L
-set divider_cells            {SDFH* SDFHx4_ASAP7_75t_L INVx* INVx4_ASAP7_75t_L \
+set divider_cells            {DFFHQN* DFFHQNx3_ASAP7_75t_L INVx* INVx4_ASAP7_75t_L \
                               AO22* AO22x2_ASAP7_75t_L BUF* BUFx4_ASAP7_75t_L}
 set sram_clock_lead          40     ;# ps, SRAM clock ahead of its input registers
 set sram_clock_reach         40.0   ;# um, search radius for the SRAM clock's tree net
@@ -192,6 +192,7 @@ set sram_clock_reach         40.0   ;# um, search radius for the SRAM clock's tr
 
 set setup_margin             5      ;# ps, kept in hand at the tree for the routes
 set hold_margin              5      ;# ps, above the SDC's 8 ps of uncertainty
+set slew_margin              10     ;# percent of each slew limit, for the routes
 
 # ----------------------------------------------------------------------------
 # Routing

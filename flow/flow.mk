@@ -14,13 +14,14 @@ TOP_DIR  ?= build/bcm_top
 LANE_NETLIST ?= $(LANE_DIR)/synth/bcm_lane.v
 TOP_NETLIST  ?= $(TOP_DIR)/synth/bcm_top.v
 LANE_SDC     ?= constraints/bcm_lane_func.sdc
+LANE_SHIFT_SDC ?= constraints/bcm_lane_shift.sdc
 TOP_SDC      ?= constraints/bcm_top_func.sdc
 
 FLOW_CONFIG := flow/config.tcl
 
 .PHONY: lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final lane-clocks \
         lane-abstract lane-check lane \
-        top-floorplan top-pdn top-place top-cts top-route top-final top-gds top-flat top \
+        top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-gds top-flat top \
         flow-inputs
 
 # ----------------------------------------------------------------------------
@@ -65,9 +66,9 @@ $(LANE_DIR)/place.odb: $(LANE_DIR)/place.inputs
 	  || (rm -f $@; tail -20 $(LANE_DIR)/place.log; exit 1)
 
 # Clock trees and setup repair with both corners, then hold repair one
-# corner at a time, fast first.
-$(LANE_DIR)/cts.inputs: $(LANE_DIR)/place.odb $(LANE_SDC) flow/lane/cts.tcl flow/lane/hold.tcl \
-                        $(FLOW_CONFIG) flow-inputs
+# corner at a time, fast first: the functional mode, then scan shift.
+$(LANE_DIR)/cts.inputs: $(LANE_DIR)/place.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/lane/cts.tcl \
+                        flow/lane/hold.tcl $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
 
 $(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.inputs
@@ -78,10 +79,18 @@ $(LANE_DIR)/cts.odb: $(LANE_DIR)/cts.inputs
 	  SDC=$(LANE_SDC) BUILD_DIR=$(LANE_DIR) \
 	  $(call PNR_RUN,flow/lane/hold.tcl,$(LANE_DIR)/hold_ff.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(LANE_DIR)/hold_ff.log; exit 1)
-	CORNER=ss INPUT_DB=$(LANE_DIR)/cts_hold_ff.odb OUTPUT_DB=$@ OUTPUT_DEF=$(LANE_DIR)/cts.def \
+	CORNER=ss INPUT_DB=$(LANE_DIR)/cts_hold_ff.odb OUTPUT_DB=$(LANE_DIR)/cts_hold_ss.odb \
 	  SDC=$(LANE_SDC) BUILD_DIR=$(LANE_DIR) \
 	  $(call PNR_RUN,flow/lane/hold.tcl,$(LANE_DIR)/hold_ss.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(LANE_DIR)/hold_ss.log; exit 1)
+	CORNER=ff INPUT_DB=$(LANE_DIR)/cts_hold_ss.odb OUTPUT_DB=$(LANE_DIR)/cts_shift_ff.odb \
+	  SDC=$(LANE_SHIFT_SDC) BUILD_DIR=$(LANE_DIR) \
+	  $(call PNR_RUN,flow/lane/hold.tcl,$(LANE_DIR)/hold_shift_ff.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(LANE_DIR)/hold_shift_ff.log; exit 1)
+	CORNER=ss INPUT_DB=$(LANE_DIR)/cts_shift_ff.odb OUTPUT_DB=$@ OUTPUT_DEF=$(LANE_DIR)/cts.def \
+	  SDC=$(LANE_SHIFT_SDC) BUILD_DIR=$(LANE_DIR) \
+	  $(call PNR_RUN,flow/lane/hold.tcl,$(LANE_DIR)/hold_shift_ss.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(LANE_DIR)/hold_shift_ss.log; exit 1)
 
 $(LANE_DIR)/route.inputs: $(LANE_DIR)/cts.odb $(LANE_SDC) flow/lane/route.tcl $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
@@ -95,14 +104,27 @@ $(LANE_DIR)/route.odb: $(LANE_DIR)/route.inputs
 # the final stage takes it in place of route.odb.
 LANE_ROUTED := $(if $(wildcard flow/lane/eco.tcl),$(LANE_DIR)/eco.odb,$(LANE_DIR)/route.odb)
 
-$(LANE_DIR)/eco.inputs: $(LANE_DIR)/route.odb $(LANE_SDC) $(wildcard flow/lane/eco.tcl) \
-                        $(FLOW_CONFIG) flow-inputs
+$(LANE_DIR)/eco.inputs: $(LANE_DIR)/route.odb $(LANE_SDC) $(LANE_SHIFT_SDC) \
+                        $(wildcard flow/lane/eco.tcl) $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
 
+# Hold on the routed wires, one session a corner and mode, fast first. Each
+# round routes its buffers and extracts the wires for the next.
+LANE_ECO_ROUNDS := func:ff:$(LANE_SDC) shift:ff:$(LANE_SHIFT_SDC) \
+                   func:ss:$(LANE_SDC) shift:ss:$(LANE_SHIFT_SDC)
+
 $(LANE_DIR)/eco.odb: $(LANE_DIR)/eco.inputs
-	SDC=$(LANE_SDC) BUILD_DIR=$(LANE_DIR) \
-	  $(call PNR_RUN,flow/lane/eco.tcl,$(LANE_DIR)/eco.log) > /dev/null 2>&1 \
-	  || (rm -f $@; tail -20 $(LANE_DIR)/eco.log; exit 1)
+	@db=$(LANE_DIR)/route.odb; spef=$(LANE_DIR)/route.spef; \
+	for round in $(LANE_ECO_ROUNDS); do \
+	  mode=$${round%%:*}; rest=$${round#*:}; corner=$${rest%%:*}; sdc=$${rest#*:}; \
+	  out=$(LANE_DIR)/eco_$${mode}_$${corner}; \
+	  echo "ECO round $$mode $$corner"; \
+	  CORNER=$$corner SDC=$$sdc INPUT_DB=$$db INPUT_SPEF=$$spef OUTPUT_DB=$$out.odb \
+	    OUTPUT_SPEF=$$out.spef BUILD_DIR=$(LANE_DIR) \
+	    $(call PNR_RUN,flow/lane/eco.tcl,$$out.log) > /dev/null 2>&1 \
+	    || { rm -f $@; tail -20 $$out.log; exit 1; }; \
+	  db=$$out.odb; spef=$$out.spef; \
+	done; cp $$db $@
 
 $(LANE_DIR)/final.inputs: $(LANE_ROUTED) flow/lane/final.tcl $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
@@ -214,7 +236,16 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 	  $(call PNR_RUN,flow/top/route.tcl,$(TOP_DIR)/route.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_DIR)/route.log; exit 1)
 
-$(TOP_DIR)/final.inputs: $(TOP_DIR)/route.odb $(LANE_VIEWS) flow/top/final.tcl $(FLOW_CONFIG) flow-inputs
+$(TOP_DIR)/eco.inputs: $(TOP_DIR)/route.odb $(LANE_VIEWS) constraints/bcm_top_shift.sdc flow/top/eco.tcl \
+                       $(FLOW_CONFIG) flow-inputs
+	$(hash_inputs)
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
+	SHIFT_SDC=constraints/bcm_top_shift.sdc LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
+	  $(call PNR_RUN,flow/top/eco.tcl,$(TOP_DIR)/eco.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(TOP_DIR)/eco.log; exit 1)
+
+$(TOP_DIR)/final.inputs: $(TOP_DIR)/eco.odb $(LANE_VIEWS) flow/top/final.tcl $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
 
 $(TOP_DIR)/final/bcm_top.def: $(TOP_DIR)/final.inputs
@@ -247,19 +278,22 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final/bcm_top.def flow/top/picture.tcl
 	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || (tail -20 $(TOP_DIR)/picture.log; exit 1)
 
-# Flat timing of the top with its lanes, from each level's final netlist and
-# sign-off parasitics; fails on any negative slack.
+# Flat timing of the top with its lanes, from the netlist and parasitics of
+# each level's sign-off run (TOP_SIGNOFF, LANE_SIGNOFF); fails on any
+# negative slack.
 top-flat:
-	MODE=func  $(call PNR_RUN,scripts/flat_timing.tcl,$(TOP_DIR)/flat_timing_func.log) > /dev/null 2>&1 \
-	  || { tail -20 $(TOP_DIR)/flat_timing_func.log; exit 1; }
-	MODE=shift $(call PNR_RUN,scripts/flat_timing.tcl,$(TOP_DIR)/flat_timing_shift.log) > /dev/null 2>&1 \
-	  || { tail -20 $(TOP_DIR)/flat_timing_shift.log; exit 1; }
+	status=0; \
+	for mode in func shift; do \
+	  MODE=$$mode $(call PNR_RUN,scripts/flat_timing.tcl,$(TOP_DIR)/flat_timing_$$mode.log) > /dev/null 2>&1 \
+	    || { tail -12 $(TOP_DIR)/flat_timing_$$mode.log; status=1; }; \
+	done; exit $$status
 
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn:       $(TOP_DIR)/pdn.odb
 top-place:     $(TOP_DIR)/place.odb
 top-cts:       $(TOP_DIR)/cts.odb
 top-route:     $(TOP_DIR)/route.odb
+top-eco:       $(TOP_DIR)/eco.odb
 top-final:     $(TOP_DIR)/final/bcm_top.def $(TOP_DIR)/final.png
 top-gds:       $(TOP_DIR)/final/bcm_top.gds
 top:           top-final

@@ -266,8 +266,22 @@ foreach inst [$block getInsts] {
     lappend plain $inst
   }
 }
-record scan:swapped [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
-  "[llength $flops] scan flops, [llength $plain] registers without scan"
+# Only the divider's clock-generating registers may stay plain flops
+# (specification section 3.5), and no more of them than the divider has.
+set non_scan_registers {u_clk_div.*}
+set non_scan_limit     2
+set divider {}
+set others  {}
+foreach inst $plain {
+  set allowed 0
+  foreach pattern $non_scan_registers {
+    if {[string match $pattern [$inst getName]]} { set allowed 1 }
+  }
+  if {$allowed} { lappend divider $inst } else { lappend others $inst }
+}
+record scan:swapped [expr {[llength $others] == 0 && [llength $divider] <= $non_scan_limit \
+                             && [llength $flops] > 0}] \
+  "[llength $flops] scan flops, [llength $divider] divider registers without scan, [llength $others] others without scan"
 record setting:chains [expr {$scan_chains == $target_chains}] "flow stitches $scan_chains chains"
 
 # A chain is followed from scan_in[k] through SI and QN to scan_out[k]; a

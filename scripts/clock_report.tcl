@@ -72,9 +72,10 @@ proc clock_pin_of {name} {
 # Insertion and skew
 # ----------------------------------------------------------------------------
 
-# Clock gates and the divider's registers are no sinks of the tree, as in
-# sign-off's own count. The registers are found behind the generated clocks'
-# source pins.
+# Clock gates, SRAMs and the divider's registers are no sinks of the tree, as
+# in sign-off's own count. The registers are found behind the generated
+# clocks' source pins. The SRAMs are clocked early on purpose, for their
+# input hold.
 set divider_pins {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -93,11 +94,20 @@ proc is_divider {pin} {
   return 0
 }
 
+# The timer also lists clk_div2's registers under clk_root, whose arrival
+# reaches them through the divider register. They are that clock's sinks, not
+# the clk_root tree's, and are counted there alone.
 set divided {clk_div2 clk_div4_i}
+set divided_sinks [dict create]
+foreach pin [all_registers -clock [get_clocks $divided] -edge_triggered -clock_pins] {
+  dict set divided_sinks [get_full_name $pin] 1
+}
 foreach clock [concat clk_root $divided] {
   set pins {}
   foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    if {![is_divider $pin]} { lappend pins $pin }
+    if {[is_divider $pin] || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { continue }
+    if {$clock eq "clk_root" && [dict exists $divided_sinks [get_full_name $pin]]} { continue }
+    lappend pins $pin
   }
   if {[llength $pins] == 0} {
     verdict 0 "$clock: no register clock pins"

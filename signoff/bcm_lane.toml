@@ -5,9 +5,10 @@
 include = "signoff/bcm_lane.limits.toml"
 design  = "designs/bcm_lane.json"
 
-# clk_div4_i is clk_div4 back through the channel, a primary clock in the
-# lane's SDC only so that it can carry the loop as its source latency.
-related_clocks = [["clk_root", "clk_div4_i"]]
+# clk_div4_i is clk_div4 back through the channel, and scan_clk_i scan_clk in
+# shift mode, primary clocks in the lane's SDC only so that they can carry the
+# loop as their source latency.
+related_clocks = [["clk_root", "clk_div4_i"], ["scan_clk", "scan_clk_i"]]
 
 [files]
 synth = "build/bcm_lane/synth/bcm_lane.v"
@@ -24,6 +25,15 @@ sdc  = ["constraints/bcm_lane_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/bcm_lane_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clocks beyond the specification's names
+# ----------------------------------------------------------------------------
+[[timing.clock]]
+name           = "scan_clk_i"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.3]
 
 # ----------------------------------------------------------------------------
 # Port budgets of the lane, derived from the top's in the specification
@@ -71,6 +81,14 @@ load_ff   = 5
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["tbl_rsp_c_data[1]", "tbl_rsp_s_data[1]"]
+reason = "the response's kind bit, which the lane's logic does not use; the port keeps the table interface whole"
 
 # ----------------------------------------------------------------------------
 # Scan

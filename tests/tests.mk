@@ -26,7 +26,7 @@ TEST_TOP_FILES    := $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) \
 TEST_PHYSICAL     := 'TAPCELL*' 'FILLER*' 'DECAP*'
 
 .PHONY: scan-shift-lane scan-shift-top reset-x-lane reset-x-top divider-lane divider-top \
-        cell-report-lane cell-report-top netlist-tests
+        cell-report-lane cell-report-top floorplan-check-lane netlist-tests
 
 netlist-tests: scan-shift-lane reset-x-lane divider-lane cell-report-lane \
                scan-shift-top reset-x-top divider-top cell-report-top
@@ -147,6 +147,19 @@ cell-report-top:
 	$(call cell_report,top,$(TEST_TOP_DEF),cell_report_top,REPORT_LANE_COUNTS=$(TEST_DIR)/cell_report_top/lane/counts.txt)
 
 # ----------------------------------------------------------------------------
+# Floorplan and scan targets of the placed lane
+# ----------------------------------------------------------------------------
+
+floorplan-check-lane:
+	$(call require_inputs,$(TEST_LANE_DEF),$@)
+	@mkdir -p $(TEST_DIR)/floorplan_check_lane
+	CHECK_DEF=$(TEST_LANE_DEF) \
+	  $(call PNR_RUN,scripts/check_floorplan.tcl,$(TEST_DIR)/floorplan_check_lane/check.log) > /dev/null 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(TEST_DIR)/floorplan_check_lane/check.log; \
+	  if [ $$status -ne 0 ]; then echo "$@: FAIL (exit $$status)"; exit 1; fi; \
+	  echo "$@: PASS"
+
+# ----------------------------------------------------------------------------
 # Faulty inputs
 # ----------------------------------------------------------------------------
 
@@ -176,6 +189,12 @@ $(CASE_DIR)/lane_slvt_upsized.def: $(TEST_LANE_DEF)
 	@mkdir -p $(dir $@)
 	sed -e '/TAPCELL/!s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /g' -e 's/ INVx1_ASAP7_75t_SL / INVx11_ASAP7_75t_SL /g' $< > $@
 
+# The divider's div4 register renamed out of the divider, so that it is a
+# register without scan where none may be
+$(CASE_DIR)/lane_plain_flop.def: $(TEST_LANE_DEF)
+	@mkdir -p $(dir $@)
+	sed -e 's/u_clk_div\.div4_q/u_moved_div4_q/g' $< > $@
+
 # A check that passes on its faulty input, or fails without the expected
 # report, fails this target. Arguments: target, variables, report, log name
 define expect_failure
@@ -193,7 +212,8 @@ endef
 
 .PHONY: check-selftest
 check-selftest: $(CASE_DIR)/lane_links_swapped.v $(CASE_DIR)/lane_si_cut.v $(CASE_DIR)/lane_tvalid_cut.v \
-                $(CASE_DIR)/lane_dividers_swapped.v $(CASE_DIR)/lane_slvt_upsized.def
+                $(CASE_DIR)/lane_dividers_swapped.v $(CASE_DIR)/lane_slvt_upsized.def \
+                $(CASE_DIR)/lane_plain_flop.def
 	@mkdir -p $(TEST_DIR)/selftest
 	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_lane --plusargs $(TEST_DIR)/selftest/good_chains.f \
 	    $(TEST_LANE_NETLIST) > /dev/null
@@ -204,4 +224,5 @@ check-selftest: $(CASE_DIR)/lane_links_swapped.v $(CASE_DIR)/lane_si_cut.v $(CAS
 	$(call expect_failure,reset-x-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_tvalid_cut.v,^  out_tvalid .* FAIL$$,tvalid_cut)
 	$(call expect_failure,divider-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_dividers_swapped.v,clk_div(2|4_o) is,dividers_swapped)
 	$(call expect_failure,cell-report-lane,TEST_LANE_DEF=$(CASE_DIR)/lane_slvt_upsized.def,^FAIL (vt|util),slvt_upsized)
+	$(call expect_failure,floorplan-check-lane,TEST_LANE_DEF=$(CASE_DIR)/lane_plain_flop.def,^FAIL scan:swapped,plain_flop)
 	@echo "check-selftest: PASS, every check failed on its faulty input"

@@ -62,8 +62,29 @@ foreach clock [all_clocks] {
     }
   }
 }
+
+# The bypass muxes' clk_root inputs stay on the pin as well. On the tree they
+# would make every divided sink a whole clk_root insertion late in shift mode,
+# where the muxes pass clk_root, and the shift paths into the divided domains
+# would need hold buffers by the thousand.
+set bypass_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[string first / [get_full_name $source]] < 0} { continue }
+    foreach iterm [[[sta::sta_to_db_pin $source] getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq $root_net && $iterm ni $bypass_pins} {
+        lappend bypass_pins $iterm
+      }
+    }
+  }
+}
+
 foreach iterm $divider_pins {
   puts "divider register [[$iterm getInst] getName] on the clk_root pin"
+  $iterm disconnect
+}
+foreach iterm $bypass_pins {
+  puts "bypass mux [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on the clk_root pin"
   $iterm disconnect
 }
 
@@ -118,7 +139,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -useful_skew 0 -apply_ndr half -no_tree_balance
 report_cts -out_file $build_dir/cts_tree.rpt
 
-foreach iterm $divider_pins {
+foreach iterm [concat $divider_pins $bypass_pins] {
   $iterm connect $root_net
 }
 
@@ -141,9 +162,22 @@ proc rise_arrival {pin} {
   return ""
 }
 
-# Mean latency at SS over about 400 of the clock's register pins
-proc mean_latency {clock} {
+# Mean latency at SS over about 400 of the clock's register pins. The timer
+# lists clk_div2's registers under clk_root too, behind the divider register,
+# so the registers of the clocks named in others are left out.
+proc mean_latency {clock {others {}}} {
   set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+  if {[llength $others] > 0} {
+    set skip [dict create]
+    foreach pin [all_registers -clock [get_clocks $others] -edge_triggered -clock_pins] {
+      dict set skip [get_full_name $pin] 1
+    }
+    set kept {}
+    foreach pin $pins {
+      if {![dict exists $skip [get_full_name $pin]]} { lappend kept $pin }
+    }
+    set pins $kept
+  }
   set step [expr {max(1, [llength $pins] / 400)}]
   set sum 0.0
   set count 0
@@ -180,7 +214,7 @@ proc root_input {clock} {
   error "no root buffer on [get_full_name $net]"
 }
 
-set root_mean [mean_latency clk_root]
+set root_mean [mean_latency clk_root {clk_div2 clk_div4_i}]
 set div2_mean [mean_latency clk_div2]
 set tap_mean  [mean_latency clk_div4_i]
 puts [format "Tree latency at SS before insertion: clk_root %.1f, clk_div2 %.1f, clk_div4_i %.1f ps" \
@@ -204,6 +238,10 @@ foreach {clock mean} [list clk_div2 $div2_mean clk_div4_i $tap_mean \
 # Each SRAM takes the tree net, within reach of its clock pin, whose arrival
 # is closest to the lead before the mean of the registers that drive its
 # inputs. The lead gives the SRAM's 50 ps of input hold.
+# An SRAM's clock pin loads as much as fifty flops, so each net takes one
+# SRAM at most and its driver is made a strong buffer. Two SRAMs on one BUFx4
+# held the branch below it back by 100 ps.
+set sram_clock_nets {}
 foreach {inst root_net} $sram_clocks {
   set clock_pin [$inst findITerm clk]
   lassign [$clock_pin getAvgXY] found x y
@@ -230,6 +268,7 @@ foreach {inst root_net} $sram_clocks {
     if {hypot([$box xCenter] - $x, [$box yCenter] - $y) / $dbu > $sram_clock_reach} { continue }
     set output [get_pins [$buffer getName]/Y]
     if {![sta::is_clock $output]} { continue }
+    if {[[$buffer findITerm Y] getNet] in $sram_clock_nets} { continue }
     set time [rise_arrival $output]
     if {$time eq ""} { continue }
     set gap [expr {abs($time - $target)}]
@@ -257,6 +296,18 @@ foreach {inst root_net} $sram_clocks {
     set best_time 0
   }
   $clock_pin connect $best
+  if {$best ne $root_net} {
+    lappend sram_clock_nets $best
+    foreach iterm [$best getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set driver [$iterm getInst]
+      if {[lsearch -exact [concat $clock_root_buffer [lrange $clock_buffers end end]] \
+             [[$driver getMaster] getName]] < 0} {
+        puts "  [$driver getName]: [[$driver getMaster] getName] -> [lindex $clock_buffers end]"
+        $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffers end]]
+      }
+    }
+  }
   puts [format "SRAM %s: inputs from %d registers at %.1f ps, clock on %s at %.1f ps" \
           [$inst getName] [llength $arrivals] [expr {$target + $sram_clock_lead}] [$best getName] $best_time]
 }
@@ -267,7 +318,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [format "Tree latency at SS: clk_root %.1f, clk_div2 %.1f, clk_div4_i %.1f ps" \
-        [mean_latency clk_root] [mean_latency clk_div2] [mean_latency clk_div4_i]]
+        [mean_latency clk_root {clk_div2 clk_div4_i}] [mean_latency clk_div2] [mean_latency clk_div4_i]]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -276,7 +327,13 @@ puts [format "Tree latency at SS: clk_root %.1f, clk_div2 %.1f, clk_div4_i %.1f 
 report_stage_slack $build_dir/cts_before_repair.rpt
 # Hold is repaired one corner at a time by hold.tcl, because the tap clock's
 # loop takes the session's first corner.
-repair_design
+
+# The tree builder and timing repair move clock gates away from the scan_en
+# buffers placed for them, and repair_design passes a net under case analysis
+# by, so the case on scan_en is lifted while it runs.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/cts_check.rpt

@@ -1,5 +1,5 @@
 # ============================================================================
-# hold.tcl : lane hold repair at one corner
+# hold.tcl : lane hold repair at one corner and mode
 # ============================================================================
 
 source [file join [file dirname [info script]] .. config.tcl]
@@ -10,9 +10,11 @@ set sdc_file  [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/bcm_l
 set corner    $::env(CORNER)
 set input     $::env(INPUT_DB)
 set output    $::env(OUTPUT_DB)
+set label     [file rootname [file tail $sdc_file]]_$corner
 
 # One corner a session: the SDC measures the tap clock's loop at it, and the
-# loop is shorter at FF than at SS.
+# loop is shorter at FF than at SS. The mode is the SDC's, so the shift
+# sessions load the shift SDC.
 read_libs $lane_macros $corner
 read_db $input
 
@@ -29,12 +31,12 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts [format "Tap clock loop at %s: %.1f ps" $corner $loop_latency]
+puts [format "Tap clock loop at %s (%s): %.1f ps" $corner [file tail $sdc_file] $loop_latency]
 
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-check_placement -verbose -report_file_name $build_dir/hold_${corner}_check.rpt
+check_placement -verbose -report_file_name $build_dir/hold_${label}_check.rpt
 estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max

@@ -53,7 +53,7 @@ set_routing_layers -signal $routing_layers(lane) -clock $clock_layers(lane)
 # Scan swap and first placement
 # ----------------------------------------------------------------------------
 
-swap_scan_flops
+swap_scan_flops [divider_registers]
 global_connect
 
 global_placement -timing_driven -density $place_density(lane)

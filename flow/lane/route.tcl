@@ -39,6 +39,13 @@ report_stage_slack $build_dir/route_global.rpt
 # Setup only: hold was repaired at each corner after the tree, and the
 # tap clock's loop is that of the session's first corner.
 repair_timing -setup -setup_margin 0
+
+# Setup repair moves and resizes cells, clock gates too, so slews are
+# repaired again on the routes. The case on scan_en is lifted for it, as
+# after the tree, and a tenth of each limit is kept for the extracted wires.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/route_check.rpt
 global_route -congestion_report_file $build_dir/route_congestion.rpt
@@ -58,6 +65,7 @@ write_db  $build_dir/route.odb
 write_def $build_dir/route.def
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
 report_stage_slack $build_dir/route.rpt
 report_checks -path_delay max -scene ss -group_path_count 5 -endpoint_path_count 1 \
   -format full_clock > $build_dir/route_paths.rpt

@@ -26,7 +26,29 @@ proc is_register {master_name} {
 # Swap
 # ----------------------------------------------------------------------------
 
-proc swap_scan_flops {} {
+# The divider's clock-generating registers stay plain flops, outside every
+# chain. They are clocked from the clk_root pin ahead of the tree, so a scan
+# link out of them would miss hold at every later flop, and in shift mode the
+# bypass muxes take them out of the clock paths anyway. They are the lane's
+# only non-scan flops. The SDC must be read, since they are found behind the
+# generated clocks' source pins.
+proc divider_registers {} {
+  set found {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[string first / [get_full_name $source]] < 0} { continue }
+      foreach start [get_fanin -to $source -startpoints_only] {
+        if {[string match */CLK [get_full_name $start]]} {
+          set name [[[sta::sta_to_db_pin $start] getInst] getName]
+          if {$name ni $found} { lappend found $name }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc swap_scan_flops {{keep {}}} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
   set swapped 0
@@ -34,6 +56,10 @@ proc swap_scan_flops {} {
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![is_register $master_name] || [string match SDF* $master_name]} { continue }
+    if {[$inst getName] in $keep} {
+      puts "  non-scan flop [$inst getName] ($master_name)"
+      continue
+    }
     set scan_name [scan_master_of $master_name]
     if {$scan_name eq ""} {
       lappend refused "[$inst getName] ($master_name)"
@@ -245,6 +271,23 @@ proc stitch_scan_chains {chains} {
 # Sinks are cut into groups of at most fanout along a serpentine over
 # columns, each group gets a buffer at its centre, and the buffers are
 # grouped again until the port drives at most fanout of them.
+# Loads of a net behind buffers and inverters, each with its polarity
+proc enable_loads {net inverted loads_var buffers_var} {
+  upvar $loads_var loads $buffers_var buffers
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master_name]} {
+      lappend buffers $inst
+      enable_loads [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master_name]}] \
+        loads buffers
+    } else {
+      lappend loads [list $iterm $inverted]
+    }
+  }
+}
+
 proc buffer_scan_enable {fanout buffer_name} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_name]
@@ -258,8 +301,32 @@ proc buffer_scan_enable {fanout buffer_name} {
       lappend sinks $se
     }
   }
-  foreach iterm [$root getITerms] {
-    if {[lsearch -exact $sinks $iterm] < 0} { lappend sinks $iterm }
+
+  # Timing-driven placement has already buffered the clock gates' SE pins,
+  # and no later repair mends that net while scan_en is under case analysis.
+  # Those buffers are removed, so that every SE pin hangs on this tree.
+  set loads {}
+  set buffers {}
+  enable_loads $root 0 loads buffers
+  foreach load $loads {
+    lassign $load iterm inverted
+    if {$inverted} {
+      utl::error FLW 24 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
+    }
+    if {[lsearch -exact $sinks $iterm] < 0} {
+      $iterm disconnect
+      lappend sinks $iterm
+    }
+  }
+  foreach inst $buffers {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  if {[llength $buffers] > 0} {
+    puts "scan_en: [llength $buffers] placement buffers removed ahead of the tree"
   }
 
   set level 0
