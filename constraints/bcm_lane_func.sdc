@@ -129,7 +129,16 @@ set tap_clock [at_mean_arrival clk_div4_i]
 set tap_ports [get_ports {tap_c_* tap_s_*}]
 
 set_input_delay {*}$tap_clock -max 2600 $tap_ports
-set_input_delay {*}$tap_clock -min 0    $tap_ports
+# The top sees the lane through its timing view, whose registers are the
+# clk_div4_i pin, so the tap hold must also hold from the pin's own edge.
+# The minimum delay therefore counts back from the mean to the pin by the
+# lane's tap tree, which makes the view's tap hold arcs about zero.
+# With several corners loaded, the session's first one, as for the loop.
+if {[catch {mean_clock_arrival clk_div4_i} tap_mean]} {
+    set tap_mean [mean_clock_arrival clk_div4_i [[lindex [sta::scenes] 0] name]]
+}
+set tap_tree [expr {$tap_mean - $loop_latency}]
+set_input_delay {*}$tap_clock -min [expr {-max(0.0, $tap_tree)}] $tap_ports
 
 # ----------------------------------------------------------------------------
 # Output stream (east, clk_root)

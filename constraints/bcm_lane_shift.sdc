@@ -115,7 +115,14 @@ set data_in    [delete_from_list $data_in [get_ports {scan_mode scan_en}]]
 set data_in    [delete_from_list $data_in $tap_ports]
 
 set_input_delay  {*}$tap_clock  -max 5000 $tap_ports
-set_input_delay  {*}$tap_clock  -min 0    $tap_ports
+# As in the functional mode, the tap hold also holds from the clk_div4_i
+# pin's own edge, which the top's view of the lane takes as the register.
+# With several corners loaded, the session's first one, as for the loop.
+if {[catch {mean_clock_arrival scan_clk_i} tap_mean]} {
+    set tap_mean [mean_clock_arrival scan_clk_i [[lindex [sta::scenes] 0] name]]
+}
+set tap_tree [expr {$tap_mean - $loop_latency}]
+set_input_delay  {*}$tap_clock  -min [expr {-max(0.0, $tap_tree)}] $tap_ports
 set data_out   [delete_from_list [all_outputs] [get_ports clk_div4_o]]
 
 set_input_delay  {*}$scan_clock -max 5000 $data_in

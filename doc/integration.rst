@@ -31,6 +31,14 @@ SPEF              parasitics of both levels at each corner
 SDC               func and shift constraints of both levels
 ================= ====================================================
 
+The lane's Liberty views are written one corner a session. Each holds an
+added clock-to-output arc from clk_root to clk_div4_o, with the delay and
+slew measured on the routed lane, because the timing model leaves that arc
+out and the top's generated clocks on clk_div4_o would otherwise start with
+no latency. The tap inputs are repaired for hold from the clk_div4_i pin's
+edge as well as from the tap registers' mean arrival, so that the view's tap
+hold arcs stay near zero at the top.
+
 3. Clocks
 =========
 

@@ -227,10 +227,10 @@ the chains unconnected (scan_out tied low), and the chains are stitched after
 placement.
 
 The divider's two clock-generating registers (``div2_q``, ``div4_q``) are
-plain flops outside every chain. They are clocked from the clk_root pin ahead
-of the tree, so a chain link out of them would miss hold at the next flop,
-and in shift mode the bypass muxes take them out of the clock paths. They
-are the lane's only registers without scan.
+plain flops outside every chain. They are clocked by one buffer of their own
+behind the clk_root pin, ahead of the tree, so a chain link out of them would
+miss hold at the next flop, and in shift mode the bypass muxes take them
+out of the clock paths. They are the lane's only registers without scan.
 
 4. Data path of a segment
 =========================

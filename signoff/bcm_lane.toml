@@ -35,6 +35,14 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.3]
 
+# The divider's registers are clocked from the clk_root pin ahead of the
+# tree, so that the divided trees start early and end beside the clk_root
+# sinks; div4_q drives clk_div4_o, whose port timing counts from the tap
+# loop, not from the mean arrival
+[[timing.offset]]
+name   = ["u_clk_div.div4_q*", "u_clk_div.g_div2.div2_q*"]
+reason = "the divider's clock-generating registers are clocked ahead of the tree on purpose (specification 3.5); clk_div4_o is a forwarded clock, timed through the loop"
+
 # ----------------------------------------------------------------------------
 # Port budgets of the lane, derived from the top's in the specification
 # ----------------------------------------------------------------------------

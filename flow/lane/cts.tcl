@@ -139,8 +139,27 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -useful_skew 0 -apply_ndr half -no_tree_balance
 report_cts -out_file $build_dir/cts_tree.rpt
 
+# The divider registers and the bypass muxes hang on one buffer of their own
+# beside them, behind the pin. On the pin itself they load the port's driver,
+# whose slew at their clock pins broke the clock-pin limit.
+set divider_clock_buffer BUFx12f_ASAP7_75t_L
+set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $divider_clock_buffer] \
+                      divider_clock_buffer]
+set divider_net [odb::dbNet_create $block divider_clock]
+$divider_net setSigType CLOCK
+[$divider_buffer findITerm A] connect $root_net
+[$divider_buffer findITerm Y] connect $divider_net
+set sum_x 0
+set sum_y 0
+foreach iterm $divider_pins {
+  lassign [$iterm getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+}
+$divider_buffer setLocation [expr {$sum_x / [llength $divider_pins]}] [expr {$sum_y / [llength $divider_pins]}]
+$divider_buffer setPlacementStatus PLACED
 foreach iterm [concat $divider_pins $bypass_pins] {
-  $iterm connect $root_net
+  $iterm connect $divider_net
 }
 
 # ----------------------------------------------------------------------------

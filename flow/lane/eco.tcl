@@ -11,6 +11,8 @@ set corner    $::env(CORNER)
 set input     $::env(INPUT_DB)
 set output    $::env(OUTPUT_DB)
 set label     [file rootname [file tail $sdc_file]]_$corner
+set mode      $::env(MODE)
+set scan_enable_case [expr {$mode eq "shift" ? 1 : 0}]
 
 # The hold repair after the tree timed estimated wires. This round times the
 # routed ones, from the parasitics that the previous round or the routing
@@ -24,6 +26,9 @@ set_timing_derate -late  [expr {1.0 + $ocv_derate}]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
+# The tap inputs need over 100 ps of hold each; a delay cell gives that in
+# three cells instead of eight buffers.
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
 set_routing_layers -signal $routing_layers(lane) -clock $clock_layers(lane)
 set_signoff_parts -noise_cures 0
 
@@ -51,7 +56,13 @@ foreach inst [$block getInsts] {
 }
 set cells_before [llength [$block getInsts]]
 
+# Hold buffers load the flops' outputs, and the routed scan_en tree is
+# slower than its estimate, so slews are repaired first in every round, with
+# the case on scan_en lifted as in the routing stage.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis $scan_enable_case [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 foreach inst $locked {

@@ -23,6 +23,9 @@ set_timing_derate -late  [expr {1.0 + $ocv_derate}]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
+# The tap inputs need over 100 ps of hold each; a delay cell gives that in
+# three cells instead of eight buffers.
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
 set_routing_layers -signal $routing_layers(lane) -clock $clock_layers(lane)
 set_signoff_parts -noise_cures 0
 
