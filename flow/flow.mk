@@ -119,7 +119,7 @@ $(LANE_DIR)/eco.odb: $(LANE_DIR)/eco.inputs
 	  mode=$${round%%:*}; rest=$${round#*:}; corner=$${rest%%:*}; sdc=$${rest#*:}; \
 	  out=$(LANE_DIR)/eco_$${mode}_$${corner}; \
 	  echo "ECO round $$mode $$corner"; \
-	  CORNER=$$corner SDC=$$sdc INPUT_DB=$$db INPUT_SPEF=$$spef OUTPUT_DB=$$out.odb \
+	  MODE=$$mode CORNER=$$corner SDC=$$sdc INPUT_DB=$$db INPUT_SPEF=$$spef OUTPUT_DB=$$out.odb \
 	    OUTPUT_SPEF=$$out.spef BUILD_DIR=$(LANE_DIR) \
 	    $(call PNR_RUN,flow/lane/eco.tcl,$$out.log) > /dev/null 2>&1 \
 	    || { rm -f $@; tail -20 $$out.log; exit 1; }; \
@@ -236,14 +236,20 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 	  $(call PNR_RUN,flow/top/route.tcl,$(TOP_DIR)/route.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_DIR)/route.log; exit 1)
 
-$(TOP_DIR)/eco.inputs: $(TOP_DIR)/route.odb $(LANE_VIEWS) constraints/bcm_top_shift.sdc flow/top/eco.tcl \
+$(TOP_DIR)/eco.inputs: $(TOP_DIR)/route.odb $(LANE_VIEWS) $(TOP_SDC) constraints/bcm_top_shift.sdc flow/top/eco.tcl \
                        $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
 
+# Setup on the extracted wires in the functional mode, then hold in shift.
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
-	SHIFT_SDC=constraints/bcm_top_shift.sdc LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
-	  $(call PNR_RUN,flow/top/eco.tcl,$(TOP_DIR)/eco.log) > /dev/null 2>&1 \
-	  || (rm -f $@; tail -20 $(TOP_DIR)/eco.log; exit 1)
+	MODE=func SDC=$(TOP_SDC) INPUT_DB=$(TOP_DIR)/route.odb OUTPUT_DB=$(TOP_DIR)/eco_func.odb \
+	  LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
+	  $(call PNR_RUN,flow/top/eco.tcl,$(TOP_DIR)/eco_func.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(TOP_DIR)/eco_func.log; exit 1)
+	MODE=shift SDC=constraints/bcm_top_shift.sdc INPUT_DB=$(TOP_DIR)/eco_func.odb OUTPUT_DB=$@ \
+	  LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
+	  $(call PNR_RUN,flow/top/eco.tcl,$(TOP_DIR)/eco_shift.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $(TOP_DIR)/eco_shift.log; exit 1)
 
 $(TOP_DIR)/final.inputs: $(TOP_DIR)/eco.odb $(LANE_VIEWS) flow/top/final.tcl $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
@@ -283,10 +289,11 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final/bcm_top.def flow/top/picture.tcl
 # negative slack.
 top-flat:
 	status=0; \
-	for mode in func shift; do \
-	  MODE=$$mode $(call PNR_RUN,scripts/flat_timing.tcl,$(TOP_DIR)/flat_timing_$$mode.log) > /dev/null 2>&1 \
-	    || { tail -12 $(TOP_DIR)/flat_timing_$$mode.log; status=1; }; \
-	done; exit $$status
+	for mode in func shift; do for corner in ss ff; do \
+	  MODE=$$mode CORNER=$$corner \
+	    $(call PNR_RUN,scripts/flat_timing.tcl,$(TOP_DIR)/flat_timing_$${mode}_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -12 $(TOP_DIR)/flat_timing_$${mode}_$$corner.log; status=1; }; \
+	done; done; exit $$status
 
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pdn:       $(TOP_DIR)/pdn.odb

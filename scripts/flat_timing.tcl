@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow config.tcl]
+set_thread_count $threads
 
 proc setting {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
@@ -16,7 +17,8 @@ set top_netlist   $top_signoff/layout/final.v
 set lane_netlist  $lane_signoff/layout/final.v
 set top_spef_dir  $top_signoff/parasitics
 set lane_spef_dir $lane_signoff/parasitics
-set report_file   [setting REPORT        build/bcm_top/flat_timing_$mode.rpt]
+set corner        [setting CORNER        ss]
+set report_file   [setting REPORT        build/bcm_top/flat_timing_${mode}_$corner.rpt]
 set lanes         {u_lane0 u_lane1 u_lane2 u_lane3}
 
 # ----------------------------------------------------------------------------
@@ -28,6 +30,13 @@ set lanes         {u_lane0 u_lane1 u_lane2 u_lane3}
 if {$mode ni {func shift}} {
   error "MODE must be func or shift, not '$mode'"
 }
+
+# One corner a session: with several loaded, a generated clock's latency
+# mixes the corners.
+if {$corner ni $corner_names} {
+  error "CORNER must be one of $corner_names, not '$corner'"
+}
+set corner_names [list $corner]
 set inputs [list $top_netlist $lane_netlist constraints/bcm_top_$mode.sdc]
 foreach corner $corner_names {
   lappend inputs $top_spef_dir/$corner_tag($corner).spef $lane_spef_dir/$corner_tag($corner).spef
@@ -68,7 +77,21 @@ if {$missing > 0} {
 # The top's constraints, with the clocks that the lanes' own constraints
 # make inside each lane, under the lane's name.
 set ::clock_tree_built 1
+
+# The shift constraints start scan_clk again at each lane's clk_div4_o pin,
+# because the lane's view has no path through its bypass. The flat netlist
+# has that path, so those pins are dropped as sources here.
+rename create_clock sdc_create_clock
+proc create_clock {args} {
+  set kept {}
+  foreach object [lindex $args end] {
+    if {![string match u_lane*/clk_div4_o [get_full_name $object]]} { lappend kept $object }
+  }
+  sdc_create_clock {*}[lrange $args 0 end-1] $kept
+}
 read_sdc constraints/bcm_top_$mode.sdc
+rename create_clock ""
+rename sdc_create_clock create_clock
 if {$mode eq "func"} {
   foreach lane $lanes {
     set index [string index $lane end]
@@ -133,6 +156,43 @@ foreach lane $lanes {
       lappend row [format %.1f $slack]
     }
     puts $report [format "%-16s %-4s %12s %12s" $lane $corner {*}$row]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock insertion and skew through the hierarchy
+# ----------------------------------------------------------------------------
+
+# Arrival at every register clock pin of a clock, the lanes' included, as
+# the mean of early and late, from the clk_root port. The limits are the
+# specification's: 600 ps to clk_root sinks, 700 ps to divided sinks, and
+# 100 ps of skew within a domain across the levels.
+set limit(clk_root) 600
+set limit(divided)  700
+set limit(skew)     100
+if {$mode eq "func"} {
+  puts $report ""
+  puts $report [format "%-16s %-4s %7s %10s %10s %10s %8s" clock corner sinks earliest latest mean skew]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+    set values {}
+    foreach pin $pins {
+      set early [get_property $pin arrival_min_rise]
+      set late  [get_property $pin arrival_max_rise]
+      if {$early eq "" || $late eq ""} { continue }
+      lappend values [expr {($early + $late) / 2.0}]
+    }
+    if {[llength $values] == 0} { continue }
+    set values [lsort -real $values]
+    set low  [lindex $values 0]
+    set high [lindex $values end]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set insertion_limit [expr {$name eq "clk_root" ? $limit(clk_root) : $limit(divided)}]
+    set ok [expr {$high <= $insertion_limit && $high - $low <= $limit(skew)}]
+    if {!$ok} { incr failing }
+    puts $report [format "%-16s %-4s %7d %10.1f %10.1f %10.1f %8.1f %s" $name $corner [llength $values] \
+                    $low $high $mean [expr {$high - $low}] [expr {$ok ? "PASS" : "FAIL"}]]
   }
 }
 close $report

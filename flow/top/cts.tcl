@@ -93,21 +93,20 @@ foreach lane $lanes { [$lane findITerm clk_root] disconnect }
 # ----------------------------------------------------------------------------
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers \
-  -max_skew 60 -max_slew 70 -apply_ndr root_only
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers -apply_ndr root_only
 set_propagated_clock [all_clocks]
 
-# Trunk nets run on the two top layers, whose resistance is a third of
-# M4's, and estimates price them so from the start.
-proc add_buffer {master name input x y {layers ""}} {
+# Nets of buffers added by hand are clock nets, so that estimates price
+# them as such and the router keeps them on the clock layers.
+proc add_buffer {master name input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net  [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
-  if {$layers ne ""} { set_net_routing -layers $layers [get_nets "${name}_net"] }
   return $net
 }
 
@@ -124,9 +123,8 @@ set root_y       [$root_box yCenter]
 set strip_high   [[[lindex $lanes 2] getBBox] yMin]
 set half_channel [dbu [expr {$channel_width(top) / 2}]]
 set channel_s2   [expr {$strip_high - $half_channel}]
-set trunk_layers M6-M7
-set trunk_net    [add_buffer $lane_driver lane_clock_root $root_net $lane_pin_x $channel_23 $trunk_layers]
-set hub_net      [add_buffer $lane_driver lane_clock_hub $trunk_net $lane_pin_x $channel_s2 $trunk_layers]
+set trunk_net    [add_buffer $lane_driver lane_clock_root $root_net $lane_pin_x $channel_23]
+set hub_net      [add_buffer $lane_driver lane_clock_hub $trunk_net $lane_pin_x $channel_s2]
 
 proc arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
@@ -305,7 +303,7 @@ proc build_branch {index delays} {
   set step 0
   foreach hop $hops {
     set master [expr {$step == [llength $hops] - 1 ? $lane_driver : $repeater}]
-    set net [add_buffer $master "lane${index}_clock_$step" $net $pin_x $hop $::trunk_layers]
+    set net [add_buffer $master "lane${index}_clock_$step" $net $pin_x $hop]
     incr step
   }
   $pin connect $net
@@ -368,10 +366,27 @@ while {$top_latency < $lane_registers - $hierarchy_skew + 20 && $top_delays < 24
 puts [format "Top tree behind %d delay buffers, registers at %.1f ps, lane registers at %.1f ps" \
         $top_delays $top_latency $lane_registers]
 
-# The divider's tap follows the top's tree behind the same delay.
+# The divider's tap follows the top's tree behind the same delay, and more
+# delay buffers until the divided registers come within 30 ps of the
+# clk_root registers.
 set tap_input [[$block findInst divider_clock_tap] findITerm A]
+set tap_box   [[$block findInst divider_clock_tap] getBBox]
 $tap_input disconnect
 $tap_input connect $chain_net
+set div_delays 0
+set div_net $chain_net
+estimate_parasitics -placement
+set div_latency [mean_register_latency [get_clocks clk_div4] ss]
+while {$div_latency < $top_latency - 30 && $div_delays < 8} {
+  $tap_input disconnect
+  set div_net [add_buffer $delay_buffer "divider_clock_delay_$div_delays" $div_net \
+                 [$tap_box xMin] [$tap_box yMin]]
+  $tap_input connect $div_net
+  incr div_delays
+  estimate_parasitics -placement
+  set div_latency [mean_register_latency [get_clocks clk_div4] ss]
+}
+puts [format "Divider tap behind %d delay buffers, clk_div4 registers at %.1f ps" $div_delays $div_latency]
 foreach row $branch_report {
   puts [format "  lane %d: %2d delay buffers, clk_root pin at %.1f ps" {*}$row]
 }
@@ -381,7 +396,7 @@ foreach row $branch_report {
 # ----------------------------------------------------------------------------
 
 foreach inst [$block getInsts] {
-  if {[regexp {^(lane._clock_|lane_clock_root|lane_clock_hub|top_clock_delay_|divider_clock_tap|sram_clock_)} [$inst getName]]} {
+  if {[regexp {^(lane._clock_|lane_clock_root|lane_clock_hub|top_clock_delay_|divider_clock_|sram_clock_)} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }
@@ -450,7 +465,7 @@ proc clock_row {report clock corner {skip {}}} {
 set report [open $build_dir/cts.rpt w]
 puts $report "Register clock arrival (ps), early and late, derates included"
 puts $report [format "%-10s %-4s %8s %10s %10s %10s" clock corner sinks earliest latest spread]
-set div_names [lmap flop $div_flops { $flop getName }]
+set div_names [lmap flop $div_flops { string map {\\ ""} [$flop getName] }]
 foreach corner $corner_names {
   clock_row $report [get_clocks clk_root] $corner $div_names
   clock_row $report [get_clocks clk_div4] $corner

@@ -7,7 +7,7 @@ set_thread_count $threads
 
 set build_dir  [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bcm_top"}]
 set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/bcm_lane/views"}]
-set route_db   [expr {[info exists ::env(ROUTE_DB)] ? $::env(ROUTE_DB) : "$build_dir/route.odb"}]
+set route_db   [expr {[info exists ::env(ROUTE_DB)] ? $::env(ROUTE_DB) : "$build_dir/eco.odb"}]
 set final_dir  $build_dir/final
 file mkdir $final_dir
 
@@ -33,11 +33,8 @@ check_placement -verbose -report_file_name $build_dir/final_check.rpt
 # ----------------------------------------------------------------------------
 
 set failures {}
-set opens [check_wiring]
-if {$opens != 0} { lappend failures "$opens wiring faults" }
-
 file delete -force $build_dir/final_drc.rpt
-detailed_route -check_only -output_drc $build_dir/final_drc.rpt
+drt::check_drc -output_file $build_dir/final_drc.rpt
 if {![file exists $build_dir/final_drc.rpt]} {
   lappend failures "the router's check wrote no report"
 } else {

@@ -94,7 +94,10 @@ foreach blockage $blocks { odb::dbBlockage_destroy $blockage }
 set rows_per_band  4
 set divider_flops  {u_clk_div.div4_q* u_clk_div.count_q*}
 top_stitch_scan_chains $scan_chains $rows_per_band u_lane0 $divider_flops
-top_buffer_scan_enable $scan_enable_fanout $scan_enable_buffer
+# The top's leaves drive fewer pins than the lane's, because its scan flops
+# are spread wider and a leaf's slew reached 340 ps at SS with 24.
+set top_scan_enable_fanout 16
+top_buffer_scan_enable $top_scan_enable_fanout $scan_enable_buffer
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 global_connect
 
