@@ -16,7 +16,7 @@ include tests/tests.mk
 
 LEVELS := bcm_lane bcm_top
 
-.PHONY: all test ci bench mutants early eq-lane-placed signoff handoff netlist-checks clean
+.PHONY: all test ci bench mutants early eq-lane-placed signoff handoff netlist-checks pictures clean
 
 # ----------------------------------------------------------------------------
 # Everything up to placement
@@ -90,3 +90,17 @@ signoff: handoff
 
 clean:
 	rm -rf build/*
+
+# ----------------------------------------------------------------------------
+# Layout pictures for the repository
+# ----------------------------------------------------------------------------
+
+# The committed pictures are these, scaled down from each level's final
+# picture.
+pictures: doc/bcm_top.png doc/bcm_lane.png
+
+doc/bcm_top.png: build/bcm_top/final.png
+	convert $< -resize 700x -colors 64 -strip $@
+
+doc/bcm_lane.png: build/bcm_lane/final/bcm_lane.png
+	convert $< -resize 1000x -colors 64 -strip $@

@@ -240,16 +240,23 @@ $(TOP_DIR)/eco.inputs: $(TOP_DIR)/route.odb $(LANE_VIEWS) $(TOP_SDC) constraints
                        $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
 
-# Setup on the extracted wires in the functional mode, then hold in shift.
+# Setup on the extracted wires in the functional mode at SS, then hold one
+# session a mode and corner, fast first.
+TOP_ECO_ROUNDS := func:ss:$(TOP_SDC) func:ff:$(TOP_SDC) \
+                  shift:ff:constraints/bcm_top_shift.sdc shift:ss:constraints/bcm_top_shift.sdc
+
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
-	MODE=func SDC=$(TOP_SDC) INPUT_DB=$(TOP_DIR)/route.odb OUTPUT_DB=$(TOP_DIR)/eco_func.odb \
-	  LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
-	  $(call PNR_RUN,flow/top/eco.tcl,$(TOP_DIR)/eco_func.log) > /dev/null 2>&1 \
-	  || (rm -f $@; tail -20 $(TOP_DIR)/eco_func.log; exit 1)
-	MODE=shift SDC=constraints/bcm_top_shift.sdc INPUT_DB=$(TOP_DIR)/eco_func.odb OUTPUT_DB=$@ \
-	  LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
-	  $(call PNR_RUN,flow/top/eco.tcl,$(TOP_DIR)/eco_shift.log) > /dev/null 2>&1 \
-	  || (rm -f $@; tail -20 $(TOP_DIR)/eco_shift.log; exit 1)
+	@db=$(TOP_DIR)/route.odb; \
+	for round in $(TOP_ECO_ROUNDS); do \
+	  mode=$${round%%:*}; rest=$${round#*:}; corner=$${rest%%:*}; sdc=$${rest#*:}; \
+	  out=$(TOP_DIR)/eco_$${mode}_$${corner}; \
+	  echo "ECO round $$mode $$corner"; \
+	  MODE=$$mode CORNER=$$corner SDC=$$sdc INPUT_DB=$$db OUTPUT_DB=$$out.odb \
+	    LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
+	    $(call PNR_RUN,flow/top/eco.tcl,$$out.log) > /dev/null 2>&1 \
+	    || { rm -f $@; tail -20 $$out.log; exit 1; }; \
+	  db=$$out.odb; \
+	done; cp $$db $@
 
 $(TOP_DIR)/final.inputs: $(TOP_DIR)/eco.odb $(LANE_VIEWS) flow/top/final.tcl $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)

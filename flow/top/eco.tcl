@@ -7,11 +7,16 @@ set_thread_count $threads
 
 set build_dir  [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bcm_top"}]
 set mode       $::env(MODE)
+set corner     $::env(CORNER)
 set sdc_file   $::env(SDC)
 set input      $::env(INPUT_DB)
 set output     $::env(OUTPUT_DB)
 set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/bcm_lane/views"}]
 
+# One corner a session: with both loaded, the divided clocks take the slow
+# corner's latency up to their dividers at the fast one too, and hold repair
+# chased about 900 misses that one corner alone does not have.
+set corner_names [list $corner]
 define_corners {*}$corner_names
 read_libs $top_macros $corner_names
 foreach corner $corner_names {
@@ -58,7 +63,7 @@ proc extract {file} {
 
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-extract $build_dir/eco_${mode}_before.spef
+extract $build_dir/eco_${mode}_${corner}_before.spef
 lappend rows [worst_slacks "$mode, routed"]
 
 # ----------------------------------------------------------------------------
@@ -69,41 +74,41 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 # The hold margin covers what sign-off's extraction reads above this one's,
 # which was up to 12 ps on these paths.
-if {$mode eq "func"} {
+if {$mode eq "func" && $corner eq "ss"} {
   repair_timing -setup -setup_margin 5
 } else {
   repair_timing -hold -hold_margin 20 -max_buffer_percent 5
 }
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_${mode}_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/eco_${mode}_${corner}_drc.rpt -verbose 1
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 
-extract $build_dir/eco_${mode}_after.spef
+extract $build_dir/eco_${mode}_${corner}_after.spef
 lappend rows [worst_slacks "$mode, after"]
 
 # ----------------------------------------------------------------------------
 # Checks and report
 # ----------------------------------------------------------------------------
 
-file delete -force $build_dir/eco_${mode}_check.rpt
-drt::check_drc -output_file $build_dir/eco_${mode}_check.rpt
-if {![file exists $build_dir/eco_${mode}_check.rpt]} {
+file delete -force $build_dir/eco_${mode}_${corner}_check.rpt
+drt::check_drc -output_file $build_dir/eco_${mode}_${corner}_check.rpt
+if {![file exists $build_dir/eco_${mode}_${corner}_check.rpt]} {
   utl::error FLW 96 "the router's check wrote no report"
 }
-set file [open $build_dir/eco_${mode}_check.rpt]
+set file [open $build_dir/eco_${mode}_${corner}_check.rpt]
 set violations [regexp -all -line {violation type} [read $file]]
 close $file
 
-set report [open $build_dir/eco_${mode}.rpt w]
-puts $report "Worst slack (ps) on extracted wires, all clocks, $mode mode"
-puts $report [format "%-16s %10s %10s %10s %10s" "" "SS setup" "SS hold" "FF setup" "FF hold"]
-foreach row $rows { puts $report [format "%-16s %10s %10s %10s %10s" {*}$row] }
+set report [open $build_dir/eco_${mode}_${corner}.rpt w]
+puts $report "Worst slack (ps) on extracted wires, all clocks, $mode mode at $corner"
+puts $report [format "%-16s %10s %10s" "" "setup" "hold"]
+foreach row $rows { puts $report [format "%-16s %10s %10s" {*}$row] }
 puts $report ""
 puts $report "Cells added: $added"
 puts $report "Router violations: $violations"
 close $report
-puts [exec cat $build_dir/eco_${mode}.rpt]
+puts [exec cat $build_dir/eco_${mode}_${corner}.rpt]
 
 write_db $output
 
