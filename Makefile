@@ -79,9 +79,13 @@ handoff: lane lane-abstract top-gds $(HANDOFF)/bcm_lane.spef $(HANDOFF)/bcm_top.
 # ----------------------------------------------------------------------------
 
 # Own checks that the sign-off command does not make
+# The own checks on each level's final netlist and layout
+FINAL_TESTS := TEST_LANE_NETLIST=build/bcm_lane/final/bcm_lane.v TEST_LANE_DEF=build/bcm_lane/final/bcm_lane.def \
+               TEST_TOP_NETLIST=build/bcm_top/final/bcm_top.v TEST_TOP_DEF=build/bcm_top/final/bcm_top.def
+
 netlist-checks: lane top
-	$(MAKE) scan-shift-lane reset-x-lane divider-lane cell-report-lane lane-clocks
-	$(MAKE) scan-shift-top reset-x-top divider-top cell-report-top top-flat
+	$(MAKE) scan-shift-lane reset-x-lane divider-lane cell-report-lane lane-clocks $(FINAL_TESTS)
+	$(MAKE) scan-shift-top reset-x-top divider-top cell-report-top top-flat $(FINAL_TESTS)
 
 signoff: handoff
 	signoff run signoff/bcm_lane.toml --out build/signoff/bcm_lane

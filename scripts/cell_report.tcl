@@ -36,7 +36,10 @@ proc count_cells {block} {
   set counts [dict create cells 0 physical 0 macros 0 RVT 0 LVT 0 SLVT 0 other 0 area 0.0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    dict set counts area [expr {[dict get $counts area] + double([$master getWidth]) * [$master getHeight]}]
+    # Fillers and decaps occupy what is left free, so they count as no use.
+    if {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+      dict set counts area [expr {[dict get $counts area] + double([$master getWidth]) * [$master getHeight]}]
+    }
     if {[$master isBlock]} {
       dict incr counts macros
       continue
@@ -142,7 +145,7 @@ if {$level eq "top"} {
 set used [expr {100.0 * [dict get $counts area] / ([$core dx] * double([$core dy]))}]
 if {$level eq "lane"} {
   record utilization [expr {$used <= $utilization_limit}] \
-    [format "%.1f %% of the core, standard cells and SRAMs (limit %.0f %%)" $used $utilization_limit]
+    [format "%.1f %% of the core, standard cells with taps and SRAMs, fillers left out (limit %.0f %%)" $used $utilization_limit]
 } else {
   note utilization [format "%.1f %% of the core, cells, SRAMs and lanes (no limit at the top)" $used]
 }

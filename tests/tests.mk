@@ -25,6 +25,10 @@ TEST_TOP_FILES    := $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) \
                      tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv
 TEST_PHYSICAL     := 'TAPCELL*' 'FILLER*' 'DECAP*'
 
+# The divider's clock-generating registers stay without scan (specification
+# 3.5), two in each lane
+TEST_NON_SCAN     := --non-scan 'u_clk_div.div4_q*' --non-scan 'u_clk_div.g_div2.div2_q*' --non-scan-limit 2
+
 .PHONY: scan-shift-lane scan-shift-top reset-x-lane reset-x-top divider-lane divider-top \
         cell-report-lane cell-report-top floorplan-check-lane netlist-tests
 
@@ -82,7 +86,7 @@ scan-shift-lane:
 	$(call require_inputs,$(TEST_LANE_FILES),$@)
 	$(call cell_models,$(TEST_DIR)/scan_shift_lane,$(TEST_LANE_NETLIST))
 ifeq ($(TEST_CHAINS),)
-	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_lane \
+	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_lane $(TEST_NON_SCAN) \
 	    --plusargs $(TEST_DIR)/scan_shift_lane/chains.f $(TEST_LANE_NETLIST) \
 	    || { echo "$@: FAIL, chains do not trace"; exit 1; }
 else
@@ -95,7 +99,7 @@ endif
 scan-shift-top:
 	$(call require_inputs,$(TEST_TOP_FILES),$@)
 	$(call cell_models,$(TEST_DIR)/scan_shift_top,$(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST))
-	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_top --segments "own u_lane0 u_lane1 u_lane2 u_lane3" \
+	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_top $(TEST_NON_SCAN) --segments "own u_lane0 u_lane1 u_lane2 u_lane3" \
 	    --plusargs $(TEST_DIR)/scan_shift_top/chains.f $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) \
 	    || { echo "$@: FAIL, chains do not trace"; exit 1; }
 	$(call run_netlist_sim,$(TEST_DIR)/scan_shift_top,scan_shift_tb,tests/harness/bcm_top_harness.sv,\
@@ -215,7 +219,7 @@ check-selftest: $(CASE_DIR)/lane_links_swapped.v $(CASE_DIR)/lane_si_cut.v $(CAS
                 $(CASE_DIR)/lane_dividers_swapped.v $(CASE_DIR)/lane_slvt_upsized.def \
                 $(CASE_DIR)/lane_plain_flop.def
 	@mkdir -p $(TEST_DIR)/selftest
-	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_lane --plusargs $(TEST_DIR)/selftest/good_chains.f \
+	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_lane $(TEST_NON_SCAN) --plusargs $(TEST_DIR)/selftest/good_chains.f \
 	    $(TEST_LANE_NETLIST) > /dev/null
 	$(call expect_failure,scan-shift-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_links_swapped.v,ends on scan_out,links_trace)
 	$(call expect_failure,scan-shift-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_si_cut.v,reaches no scan cell,si_cut)
@@ -224,5 +228,6 @@ check-selftest: $(CASE_DIR)/lane_links_swapped.v $(CASE_DIR)/lane_si_cut.v $(CAS
 	$(call expect_failure,reset-x-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_tvalid_cut.v,^  out_tvalid .* FAIL$$,tvalid_cut)
 	$(call expect_failure,divider-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_dividers_swapped.v,clk_div(2|4_o) is,dividers_swapped)
 	$(call expect_failure,cell-report-lane,TEST_LANE_DEF=$(CASE_DIR)/lane_slvt_upsized.def,^FAIL (vt|util),slvt_upsized)
+	$(call expect_failure,scan-shift-lane,TEST_NON_SCAN="--non-scan 'u_clk_div.*' --non-scan-limit 1",registers left without scan,non_scan_limit)
 	$(call expect_failure,floorplan-check-lane,TEST_LANE_DEF=$(CASE_DIR)/lane_plain_flop.def,^FAIL scan:swapped,plain_flop)
 	@echo "check-selftest: PASS, every check failed on its faulty input"

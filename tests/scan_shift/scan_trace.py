@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -23,6 +24,11 @@ class ChainError(Exception):
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
+
+# Registers that may stay without scan, set from the command line
+NON_SCAN = []
+NON_SCAN_LIMIT = 0
+
 
 def bit_name(token):
     token = token.strip()
@@ -169,6 +175,12 @@ def trace_module(module, modules, chains, partition_chains):
         results.append((length, inverted, segments))
     flops = {n for n, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell)}
     plain = {n for n, (cell, _) in module.instances.items() if PLAIN_REGISTER.match(cell)}
+    kept = {n for n in plain if any(fnmatch.fnmatchcase(n.lstrip("\\"), p) for p in NON_SCAN)}
+    if len(kept) > NON_SCAN_LIMIT:
+        raise ChainError(f"{module.name}: {len(kept)} registers left without scan, at most {NON_SCAN_LIMIT}")
+    for name in sorted(kept):
+        print(f"scan_trace: {module.name} register {name} is left without scan")
+    plain -= kept
     return results, (flops - on_chain) | plain, len(flops) + len(plain)
 
 
@@ -183,8 +195,15 @@ def main():
     parser.add_argument("--plusargs", required=True, help="file list fragment for the testbench")
     parser.add_argument("--segments", default="",
                         help="expected order of every chain, such as 'own u_lane0 u_lane1'")
+    parser.add_argument("--non-scan", action="append", default=[],
+                        help="instance pattern of a register that stays without scan")
+    parser.add_argument("--non-scan-limit", type=int, default=0,
+                        help="most such registers in one module")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
+    global NON_SCAN, NON_SCAN_LIMIT
+    NON_SCAN = args.non_scan
+    NON_SCAN_LIMIT = args.non_scan_limit
 
     modules = read_modules(args.netlists)
     if args.top not in modules:
