@@ -211,6 +211,28 @@ proc source_register {iterm} {
   return ""
 }
 
+# The nearest net above a tree net that no clock gate lies ahead of. An SRAM
+# on a gated branch would miss the accesses made while its gate is shut.
+proc ungated_net {net} {
+  set found $net
+  set current $net
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $current]
+    if {$driver eq ""} { return $found }
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name]} {
+      set found [[$inst findITerm CLK] getNet]
+      set current $found
+    } elseif {[string match BUF* $name]} {
+      set current [[$inst findITerm A] getNet]
+    } else {
+      return $found
+    }
+  }
+  return $found
+}
+
 # Each SRAM is clocked from the net one stage ahead of the leaf that clocks
 # most of its input registers, so that it captures before they launch. Only
 # buffers lie between that net and the SRAM's own clock in the netlist.
@@ -238,6 +260,8 @@ foreach sram $srams {
       }
     }
   }
+  set target [ungated_net $target]
+
   # A buffer of its own keeps the SRAM's clock load off the register leaves.
   set pin_box [[$sram findITerm clk] getBBox]
   set index [llength $sram_nets]
