@@ -33,6 +33,16 @@ module bcm_out_stage
   output logic [TS_W-1:0]        out_tuser
 );
 
+  // The checks start once a reset has been seen, because the state before it
+  // is arbitrary. The flag loads nothing, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int ENTRY_W = BEAT_DATA_W + TS_W + 5 + 2;
 
   // --------------------------------------------------------------------------
@@ -112,16 +122,21 @@ module bcm_out_stage
     end
   end
 
-  // tlast and tid steer the engines, so they are known from reset like tvalid
+  // tlast and tid steer the engines, so they stay known whenever tvalid is
+  // low: they take the entry only with a beat behind it
+  logic next_valid;
+
+  assign next_valid = (count != 2'd0) || beat_valid;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_tvalid <= 1'b0;
       out_tlast  <= 1'b0;
       out_tid    <= 1'b0;
     end else if (load) begin
-      out_tvalid <= (count != 2'd0) || beat_valid;
-      out_tlast  <= next_entry[1];
-      out_tid    <= next_entry[0];
+      out_tvalid <= next_valid;
+      out_tlast  <= next_valid && next_entry[1];
+      out_tid    <= next_valid && next_entry[0];
     end
   end
 
@@ -169,7 +184,7 @@ module bcm_out_stage
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == 2'd2));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && !up_ready));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(push && count == 2'd2));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(issue && !up_ready));
 
 endmodule
