@@ -24,6 +24,16 @@ module bcm_gearbox
   output logic [TS_W-1:0]        gb_user_o
 );
 
+  // The checks start once a reset has been seen, because the state before it
+  // is arbitrary. The flag loads nothing, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Beat detection
   // --------------------------------------------------------------------------
@@ -100,7 +110,7 @@ module bcm_gearbox
   // most one beat every two clk_div2 cycles. The check is immediate, because
   // the concurrent form did not fire in Verilator with a bench-driven toggle.
   always @(posedge clk_i) begin
-    if (!rst_i) begin
+    if (!rst_i && reset_seen) begin
       assert (!(new_beat && high_q));
     end
   end

@@ -65,6 +65,16 @@ module bcm_release
   output logic [1:0]                 ev_timeout
 );
 
+  // The checks start once a reset has been seen, because the state before it
+  // is arbitrary. The flag loads nothing, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Shared between the directions
   // --------------------------------------------------------------------------
@@ -740,11 +750,11 @@ module bcm_release
     // Checks
     // ------------------------------------------------------------------
 
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(hx_event && fate_count == 4'd0));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(reserve && !slot_free[d]));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rsp_valid_q && outstanding == 4'd0));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rsp_valid_q && rsp_kind_q == tag_q[tag_rd][4]));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) !(fate_push && fate_count == 4'd8));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(hx_event && fate_count == 4'd0));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(reserve && !slot_free[d]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(rsp_valid_q && outstanding == 4'd0));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(rsp_valid_q && rsp_kind_q == tag_q[tag_rd][4]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(fate_push && fate_count == 4'd8));
 
   end
 
@@ -784,6 +794,6 @@ module bcm_release
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue[0] && issue[1]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(issue[0] && issue[1]));
 
 endmodule

@@ -41,6 +41,16 @@ module bcm_seg_buf
   output logic                   ev_lost
 );
 
+  // The checks start once a reset has been seen, because the state before it
+  // is arbitrary. The flag loads nothing, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Crossing from clk_div2
   // --------------------------------------------------------------------------
@@ -274,8 +284,8 @@ module bcm_seg_buf
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rd_en && write_cycle));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rd_en && rd_addr != free_ptr[7:0]));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(first && in_frame));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(rd_en && write_cycle));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(rd_en && rd_addr != free_ptr[7:0]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(first && in_frame));
 
 endmodule

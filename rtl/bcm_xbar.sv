@@ -27,6 +27,16 @@ module bcm_xbar
   input  logic [NUM_BANKS-1:0][2:0]            bank_rsp_tag_i
 );
 
+  // The checks start once a reset has been seen, because the state before it
+  // is arbitrary. The flag loads nothing, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int STREAMS = 8;
   localparam int BANK_W  = (NUM_BANKS > 1) ? $clog2(NUM_BANKS) : 1;
 
@@ -126,7 +136,7 @@ module bcm_xbar
     assign str_req_ready_o[s] = table_ready_q && (count_q <= COUNT_W'(DEPTH - ROOM));
 
     // A lane that sends beyond its ready contract would overwrite the head
-    queue_never_overflows : assert property (@(posedge clk_i) disable iff (rst_i !== 1'b0)
+    queue_never_overflows : assert property (@(posedge clk_i) disable iff (rst_i !== 1'b0 || !reset_seen)
       !(push && !pop[s] && count_q == COUNT_W'(DEPTH)));
   end
 
