@@ -260,11 +260,30 @@ foreach sram $srams {
       }
     }
   }
-  set target [ungated_net $target]
-
-  # A buffer of its own keeps the SRAM's clock load off the register leaves.
+  # Above the gates the edge comes earlier, so delay buffers follow until it
+  # reaches the gated net's arrival again, which the SRAM's read paths
+  # were timed for.
   set pin_box [[$sram findITerm clk] getBBox]
   set index [llength $sram_nets]
+  set gated $target
+  set target [ungated_net $gated]
+  if {$target ne $gated && [driver_of $gated] ne ""} {
+    estimate_parasitics -placement
+    set gated_driver [driver_of $gated]
+    set gated_pin [get_pins [[$gated_driver getInst] getName]/[[$gated_driver getMTerm] getName]]
+    set want [arrival $gated_pin ss]
+    for {set step 0} {$step < 8 && $want ne ""} {incr step} {
+      set driver [driver_of $target]
+      if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} { break }
+      set have [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] ss]
+      if {$have eq "" || $have >= $want - 10} { break }
+      set target [add_buffer $delay_buffer sram_clock_delay_${index}_$step $target \
+                    [$pin_box xCenter] [$pin_box yCenter]]
+      estimate_parasitics -placement
+    }
+  }
+
+  # A buffer of its own keeps the SRAM's clock load off the register leaves.
   set net [add_buffer BUFx8_ASAP7_75t_L sram_clock_$index $target [$pin_box xCenter] [$pin_box yCenter]]
   [$sram findITerm clk] connect $net
   lappend sram_nets [list [$sram getName] [$target getName]]

@@ -76,9 +76,8 @@ global_route -start_incremental
 # which was up to 12 ps on these paths.
 if {$mode eq "func" && $corner eq "ss"} {
   repair_timing -setup -setup_margin 5
-} else {
-  repair_timing -hold -hold_margin 20 -max_buffer_percent 5
 }
+repair_timing -hold -hold_margin 12 -max_buffer_percent 10
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/eco_${mode}_${corner}_drc.rpt -verbose 1
