@@ -22,6 +22,9 @@ R02     bcm_lane  placement   -51.8        -103.2   \-       \-       \-        
 R03     bcm_lane  placement   -57.5        -165.3   \-       \-       \-        14,615
 R04     bcm_lane  placement   +4.9         0        \-       \-       \-        14,649
 R05     bcm_top   placement   -288.1       -1,225.7 \-       \-       \-        147,721 (lanes in)
+R06     bcm_lane  sign-off    +22.4        0        +7.5     0        pass      10,465
+R07     bcm_top   routed ECO  -0.8         -0.8     +19.9    0        0         \-
+R08     bcm_top   routed ECO  +21.3        0        +12.0    0        0         \-
 ======= ========= =========== ============ ======== ======== ======== ========= ======================
 
 2. Records
@@ -32,3 +35,9 @@ The following records give the cause and the fix of each deciding run.
 * R01 First synthesis and the bank count: cell counts by level and unit.
 * R03 Corrected timestamp after placement: the timestamp's carry chain.
 * R05 First top placement: the top's scan input paths.
+* R06 Lane closure and first whole sign-off: the divider's clock and the
+  slews left by the hold rounds.
+* R07 Lane views and tap hold at the top: the divider arc, the tap hold
+  from the pin, and one corner a session in the ECO.
+* R08 Top first full pass: the sign-off findings on reset checks, SRAM
+  clocks and the lanes' scan pins.
