@@ -36,7 +36,7 @@ ci: bench mutants lane-place lane-check eq-lane-placed early
 
 bench:
 	mkdir -p build/signoff
-	signoff run signoff/bcm_top.toml --only lock,design,bench --out build/signoff/bench_top
+	signoff run signoff/bcm_top.toml --only lock,design,bench,coverage --out build/signoff/bench_top
 	signoff run signoff/bcm_lane.toml --only lock,design --out build/signoff/design_lane
 
 mutants:
