@@ -170,6 +170,7 @@ foreach lane $lanes {
 set limit(clk_root) 600
 set limit(divided)  700
 set limit(skew)     100
+set clock_failing 0
 if {$mode eq "func"} {
   puts $report ""
   puts $report [format "%-16s %-4s %7s %10s %10s %10s %8s" clock corner sinks earliest latest mean skew]
@@ -178,6 +179,10 @@ if {$mode eq "func"} {
     set pins [all_registers -clock $clock -edge_triggered -clock_pins]
     set values {}
     foreach pin $pins {
+      # SRAMs and the dividers' registers are clocked apart on purpose, as in
+      # the lane's own clock report.
+      if {[get_property [$pin instance] is_macro]} { continue }
+      if {[string match *u_clk_div.* [get_full_name $pin]]} { continue }
       set early [get_property $pin arrival_min_rise]
       set late  [get_property $pin arrival_max_rise]
       if {$early eq "" || $late eq ""} { continue }
@@ -190,7 +195,7 @@ if {$mode eq "func"} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set insertion_limit [expr {$name eq "clk_root" ? $limit(clk_root) : $limit(divided)}]
     set ok [expr {$high <= $insertion_limit && $high - $low <= $limit(skew)}]
-    if {!$ok} { incr failing }
+    if {!$ok} { incr clock_failing }
     puts $report [format "%-16s %-4s %7d %10.1f %10.1f %10.1f %8.1f %s" $name $corner [llength $values] \
                     $low $high $mean [expr {$high - $low}] [expr {$ok ? "PASS" : "FAIL"}]]
   }
@@ -206,7 +211,7 @@ foreach corner $corner_names {
 }
 puts [exec cat $report_file]
 
-if {$failing > 0} {
-  puts "FAIL $failing negative slacks in flat timing, mode $mode"
+if {$failing > 0 || $clock_failing > 0} {
+  puts "FAIL $failing negative slacks and $clock_failing clock limits missed in flat timing, mode $mode"
   exit 1
 }

@@ -9,8 +9,22 @@ skew-corrected timestamp order. It is built in ASAP7 at 800 MHz as four
 copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
-**Status: not signed off.** The RTL is not frozen. The open items are
-listed in `signoff/pending` with their figures.
+**Status: not signed off.** The lane partition has SIGNOFF PASS; the top
+has not (see below). The RTL is frozen at commit eac55c4: after it, an RTL
+change needs a reason from a report, a review finding or a failing test.
+
+![Top-level layout](doc/bcm_top.png)
+
+## Sign-off
+
+| Level | Verdict | Run |
+|---|---|---|
+| `bcm_lane` | SIGNOFF PASS, 27 checks passed | `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/bcm_lane_signoff.txt` |
+| `bcm_top` | TOP_VERDICT | TOP_RUN |
+
+Every miss stands in `signoff/pending` with its figure. The sign-off rows
+whose reason starts with 'tool:' are faults or limits of the `signoff`
+command, not of the design; the own check named there stands in for it.
 
 ## Targets and results
 
@@ -21,10 +35,39 @@ measured figure and the run that gave it.
 |---|---|---|---|
 | Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload` |
 | Store-and-forward latency | at most 40 cycles | 27 cycles | bench `latency` |
-| Setup and hold at SS and FF, both modes | slack at least 0 | not yet from a whole sign-off run | |
-| Clock skew, crossing skew, insertion delay | 80 ps, 100 ps, 600 and 700 ps | not yet measured on this state | `make lane-clocks` |
-| Lane utilization | 53% routed | 50.0% at placement | `make lane-place` |
-| Placed cells | about 130,000 | 267,658 | R01 |
+| Lane setup and hold, both modes, SS and FF | slack at least 0 | +45.7 ps and +8.1 ps | lane sign-off |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | TOP_SLACK | top sign-off |
+| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 439.8 ps, 49.6 ps, 92.9 ps | `make lane-clocks` |
+| clk_root insertion through both levels at SS | 600 ps | FLAT_INSERTION | `make top-flat` |
+| Lane utilization, routed | 53% | 56.1% | `make cell-report-lane` on the final DEF |
+| SLVT share of cells | at most 28% | 2.4% in the lane | `make cell-report-lane` |
+| Lane power at TT | | 27.8 mW | lane sign-off |
+| Placed cells | about 130,000 | 267,658 at first placement | R01 |
+| Mutants caught | 85%, 70% in control | 27 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage | 90% | 100% of lines, 99.7% of branches | sign-off `coverage` |
+
+The lane's die is 311.796 x 96.120 um (29,970 um2) and the top's 328.428 x
+608.310 um. The placed total is about twice the plan's 130,000 cells, for
+the reasons given in the specification, section 1.
+
+## Known weaknesses
+
+- Servers that speak first (SMTP, SSH) have their first segments held until
+  the timeout, because the table rule clears the client's departed flag at
+  the SYN-ACK and a pure acknowledgment sends no departure (review finding
+  L1). The bench prints the hold as `NOTE server_first_hold_cycles`.
+- An opening SYN that is never checked leaves a reused 5-tuple's old entry
+  in force (review finding L2).
+- Three mutants survive: the register port's start phase (`fresh`), which
+  moves an access by one clk_root cycle inside its clk_div4 cycle with no
+  specified effect; lane 0's divider bypass select in scan mode, which no
+  RTL port shows; and the release engine's `fate_count` reset value, which
+  is equivalent because the count never wraps.
+- One bench monitor holds out_tdata stable while out_tvalid is low and
+  nothing new was written. That is the design's behaviour, not a rule of the
+  interface specification.
+- The lane's routed utilization is 56.1% against the 53% that sized it,
+  because hold repair of the tap inputs added 6,195 delay cells.
 
 ## Use
 
@@ -37,6 +80,7 @@ step. `build/` is a scratch folder and may be a link.
 |---|---|
 | `make test` | the test command, run by CI: the bench and mutants through the sign-off, the lane flow to placement with its floorplan check, equivalence of the placed lane, early sign-off of both levels |
 | `make lane top` | both levels to GDS |
+| `make pictures` | the committed layout pictures, from each level's final picture |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
 | `make signoff` | everything from a clean checkout, the sign-off of both levels and the own netlist checks |
 | `make model` | the protocol models (needs the `rumur` package) |
@@ -50,3 +94,4 @@ step. `build/` is a scratch folder and may be a link.
 - Runs: [runs/runs.rst](runs/runs.rst)
 - Protocol models: [model/murphi/README.rst](model/murphi/README.rst)
 - Own netlist checks: [tests/README.rst](tests/README.rst)
+- Sign-off configuration and limits: `signoff/`, open items in `signoff/pending`
