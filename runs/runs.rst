@@ -25,6 +25,8 @@ R05     bcm_top   placement   -288.1       -1,225.7 \-       \-       \-        
 R06     bcm_lane  sign-off    +22.4        0        +7.5     0        pass      10,465
 R07     bcm_top   routed ECO  -0.8         -0.8     +19.9    0        0         \-
 R08     bcm_top   routed ECO  +21.3        0        +12.0    0        0         \-
+R09     bcm_lane  sign-off    +45.7        0        +8.1     0        pass      10,677
+R10     bcm_top   sign-off    +45.3        0        +0.1     0        pass      \-
 ======= ========= =========== ============ ======== ======== ======== ========= ======================
 
 2. Records
@@ -41,3 +43,8 @@ The following records give the cause and the fix of each deciding run.
   from the pin, and one corner a session in the ECO.
 * R08 Top first full pass: the sign-off findings on reset checks, SRAM
   clocks and the lanes' scan pins.
+* R09 and R10 have no record of their own: they are the whole sign-off
+  runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
+  SIGNOFF PASS. R10 was stopped at the session's end before its routing,
+  power, IR, clock and constraint checks reported; its misses stand in the
+  pending list.

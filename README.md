@@ -20,7 +20,7 @@ change needs a reason from a report, a review finding or a failing test.
 | Level | Verdict | Run |
 |---|---|---|
 | `bcm_lane` | SIGNOFF PASS, 27 checks passed | `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/bcm_lane_signoff.txt` |
-| `bcm_top` | TOP_VERDICT | TOP_RUN |
+| `bcm_top` | not signed off: of the checks that reported, equiv and rtl fail on a 'tool:' row and electrical on 34 slews over by 0.3 ps; slack (36 of 36), drc, lvs, gatesim, mutants, coverage and 11 more pass. The run was stopped at the session's end before routing, power, ir, clocks, sdc, constrained and exceptions reported | `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/bcm_top_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -36,13 +36,13 @@ measured figure and the run that gave it.
 | Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload` |
 | Store-and-forward latency | at most 40 cycles | 27 cycles | bench `latency` |
 | Lane setup and hold, both modes, SS and FF | slack at least 0 | +45.7 ps and +8.1 ps | lane sign-off |
-| Top setup and hold, both modes, SS and FF | slack at least 0 | TOP_SLACK | top sign-off |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | 36 of 36 slack items pass; flat timing worst setup +45.3 ps (func SS), worst hold +0.1 ps (shift SS) | top sign-off, `make top-flat` |
 | Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 439.8 ps, 49.6 ps, 92.9 ps | `make lane-clocks` |
-| clk_root insertion through both levels at SS | 600 ps | FLAT_INSERTION | `make top-flat` |
+| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 862.2 ps, 143.8 ps (missed) | `make top-flat` |
 | Lane utilization, routed | 53% | 56.1% | `make cell-report-lane` on the final DEF |
 | SLVT share of cells | at most 28% | 2.4% in the lane | `make cell-report-lane` |
 | Lane power at TT | | 27.8 mW | lane sign-off |
-| Placed cells | about 130,000 | 267,658 at first placement | R01 |
+| Placed cells | about 130,000 | 267,658 at first placement; 351,231 logic cells routed, hold buffers included | R01, `make cell-report-top` |
 | Mutants caught | 85%, 70% in control | 27 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage | 90% | 100% of lines, 99.7% of branches | sign-off `coverage` |
 
