@@ -67,11 +67,88 @@ extract $build_dir/eco_${mode}_${corner}_before.spef
 lappend rows [worst_slacks "$mode, routed"]
 
 # ----------------------------------------------------------------------------
+# Clock balance through the hierarchy
+# ----------------------------------------------------------------------------
+
+# Every change from here on is routed incrementally.
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+
+# The tree step balanced the top's registers against the lanes on estimated
+# wires and the lanes' views. Flat timing of the routed levels (both
+# netlists with sign-off's parasitics) read them otherwise at SS: the top's
+# registers 774 to 847 ps from the clk_root pin and the lanes' 718 to 801,
+# 128 ps of skew in the domain against the 100 that the specification
+# allows. This session cannot see it: with the lanes as views it read the
+# top's registers 754 to 825 ps and the lanes' latest at 828. The chain of
+# delay buffers at the top tree's root is therefore trimmed by the stages
+# that close the gap between the two centres (811 and 760 ps, two stages of
+# about 26 ps), and flat timing judges the result.
+set top_clock_trim 2
+
+proc clock_arrival {pin} {
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  if {![regexp {\(clk_root \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 98 "no clk_root arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+if {$mode eq "func" && $corner eq "ss"} {
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^top_clock_delay_([0-9]+)$} [$inst getName] -> index]} { lappend chain [list $index $inst] }
+  }
+  set chain [lsort -integer -index 0 $chain]
+  if {[llength $chain] <= $top_clock_trim} {
+    utl::error FLW 100 "the top_clock_delay chain has [llength $chain] stages, fewer than the trim"
+  }
+  set before [clock_arrival [get_pins [[lindex $chain end 1] getName]/Y]]
+  # The last stages go: their loads move to the net ahead of them.
+  for {set step 0} {$step < $top_clock_trim} {incr step} {
+    set inst    [lindex $chain end-$step 1]
+    set in_net  [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    # The tree step made the chain dont_touch; it stays so once trimmed.
+    $inst setDoNotTouch 0
+    $in_net setDoNotTouch 0
+    $out_net setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $in_net
+      $load setDoNotTouch $held
+    }
+    odb::dbNet_destroy $out_net
+    $in_net setDoNotTouch 1
+    if {[$in_net getWire] ne "NULL"} { odb::dbWire_destroy [$in_net getWire] }
+  }
+  set end_inst [lindex $chain end-$top_clock_trim 1]
+  set after [clock_arrival [get_pins [$end_inst getName]/Y]]
+  set balance [format "Clock balance: %d of %d top_clock_delay stages removed, chain end at %.1f ps, was %.1f ps" \
+                 $top_clock_trim [llength $chain] $after $before]
+  puts $balance
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-set cells_before [llength [$block getInsts]]
-global_route -start_incremental
+# The routed scan_en tree is slower than its estimate (sign-off read up to
+# 0.3 ps over the 320 ps limit at SS), so slews are repaired first in every
+# round, with the case on scan_en lifted so that its tree is seen, as in the
+# lane's rounds.
+set scan_enable_case [expr {$mode eq "shift" ? 1 : 0}]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis $scan_enable_case [get_ports scan_en]
 # The hold margin covers what sign-off's extraction reads above this one's,
 # which was up to 12 ps on these paths.
 if {$mode eq "func" && $corner eq "ss"} {
@@ -105,6 +182,7 @@ puts $report [format "%-16s %10s %10s" "" "setup" "hold"]
 foreach row $rows { puts $report [format "%-16s %10s %10s" {*}$row] }
 puts $report ""
 puts $report "Cells added: $added"
+if {[info exists balance]} { puts $report $balance }
 puts $report "Router violations: $violations"
 close $report
 puts [exec cat $build_dir/eco_${mode}_${corner}.rpt]
