@@ -166,29 +166,85 @@ foreach lane $lanes {
 # Arrival at every register clock pin of a clock, the lanes' included, as
 # the mean of early and late, from the clk_root port. The limits are the
 # specification's: 600 ps to clk_root sinks, 700 ps to divided sinks, and
-# 100 ps of skew within a domain across the levels.
+# 100 ps of skew within a domain across the levels, and 100 ps between the
+# two clocks of each flop pair that crosses from clk_root to a divided clock
+# or back. As in the lane's clock report, each register counts under one
+# domain only: the timer also lists the divided registers under clk_root,
+# whose bypass reaches them, and those are the divided clock's sinks.
 set limit(clk_root) 600
 set limit(divided)  700
 set limit(skew)     100
+set limit(crossing) 100
 set clock_failing 0
+
+array set sink_arrival {}
+proc arrival_of {pin} {
+  global sink_arrival
+  set name [get_full_name $pin]
+  if {![info exists sink_arrival($name)]} {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      set sink_arrival($name) ""
+    } else {
+      set sink_arrival($name) [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $sink_arrival($name)
+}
+
+# SRAMs and the dividers' registers are clocked apart on purpose, as in the
+# lane's own clock report.
+proc is_sink {pin} {
+  if {[get_property [$pin instance] is_macro]} { return 0 }
+  if {[string match *u_clk_div.* [get_full_name $pin]]} { return 0 }
+  return 1
+}
+
+# The clock pin of a path's register; empty for a port, an SRAM or a
+# divider register
+proc clock_pin_of {name} {
+  if {[string first / $name] < 0} { return "" }
+  set instance [file dirname $name]
+  set found [get_pins -quiet $instance/CLK]
+  if {$found eq "" || ![is_sink $found]} { return "" }
+  # A clock gate's enable is no flop pair's capture
+  if {[string match ICG* [get_property [get_cells $instance] ref_name]]} { return "" }
+  return $found
+}
+
 if {$mode eq "func"} {
-  puts $report ""
-  puts $report [format "%-16s %-4s %7s %10s %10s %10s %8s" clock corner sinks earliest latest mean skew]
+  set divided_sinks [dict create]
+  set domains {}
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+    if {$name ne "clk_root"} {
+      lappend domains $name
+      foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        dict set divided_sinks [get_full_name $pin] $name
+      }
+    }
+  }
+  set domains [concat clk_root $domains]
+
+  puts $report ""
+  puts $report [format "%-16s %-4s %7s %10s %10s %10s %8s" clock corner sinks earliest latest mean skew]
+  set sinks_found 0
+  foreach name $domains {
     set values {}
-    foreach pin $pins {
-      # SRAMs and the dividers' registers are clocked apart on purpose, as in
-      # the lane's own clock report.
-      if {[get_property [$pin instance] is_macro]} { continue }
-      if {[string match *u_clk_div.* [get_full_name $pin]]} { continue }
-      set early [get_property $pin arrival_min_rise]
-      set late  [get_property $pin arrival_max_rise]
-      if {$early eq "" || $late eq ""} { continue }
-      lappend values [expr {($early + $late) / 2.0}]
+    array unset part_values
+    foreach pin [all_registers -clock [get_clocks $name] -edge_triggered -clock_pins] {
+      if {![is_sink $pin]} { continue }
+      if {$name eq "clk_root" && [dict exists $divided_sinks [get_full_name $pin]]} { continue }
+      set value [arrival_of $pin]
+      if {$value ne ""} {
+        lappend values $value
+        set part [expr {[regexp {^(u_lane[0-3])/} [get_full_name $pin] -> lane] ? $lane : "top"}]
+        lappend part_values($part) $value
+      }
     }
     if {[llength $values] == 0} { continue }
+    incr sinks_found [llength $values]
     set values [lsort -real $values]
     set low  [lindex $values 0]
     set high [lindex $values end]
@@ -198,6 +254,73 @@ if {$mode eq "func"} {
     if {!$ok} { incr clock_failing }
     puts $report [format "%-16s %-4s %7d %10.1f %10.1f %10.1f %8.1f %s" $name $corner [llength $values] \
                     $low $high $mean [expr {$high - $low}] [expr {$ok ? "PASS" : "FAIL"}]]
+    # Where a domain spans the levels, each level's share, for the reader
+    if {[array size part_values] > 1} {
+      foreach part [lsort [array names part_values]] {
+        set part_list $part_values($part)
+        puts $report [format "  %-14s %-4s %7d %10.1f %10.1f %10.1f %8.1f" $part $corner [llength $part_list] \
+                        [tcl::mathfunc::min {*}$part_list] [tcl::mathfunc::max {*}$part_list] \
+                        [expr {[tcl::mathop::+ {*}$part_list] / [llength $part_list]}] \
+                        [expr {[tcl::mathfunc::max {*}$part_list] - [tcl::mathfunc::min {*}$part_list]}]]
+      }
+    }
+  }
+  if {$sinks_found == 0} {
+    close $report
+    error "no register clock pins with a clock arrival"
+  }
+
+  # Crossing skew per flop pair, for every pair of domains that has paths
+  # between registers, within a lane, within the top and between the levels.
+  puts $report ""
+  puts $report [format "%-16s %-16s %-4s %7s %8s  %s" launch capture corner pairs worst "worst pair"]
+  set pair_file [open [file rootname $report_file]_pairs.tsv w]
+  puts $pair_file "launch_clock\tcapture_clock\tlaunch\tcapture\tlaunch_ps\tcapture_ps\tskew_ps"
+  set crossings 0
+  foreach from $domains {
+    foreach to $domains {
+      if {$from eq $to || ($from ne "clk_root" && $to ne "clk_root" &&
+          [string range $from end-5 end] ne [string range $to end-5 end])} { continue }
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                   -group_path_count 1000000 -endpoint_path_count 1000]
+      set worst_skew 0.0
+      set worst_pair "-"
+      set count 0
+      set seen [dict create]
+      foreach path $paths {
+        set start   [clock_pin_of [get_full_name [$path startpoint]]]
+        set capture [clock_pin_of [get_full_name [$path endpoint]]]
+        if {$start eq "" || $capture eq ""} { continue }
+        set key "[get_full_name $start] [get_full_name $capture]"
+        if {[dict exists $seen $key]} { continue }
+        dict set seen $key 1
+        set launch_time  [arrival_of $start]
+        set capture_time [arrival_of $capture]
+        if {$launch_time eq "" || $capture_time eq ""} {
+          close $report
+          error "no clock arrival at a crossing pair: $key"
+        }
+        set skew [expr {abs($capture_time - $launch_time)}]
+        puts $pair_file [format "%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $from $to {*}$key \
+                           $launch_time $capture_time $skew]
+        incr count
+        if {$skew > $worst_skew} {
+          set worst_skew $skew
+          set worst_pair $key
+        }
+      }
+      if {$count == 0} { continue }
+      incr crossings
+      set ok [expr {$worst_skew <= $limit(crossing)}]
+      if {!$ok} { incr clock_failing }
+      puts $report [format "%-16s %-16s %-4s %7d %8.1f  %s %s" $from $to $corner $count $worst_skew \
+                      $worst_pair [expr {$ok ? "PASS" : "FAIL"}]]
+    }
+  }
+  close $pair_file
+  if {$crossings == 0} {
+    close $report
+    error "no crossing between clk_root and a divided clock found"
   }
 }
 close $report

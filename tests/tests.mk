@@ -24,6 +24,8 @@ TEST_LANE_FILES   := $(TEST_LANE_NETLIST) tb/models/fakeram_256x128.sv
 TEST_TOP_FILES    := $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) \
                      tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv
 TEST_PHYSICAL     := 'TAPCELL*' 'FILLER*' 'DECAP*'
+empty             :=
+space             := $(empty) $(empty)
 
 # The divider's clock-generating registers stay without scan (specification
 # 3.5), two in each lane
@@ -53,9 +55,23 @@ define cell_models
 	    $(addprefix --physical ,$(TEST_PHYSICAL)) $(addprefix --netlist ,$(2)) -o $(1)/cells.v
 endef
 
+# Physical-only cells (taps, fillers, decaps) have no ports and no logic.
+# The routed netlists hold over a million of them, and with them the
+# simulator ran the top's shift test about ten times slower (it had not ended
+# after two hours), so each netlist is simulated from a copy without them.
+PHYSICAL_ONLY := ^ ($(subst *,,$(subst $(space),|,$(strip $(subst ',,$(TEST_PHYSICAL))))))[A-Za-z0-9_]* [^ ]+ \(\);$$
+
 # Arguments: folder, testbench top, harness, sources, extra file list lines, name
 define run_netlist_sim
-	@printf '%s\n' tests/models/cell_hooks.sv $(1)/cells.v $(4) $(3) $(5) > $(1)/files.f
+	@for src in $(4); do \
+	  case $$src in \
+	    *.v) out=$(1)/$$(basename $$src .v).logic.v; \
+	         grep -v -E '$(PHYSICAL_ONLY)' $$src > $$out || { echo "$(6): FAIL, no logic in $$src"; exit 1; }; \
+	         echo $$out ;; \
+	    *)   echo $$src ;; \
+	  esac; \
+	done > $(1)/sources.f
+	@printf '%s\n' tests/models/cell_hooks.sv $(1)/cells.v -f $(1)/sources.f $(3) $(5) > $(1)/files.f
 	$(call SIM_RUN,$(1)/files.f,$(2),1) > $(1)/sim.log 2>&1; status=$$?; \
 	  grep -E '^(  |scan_shift|reset_x|divider|scan_trace)' $(1)/sim.log; \
 	  if [ $$status -ne 0 ] || ! grep -qE '^[a-z_]+: [a-z]+ PASS$$' $(1)/sim.log \
