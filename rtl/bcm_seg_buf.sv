@@ -41,12 +41,16 @@ module bcm_seg_buf
   output logic                   ev_lost
 );
 
-  // The checks start once a reset has been seen, because the state before it
-  // is arbitrary. The flag loads nothing, so synthesis removes it.
-  logic reset_seen = 1'b0;
+  // The checks start once a reset has been held for eight cycles, because
+  // the state before it is arbitrary: from a random start, the reset
+  // pipeline can present a pulse of a few cycles before the real reset
+  // arrives. The flag loads nothing, so synthesis removes it.
+  logic [3:0] reset_run  = 4'd0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    reset_run <= rst ? reset_run + 4'(reset_run != 4'd15) : 4'd0;
+    if (rst && reset_run >= 4'd7) begin
       reset_seen <= 1'b1;
     end
   end
