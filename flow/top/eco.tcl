@@ -145,10 +145,38 @@ if {$mode eq "func" && $corner eq "ss"} {
 # 0.3 ps over the 320 ps limit at SS), so slews are repaired first in every
 # round, with the case on scan_en lifted so that its tree is seen, as in the
 # lane's rounds.
+# The clock network stays out of it: unheld, the first such round sized the
+# clk_root port's buffer down and strung four slew buffers behind it, which
+# put about 150 ps on every clock sink.
+proc hold_clock_network {} {
+  set held {}
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend nets $net }
+  }
+  foreach name {scan_clk} { lappend nets [$block findNet $name] }
+  foreach net $nets {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+  return $held
+}
+set held [hold_clock_network]
 set scan_enable_case [expr {$mode eq "shift" ? 1 : 0}]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis $scan_enable_case [get_ports scan_en]
+foreach object $held { $object setDoNotTouch 0 }
 # The hold margin covers what sign-off's extraction reads above this one's,
 # which was up to 12 ps on these paths.
 if {$mode eq "func" && $corner eq "ss"} {
