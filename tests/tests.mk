@@ -215,6 +215,44 @@ $(CASE_DIR)/lane_plain_flop.def: $(TEST_LANE_DEF)
 	@mkdir -p $(dir $@)
 	sed -e 's/u_clk_div\.div4_q/u_moved_div4_q/g' $< > $@
 
+# Flat timing of one mode and corner, from the sign-off runs' netlists and
+# parasitics (make top-flat runs all four)
+FLAT_MODE         ?= func
+FLAT_CORNER       ?= ss
+FLAT_TOP_SIGNOFF  ?= build/signoff/bcm_top
+FLAT_LANE_SIGNOFF ?= build/signoff/bcm_lane
+
+.PHONY: flat-timing flat-selftest
+flat-timing:
+	@mkdir -p $(TEST_DIR)/flat_timing
+	MODE=$(FLAT_MODE) CORNER=$(FLAT_CORNER) TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) LANE_SIGNOFF=$(FLAT_LANE_SIGNOFF) \
+	  REPORT=$(TEST_DIR)/flat_timing/flat_$(FLAT_MODE)_$(FLAT_CORNER).rpt \
+	  $(call PNR_RUN,scripts/flat_timing.tcl,$(TEST_DIR)/flat_timing/flat_$(FLAT_MODE)_$(FLAT_CORNER).log) > /dev/null 2>&1; \
+	  status=$$?; cat $(TEST_DIR)/flat_timing/flat_$(FLAT_MODE)_$(FLAT_CORNER).rpt 2>/dev/null; \
+	  if [ $$status -ne 0 ]; then tail -3 $(TEST_DIR)/flat_timing/flat_$(FLAT_MODE)_$(FLAT_CORNER).log; \
+	    echo "flat-timing: FAIL (exit $$status)"; exit 1; fi; echo "flat-timing: PASS"
+
+# The lane's four clk_div2 delay buffers become slow hold cells in a copy of
+# its signed-off netlist, with its parasitics unchanged: the crossing skew
+# between clk_root and clk_div2 must fail in flat timing, where the good
+# netlist passes it.
+$(CASE_DIR)/flat_lane/layout/final.v: $(FLAT_LANE_SIGNOFF)/layout/final.v
+	@mkdir -p $(dir $@)
+	ln -sfn $(abspath $(FLAT_LANE_SIGNOFF)/parasitics) $(CASE_DIR)/flat_lane/parasitics
+	sed -E 's/^( *)BUFx4_ASAP7_75t_L (clk_div2_delay[0-9]+ )/\1HB4xp67_ASAP7_75t_R \2/' $< > $@.new
+	@count=$$(grep -cE '^ *HB4xp67_ASAP7_75t_R clk_div2_delay[0-9]+ ' $@.new); \
+	  if [ $$count -ne 4 ]; then echo "flat case: $$count clk_div2 delay buffers changed, not 4"; exit 1; fi
+	mv $@.new $@
+
+flat-selftest: $(CASE_DIR)/flat_lane/layout/final.v
+	@mkdir -p $(TEST_DIR)/selftest
+	@$(MAKE) --no-print-directory -f tests/tests.mk flat-timing TEST_DIR=$(TEST_DIR)/selftest_good \
+	    > $(TEST_DIR)/selftest/flat_good.log 2>&1; \
+	  if grep -E '^clk_root +clk_div2_lane0 ' $(TEST_DIR)/selftest/flat_good.log | grep -q 'PASS$$'; then \
+	    echo "flat-selftest: the good netlists pass clk_root to clk_div2_lane0"; \
+	  else echo "flat-selftest: FAIL, the good netlists do not pass that crossing"; exit 1; fi
+	$(call expect_failure,flat-timing,FLAT_LANE_SIGNOFF=$(CASE_DIR)/flat_lane,^clk_root +clk_div2_lane0 .* FAIL$$,flat_slow_div2)
+
 # A check that passes on its faulty input, or fails without the expected
 # report, fails this target. Arguments: target, variables, report, log name
 define expect_failure
