@@ -80,6 +80,15 @@ The forwarded clocks leave the top with the phase of the internal clk_div4,
 and the tap and register port budgets of the interface specification,
 section 2.5, count from their rising edges.
 
+The built design misses the insertion limits at SS. In run R11, flat timing
+of both levels read clk_root registers at 718.4 to 801.0 ps and the lanes'
+clk_div2 registers up to 862.2 ps, with 82.6 ps of skew in the clk_root
+domain. FF is within the limits, at 440.5 to 495.1 ps for clk_root registers.
+An integrator who balances the engines' tree against this block should take
+the flat figures, not the lane views. With the views, the top's own timing
+session put its registers level with the lanes' latest. Flat timing put
+them about 50 ps later (record R11).
+
 4. Reset and start-up
 =====================
 
