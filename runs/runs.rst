@@ -27,6 +27,8 @@ R07     bcm_top   routed ECO  -0.8         -0.8     +19.9    0        0         
 R08     bcm_top   routed ECO  +21.3        0        +12.0    0        0         \-
 R09     bcm_lane  sign-off    +45.7        0        +8.1     0        pass      10,677
 R10     bcm_top   sign-off    +45.3        0        +0.1     0        pass      \-
+R11     bcm_top   routed ECO  +24.2        0        +11.8    0        0         \-
+R12     bcm_top   sign-off    +9.6         0        +3.2     0        pass      \-
 ======= ========= =========== ============ ======== ======== ======== ========= ======================
 
 2. Records
@@ -43,6 +45,12 @@ The following records give the cause and the fix of each deciding run.
   from the pin, and one corner a session in the ECO.
 * R08 Top first full pass: the sign-off findings on reset checks, SRAM
   clocks and the lanes' scan pins.
+* R11 Top slew repair and clock balance through the hierarchy: the top's
+  routed ECO repairs slews with the clock network held, and trims the root
+  delay chain; a random-start reset pulse in the netlist simulation.
+* R12 is the whole sign-off of the R11 layout, with an excerpt in
+  ``runs/reports/bcm_top_signoff.txt``; its slack figures in the table are
+  from flat timing of the same layout (``runs/reports/flat_timing.txt``).
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

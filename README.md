@@ -12,6 +12,9 @@ that holds the shared connection table.
 **Status: not signed off.** The lane partition has SIGNOFF PASS; the top
 has not (see below). The RTL is frozen at commit eac55c4: after it, an RTL
 change needs a reason from a report, a review finding or a failing test.
+One change has been made since, for a failing test: c762155 arms the
+simulation-only assertion flag after eight cycles of reset. The flag drives
+nothing, and both levels synthesise to identical netlists (record R11).
 
 ![Top-level layout](doc/bcm_top.png)
 
@@ -19,8 +22,8 @@ change needs a reason from a report, a review finding or a failing test.
 
 | Level | Verdict | Run |
 |---|---|---|
-| `bcm_lane` | SIGNOFF PASS, 27 checks passed | `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/bcm_lane_signoff.txt` |
-| `bcm_top` | not signed off: of the checks that reported, equiv and rtl fail on a 'tool:' row and electrical on 34 slews over by 0.3 ps; slack (36 of 36), drc, lvs, gatesim, mutants, coverage and 11 more pass. The run was stopped at the session's end before routing, power, ir, clocks, sdc, constrained and exceptions reported | `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/bcm_top_signoff.txt` |
+| `bcm_lane` | SIGNOFF PASS, 27 checks passed, on the RTL before c762155; on the current RTL, the nine checks that read the RTL or the bench pass again (lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings), and the layout is unchanged | `signoff run signoff/bcm_lane.toml --record`, excerpts in `runs/reports/bcm_lane_signoff.txt` and `runs/reports/bcm_lane_rtl_recheck.txt` |
+| `bcm_top` | not signed off (run R12): equiv and rtl are OPEN on their 'tool:' rows; electrical fails only on its stale pending row (the slews pass, and the row has been removed); slack (36 of 36), drc, lvs, gatesim, mutants, power, grid, parasitics and 9 more pass. When this page was written, routing, ir, macros, clocks, sdc, constrained, exceptions, levels and record had not reported: the run's SDC audit walks each of the 6,666 ports in each mode, which took 70 minutes in shift mode alone | `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/bcm_top_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -36,13 +39,15 @@ measured figure and the run that gave it.
 | Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload` |
 | Store-and-forward latency | at most 40 cycles | 27 cycles | bench `latency` |
 | Lane setup and hold, both modes, SS and FF | slack at least 0 | +45.7 ps and +8.1 ps | lane sign-off |
-| Top setup and hold, both modes, SS and FF | slack at least 0 | 36 of 36 slack items pass; flat timing worst setup +45.3 ps (func SS), worst hold +0.1 ps (shift SS) | top sign-off, `make top-flat` |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | 36 of 36 slack items pass; flat timing worst setup +9.6 ps (func SS), worst hold +3.2 ps (shift FF) | top sign-off, `make top-flat` (R11) |
 | Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 439.8 ps, 49.6 ps, 92.9 ps | `make lane-clocks` |
-| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 862.2 ps, 143.8 ps (missed) | `make top-flat` |
+| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 801.0 ps (missed), 82.6 ps | `make top-flat` (R11) |
+| Divided-clock insertion through both levels at SS | 700 ps | 862.2 ps to the lanes' clk_div2 registers (missed) | `make top-flat` (R11) |
+| Crossing skew per flop pair through both levels | 100 ps | 97.5 ps (clk_root to clk_div2, SS) | `make top-flat` (R11) |
 | Lane utilization, routed | 53% | 56.1% | `make cell-report-lane` on the final DEF |
 | SLVT share of cells | at most 28% | 2.4% in the lane | `make cell-report-lane` |
 | Lane power at TT | | 27.8 mW | lane sign-off |
-| Placed cells | about 130,000 | 267,658 at first placement; 351,231 logic cells routed, hold buffers included | R01, `make cell-report-top` |
+| Placed cells | about 130,000 | 267,658 at first placement; 350,843 logic cells routed, hold buffers included | R01, `make cell-report-top` (R11) |
 | Mutants caught | 85%, 70% in control | 27 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage | 90% | 100% of lines, 99.7% of branches | sign-off `coverage` |
 
@@ -58,16 +63,40 @@ the reasons given in the specification, section 1.
   L1). The bench prints the hold as `NOTE server_first_hold_cycles`.
 - An opening SYN that is never checked leaves a reused 5-tuple's old entry
   in force (review finding L2).
-- Three mutants survive: the register port's start phase (`fresh`), which
+- In the top's mutant run (27 of 30, 20 of 20 in control) three mutants survive: the register port's start phase (`fresh`), which
   moves an access by one clk_root cycle inside its clk_div4 cycle with no
   specified effect; lane 0's divider bypass select in scan mode, which no
   RTL port shows; and the release engine's `fate_count` reset value, which
   is equivalent because the count never wraps.
+- The lane's own mutant run (28 of 30, 17 of 20 in control) leaves five
+  survivors, and no bench case has been added for them yet:
+  - bit 3 of the IPv4 header length, stuck at 0;
+  - bit 1 of the last beat's byte count, stuck at 1;
+  - the reset term of the tap receiver's mid-frame flag;
+  - the output stage's idle flag in reset;
+  - bit 16 of a frame counter, stuck at 0.
+
+  No bench run tells them apart from the design, and their effect on the
+  outputs has not been worked out. They are listed in
+  `runs/reports/bcm_lane_rtl_recheck.txt`.
 - One bench monitor holds out_tdata stable while out_tvalid is low and
   nothing new was written. That is the design's behaviour, not a rule of the
   interface specification.
 - The lane's routed utilization is 56.1% against the 53% that sized it,
   because hold repair of the tap inputs added 6,195 delay cells.
+- Clock insertion through both levels is 801.0 ps to clk_root registers and
+  862.2 ps to the lanes' clk_div2 registers at SS, against 600 and 700 ps.
+  The port, its buffer and the root mux take about 175 ps, the trunk to a
+  lane's pin about 240 ps, and the lane's own tree 390 to 440 ps (record
+  R11). FF is within both limits.
+- The top's ECO trims the delay chain at the root of its register tree by a
+  fixed two stages. Flat timing measured that need on this layout, and the
+  ECO's own timing, which reads the lanes as views, can't measure it. A new
+  top tree needs the trim measured again with `make top-flat`.
+- The 'tool:' rows of the top's equivalence checks stand in for the lanes'
+  scan_in pins; the shift simulation through every chain of both levels
+  (`scan-shift-top`) and the lane's own equivalence with scan_en = 0 stand
+  in for them.
 
 ## Use
 
