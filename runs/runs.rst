@@ -49,8 +49,10 @@ The following records give the cause and the fix of each deciding run.
   routed ECO repairs slews with the clock network held, and trims the root
   delay chain; a random-start reset pulse in the netlist simulation.
 * R12 is the whole sign-off of the R11 layout, with an excerpt in
-  ``runs/reports/bcm_top_signoff.txt``; its slack figures in the table are
+  ``runs/reports/bcm_top_signoff.txt``. Its slack figures in the table are
   from flat timing of the same layout (``runs/reports/flat_timing.txt``).
+  It was stopped at the session's end during its SDC audit. Routing, IR,
+  macro, clock and constraint checks had not reported.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

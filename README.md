@@ -23,7 +23,7 @@ nothing, and both levels synthesise to identical netlists (record R11).
 | Level | Verdict | Run |
 |---|---|---|
 | `bcm_lane` | SIGNOFF PASS, 27 checks passed, on the RTL before c762155; on the current RTL, the nine checks that read the RTL or the bench pass again (lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings), and the layout is unchanged | `signoff run signoff/bcm_lane.toml --record`, excerpts in `runs/reports/bcm_lane_signoff.txt` and `runs/reports/bcm_lane_rtl_recheck.txt` |
-| `bcm_top` | not signed off (run R12): equiv and rtl are OPEN on their 'tool:' rows; electrical fails only on its stale pending row (the slews pass, and the row has been removed); slack (36 of 36), drc, lvs, gatesim, mutants, power, grid, parasitics and 9 more pass. When this page was written, routing, ir, macros, clocks, sdc, constrained, exceptions, levels and record had not reported: the run's SDC audit walks each of the 6,666 ports in each mode, which took 70 minutes in shift mode alone | `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/bcm_top_signoff.txt` |
+| `bcm_top` | not signed off (run R12): equiv and rtl are OPEN on their 'tool:' rows; electrical fails only on its stale pending row (the slews pass; with the row removed, `--only electrical` passes 13 of 13, `runs/reports/bcm_top_electrical.txt`); slack (36 of 36), drc, lvs, gatesim, mutants, power, grid, parasitics and 9 more pass. routing, ir, macros, clocks, sdc, constrained, exceptions, levels and record had not reported when the session ended: the run's SDC audit walks each of the 6,666 ports twice in each mode, and one pass of the shift mode took 70 minutes. On the synthesised netlist, `--early` passes sdc, constrained and exceptions in CI | `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/bcm_top_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
