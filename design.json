@@ -59,8 +59,7 @@
       "+test=stalls +seed=2",
       "+test=table +seed=1",
       "+test=frames +seed=1",
-      "+test=resets +seed=1",
-      "+test=counters +seed=1"
+      "+test=resets +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

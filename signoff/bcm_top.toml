@@ -52,6 +52,17 @@ driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5
 
 # ----------------------------------------------------------------------------
+# Counter run
+# ----------------------------------------------------------------------------
+# The counters run needs 264,127 clk_root cycles (about 25 s at RTL) to carry
+# a 32-bit counter past bit 16. It stands apart from the design's runs, which
+# the netlist simulations repeat from four starts at each level.
+[[extra_bench]]
+top      = "bcm_tb"
+files    = ["model/bcm_ref_model.sv", "tb/bcm_tb_pkg.sv", "tb/bcm_tb.sv"]
+plusargs = ["+test=counters +seed=1"]
+
+# ----------------------------------------------------------------------------
 # Macros and the hardened lane
 # ----------------------------------------------------------------------------
 [[macro]]
