@@ -61,7 +61,8 @@
       "+test=stalls +seed=2",
       "+test=table +seed=1",
       "+test=frames +seed=1",
-      "+test=resets +seed=1"
+      "+test=resets +seed=1",
+      "+test=scan_capture +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
