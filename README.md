@@ -63,22 +63,33 @@ the reasons given in the specification, section 1.
   L1). The bench prints the hold as `NOTE server_first_hold_cycles`.
 - An opening SYN that is never checked leaves a reused 5-tuple's old entry
   in force (review finding L2).
-- In the top's mutant run (27 of 30, 20 of 20 in control) three mutants survive: the register port's start phase (`fresh`), which
-  moves an access by one clk_root cycle inside its clk_div4 cycle with no
-  specified effect; lane 0's divider bypass select in scan mode, which no
-  RTL port shows; and the release engine's `fate_count` reset value, which
-  is equivalent because the count never wraps.
-- The lane's own mutant run (28 of 30, 17 of 20 in control) leaves five
-  survivors, and no bench case has been added for them yet:
-  - bit 3 of the IPv4 header length, stuck at 0;
-  - bit 1 of the last beat's byte count, stuck at 1;
-  - the reset term of the tap receiver's mid-frame flag;
-  - the output stage's idle flag in reset;
-  - bit 16 of a frame counter, stuck at 0.
-
-  No bench run tells them apart from the design, and their effect on the
-  outputs has not been worked out. They are listed in
-  `runs/reports/bcm_lane_rtl_recheck.txt`.
+- Two mutants survive the top's mutant run (28 of 30, 20 of 20 in control
+  logic, on the bench with the scan capture run). The register port's start
+  phase (`fresh` inverted) moves the clk_root cycle at which an access
+  samples or writes a register inside its clk_div4 cycle, and the interface
+  specification leaves that cycle open. The release engine's `fate_count`
+  reset value changes only a descriptor that meets a count of 0 or 14,
+  which the design's own assertions forbid, so no passing run can show it.
+  The reasoning for both is in `tests/README.rst`, section 6.1.
+- One mutant survives the lane's mutant run (30 of 30, 19 of 20 in control
+  logic): the output stage's idle flag held at 1 in reset. The flag is
+  redundant, because the release engine reads it only when both directions
+  are idle and no beat is in flight, and the output stage is then empty.
+  Bit 16 of the frame counters is caught only by the counters run, which
+  runs as an extra bench (25 s at RTL) and is not simulated on netlists.
+  Bits 17 to 31 of every counter are reached by no run, because no register
+  presets a counter.
+- A frame cut inside its TCP options is classified as TCP by the reference
+  model, which needs only the 20-byte base header, and as non-TCP by the
+  RTL, which needs the whole header. The specification only says that the
+  frame holds the TCP header, and no run sends such a frame.
+- A descriptor that meets a frame-fate count of 0 wraps the count to 15,
+  and only rst recovers it. Clocking the lanes in scan capture mode with
+  frames of two gearbox beats does this, and the RTL's assertions, which
+  scan_mode does not switch off, then fail. The integration notes do not
+  yet say that rst must follow scan capture, nor when scan_mode may change:
+  leaving scan mode with clk_root and scan_clk both low makes a rising edge
+  on a divided clock whenever its divider register is high.
 - One bench monitor holds out_tdata stable while out_tvalid is low and
   nothing new was written. That is the design's behaviour, not a rule of the
   interface specification.
