@@ -310,4 +310,4 @@ top-route:     $(TOP_DIR)/route.odb
 top-eco:       $(TOP_DIR)/eco.odb
 top-final:     $(TOP_DIR)/final/bcm_top.def $(TOP_DIR)/final.png
 top-gds:       $(TOP_DIR)/final/bcm_top.gds
-top:           top-final
+top:           top-final top-gds
