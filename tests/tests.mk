@@ -32,7 +32,7 @@ space             := $(empty) $(empty)
 TEST_NON_SCAN     := --non-scan 'u_clk_div.div4_q*' --non-scan 'u_clk_div.g_div2.div2_q*' --non-scan-limit 2
 
 .PHONY: scan-shift-lane scan-shift-top reset-x-lane reset-x-top divider-lane divider-top \
-        cell-report-lane cell-report-top floorplan-check-lane netlist-tests
+        cell-report-lane cell-report-top cell-report-top-lane cell-report-top-top floorplan-check-lane netlist-tests
 
 netlist-tests: scan-shift-lane reset-x-lane divider-lane cell-report-lane \
                scan-shift-top reset-x-top divider-top cell-report-top
@@ -161,9 +161,21 @@ cell-report-lane:
 	$(call require_inputs,$(TEST_LANE_DEF),$@)
 	$(call cell_report,lane,$(TEST_LANE_DEF),cell_report_lane,)
 
+# The top's share needs the lane's counts, which the lane part writes before
+# its verdict. The top part runs whatever that verdict, and the target fails
+# if either part fails.
 cell-report-top:
 	$(call require_inputs,$(TEST_TOP_DEF) $(TEST_LANE_DEF) $(TEST_LANE_LEF),$@)
+	rm -f $(TEST_DIR)/cell_report_top/lane/counts.txt; status=0; \
+	  $(MAKE) --no-print-directory cell-report-top-lane || status=1; \
+	  $(MAKE) --no-print-directory cell-report-top-top || status=1; \
+	  if [ $$status -ne 0 ]; then echo "$@: FAIL (a part failed, see above)"; fi; exit $$status
+
+cell-report-top-lane:
 	$(call cell_report,lane,$(TEST_LANE_DEF),cell_report_top/lane,)
+
+cell-report-top-top:
+	$(call require_inputs,$(TEST_DIR)/cell_report_top/lane/counts.txt,$@)
 	$(call cell_report,top,$(TEST_TOP_DEF),cell_report_top,REPORT_LANE_COUNTS=$(TEST_DIR)/cell_report_top/lane/counts.txt)
 
 # ----------------------------------------------------------------------------
