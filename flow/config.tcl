@@ -175,8 +175,10 @@ set scan_enable_buffer       BUFx4_ASAP7_75t_R
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set clock_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer        BUFx16f_ASAP7_75t_L
+# SLVT clock buffers: the lane's raw clk_root tree came out 35 ps shorter
+# than with LVT ones, for about 1,100 SLVT cells.
+set clock_buffers            {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer        BUFx16f_ASAP7_75t_SL
 set clock_wire_layer         M5     ;# clock wires priced as M5, not the platform's 51 ohm/um
 set clock_max_skew           30     ;# ps, tree skew the builder may not exceed
 set divided_clock_lag        50     ;# ps at SS, divided sinks after clk_root sinks

@@ -113,6 +113,48 @@ foreach clock [all_clocks] {
 }
 
 # ----------------------------------------------------------------------------
+# Divider beside the clock pins
+# ----------------------------------------------------------------------------
+
+# The placer left the divider about 70 um east of the clk_root pin and 40 um
+# east of clk_div4_o, so the tap clock loop ran that wire twice. Its
+# registers, muxes and select inverters are moved between the two pins; the
+# clk_div2 tree then starts a little further from its sinks, which costs
+# less than the loop gains.
+set root_pin_box [[$block findBTerm clk_root] getBBox]
+set loop_pin_box [[$block findBTerm clk_div4_o] getBBox]
+set divider_x    [expr {([$root_pin_box xMin] + [$loop_pin_box xMin]) / 2}]
+set row_step     [[[ord::get_db] findMaster $tap_cell] getHeight]
+set divider_y    [expr {[$root_pin_box yMin] - 2 * $row_step}]
+set divider_pitch [expr {round(1.5 * $dbu)}]
+
+set divider_group {}
+foreach iterm $divider_pins { lappend divider_group [$iterm getInst] }
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[string first / [get_full_name $source]] < 0} { continue }
+    set mux [[sta::sta_to_db_pin $source] getInst]
+    lappend divider_group $mux
+    foreach iterm [$mux getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match INV* [[[$other getInst] getMaster] getName]]} {
+          lappend divider_group [$other getInst]
+        }
+      }
+    }
+  }
+}
+set slot 0
+foreach inst [lsort -unique $divider_group] {
+  $inst setLocation [expr {$divider_x + ($slot % 4) * $divider_pitch}] \
+    [expr {$divider_y - ($slot / 4) * $row_step}]
+  $inst setPlacementStatus PLACED
+  puts "divider cell [$inst getName] beside the clock pins"
+  incr slot
+}
+
+# ----------------------------------------------------------------------------
 # Tap clock loop driver
 # ----------------------------------------------------------------------------
 
