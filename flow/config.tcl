@@ -183,8 +183,11 @@ set clock_wire_layer         M5     ;# clock wires priced as M5, not the platfor
 set clock_max_skew           30     ;# ps, tree skew the builder may not exceed
 set divided_clock_lag        50     ;# ps at SS, divided sinks after clk_root sinks
 set clock_delay_buffer       BUFx4_ASAP7_75t_L
-set divider_cells            {DFFHQN* DFFHQNx3_ASAP7_75t_L INVx* INVx4_ASAP7_75t_L \
-                              AO22* AO22x2_ASAP7_75t_L BUF* BUFx4_ASAP7_75t_L}
+# The divider's cells are SLVT: their delay counts into every divided sink
+# and the tap loop, and the clk_root tree was padded to match them.
+set divider_cells            {DFFHQN* DFFHQNx3_ASAP7_75t_SL INVx* INVx4_ASAP7_75t_SL \
+                              AO22* AO22x2_ASAP7_75t_SL BUF* BUFx4_ASAP7_75t_SL}
+set loop_driver              BUFx12f_ASAP7_75t_SL
 set sram_clock_lead          40     ;# ps, SRAM clock ahead of its input registers
 set sram_clock_reach         40.0   ;# um, search radius for the SRAM clock's tree net
 

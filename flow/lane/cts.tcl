@@ -159,15 +159,19 @@ foreach inst [lsort -unique $divider_group] {
 # ----------------------------------------------------------------------------
 
 # The port buffer of clk_div4_o goes next to its pin, because the loop's
-# wire then runs once from the divider to the pin.
+# wire then runs once from the divider to the pin. It is a strong buffer,
+# and the builder puts no root buffer of its own ahead of it, which had
+# added a stage to a net with a single load.
 set loop_port [$block findBTerm clk_div4_o]
 foreach iterm [[$loop_port getNet] getITerms] {
   if {[$iterm isOutputSignal]} {
     set pin_box [$loop_port getBBox]
     set driver [$iterm getInst]
-    swap_strong $driver
+    puts "  [$driver getName]: [[$driver getMaster] getName] -> $loop_driver"
+    $driver swapMaster [[ord::get_db] findMaster $loop_driver]
     $driver setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * [[$driver getMaster] getHeight]}]
     $driver setPlacementStatus PLACED
+    set_cts_config -skip_nets [list [[[$driver findITerm A] getNet] getName]]
   }
 }
 
@@ -184,7 +188,7 @@ report_cts -out_file $build_dir/cts_tree.rpt
 # The divider registers and the bypass muxes hang on one buffer of their own
 # beside them, behind the pin. On the pin itself they load the port's driver,
 # whose slew at their clock pins broke the clock-pin limit.
-set divider_clock_buffer BUFx12f_ASAP7_75t_L
+set divider_clock_buffer BUFx12f_ASAP7_75t_SL
 set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $divider_clock_buffer] \
                       divider_clock_buffer]
 set divider_net [odb::dbNet_create $block divider_clock]
