@@ -92,8 +92,8 @@ foreach lane $lanes { [$lane findITerm clk_root] disconnect }
 # Register tree
 # ----------------------------------------------------------------------------
 
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers -apply_ndr root_only
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $clock_buffers -apply_ndr root_only
 set_propagated_clock [all_clocks]
 
 # Nets of buffers added by hand are clock nets, so that estimates price
@@ -110,16 +110,60 @@ proc add_buffer {master name input x y} {
   return $net
 }
 
-# One strong buffer in the channel above the lanes' clk_root pins feeds the
-# lane branches and the divider, so that the mux sees a single load besides
-# the register tree. A hub one lane further down starts the branches of
-# lanes 0 to 2.
-set lane_driver  BUFx24_ASAP7_75t_L
-set repeater     BUFx16f_ASAP7_75t_L
-set delay_buffer BUFx4_ASAP7_75t_L
+# ----------------------------------------------------------------------------
+# Root mux drive
+# ----------------------------------------------------------------------------
+
+# No row lies between the clk_root pin and lane 3, so the builder's buffer
+# on the port net stood in the west port band, 88 um off the pin, and the
+# clock ran out to it and back before it crossed lane 3 to the mux (52 ps
+# in the buffer). The port drives the mux over lane 3 on its own.
+set clock_port_net [[$block findBTerm clk_root] getNet]
+foreach iterm [$clock_port_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match clkbuf_* [$inst getName]]} { continue }
+  set buffered_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach load [$buffered_net getITerms] {
+    if {[$load isInputSignal]} { lappend loads $load }
+  }
+  puts "port buffer [$inst getName] ([[$inst getMaster] getName]) removed, [llength $loads] loads on the pin"
+  set held {}
+  foreach load $loads {
+    if {[[$load getInst] isDoNotTouch]} {
+      lappend held [$load getInst]
+      [$load getInst] setDoNotTouch 0
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $buffered_net
+  foreach load $loads { $load connect $clock_port_net }
+  foreach cell $held { $cell setDoNotTouch 1 }
+}
+
+# The AO22 drove the trunk, the register tree and their wires itself (89 ps
+# at SS, 76 ps of slew). One strong buffer beside it takes every load.
 set root_box     [[$root_mux findITerm Y] getBBox]
 set root_x       [$root_box xCenter]
 set root_y       [$root_box yCenter]
+set mux_net      $root_net
+set mux_loads    {}
+foreach iterm [$mux_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend mux_loads $iterm }
+}
+set root_net [add_buffer BUFx24_ASAP7_75t_SL clock_root_driver $mux_net $root_x $root_y]
+foreach iterm $mux_loads {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+
+# One strong buffer in the channel above the lanes' clk_root pins feeds the
+# lane branches and the divider, so that the root driver sees a single load
+# besides the register tree. A hub one lane further down starts the branches
+# of lanes 0 to 2. The trunk's stations are SLVT, on a double-width rule.
+set lane_driver  BUFx24_ASAP7_75t_SL
+set repeater     BUFx16f_ASAP7_75t_SL
+set delay_buffer BUFx4_ASAP7_75t_L
 set strip_high   [[[lindex $lanes 2] getBBox] yMin]
 set half_channel [dbu [expr {$channel_width(top) / 2}]]
 set channel_s2   [expr {$strip_high - $half_channel}]
@@ -438,8 +482,20 @@ foreach row $branch_report {
 # Legalize and repair
 # ----------------------------------------------------------------------------
 
+# The trunk's long runs take twice the width and spacing, which halves
+# their resistance on M4 to M7.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunk_nets [list $clock_port_net $root_net $trunk_net $hub_net]
 foreach inst [$block getInsts] {
-  if {[regexp {^(lane._clock_|lane_clock_root|lane_clock_hub|top_clock_delay_|divider_clock_|sram_clock_)} [$inst getName]]} {
+  if {[regexp {^lane[0-3]_clock_[0-9]+$} [$inst getName]]} { lappend trunk_nets [[$inst findITerm Y] getNet] }
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_dont_touch [get_nets [$clock_port_net getName]]
+
+foreach inst [$block getInsts] {
+  if {[regexp {^(clock_root_driver|lane._clock_|lane_clock_root|lane_clock_hub|top_clock_delay_|divider_clock_|sram_clock_)} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }
