@@ -74,17 +74,17 @@ lappend rows [worst_slacks "$mode, routed"]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 
-# The tree step balanced the top's registers against the lanes on estimated
-# wires and the lanes' views. Flat timing of the routed levels (both
-# netlists with sign-off's parasitics) read them otherwise at SS: the top's
-# registers 774 to 847 ps from the clk_root pin and the lanes' 718 to 801,
-# 128 ps of skew in the domain against the 100 that the specification
-# allows. This session cannot see it: with the lanes as views it read the
-# top's registers 754 to 825 ps and the lanes' latest at 828. The chain of
-# delay buffers at the top tree's root is therefore trimmed by the stages
-# that close the gap between the two centres (811 and 760 ps, two stages of
-# about 26 ps), and flat timing judges the result.
-set top_clock_trim 2
+# The tree step balances the top's registers against the lanes on estimated
+# wires and the lanes' views, which this session also reads, so it cannot
+# see how the routed levels meet. With the LVT top tree of R11, flat timing
+# read the top's registers about 50 ps late, and this step removed two
+# stages of the delay chain at the top tree's root. With the SLVT tree of
+# R17 and the same trim, flat timing read them about 40 ps early instead
+# (506.7 ps mean against the lanes' 535.0 to 556.2 at SS), and the extra
+# hold buffers that the earlier reference asked for put out0_tready to lane
+# 0 at -48.6 ps of setup. The trim is therefore 0 on this tree. A new top
+# tree needs it measured again with flat timing.
+set top_clock_trim 0
 
 proc clock_arrival {pin} {
   with_output_to_variable text { report_arrival -digits 3 $pin }
@@ -94,18 +94,24 @@ proc clock_arrival {pin} {
   return [expr {($early + $late) / 2}]
 }
 
-if {$mode eq "func" && $corner eq "ss"} {
-  set chain {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^top_clock_delay_([0-9]+)$} [$inst getName] -> index]} { lappend chain [list $index $inst] }
-  }
-  set chain [lsort -integer -index 0 $chain]
-  if {[llength $chain] <= $top_clock_trim} {
-    utl::error FLW 100 "the top_clock_delay chain has [llength $chain] stages, fewer than the trim"
-  }
+set chain {}
+foreach inst [$block getInsts] {
+  if {[regexp {^top_clock_delay_([0-9]+)$} [$inst getName] -> index]} { lappend chain [list $index $inst] }
+}
+set chain [lsort -integer -index 0 $chain]
+if {$mode eq "func" && $corner eq "ss" && [llength $chain] == 0} {
+  set balance "Clock balance: no top_clock_delay chain at the top tree's root, nothing removed"
+  puts $balance
+}
+if {$mode eq "func" && $corner eq "ss" && [llength $chain] > 0} {
+  # A chain no longer than the trim goes whole, and its input net then
+  # drives the top tree's root.
+  set trim [expr {min($top_clock_trim, [llength $chain])}]
+  set chain_driver [[[[lindex $chain 0 1] findITerm A] getNet] getFirstOutput]
+  set chain_start [get_pins [[$chain_driver getInst] getName]/[[$chain_driver getMTerm] getName]]
   set before [clock_arrival [get_pins [[lindex $chain end 1] getName]/Y]]
   # The last stages go: their loads move to the net ahead of them.
-  for {set step 0} {$step < $top_clock_trim} {incr step} {
+  for {set step 0} {$step < $trim} {incr step} {
     set inst    [lindex $chain end-$step 1]
     set in_net  [[$inst findITerm A] getNet]
     set out_net [[$inst findITerm Y] getNet]
@@ -130,10 +136,13 @@ if {$mode eq "func" && $corner eq "ss"} {
     $in_net setDoNotTouch 1
     if {[$in_net getWire] ne "NULL"} { odb::dbWire_destroy [$in_net getWire] }
   }
-  set end_inst [lindex $chain end-$top_clock_trim 1]
-  set after [clock_arrival [get_pins [$end_inst getName]/Y]]
+  if {$trim < [llength $chain]} {
+    set after [clock_arrival [get_pins [[lindex $chain end-$trim 1] getName]/Y]]
+  } else {
+    set after [clock_arrival $chain_start]
+  }
   set balance [format "Clock balance: %d of %d top_clock_delay stages removed, chain end at %.1f ps, was %.1f ps" \
-                 $top_clock_trim [llength $chain] $after $before]
+                 $trim [llength $chain] $after $before]
   puts $balance
 }
 
