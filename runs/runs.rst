@@ -29,6 +29,7 @@ R09     bcm_lane  sign-off    +45.7        0        +8.1     0        pass      
 R10     bcm_top   sign-off    +45.3        0        +0.1     0        pass      \-
 R11     bcm_top   routed ECO  +24.2        0        +11.8    0        0         \-
 R12     bcm_top   sign-off    +9.6         0        +3.2     0        pass      \-
+R17     both      study       +20.7        0        +7.4     0        0         \-
 ======= ========= =========== ============ ======== ======== ======== ========= ======================
 
 2. Records
@@ -53,6 +54,10 @@ The following records give the cause and the fix of each deciding run.
   from flat timing of the same layout (``runs/reports/flat_timing.txt``).
   It was stopped at the session's end during its SDC audit. Routing, IR,
   macro, clock and constraint checks had not reported.
+* R17 Clock insertion study, on a branch and not signed off: SLVT clock
+  trees, the lane's divider beside its clock pins, the top's port buffer
+  and mux load out of the clock path, and no trim of the top's delay chain.
+  Its slack figures are from flat timing of its layout.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

@@ -1,0 +1,175 @@
+.. ===========================================================================
+.. r17_clock_insertion_study.rst : clock insertion study of both levels
+.. ===========================================================================
+
+=====================================
+R17 Clock insertion study, both levels
+=====================================
+
+1. Starting point
+=================
+
+R17 is a study on a branch of its own, not signed off. It starts from the
+layout of R11, rebuilt from the main line with ``make lane top``. The rebuild
+gave R11's figures exactly: ``make lane-clocks`` read the lane's clk_root
+sinks at 390.2 to 439.8 ps at SS, and flat timing (``make top-flat`` on the
+parasitics of ``signoff run ... --only parasitics``) read the clk_root
+sinks of both levels at 718.4 to 801.0 ps and the lanes' clk_div2 sinks up
+to 862.2 ps, against the specification's 600 and 700 ps.
+
+The following table gives the clock path at SS from the clk_root pin to a
+lane 0 register in that layout, late, from flat timing for the top's share
+and from the lane's own session for the lane's trees.
+
+=================================== =========== ==========================================
+Stage                               Delay (ps)  Cause
+=================================== =========== ==========================================
+clk_root port                       27.9        the SDC's BUFx2 driver into the port wire
+port buffer (BUFx24)                52.9        placed by the tree builder in the west port
+                                                band, 88 um off the pin, since no row lies
+                                                between the pin and lane 3
+root mux (AO22x2, LVT)              97.7        drives the trunk, the register tree and
+                                                67 um of wire (11.1 fF, 75.8 ps of slew)
+trunk to lane 0's pin               208.8       five LVT stations, 92 to 108 um apart on M7
+lane clk_root padding               121.3       four BUFx4 delay buffers, to stay within
+                                                50 ps of the tap clock
+lane clk_root tree                  313         root and seven levels, depth 8 to 10 for
+                                                10,235 sinks, 77 buffers of fanout 1
+lane clk_div2, up to its mux        154         divider buffer, divider register (71 ps),
+                                                inverter and AO22, all LVT
+lane tap loop, to clk_div4_o        230         as clk_div2, then a root buffer of the
+                                                builder's, a BUFx4 35 um east of the pin
+                                                and 35 um of M4 back to it
+lane clk_div4_i tree                250         two buffers ahead of the two capture gates,
+                                                then three levels
+=================================== =========== ==========================================
+
+The tap clock is the longest of the lane's clocks because it carries all
+that clk_div2 carries up to its mux, then leaves the lane and comes back,
+and its tree starts again at the clk_div4_i pin. The placer had left the
+divider 70 um east of the clk_root pin and 40 um east of clk_div4_o, so
+the loop ran that wire out and back. The clk_root tree was then padded to
+the tap clock's arrival less the 50 ps lag, and the top padded its own
+register tree with nine delay buffers (259 ps) to meet the lanes.
+
+2. Changes
+==========
+
+Each change is a commit of its own on the branch.
+
+* The lane's clock tree buffers are SLVT (commit 46b9df3), and the divider's
+  registers, muxes and select inverters stand between the clk_root and
+  clk_div4_o pins. The tree step's estimate of the raw clk_root tree fell
+  from 333.4 to 273.4 ps and the tap clock from 483.9 to 399.3 ps.
+* The divider's cells are SLVT, clk_div4_o has a BUFx12f port buffer, and
+  the tree builder adds no root buffer ahead of it (commit 5c18bc0). The
+  tap clock's estimate fell to 344.4 ps and clk_div2's to 366.5 ps, and the
+  lane's clk_root padding fell from three delay buffers to two (four in
+  R11).
+* At the top, the builder's port buffer is removed and the port drives the
+  root mux over lane 3. One SLVT BUFx24 beside the mux takes all its loads.
+  The trunk's stations are SLVT on a rule of twice the width and spacing on
+  M4 to M7, and the register tree is built of SLVT buffers (commit a3046d8).
+* The top's routed ECO no longer trims the top tree's delay chain (commit
+  addfb77). With the SLVT tree and the trim of two stages, flat timing read
+  the top's registers about 40 ps ahead of the lanes' (506.7 ps mean
+  against 535.0 to 556.2), 105.2 ps of skew in the domain, and -48.6 ps of
+  setup from out0_tready into lane 0. The earlier reference had cost that
+  input five hold buffers at the top, against two without the trim.
+
+The following lines of flat timing on the final layout show the new clock
+path to a lane 0 register at SS:
+
+::
+
+    24.39   24.39 ^ clk_root (in)
+    44.62   69.01 ^ u_root_mux.u_clk_ao/Y (AO22x2_ASAP7_75t_L)
+    25.84   94.85 ^ clock_root_driver/Y (BUFx24_ASAP7_75t_SL)
+    32.67  127.53 ^ lane_clock_root/Y (BUFx24_ASAP7_75t_SL)
+    37.49  165.02 ^ lane_clock_hub/Y (BUFx24_ASAP7_75t_SL)
+    30.81  195.83 ^ lane0_clock_0/Y (BUFx16f_ASAP7_75t_SL)
+    30.02  225.85 ^ lane0_clock_1/Y (BUFx16f_ASAP7_75t_SL)
+    36.01  261.86 ^ lane0_clock_2/Y (BUFx24_ASAP7_75t_SL)
+
+The port, the port buffer and the mux took 178.5 ps and now take 94.9 ps,
+and the trunk to lane 0's pin took 208.8 ps and now takes 167.0 ps.
+
+3. Result
+=========
+
+The following table compares the rebuilt R11 layout with the final layout
+of R17. Flat timing figures are from ``scripts/flat_timing.tcl`` on the
+netlists and parasitics of ``signoff run ... --only parasitics`` of each
+level. The lane's figures are from ``make lane-clocks`` and the lane's
+routed ECO logs. Cell counts are the DEF's components without fillers,
+decaps and taps.
+
+========================================= ================ ================
+Figure                                    R11 (rebuilt)    R17
+========================================= ================ ================
+clk_root sinks, both levels, SS (ps)      718.4 to 801.0   509.8 to 595.8
+  top's own registers                     729.1 to 801.0   532.9 to 595.8
+  lanes' registers                        718.4 to 800.5   509.8 to 588.1
+clk_root skew through the hierarchy, SS   82.6             86.0
+clk_root sinks, both levels, FF (ps)      440.5 to 495.1   327.5 to 388.4
+clk_root skew through the hierarchy, FF   54.6             61.0
+lanes' clk_div2 sinks, SS, latest (ps)    862.2            621.5
+lanes' tap registers, SS, latest (ps)     826.5            611.4
+top's clk_div4 registers, SS (ps)         716.4 to 745.1   543.4 to 562.5
+worst crossing pair, SS / FF (ps)         97.5 / 62.5      71.2 / 40.1
+flat worst setup, func SS (ps)            +9.6             +20.7
+flat worst hold, func FF (ps)             +3.3             +7.4
+flat worst hold, shift FF (ps)            +3.2             +7.6
+lane clk_root, SS, mean / latest (ps)     405.7 / 439.8    305.1 / 336.2
+lane clk_root skew, SS (ps)               49.6             44.6
+lane clk_div2 / clk_div4_i latest, SS     495.0 / 471.5    367.1 / 367.6
+lane worst crossing pair, SS / FF (ps)    92.9 / 54.6      67.6 / 40.5
+lane worst setup after its ECO, SS (ps)   +27.4            +9.1
+lane worst hold after its ECO, FF (ps)    +7.1             +6.7
+lane cells / SLVT / hold buffers          67,751 / 1,627 / 64,431 / 3,077 /
+                                          15,327           12,485
+lane utilization, routed                  56.1%            55.0%
+top cells / SLVT / hold buffers           79,867 / 3,770 / 65,694 / 4,488 /
+                                          33,511           19,455
+========================================= ================ ================
+
+Every clock figure of the specification is met in flat timing at SS and
+FF: insertion, skew per domain and crossing skew. The margin on clk_root
+insertion is 4.2 ps, on the top's own registers. The reports of ``make
+top-flat`` and ``make lane-clocks`` on the final layout are copied whole
+in ``runs/reports/flat_timing_r17.txt``. On the final lane, sign-off's
+parasitics, slack (36 of 36 items) and electrical (13 of 13, clock slews
+included) checks pass.
+
+The shorter trees need fewer hold buffers: the tap inputs' hold grows with
+the clk_div4_i tree, and the top's hold paths with the clock spread that
+the derates add to a long insertion.
+
+4. Failed or unchecked
+======================
+
+* An SLVT root mux (AO22x2) put the clk_root sinks at 502.1 to 580.5 ps
+  with 78.4 ps of skew, but its layout gave out0_tready four hold buffers
+  at the top and -5.6 ps of flat setup into lane 0 (-17.4 ps in the top's
+  own ECO session). It is not on the branch. That input lies between the
+  setup at SS and the hold that the top's FF session asks on the lanes'
+  views, and each hold buffer there costs about 30 ps of setup.
+* The lane's worst setup after its ECO fell from +27.4 to +9.1 ps, on rst
+  to the divider's div4_q register. The hold rounds put four hold buffers
+  between the rst pin and the input buffer that also feeds the divider,
+  which now stands 60 um from it. A dedicated branch for the divider's
+  reset, or its gates beside the register, should restore the margin; this
+  was not tried.
+* In flat timing lane 3's registers arrive about 21 ps after lane 0's,
+  although the tree step balanced the lane pins within 15 ps on estimated
+  wires.
+* The lane's raw clk_root tree is still 7 to 9 levels deep. A larger
+  slew aim (-max_slew 50) and copies of the clock gates gave longer trees
+  in the tree step, and a non-default rule on every level changed nothing
+  there. In R11 the latest register, which has no clock gate, sat eight
+  levels down like the gated ones, so the depth seems to follow from
+  balancing against the gates. That was not checked further.
+* Not run on the R17 layout: the whole sign-off of either level, the
+  top's sign-off checks, the netlist simulations, equivalence, the lane's
+  clocks and electrical checks (started, not reported when this record was
+  written), and the pictures.

@@ -99,11 +99,18 @@ the reasons given in the specification, section 1.
   862.2 ps to the lanes' clk_div2 registers at SS, against 600 and 700 ps.
   The port, its buffer and the root mux take about 175 ps, the trunk to a
   lane's pin about 240 ps, and the lane's own tree 390 to 440 ps (record
-  R11). FF is within both limits.
-- The top's ECO trims the delay chain at the root of its register tree by a
-  fixed two stages. Flat timing measured that need on this layout, and the
-  ECO's own timing, which reads the lanes as views, can't measure it. A new
-  top tree needs the trim measured again with `make top-flat`.
+  R11). FF is within both limits. The study of record R17 rebuilt both
+  trees and met every clock limit in flat timing (clk_root 509.8 to
+  595.8 ps, divided sinks up to 621.5 ps), with 4.2 ps to spare on clk_root
+  insertion. That layout is not signed off.
+- The top's ECO can trim the delay chain at the root of its register tree by
+  a fixed number of stages, because its own timing reads the lanes as views
+  and can't see how the routed levels meet. Flat timing called for two stages
+  on the R11 tree and none on the SLVT tree of R17. A new top tree needs the
+  trim measured again with `make top-flat`.
+- On the R17 layout the lane's worst setup after its ECO is +9.1 ps (rst to
+  the divider's div4_q register, behind four hold buffers), against +27.4 ps
+  before.
 - The 'tool:' rows of the top's equivalence checks stand in for the lanes'
   scan_in pins; the shift simulation through every chain of both levels
   (`scan-shift-top`) and the lane's own equivalence with scan_en = 0 stand
