@@ -2,9 +2,9 @@
 .. r17_clock_insertion_study.rst : clock insertion study of both levels
 .. ===========================================================================
 
-=====================================
+========================================
 R17 Clock insertion study, both levels
-=====================================
+========================================
 
 1. Starting point
 =================
@@ -29,7 +29,8 @@ port buffer (BUFx24)                52.9        placed by the tree builder in th
                                                 band, 88 um off the pin, since no row lies
                                                 between the pin and lane 3
 root mux (AO22x2, LVT)              97.7        drives the trunk, the register tree and
-                                                67 um of wire (11.1 fF, 75.8 ps of slew)
+                                                67 um of wire (11.1 fF and 76 ps of slew
+                                                in the top's own session)
 trunk to lane 0's pin               208.8       five LVT stations, 92 to 108 um apart on M7
 lane clk_root padding               121.3       four BUFx4 delay buffers, to stay within
                                                 50 ps of the tap clock
@@ -75,7 +76,9 @@ Each change is a commit of its own on the branch.
   the top's registers about 40 ps ahead of the lanes' (506.7 ps mean
   against 535.0 to 556.2), 105.2 ps of skew in the domain, and -48.6 ps of
   setup from out0_tready into lane 0. The earlier reference had cost that
-  input five hold buffers at the top, against two without the trim.
+  input five hold buffers at the top, against two without the trim. A
+  chain no longer than the trim is now removed whole, where it stopped the
+  run before.
 
 The following lines of flat timing on the final layout show the new clock
 path to a lane 0 register at SS:
