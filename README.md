@@ -40,10 +40,10 @@ measured figure and the run that gave it.
 | Store-and-forward latency | at most 40 cycles | 27 cycles | bench `latency` |
 | Lane setup and hold, both modes, SS and FF | slack at least 0 | +45.7 ps and +8.1 ps | lane sign-off |
 | Top setup and hold, both modes, SS and FF | slack at least 0 | 36 of 36 slack items pass; flat timing worst setup +9.6 ps (func SS), worst hold +3.2 ps (shift FF) | top sign-off, `make top-flat` (R11) |
-| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 439.8 ps, 49.6 ps, 92.9 ps | `make lane-clocks` |
-| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 801.0 ps (missed), 82.6 ps | `make top-flat` (R11) |
-| Divided-clock insertion through both levels at SS | 700 ps | 862.2 ps to the lanes' clk_div2 registers (missed) | `make top-flat` (R11) |
-| Crossing skew per flop pair through both levels | 100 ps | 97.5 ps (clk_root to clk_div2, SS) | `make top-flat` (R11) |
+| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 439.8 ps, 49.6 ps, 92.9 ps; 336.2 ps, 44.6 ps, 67.6 ps in R17 | `make lane-clocks` (signed-off lane; R17) |
+| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 801.0 ps (missed), 82.6 ps; 595.8 ps, 86.0 ps in R17 | `make top-flat` (R11; R17) |
+| Divided-clock insertion through both levels at SS | 700 ps | 862.2 ps to the lanes' clk_div2 registers (missed); 621.5 ps in R17 | `make top-flat` (R11; R17) |
+| Crossing skew per flop pair through both levels | 100 ps | 97.5 ps (clk_root to clk_div2, SS); 71.2 ps in R17 | `make top-flat` (R11; R17) |
 | Lane utilization, routed | 53% | 56.1% | `make cell-report-lane` on the final DEF |
 | SLVT share of cells | at most 28% | 2.4% in the lane | `make cell-report-lane` |
 | Lane power at TT | | 27.8 mW | lane sign-off |
