@@ -377,6 +377,44 @@ foreach {inst root_net} $sram_clocks {
           [$inst getName] [llength $arrivals] [expr {$target + $sram_clock_lead}] [$best getName] $best_time]
 }
 
+# ----------------------------------------------------------------------------
+# Divider reset branch
+# ----------------------------------------------------------------------------
+
+# The divider's registers capture ahead of the tree, so the rst paths into
+# them have the least setup of all rst loads. Their gates take rst from a
+# port buffer of their own: behind the shared one, hold buffers for the
+# other rst loads had added 113 ps to these paths.
+set reset_net [[$block findBTerm rst] getNet]
+set divider_gates {}
+foreach iterm $divider_pins {
+  foreach cell [get_fanin -to [get_pins [[$iterm getInst] getName]/D] -only_cells -levels 3] {
+    lappend divider_gates [sta::sta_to_db_inst $cell]
+  }
+}
+foreach iterm [$reset_net getITerms] {
+  if {![$iterm isInputSignal]} { continue }
+  set shared_net [[[$iterm getInst] findITerm Y] getNet]
+  if {$shared_net eq "NULL"} { continue }
+  set moved {}
+  foreach load [$shared_net getITerms] {
+    if {[$load isInputSignal] && [$load getInst] in $divider_gates} { lappend moved $load }
+  }
+  if {[llength $moved] == 0} { continue }
+  set reset_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] divider_reset_buffer]
+  set reset_branch [odb::dbNet_create $block divider_reset]
+  [$reset_buffer findITerm A] connect $reset_net
+  [$reset_buffer findITerm Y] connect $reset_branch
+  $reset_buffer setLocation {*}[[[lindex $moved 0] getInst] getLocation]
+  $reset_buffer setPlacementStatus PLACED
+  foreach load $moved {
+    $load disconnect
+    $load connect $reset_branch
+  }
+  puts "divider reset: [llength $moved] gate inputs on divider_reset_buffer"
+  break
+}
+
 # The tap clock's loop and the port budgets follow the final trees.
 estimate_parasitics -placement
 read_sdc $sdc_file
