@@ -90,10 +90,10 @@ session put its registers level with the lanes' latest. Flat timing put
 them about 50 ps later (record R11).
 
 The study layout of record R17, with SLVT clock trees and a shorter root
-path, met the limits in flat timing: clk_root registers at 509.8 to
-595.8 ps at SS with 86.0 ps of skew, and divided registers up to 621.5 ps.
+path, met the limits in flat timing: clk_root registers at 508.6 to
+592.3 ps at SS with 83.7 ps of skew, and divided registers up to 625.6 ps.
 It is not signed off. The flat figures are again the ones to take: there
-the top's registers sit about 10 ps after the lanes' mean, which the top's
+the top's registers sit about 20 ps after the lanes' mean, which the top's
 own session, on the views, can't see.
 
 4. Reset and start-up

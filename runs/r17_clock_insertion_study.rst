@@ -79,23 +79,31 @@ Each change is a commit of its own on the branch.
   input five hold buffers at the top, against two without the trim. A
   chain no longer than the trim is now removed whole, where it stopped the
   run before.
+* The lane's divider gates take rst from a port buffer of their own
+  (commit 86baaac). The divider's registers capture ahead of the tree, and
+  after the first two changes the hold rounds had put four hold buffers
+  (113 ps) ahead of the rst input buffer that they shared with the other
+  rst loads. The lane's worst setup after its ECO fell from +27.4 to +9.1
+  ps with the divider moved and is +23.2 ps with its own reset buffer. On
+  these lane views the top's tree step put its registers behind six delay
+  buffers instead of five.
 
 The following lines of flat timing on the final layout show the new clock
 path to a lane 0 register at SS:
 
 ::
 
-    24.39   24.39 ^ clk_root (in)
-    44.62   69.01 ^ u_root_mux.u_clk_ao/Y (AO22x2_ASAP7_75t_L)
-    25.84   94.85 ^ clock_root_driver/Y (BUFx24_ASAP7_75t_SL)
-    32.67  127.53 ^ lane_clock_root/Y (BUFx24_ASAP7_75t_SL)
-    37.49  165.02 ^ lane_clock_hub/Y (BUFx24_ASAP7_75t_SL)
-    30.81  195.83 ^ lane0_clock_0/Y (BUFx16f_ASAP7_75t_SL)
-    30.02  225.85 ^ lane0_clock_1/Y (BUFx16f_ASAP7_75t_SL)
-    36.01  261.86 ^ lane0_clock_2/Y (BUFx24_ASAP7_75t_SL)
+    24.62   24.62 ^ clk_root (in)
+    44.81   69.43 ^ u_root_mux.u_clk_ao/Y (AO22x2_ASAP7_75t_L)
+    25.99   95.41 ^ clock_root_driver/Y (BUFx24_ASAP7_75t_SL)
+    33.85  129.26 ^ lane_clock_root/Y (BUFx24_ASAP7_75t_SL)
+    37.47  166.74 ^ lane_clock_hub/Y (BUFx24_ASAP7_75t_SL)
+    30.72  197.46 ^ lane0_clock_0/Y (BUFx16f_ASAP7_75t_SL)
+    29.96  227.41 ^ lane0_clock_1/Y (BUFx16f_ASAP7_75t_SL)
+    36.10  263.51 ^ lane0_clock_2/Y (BUFx24_ASAP7_75t_SL)
 
-The port, the port buffer and the mux took 178.5 ps and now take 94.9 ps,
-and the trunk to lane 0's pin took 208.8 ps and now takes 167.0 ps.
+The port, the port buffer and the mux took 178.5 ps and now take 95.4 ps,
+and the trunk to lane 0's pin took 208.8 ps and now takes 168.1 ps.
 
 3. Result
 =========
@@ -110,39 +118,37 @@ decaps and taps.
 ========================================= ================ ================
 Figure                                    R11 (rebuilt)    R17
 ========================================= ================ ================
-clk_root sinks, both levels, SS (ps)      718.4 to 801.0   509.8 to 595.8
-  top's own registers                     729.1 to 801.0   532.9 to 595.8
-  lanes' registers                        718.4 to 800.5   509.8 to 588.1
-clk_root skew through the hierarchy, SS   82.6             86.0
-clk_root sinks, both levels, FF (ps)      440.5 to 495.1   327.5 to 388.4
-clk_root skew through the hierarchy, FF   54.6             61.0
-lanes' clk_div2 sinks, SS, latest (ps)    862.2            621.5
-lanes' tap registers, SS, latest (ps)     826.5            611.4
-top's clk_div4 registers, SS (ps)         716.4 to 745.1   543.4 to 562.5
-worst crossing pair, SS / FF (ps)         97.5 / 62.5      71.2 / 40.1
-flat worst setup, func SS (ps)            +9.6             +20.7
-flat worst hold, func FF (ps)             +3.3             +7.4
-flat worst hold, shift FF (ps)            +3.2             +7.6
-lane clk_root, SS, mean / latest (ps)     405.7 / 439.8    305.1 / 336.2
-lane clk_root skew, SS (ps)               49.6             44.6
-lane clk_div2 / clk_div4_i latest, SS     495.0 / 471.5    367.1 / 367.6
-lane worst crossing pair, SS / FF (ps)    92.9 / 54.6      67.6 / 40.5
-lane worst setup after its ECO, SS (ps)   +27.4            +9.1
-lane worst hold after its ECO, FF (ps)    +7.1             +6.7
-lane cells / SLVT / hold buffers          67,751 / 1,627 / 64,431 / 3,077 /
-                                          15,327           12,485
-lane utilization, routed                  56.1%            55.0%
-top cells / SLVT / hold buffers           79,867 / 3,770 / 65,694 / 4,488 /
-                                          33,511           19,455
+clk_root sinks, both levels, SS (ps)      718.4 to 801.0   508.6 to 592.3
+  top's own registers                     729.1 to 801.0   538.8 to 592.3
+  lanes' registers                        718.4 to 800.5   508.6 to 588.6
+clk_root skew through the hierarchy, SS   82.6             83.7
+clk_root sinks, both levels, FF (ps)      440.5 to 495.1   327.3 to 387.4
+clk_root skew through the hierarchy, FF   54.6             60.2
+lanes' clk_div2 sinks, SS, latest (ps)    862.2            625.6
+lanes' tap registers, SS, latest (ps)     826.5            614.6
+top's clk_div4 registers, SS (ps)         716.4 to 745.1   539.2 to 563.1
+worst crossing pair, SS / FF (ps)         97.5 / 62.5      76.5 / 45.0
+flat worst setup, func SS (ps)            +9.6             +32.8
+flat worst hold, func FF (ps)             +3.3             +7.9
+flat worst hold, shift FF (ps)            +3.2             +7.9
+lane clk_root, SS, mean / latest (ps)     405.7 / 439.8    302.9 / 335.8
+lane clk_root skew, SS (ps)               49.6             45.2
+lane clk_div2 / clk_div4_i latest, SS     495.0 / 471.5    371.5 / 366.7
+lane worst crossing pair, SS / FF (ps)    92.9 / 54.6      75.1 / 45.2
+lane worst setup after its ECO, SS (ps)   +27.4            +23.2
+lane worst hold after its ECO, FF (ps)    +7.1             +6.8
+lane cells / SLVT / hold buffers          67,751 / 1,627 / 64,759 / 3,078 /
+                                          15,327           12,735
+lane utilization, routed                  56.1%            55.1%
+top cells / SLVT / hold buffers           79,867 / 3,770 / 65,369 / 4,354 /
+                                          33,511           18,904
 ========================================= ================ ================
 
 Every clock figure of the specification is met in flat timing at SS and
 FF: insertion, skew per domain and crossing skew. The margin on clk_root
-insertion is 4.2 ps, on the top's own registers. The reports of ``make
+insertion is 7.7 ps, on the top's own registers. The reports of ``make
 top-flat`` and ``make lane-clocks`` on the final layout are copied whole
-in ``runs/reports/flat_timing_r17.txt``. On the final lane, sign-off's
-parasitics, slack (36 of 36 items) and electrical (13 of 13, clock slews
-included) checks pass.
+in ``runs/reports/flat_timing_r17.txt``.
 
 The shorter trees need fewer hold buffers: the tap inputs' hold grows with
 the clk_div4_i tree, and the top's hold paths with the clock spread that
@@ -157,12 +163,13 @@ the derates add to a long insertion.
   own ECO session). It is not on the branch. That input lies between the
   setup at SS and the hold that the top's FF session asks on the lanes'
   views, and each hold buffer there costs about 30 ps of setup.
-* The lane's worst setup after its ECO fell from +27.4 to +9.1 ps, on rst
-  to the divider's div4_q register. The hold rounds put four hold buffers
-  between the rst pin and the input buffer that also feeds the divider,
-  which now stands 60 um from it. A dedicated branch for the divider's
-  reset, or its gates beside the register, should restore the margin; this
-  was not tried.
+* The top's own ECO session, which reads the lanes as views, ends at
+  -2.1 ps of setup at func SS on the final layout, where flat timing reads
+  +32.8 ps. Its tree step put the top's raw tree 19 ps earlier on the last
+  lane views than on the ones before (443.6 against 462.8 ps), which
+  brought in the sixth delay buffer. The chain's length and the top's
+  hold buffers on out0_tready follow such steps of 25 to 30 ps, so each
+  new layout needs flat timing again.
 * In flat timing lane 3's registers arrive about 21 ps after lane 0's,
   although the tree step balanced the lane pins within 15 ps on estimated
   wires.

@@ -29,7 +29,7 @@ R09     bcm_lane  sign-off    +45.7        0        +8.1     0        pass      
 R10     bcm_top   sign-off    +45.3        0        +0.1     0        pass      \-
 R11     bcm_top   routed ECO  +24.2        0        +11.8    0        0         \-
 R12     bcm_top   sign-off    +9.6         0        +3.2     0        pass      \-
-R17     both      study       +20.7        0        +7.4     0        0         \-
+R17     both      study       +32.8        0        +7.9     0        0         \-
 ======= ========= =========== ============ ======== ======== ======== ========= ======================
 
 2. Records

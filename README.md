@@ -40,10 +40,10 @@ measured figure and the run that gave it.
 | Store-and-forward latency | at most 40 cycles | 27 cycles | bench `latency` |
 | Lane setup and hold, both modes, SS and FF | slack at least 0 | +45.7 ps and +8.1 ps | lane sign-off |
 | Top setup and hold, both modes, SS and FF | slack at least 0 | 36 of 36 slack items pass; flat timing worst setup +9.6 ps (func SS), worst hold +3.2 ps (shift FF) | top sign-off, `make top-flat` (R11) |
-| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 439.8 ps, 49.6 ps, 92.9 ps; 336.2 ps, 44.6 ps, 67.6 ps in R17 | `make lane-clocks` (signed-off lane; R17) |
-| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 801.0 ps (missed), 82.6 ps; 595.8 ps, 86.0 ps in R17 | `make top-flat` (R11; R17) |
-| Divided-clock insertion through both levels at SS | 700 ps | 862.2 ps to the lanes' clk_div2 registers (missed); 621.5 ps in R17 | `make top-flat` (R11; R17) |
-| Crossing skew per flop pair through both levels | 100 ps | 97.5 ps (clk_root to clk_div2, SS); 71.2 ps in R17 | `make top-flat` (R11; R17) |
+| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 439.8 ps, 49.6 ps, 92.9 ps; 335.8 ps, 45.2 ps, 75.1 ps in R17 | `make lane-clocks` (signed-off lane; R17) |
+| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 801.0 ps (missed), 82.6 ps; 592.3 ps, 83.7 ps in R17 | `make top-flat` (R11; R17) |
+| Divided-clock insertion through both levels at SS | 700 ps | 862.2 ps to the lanes' clk_div2 registers (missed); 625.6 ps in R17 | `make top-flat` (R11; R17) |
+| Crossing skew per flop pair through both levels | 100 ps | 97.5 ps (clk_root to clk_div2, SS); 76.5 ps in R17 | `make top-flat` (R11; R17) |
 | Lane utilization, routed | 53% | 56.1% | `make cell-report-lane` on the final DEF |
 | SLVT share of cells | at most 28% | 2.4% in the lane | `make cell-report-lane` |
 | Lane power at TT | | 27.8 mW | lane sign-off |
@@ -100,17 +100,14 @@ the reasons given in the specification, section 1.
   The port, its buffer and the root mux take about 175 ps, the trunk to a
   lane's pin about 240 ps, and the lane's own tree 390 to 440 ps (record
   R11). FF is within both limits. The study of record R17 rebuilt both
-  trees and met every clock limit in flat timing (clk_root 509.8 to
-  595.8 ps, divided sinks up to 621.5 ps), with 4.2 ps to spare on clk_root
+  trees and met every clock limit in flat timing (clk_root 508.6 to
+  592.3 ps, divided sinks up to 625.6 ps), with 7.7 ps to spare on clk_root
   insertion. That layout is not signed off.
 - The top's ECO can trim the delay chain at the root of its register tree by
   a fixed number of stages, because its own timing reads the lanes as views
   and can't see how the routed levels meet. Flat timing called for two stages
   on the R11 tree and none on the SLVT tree of R17. A new top tree needs the
   trim measured again with `make top-flat`.
-- On the R17 layout the lane's worst setup after its ECO is +9.1 ps (rst to
-  the divider's div4_q register, behind four hold buffers), against +27.4 ps
-  before.
 - The 'tool:' rows of the top's equivalence checks stand in for the lanes'
   scan_in pins; the shift simulation through every chain of both levels
   (`scan-shift-top`) and the lane's own equivalence with scan_en = 0 stand
