@@ -150,6 +150,20 @@ insertion is 7.7 ps, on the top's own registers. The reports of ``make
 top-flat`` and ``make lane-clocks`` on the final layout are copied whole
 in ``runs/reports/flat_timing_r17.txt``.
 
+Sign-off's own checks on the final layout pass (excerpt in
+``runs/reports/r17_signoff_checks.txt``). The following table gives them.
+
+=========== =========================================== ==========================
+Level       Checks passed                               Slack, setup and hold
+=========== =========================================== ==========================
+bcm_lane    parasitics 3 of 3, slack 36 of 36, clocks   +50.7 ps, +7.9 ps
+            19 of 19, electrical 13 of 13
+bcm_top     slack 36 of 36, electrical 13 of 13, on the +60.9 ps, +14.3 ps
+            lanes' views
+=========== =========================================== ==========================
+
+The lane's sign-off slack was +45.7 and +8.1 ps in R09.
+
 The shorter trees need fewer hold buffers: the tap inputs' hold grows with
 the clk_div4_i tree, and the top's hold paths with the clock spread that
 the derates add to a long insertion.
@@ -165,11 +179,11 @@ the derates add to a long insertion.
   views, and each hold buffer there costs about 30 ps of setup.
 * The top's own ECO session, which reads the lanes as views, ends at
   -2.1 ps of setup at func SS on the final layout, where flat timing reads
-  +32.8 ps. Its tree step put the top's raw tree 19 ps earlier on the last
-  lane views than on the ones before (443.6 against 462.8 ps), which
-  brought in the sixth delay buffer. The chain's length and the top's
-  hold buffers on out0_tready follow such steps of 25 to 30 ps, so each
-  new layout needs flat timing again.
+  +32.8 ps. The last lane views also placed the top again, and its raw
+  tree came out 19 ps earlier than before (443.6 against 462.8 ps at the
+  tree step), which brought in the sixth delay buffer. The chain's length
+  and the top's hold buffers on out0_tready move in steps of 25 to 30 ps,
+  so each new layout needs flat timing again.
 * In flat timing lane 3's registers arrive about 21 ps after lane 0's,
   although the tree step balanced the lane pins within 15 ps on estimated
   wires.
@@ -180,6 +194,7 @@ the derates add to a long insertion.
   levels down like the gated ones, so the depth seems to follow from
   balancing against the gates. That was not checked further.
 * Not run on the R17 layout: the whole sign-off of either level, the
-  top's sign-off checks, the netlist simulations, equivalence, the lane's
-  clocks and electrical checks (started, not reported when this record was
-  written), and the pictures.
+  top's clocks, SDC and routing checks, the netlist simulations,
+  equivalence, the bench and CI (``make test``), and the pictures. The
+  parasitics check of the top was stopped once it had written its SPEF
+  files, which flat timing reads, before its own verdict.
