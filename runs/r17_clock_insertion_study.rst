@@ -184,6 +184,12 @@ the derates add to a long insertion.
   tree step), which brought in the sixth delay buffer. The chain's length
   and the top's hold buffers on out0_tready move in steps of 25 to 30 ps,
   so each new layout needs flat timing again.
+* ``make -f tests/tests.mk flat-selftest`` fails on the R17 layout. Its
+  faulty lane netlist slows the lane's four clk_div2 delay buffers, and the
+  R17 lane has none (its padding is two buffers on clk_root and one on
+  clk_div4_i), so the target stops with "flat case: 0 clk_div2 delay
+  buffers changed, not 4". The case needs another construction; it stays
+  as a listed miss.
 * In flat timing lane 3's registers arrive about 21 ps after lane 0's,
   although the tree step balanced the lane pins within 15 ps on estimated
   wires.
