@@ -109,6 +109,16 @@ chains threads the top's own flops and then the matching chain of lanes 0
 to 3. Every scan flop has only an inverted output, so a chain inverts once
 per flop. The scan shift check gives each chain's length and inversion.
 
+Change scan_mode only while rst is high, and after leaving scan mode hold
+rst for at least 16 clk_root cycles with clk_root running, as at start-up.
+Two reasons bind. When scan_mode falls, each divider's bypass mux switches
+from scan_clk to its divider register, and a divided clock rises wherever
+that register is high while scan_clk is low. And capture cycles in scan mode
+clock every domain at one rate, so the crossings' phase rules do not hold:
+a frame of two gearbox beats can lose one, and the release engine's frame
+count can leave its legal range, from which only rst brings it back. The
+bench's scan capture run enters and leaves scan mode in this way.
+
 6. Power
 ========
 

@@ -22,7 +22,7 @@ nothing, and both levels synthesise to identical netlists (record R11).
 
 | Level | Verdict | Run |
 |---|---|---|
-| `bcm_lane` | SIGNOFF PASS, 27 checks passed, on the RTL before c762155; on the current RTL, the nine checks that read the RTL or the bench pass again (lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings), and the layout is unchanged | `signoff run signoff/bcm_lane.toml --record`, excerpts in `runs/reports/bcm_lane_signoff.txt` and `runs/reports/bcm_lane_rtl_recheck.txt` |
+| `bcm_lane` | SIGNOFF PASS, 27 checks passed (run R15, commit f6b6c5a, on the lane rebuilt from it) | `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/bcm_lane_signoff.txt` |
 | `bcm_top` | not signed off (run R12): equiv and rtl are OPEN on their 'tool:' rows; electrical fails only on its stale pending row (the slews pass; with the row removed, `--only electrical` passes 13 of 13, `runs/reports/bcm_top_electrical.txt`); slack (36 of 36), drc, lvs, gatesim, mutants, power, grid, parasitics and 9 more pass. routing, ir, macros, clocks, sdc, constrained, exceptions, levels and record had not reported when the session ended: the run's SDC audit walks each of the 6,666 ports twice in each mode, and one pass of the shift mode took 70 minutes. On the synthesised netlist, `--early` passes sdc, constrained and exceptions in CI | `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/bcm_top_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
@@ -48,8 +48,8 @@ measured figure and the run that gave it.
 | SLVT share of cells | at most 28% | 2.4% in the lane | `make cell-report-lane` |
 | Lane power at TT | | 27.8 mW | lane sign-off |
 | Placed cells | about 130,000 | 267,658 at first placement; 350,843 logic cells routed, hold buffers included | R01, `make cell-report-top` (R11) |
-| Mutants caught | 85%, 70% in control | 27 of 30, 20 of 20 | sign-off `mutants` |
-| Coverage | 90% | 100% of lines, 99.7% of branches | sign-off `coverage` |
+| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 (18 of 20 by the design's own runs, without the counters run) | sign-off `mutants`, `--only` runs of 2026-12-23 on the bench of commit 5ad090d |
+| Coverage | 90% | top 100% of lines, 99.7% of branches; lane 100% and 100% | sign-off `coverage`, the same runs |
 
 The lane's die is 311.796 x 96.120 um (29,970 um2) and the top's 328.428 x
 608.310 um. The placed total is about twice the plan's 130,000 cells, for
@@ -86,10 +86,12 @@ the reasons given in the specification, section 1.
 - A descriptor that meets a frame-fate count of 0 wraps the count to 15,
   and only rst recovers it. Clocking the lanes in scan capture mode with
   frames of two gearbox beats does this, and the RTL's assertions, which
-  scan_mode does not switch off, then fail. The integration notes do not
-  yet say that rst must follow scan capture, nor when scan_mode may change:
-  leaving scan mode with clk_root and scan_clk both low makes a rising edge
-  on a divided clock whenever its divider register is high.
+  scan_mode does not switch off, then fail. Leaving scan mode with
+  clk_root and scan_clk both low makes a rising edge on a divided clock
+  whenever its divider register is high. The integration notes (section 5,
+  Scan) therefore require scan_mode to change only while rst is high and
+  rst to follow scan mode for 16 clk_root cycles; the bench's scan capture
+  run keeps that order, and no run leaves scan mode in any other way.
 - One bench monitor holds out_tdata stable while out_tvalid is low and
   nothing new was written. That is the design's behaviour, not a rule of the
   interface specification.
