@@ -14,22 +14,26 @@ ideal clocks up to placement, in ps, on clk_root unless noted. Hold is not
 judged before the clock tree. Area is the standard-cell area that the
 router reports. A record exists for every run that decided something.
 
-======= ========= =========== ============ ======== ======== ======== ========= ======================
-Run     Level     Stage       WNS (ps)     TNS (ps) Hold     Overflow DRC       Area (um2)
-======= ========= =========== ============ ======== ======== ======== ========= ======================
-R01     both      synthesis   \-           \-       \-       \-       \-        lane 12,869 (est.)
-R02     bcm_lane  placement   -51.8        -103.2   \-       \-       \-        14,615
-R03     bcm_lane  placement   -57.5        -165.3   \-       \-       \-        14,615
-R04     bcm_lane  placement   +4.9         0        \-       \-       \-        14,649
-R05     bcm_top   placement   -288.1       -1,225.7 \-       \-       \-        147,721 (lanes in)
-R06     bcm_lane  sign-off    +22.4        0        +7.5     0        pass      10,465
-R07     bcm_top   routed ECO  -0.8         -0.8     +19.9    0        0         \-
-R08     bcm_top   routed ECO  +21.3        0        +12.0    0        0         \-
-R09     bcm_lane  sign-off    +45.7        0        +8.1     0        pass      10,677
-R10     bcm_top   sign-off    +45.3        0        +0.1     0        pass      \-
-R11     bcm_top   routed ECO  +24.2        0        +11.8    0        0         \-
-R12     bcm_top   sign-off    +9.6         0        +3.2     0        pass      \-
-======= ========= =========== ============ ======== ======== ======== ========= ======================
+======= ========= =========== ============ ======== ========== ======== ========= ======================
+Run     Level     Stage       WNS (ps)     TNS (ps) Hold       Overflow DRC       Area (um2)
+======= ========= =========== ============ ======== ========== ======== ========= ======================
+R01     both      synthesis   \-           \-       \-         \-       \-        lane 12,869 (est.)
+R02     bcm_lane  placement   -51.8        -103.2   \-         \-       \-        14,615
+R03     bcm_lane  placement   -57.5        -165.3   \-         \-       \-        14,615
+R04     bcm_lane  placement   +4.9         0        \-         \-       \-        14,649
+R05     bcm_top   placement   -288.1       -1,225.7 \-         \-       \-        147,721 (lanes in)
+R06     bcm_lane  sign-off    +22.4        0        +7.5       0        pass      10,465
+R07     bcm_top   routed ECO  -0.8         -0.8     +19.9      0        0         \-
+R08     bcm_top   routed ECO  +21.3        0        +12.0      0        0         \-
+R09     bcm_lane  sign-off    +45.7        0        +8.1       0        pass      10,677
+R10     bcm_top   sign-off    +45.3        0        +0.1       0        pass      \-
+R11     bcm_top   routed ECO  +24.2        0        +11.8      0        0         \-
+R12     bcm_top   sign-off    +9.6         0        +3.2       0        pass      \-
+R13     bcm_top   sign-off    \-           \-       \-         \-       \-        \-
+R14     both      rebuild     +45.7, +9.6  0        +8.1,+3.2  0        0         lane 10,677
+R15     bcm_lane  sign-off    +45.7        0        +8.1       0        pass      10,677
+R16     bcm_top   sign-off    +6.1         0        +9.5       0        pass      9,678
+======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
 ==========
@@ -53,6 +57,19 @@ The following records give the cause and the fix of each deciding run.
   from flat timing of the same layout (``runs/reports/flat_timing.txt``).
   It was stopped at the session's end during its SDC audit. Routing, IR,
   macro, clock and constraint checks had not reported.
+* R13 was the whole top sign-off of the R11 layout, started on 2026-12-23
+  on commit 6e2c73c. It was lost with the build folder when the machine was
+  stopped, and decides nothing.
+* R14 Both levels rebuilt from committed files: the rebuild repeats the
+  layouts of R09 and R11, and ``make top`` now streams the top's GDS. Its
+  slack figures are those of the sign-off runs R15 and R16 and of flat
+  timing on them.
+* R15 is the whole lane sign-off of the rebuilt lane, SIGNOFF PASS, with an
+  excerpt in ``runs/reports/bcm_lane_signoff.txt``.
+* R16 Top whole sign-off of the rebuilt top: the first whole top run to
+  report every check. It ends SIGNOFF FAIL on the static IR drop alone.
+* R17 is a clock insertion study on branch ``clock-study``, not merged and
+  not signed off, with its record on that branch.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

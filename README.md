@@ -9,8 +9,10 @@ skew-corrected timestamp order. It is built in ASAP7 at 800 MHz as four
 copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
-**Status: not signed off.** The lane partition has SIGNOFF PASS; the top
-has not (see below). The RTL is frozen at commit eac55c4: after it, an RTL
+**Status: not signed off.** The lane partition has SIGNOFF PASS. The top's
+whole sign-off ends SIGNOFF FAIL on its static IR drop (10.06% against
+1.5%), which now stands in the pending list, with equivalence open on two
+'tool:' rows (see below). The RTL is frozen at commit eac55c4: after it, an RTL
 change needs a reason from a report, a review finding or a failing test.
 One change has been made since, for a failing test: c762155 arms the
 simulation-only assertion flag after eight cycles of reset. The flag drives
@@ -23,7 +25,7 @@ nothing, and both levels synthesise to identical netlists (record R11).
 | Level | Verdict | Run |
 |---|---|---|
 | `bcm_lane` | SIGNOFF PASS, 27 checks passed (run R15, commit f6b6c5a, on the lane rebuilt from it) | `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/bcm_lane_signoff.txt` |
-| `bcm_top` | not signed off (run R12): equiv and rtl are OPEN on their 'tool:' rows; electrical fails only on its stale pending row (the slews pass; with the row removed, `--only electrical` passes 13 of 13, `runs/reports/bcm_top_electrical.txt`); slack (36 of 36), drc, lvs, gatesim, mutants, power, grid, parasitics and 9 more pass. routing, ir, macros, clocks, sdc, constrained, exceptions, levels and record had not reported when the session ended: the run's SDC audit walks each of the 6,666 ports twice in each mode, and one pass of the shift mode took 70 minutes. On the synthesised netlist, `--early` passes sdc, constrained and exceptions in CI | `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/bcm_top_signoff.txt` |
+| `bcm_top` | SIGNOFF FAIL (run R16, commit c2b5f9b, on the top rebuilt from it): 26 checks pass, among them slack (36 of 36), sdc, constrained, clocks, drc, lvs, routing and levels; ir fails at 10.06% drop on VDD and 10.01% on VSS against 1.5%; equiv and rtl are OPEN on their 'tool:' rows. With the ir row now in `signoff/pending`, the same layout would end SIGNOFF OPEN | `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/bcm_top_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -38,16 +40,18 @@ measured figure and the run that gave it.
 |---|---|---|---|
 | Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload` |
 | Store-and-forward latency | at most 40 cycles | 27 cycles | bench `latency` |
-| Lane setup and hold, both modes, SS and FF | slack at least 0 | +45.7 ps and +8.1 ps | lane sign-off |
-| Top setup and hold, both modes, SS and FF | slack at least 0 | 36 of 36 slack items pass; flat timing worst setup +9.6 ps (func SS), worst hold +3.2 ps (shift FF) | top sign-off, `make top-flat` (R11) |
+| Lane setup and hold, both modes, SS and FF | slack at least 0 | +45.7 ps and +8.1 ps | lane sign-off R15 |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | 36 of 36 slack items pass; flat timing worst setup +9.6 ps (func SS), worst hold +3.2 ps (shift FF) | top sign-off R16, `make top-flat` on R15 and R16 |
 | Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 439.8 ps, 49.6 ps, 92.9 ps | `make lane-clocks` |
-| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 801.0 ps (missed), 82.6 ps | `make top-flat` (R11) |
-| Divided-clock insertion through both levels at SS | 700 ps | 862.2 ps to the lanes' clk_div2 registers (missed) | `make top-flat` (R11) |
-| Crossing skew per flop pair through both levels | 100 ps | 97.5 ps (clk_root to clk_div2, SS) | `make top-flat` (R11) |
-| Lane utilization, routed | 53% | 56.1% | `make cell-report-lane` on the final DEF |
+| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 801.0 ps (missed), 82.6 ps | `make top-flat` on R15 and R16 |
+| Divided-clock insertion through both levels at SS | 700 ps | 862.2 ps to the lanes' clk_div2 registers (missed) | `make top-flat` on R15 and R16 |
+| Crossing skew per flop pair through both levels | 100 ps | 97.5 ps (clk_root to clk_div2, SS) | `make top-flat` on R15 and R16 |
+| Lane utilization, routed | 53% | 56.1% | `make cell-report-lane` on the final DEF (R14) |
 | SLVT share of cells | at most 28% | 2.4% in the lane | `make cell-report-lane` |
-| Lane power at TT | | 27.8 mW | lane sign-off |
-| Placed cells | about 130,000 | 267,658 at first placement; 350,843 logic cells routed, hold buffers included | R01, `make cell-report-top` (R11) |
+| Lane power at TT | | 27.8 mW | lane sign-off R15 |
+| Static IR drop, top share | 1.5% | 10.06% on VDD, 10.01% on VSS (missed) | top sign-off R16 |
+| Static IR drop, lane share | 1.5% | 0.28% on VDD, 0.30% on VSS | lane sign-off R15 |
+| Placed cells | about 130,000 | 267,658 at first placement; 350,843 logic cells routed, hold buffers included | R01, `make cell-report-top` (R14) |
 | Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 (18 of 20 by the design's own runs, without the counters run) | sign-off `mutants`, `--only` runs of 2026-12-23 on the bench of commit 5ad090d |
 | Coverage | 90% | top 100% of lines, 99.7% of branches; lane 100% and 100% | sign-off `coverage`, the same runs |
 
@@ -97,11 +101,23 @@ the reasons given in the specification, section 1.
   interface specification.
 - The lane's routed utilization is 56.1% against the 53% that sized it,
   because hold repair of the tap inputs added 6,195 delay cells.
+- The top's static IR drop is 10.06% on VDD and 10.01% on VSS against its
+  1.5% share (run R16, the first top run whose ir check reported). The east
+  port band reads 1.7% beside the strip and 10% at both ends, the strip's
+  logic 3 to 5%, and the channels between lanes 0 and 1 and between lanes 2
+  and 3 up to 5%. Each lane draws its 27.77 mW at one node in this
+  analysis, which reads 6.4 to 7.0% there. The top's grid needs straps over
+  the port bands and a denser mesh over the strip and channels; it has not
+  been changed yet.
 - Clock insertion through both levels is 801.0 ps to clk_root registers and
   862.2 ps to the lanes' clk_div2 registers at SS, against 600 and 700 ps.
   The port, its buffer and the root mux take about 175 ps, the trunk to a
   lane's pin about 240 ps, and the lane's own tree 390 to 440 ps (record
-  R11). FF is within both limits.
+  R11). FF is within both limits. Study R17, on branch `clock-study` and
+  not merged, reaches 592.3 and 625.6 ps in flat timing with SLVT trees,
+  the lane's divider beside its clock pins and no port buffer on clk_root.
+  It has had no whole sign-off of the top, so the main line keeps the
+  layout of runs R15 and R16.
 - The top's ECO trims the delay chain at the root of its register tree by a
   fixed two stages. Flat timing measured that need on this layout, and the
   ECO's own timing, which reads the lanes as views, can't measure it. A new
