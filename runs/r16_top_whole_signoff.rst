@@ -51,8 +51,14 @@ The drop map (``ir/VDD.voltage.csv`` of the run, worst instance in each
 20 um square) shows four regions over the limit:
 
 * The east port band (x above 320.1 um) reads 1.7% beside the strip and
-  rises to 10% at both ends of the die. The pattern points to rails that
-  reach the core's grid only near the strip.
+  rises to 10% at both ends of the die. Its own M7 straps (VDD at
+  327.546 um, VSS at 326.810 um) carry no feed point: the configuration
+  puts the last column of VDD bumps (x = 325 um) on the strap at 316.746 um,
+  although its comment puts each bump on the nearest strap of its net, and
+  no VSS bump column lies over the band. The band's M6 straps are stubs
+  from 325.2 to 327.8 um that join its own M5 and M7 straps only, so the
+  band reaches the rest of the grid only where its M5 straps meet the M6
+  straps of the strip and the channels.
 * The strip's logic reads 3 to 5%, worst in its middle column.
 * The channels between lanes 0 and 1 and between lanes 2 and 3 read up to
   5% in their middle.
@@ -60,8 +66,9 @@ The drop map (``ir/VDD.voltage.csv`` of the run, worst instance in each
   analysis, which reads 6.4 to 7.0%.
 
 Of 1,496,116 instances, 346,303 lie over 1.5%. The average drop is 9.85 mV
-(1.4%). The top's grid needs straps over the port bands and a denser M5 to
-M7 mesh over the strip and channels. It has not been changed in this run,
+(1.4%). The feed points of the east band need to follow the bump rule,
+the bands need a path to the M7 straps that does not pass the strip, and
+the strip and channels need a denser M5 to M7 mesh. It has not been changed in this run,
 and the miss stands in the pending list with these figures.
 
 3. Not checked
