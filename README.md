@@ -25,7 +25,7 @@ nothing, and both levels synthesise to identical netlists (record R11).
 | Level | Verdict | Run |
 |---|---|---|
 | `bcm_lane` | SIGNOFF PASS, 27 checks passed (run R15, commit f6b6c5a, on the lane rebuilt from it) | `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/bcm_lane_signoff.txt` |
-| `bcm_top` | SIGNOFF FAIL (run R16, commit c2b5f9b, on the top rebuilt from it): 26 checks pass, among them slack (36 of 36), sdc, constrained, clocks, drc, lvs, routing and levels; ir fails at 10.06% drop on VDD and 10.01% on VSS against 1.5%; equiv and rtl are OPEN on their 'tool:' rows. The ir miss has stood in `signoff/pending` since the run; no run has read that row yet | `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/bcm_top_signoff.txt` |
+| `bcm_top` | SIGNOFF FAIL (run R16, commit c2b5f9b, on the top rebuilt from it): 26 checks pass, among them slack (36 of 36), sdc, constrained, clocks, drc, lvs, routing and levels; ir fails at 10.06% drop on VDD and 10.01% on VSS against 1.5%; equiv and rtl are OPEN on their 'tool:' rows. The ir miss has stood in `signoff/pending` since the run, and `--only ir` on the same layout then gave the same figures, OPEN on that row | `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/bcm_top_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
