@@ -66,10 +66,10 @@ The drop map (``ir/VDD.voltage.csv`` of the run, worst instance in each
   analysis, which reads 6.4 to 7.0%.
 
 Of 1,496,116 instances, 346,303 lie over 1.5%. The average drop is 9.85 mV
-(1.4%). The feed points of the east band need to follow the bump rule,
-the bands need a path to the M7 straps that does not pass the strip, and
-the strip and channels need a denser M5 to M7 mesh. It has not been changed in this run,
-and the miss stands in the pending list with these figures. A later
+(1.4%). The feed points of the east band need to follow the bump rule, the
+bands need a path to the M7 straps that does not pass the strip, and the
+strip and channels need a denser M5 to M7 mesh. The grid has not been
+changed, and the miss stands in the pending list with these figures. A later
 ``signoff run signoff/bcm_top.toml --only ir`` on the same layout gave the
 same figures and read them as OPEN on that row.
 
