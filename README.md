@@ -9,8 +9,10 @@ skew-corrected timestamp order. It is built in ASAP7 at 800 MHz as four
 copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
-**Status: not signed off.** The lane partition has SIGNOFF PASS; the top
-has not (see below). The RTL is frozen at commit eac55c4: after it, an RTL
+**Status: not signed off.** The lane partition has SIGNOFF PASS. The top's
+whole sign-off ends SIGNOFF FAIL on its static IR drop (10.06% against
+1.5%), which now stands in the pending list, with equivalence open on two
+'tool:' rows (see below). The RTL is frozen at commit eac55c4: after it, an RTL
 change needs a reason from a report, a review finding or a failing test.
 One change has been made since, for a failing test: c762155 arms the
 simulation-only assertion flag after eight cycles of reset. The flag drives
@@ -22,8 +24,8 @@ nothing, and both levels synthesise to identical netlists (record R11).
 
 | Level | Verdict | Run |
 |---|---|---|
-| `bcm_lane` | SIGNOFF PASS, 27 checks passed, on the RTL before c762155; on the current RTL, the nine checks that read the RTL or the bench pass again (lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings), and the layout is unchanged | `signoff run signoff/bcm_lane.toml --record`, excerpts in `runs/reports/bcm_lane_signoff.txt` and `runs/reports/bcm_lane_rtl_recheck.txt` |
-| `bcm_top` | not signed off (run R12): equiv and rtl are OPEN on their 'tool:' rows; electrical fails only on its stale pending row (the slews pass; with the row removed, `--only electrical` passes 13 of 13, `runs/reports/bcm_top_electrical.txt`); slack (36 of 36), drc, lvs, gatesim, mutants, power, grid, parasitics and 9 more pass. routing, ir, macros, clocks, sdc, constrained, exceptions, levels and record had not reported when the session ended: the run's SDC audit walks each of the 6,666 ports twice in each mode, and one pass of the shift mode took 70 minutes. On the synthesised netlist, `--early` passes sdc, constrained and exceptions in CI | `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/bcm_top_signoff.txt` |
+| `bcm_lane` | SIGNOFF PASS, 27 checks passed (run R15, commit f6b6c5a, on the lane rebuilt from it) | `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/bcm_lane_signoff.txt` |
+| `bcm_top` | SIGNOFF FAIL (run R16, commit c2b5f9b, on the top rebuilt from it): 26 checks pass, among them slack (36 of 36), sdc, constrained, clocks, drc, lvs, routing and levels; ir fails at 10.06% drop on VDD and 10.01% on VSS against 1.5%; equiv and rtl are OPEN on their 'tool:' rows. The ir miss has stood in `signoff/pending` since the run, and `--only ir` on the same layout then gave the same figures, OPEN on that row | `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/bcm_top_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -38,18 +40,20 @@ measured figure and the run that gave it.
 |---|---|---|---|
 | Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload` |
 | Store-and-forward latency | at most 40 cycles | 27 cycles | bench `latency` |
-| Lane setup and hold, both modes, SS and FF | slack at least 0 | +45.7 ps and +8.1 ps | lane sign-off |
-| Top setup and hold, both modes, SS and FF | slack at least 0 | 36 of 36 slack items pass; flat timing worst setup +9.6 ps (func SS), worst hold +3.2 ps (shift FF) | top sign-off, `make top-flat` (R11) |
-| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 439.8 ps, 49.6 ps, 92.9 ps; 335.8 ps, 45.2 ps, 75.1 ps in R17 | `make lane-clocks` (signed-off lane; R17) |
-| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 801.0 ps (missed), 82.6 ps; 592.3 ps, 83.7 ps in R17 | `make top-flat` (R11; R17) |
-| Divided-clock insertion through both levels at SS | 700 ps | 862.2 ps to the lanes' clk_div2 registers (missed); 625.6 ps in R17 | `make top-flat` (R11; R17) |
-| Crossing skew per flop pair through both levels | 100 ps | 97.5 ps (clk_root to clk_div2, SS); 76.5 ps in R17 | `make top-flat` (R11; R17) |
-| Lane utilization, routed | 53% | 56.1% | `make cell-report-lane` on the final DEF |
+| Lane setup and hold, both modes, SS and FF | slack at least 0 | +45.7 ps and +8.1 ps | lane sign-off R15 |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | 36 of 36 slack items pass; flat timing worst setup +9.6 ps (func SS), worst hold +3.2 ps (shift FF) | top sign-off R16, `make top-flat` on R15 and R16 |
+| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 439.8 ps, 49.6 ps, 92.9 ps | `make lane-clocks` |
+| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 801.0 ps (missed), 82.6 ps | `make top-flat` on R15 and R16 |
+| Divided-clock insertion through both levels at SS | 700 ps | 862.2 ps to the lanes' clk_div2 registers (missed) | `make top-flat` on R15 and R16 |
+| Crossing skew per flop pair through both levels | 100 ps | 97.5 ps (clk_root to clk_div2, SS) | `make top-flat` on R15 and R16 |
+| Lane utilization, routed | 53% | 56.1% | `make cell-report-lane` on the final DEF (R14) |
 | SLVT share of cells | at most 28% | 2.4% in the lane | `make cell-report-lane` |
-| Lane power at TT | | 27.8 mW | lane sign-off |
-| Placed cells | about 130,000 | 267,658 at first placement; 350,843 logic cells routed, hold buffers included | R01, `make cell-report-top` (R11) |
-| Mutants caught | 85%, 70% in control | 27 of 30, 20 of 20 | sign-off `mutants` |
-| Coverage | 90% | 100% of lines, 99.7% of branches | sign-off `coverage` |
+| Lane power at TT | | 27.8 mW | lane sign-off R15 |
+| Static IR drop, top share | 1.5% | 10.06% on VDD, 10.01% on VSS (missed) | top sign-off R16 |
+| Static IR drop, lane share | 1.5% | 0.28% on VDD, 0.30% on VSS | lane sign-off R15 |
+| Placed cells | about 130,000 | 267,658 at first placement; 350,843 logic cells routed, hold buffers included | R01, `make cell-report-top` (R14) |
+| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 (18 of 20 by the design's own runs, without the counters run) | sign-off `mutants`, `--only` runs of 2026-12-23 on the bench of commit 5ad090d |
+| Coverage | 90% | top 100% of lines, 99.7% of branches; lane 100% and 100% | sign-off `coverage`, the same runs |
 
 The lane's die is 311.796 x 96.120 um (29,970 um2) and the top's 328.428 x
 608.310 um. The placed total is about twice the plan's 130,000 cells, for
@@ -86,28 +90,38 @@ the reasons given in the specification, section 1.
 - A descriptor that meets a frame-fate count of 0 wraps the count to 15,
   and only rst recovers it. Clocking the lanes in scan capture mode with
   frames of two gearbox beats does this, and the RTL's assertions, which
-  scan_mode does not switch off, then fail. The integration notes do not
-  yet say that rst must follow scan capture, nor when scan_mode may change:
-  leaving scan mode with clk_root and scan_clk both low makes a rising edge
-  on a divided clock whenever its divider register is high.
+  scan_mode does not switch off, then fail. Leaving scan mode with
+  clk_root and scan_clk both low makes a rising edge on a divided clock
+  whenever its divider register is high. The integration notes (section 5,
+  Scan) therefore require scan_mode to change only while rst is high and
+  rst to follow scan mode for 16 clk_root cycles; the bench's scan capture
+  run keeps that order, and no run leaves scan mode in any other way.
 - One bench monitor holds out_tdata stable while out_tvalid is low and
   nothing new was written. That is the design's behaviour, not a rule of the
   interface specification.
 - The lane's routed utilization is 56.1% against the 53% that sized it,
   because hold repair of the tap inputs added 6,195 delay cells.
+- The top's static IR drop is 10.06% on VDD and 10.01% on VSS against its
+  1.5% share (run R16, the first top run whose ir check reported). The east
+  port band reads 1.7% beside the strip and 10% at both ends, the strip's
+  logic 3 to 5%, and the channels between lanes 0 and 1 and between lanes 2
+  and 3 up to 5%. Each lane draws its 27.77 mW at one node in this
+  analysis, which reads 6.4 to 7.0% there. The top's grid needs straps over
+  the port bands and a denser mesh over the strip and channels; it has not
+  been changed yet.
 - Clock insertion through both levels is 801.0 ps to clk_root registers and
   862.2 ps to the lanes' clk_div2 registers at SS, against 600 and 700 ps.
   The port, its buffer and the root mux take about 175 ps, the trunk to a
   lane's pin about 240 ps, and the lane's own tree 390 to 440 ps (record
-  R11). FF is within both limits. The study of record R17 rebuilt both
-  trees and met every clock limit in flat timing (clk_root 508.6 to
-  592.3 ps, divided sinks up to 625.6 ps), with 7.7 ps to spare on clk_root
-  insertion. That layout is not signed off.
-- The top's ECO can trim the delay chain at the root of its register tree by
-  a fixed number of stages, because its own timing reads the lanes as views
-  and can't see how the routed levels meet. Flat timing called for two stages
-  on the R11 tree and none on the SLVT tree of R17. A new top tree needs the
-  trim measured again with `make top-flat`.
+  R11). FF is within both limits. Study R17, on branch `clock-study` and
+  not merged, reaches 592.3 and 625.6 ps in flat timing with SLVT trees,
+  the lane's divider beside its clock pins and no port buffer on clk_root.
+  It has had no whole sign-off of the top, so the main line keeps the
+  layout of runs R15 and R16.
+- The top's ECO trims the delay chain at the root of its register tree by a
+  fixed two stages. Flat timing measured that need on this layout, and the
+  ECO's own timing, which reads the lanes as views, can't measure it. A new
+  top tree needs the trim measured again with `make top-flat`.
 - The 'tool:' rows of the top's equivalence checks stand in for the lanes'
   scan_in pins; the shift simulation through every chain of both levels
   (`scan-shift-top`) and the lane's own equivalence with scan_en = 0 stand
