@@ -146,7 +146,7 @@ set strap_m6_pitch           5.400
 set strap_m6_offset          0.513
 set strap_m7_width           0.544
 set strap_m7_spacing         0.192
-set strap_m7_pitch           10.800
+set strap_m7_pitch           5.400  ;# a strap of each net every 5.4 um, for the lanes' load
 set strap_m7_offset          2.000
 # pdngen's default V6 cuts stand 34 nm apart against a rule of 45.
 set via_m6_m7_cut_pitch      {0.34 0.08}

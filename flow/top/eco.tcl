@@ -76,15 +76,14 @@ global_route -start_incremental
 
 # The tree step balances the top's registers against the lanes on estimated
 # wires and the lanes' views, which this session also reads, so it cannot
-# see how the routed levels meet. With the LVT top tree of R11, flat timing
-# read the top's registers about 50 ps late, and this step removed two
-# stages of the delay chain at the top tree's root. With the SLVT tree of
-# R17 and the same trim, flat timing read them about 40 ps early instead
-# (506.7 ps mean against the lanes' 535.0 to 556.2 at SS), and the extra
-# hold buffers that the earlier reference asked for put out0_tready to lane
-# 0 at -48.6 ps of setup. The trim is therefore 0 on this tree. A new top
-# tree needs it measured again with flat timing.
-set top_clock_trim 0
+# see how the routed levels meet. Flat timing measures it, and this step
+# removes stages of the delay chain at the top tree's root to match. With
+# the LVT top tree of R11 it removed two. On the SLVT tree of R17 with no
+# trim, and the M7 straps at 5.4 um of R18, flat timing read the top's
+# registers at 540.0 to 611.7 ps (mean 575.0) against the lanes' 508.0 to
+# 587.9 ps (means 533.5 to 554.8) at SS. One stage is removed. A new top
+# tree needs the trim measured again with flat timing.
+set top_clock_trim 1
 
 proc clock_arrival {pin} {
   with_output_to_variable text { report_arrival -digits 3 $pin }
