@@ -131,6 +131,22 @@ bench's scan capture run enters and leaves scan mode in this way.
 
 The lane's supply pins are its M6 straps. The top's M7 straps cover the die
 and are joined to the lanes' pins and the top's own M5 and M6 grid. The
-chip's grid above M7 feeds the top on its M7 straps. The static drop limit
-of 3% is shared as 1.5% in each lane and 1.5% at the top, counting
-2.5 mW per 256x128 SRAM and 9 mW per 256x256 SRAM.
+static drop limit of 3% is shared as 1.5% in each lane and 1.5% at the top,
+counting 2.5 mW per 256x128 SRAM and 9 mW per 256x256 SRAM.
+
+The chip's grid above M7 must feed the top on every M7 strap. Its M8 straps
+must cross the die at most 25 um apart for each net and be joined to each
+M7 strap of their net that they cross. Sign-off takes those crossings as
+ideal supplies, so the drop in the chip's M8 and above counts against the
+chip's own budget. The following table gives the top's M7 straps and the
+M8 positions for which the top's drop was computed.
+
+============ ============================ ============================
+Net          M7 strap centres (um)        M8 strap centres (um)
+============ ============================ ============================
+VDD          x = 3.546 + 5.4 k, k = 0..60 y = 12.5 + 25 j, j = 0..23
+VSS          x = 2.810 + 5.4 k, k = 0..60 y = 25.0 + 25 j, j = 0..23
+============ ============================ ============================
+
+Each M7 strap is 0.544 um wide and runs the full height of the core. The
+drop was computed for these M8 positions only.

@@ -2,7 +2,7 @@
 # bcm_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/bcm_top.limits.toml"
+include  = ["signoff/bcm_top.limits.toml", "signoff/bcm_top.power.toml"]
 design   = "design.json"
 patience = 3
 
@@ -82,39 +82,8 @@ lib  = { slow = "build/bcm_lane/views/bcm_lane_ss.lib", typical = "build/bcm_lan
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# The chip's grid above M7 feeds the top through bumps on a 50 um grid, VDD
-# at (25 + 50i, 25 + 50j) um and VSS halfway between them, each on the
-# nearest M7 strap of its net (VDD straps at 3.546 + 10.8k um, VSS at
-# 2.810 + 10.8k um).
-[power]
-sources.VDD = [
-    ["M7", 25.146, 25.0], ["M7", 79.146, 25.0], ["M7", 122.346, 25.0], ["M7", 176.346, 25.0], ["M7", 230.346, 25.0], ["M7", 273.546, 25.0], ["M7", 316.746, 25.0],
-    ["M7", 25.146, 75.0], ["M7", 79.146, 75.0], ["M7", 122.346, 75.0], ["M7", 176.346, 75.0], ["M7", 230.346, 75.0], ["M7", 273.546, 75.0], ["M7", 316.746, 75.0],
-    ["M7", 25.146, 125.0], ["M7", 79.146, 125.0], ["M7", 122.346, 125.0], ["M7", 176.346, 125.0], ["M7", 230.346, 125.0], ["M7", 273.546, 125.0], ["M7", 316.746, 125.0],
-    ["M7", 25.146, 175.0], ["M7", 79.146, 175.0], ["M7", 122.346, 175.0], ["M7", 176.346, 175.0], ["M7", 230.346, 175.0], ["M7", 273.546, 175.0], ["M7", 316.746, 175.0],
-    ["M7", 25.146, 225.0], ["M7", 79.146, 225.0], ["M7", 122.346, 225.0], ["M7", 176.346, 225.0], ["M7", 230.346, 225.0], ["M7", 273.546, 225.0], ["M7", 316.746, 225.0],
-    ["M7", 25.146, 275.0], ["M7", 79.146, 275.0], ["M7", 122.346, 275.0], ["M7", 176.346, 275.0], ["M7", 230.346, 275.0], ["M7", 273.546, 275.0], ["M7", 316.746, 275.0],
-    ["M7", 25.146, 325.0], ["M7", 79.146, 325.0], ["M7", 122.346, 325.0], ["M7", 176.346, 325.0], ["M7", 230.346, 325.0], ["M7", 273.546, 325.0], ["M7", 316.746, 325.0],
-    ["M7", 25.146, 375.0], ["M7", 79.146, 375.0], ["M7", 122.346, 375.0], ["M7", 176.346, 375.0], ["M7", 230.346, 375.0], ["M7", 273.546, 375.0], ["M7", 316.746, 375.0],
-    ["M7", 25.146, 425.0], ["M7", 79.146, 425.0], ["M7", 122.346, 425.0], ["M7", 176.346, 425.0], ["M7", 230.346, 425.0], ["M7", 273.546, 425.0], ["M7", 316.746, 425.0],
-    ["M7", 25.146, 475.0], ["M7", 79.146, 475.0], ["M7", 122.346, 475.0], ["M7", 176.346, 475.0], ["M7", 230.346, 475.0], ["M7", 273.546, 475.0], ["M7", 316.746, 475.0],
-    ["M7", 25.146, 525.0], ["M7", 79.146, 525.0], ["M7", 122.346, 525.0], ["M7", 176.346, 525.0], ["M7", 230.346, 525.0], ["M7", 273.546, 525.0], ["M7", 316.746, 525.0],
-    ["M7", 25.146, 575.0], ["M7", 79.146, 575.0], ["M7", 122.346, 575.0], ["M7", 176.346, 575.0], ["M7", 230.346, 575.0], ["M7", 273.546, 575.0], ["M7", 316.746, 575.0],
-]
-sources.VSS = [
-    ["M7", 46.010, 50.0], ["M7", 100.010, 50.0], ["M7", 154.010, 50.0], ["M7", 197.210, 50.0], ["M7", 251.210, 50.0], ["M7", 305.210, 50.0],
-    ["M7", 46.010, 100.0], ["M7", 100.010, 100.0], ["M7", 154.010, 100.0], ["M7", 197.210, 100.0], ["M7", 251.210, 100.0], ["M7", 305.210, 100.0],
-    ["M7", 46.010, 150.0], ["M7", 100.010, 150.0], ["M7", 154.010, 150.0], ["M7", 197.210, 150.0], ["M7", 251.210, 150.0], ["M7", 305.210, 150.0],
-    ["M7", 46.010, 200.0], ["M7", 100.010, 200.0], ["M7", 154.010, 200.0], ["M7", 197.210, 200.0], ["M7", 251.210, 200.0], ["M7", 305.210, 200.0],
-    ["M7", 46.010, 250.0], ["M7", 100.010, 250.0], ["M7", 154.010, 250.0], ["M7", 197.210, 250.0], ["M7", 251.210, 250.0], ["M7", 305.210, 250.0],
-    ["M7", 46.010, 300.0], ["M7", 100.010, 300.0], ["M7", 154.010, 300.0], ["M7", 197.210, 300.0], ["M7", 251.210, 300.0], ["M7", 305.210, 300.0],
-    ["M7", 46.010, 350.0], ["M7", 100.010, 350.0], ["M7", 154.010, 350.0], ["M7", 197.210, 350.0], ["M7", 251.210, 350.0], ["M7", 305.210, 350.0],
-    ["M7", 46.010, 400.0], ["M7", 100.010, 400.0], ["M7", 154.010, 400.0], ["M7", 197.210, 400.0], ["M7", 251.210, 400.0], ["M7", 305.210, 400.0],
-    ["M7", 46.010, 450.0], ["M7", 100.010, 450.0], ["M7", 154.010, 450.0], ["M7", 197.210, 450.0], ["M7", 251.210, 450.0], ["M7", 305.210, 450.0],
-    ["M7", 46.010, 500.0], ["M7", 100.010, 500.0], ["M7", 154.010, 500.0], ["M7", 197.210, 500.0], ["M7", 251.210, 500.0], ["M7", 305.210, 500.0],
-    ["M7", 46.010, 550.0], ["M7", 100.010, 550.0], ["M7", 154.010, 550.0], ["M7", 197.210, 550.0], ["M7", 251.210, 550.0], ["M7", 305.210, 550.0],
-    ["M7", 46.010, 600.0], ["M7", 100.010, 600.0], ["M7", 154.010, 600.0], ["M7", 197.210, 600.0], ["M7", 251.210, 600.0], ["M7", 305.210, 600.0],
-]
+# The feed points, where the chip's M8 straps cross the top's M7 straps, are
+# in signoff/bcm_top.power.toml, written by scripts/power_sources.py.
 
 # ----------------------------------------------------------------------------
 # Scan
