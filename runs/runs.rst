@@ -34,6 +34,7 @@ R14     both      rebuild     +45.7, +9.6  0        +8.1,+3.2  0        0       
 R15     bcm_lane  sign-off    +45.7        0        +8.1       0        pass      10,677
 R16     bcm_top   sign-off    +6.1         0        +9.5       0        pass      9,678
 R17     both      study       +32.8        0        +7.9       0        0         \-
+R18     bcm_top   study       +53.4        0        +7.9       0        0         \-
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -73,6 +74,9 @@ The following records give the cause and the fix of each deciding run.
   trees, the lane's divider beside its clock pins, the top's port buffer
   and mux load out of the clock path, and no trim of the top's delay chain.
   Its slack figures are from flat timing of its layout.
+* R18 Top power grid and feed points: feed points at the chip's M8
+  crossings, M7 straps doubled, one stage of the top tree trimmed. The
+  layout of R17 and R18 is now the main line's.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

@@ -9,10 +9,15 @@ skew-corrected timestamp order. It is built in ASAP7 at 800 MHz as four
 copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
-**Status: not signed off.** The lane partition has SIGNOFF PASS. The top's
-whole sign-off ends SIGNOFF FAIL on its static IR drop (10.06% against
-1.5%), which now stands in the pending list, with equivalence open on two
-'tool:' rows (see below). The RTL is frozen at commit eac55c4: after it, an RTL
+**Status: not signed off.** The lane partition has SIGNOFF PASS on the
+layout now in the main line (run of 2026-12-23 on the clock trees of record
+R17). The top's last whole sign-off (R16) was on the earlier layout and
+ended SIGNOFF FAIL on its static IR drop alone (10.06% against 1.5%). The
+main line now carries the R17 clock trees, the R18 top grid and feed
+points at the chip's M8 crossings (integration notes, section 6); on that
+grid the drop read 1.24% and 1.68% before the last changes, and no whole
+top run has been made on it. Equivalence stays open on two 'tool:' rows.
+The RTL is frozen at commit eac55c4: after it, an RTL
 change needs a reason from a report, a review finding or a failing test.
 One change has been made since, for a failing test: c762155 arms the
 simulation-only assertion flag after eight cycles of reset. The flag drives
