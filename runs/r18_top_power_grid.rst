@@ -55,11 +55,39 @@ routed ECO now removes one stage of the delay chain at the top tree's root
 (229.8 ps at the chain's end, was 254.0 ps). Flat setup was +53.4 ps at func
 SS and hold +7.9 ps at FF before the trim.
 
-3. Not checked
+3. Final layout
+===============
+
+``signoff run signoff/bcm_top.toml --only lock,grid,parasitics,slack,electrical,power,ir``
+on the final layout (main line commit 8fbe87a, trim and 20 um feed points),
+with the lane's whole run in place, passed lock, grid, power, parasitics,
+electrical and slack (36 of 36). Its drop check passed both supplies::
+
+    pass drop/VDD: 1.1244 % (at most 1.5), 7.87 mV at u_lane3 (164.25, 559.041)
+    pass drop/VSS: 1.0124 % (at most 1.5), 7.09 mV at u_lane0 (164.25, 48.183)
+
+It failed only on the pending row, which it asked to remove, and the row is
+gone. ``make top-flat`` on the same netlists and parasitics met every clock
+limit and had no negative slack. The following table gives its figures.
+
+=================================== ================= =================
+Figure (flat timing)                Before the trim   Final
+=================================== ================= =================
+clk_root sinks, SS (ps)             508.0 to 611.7    508.0 to 588.0
+top's own registers, SS (ps)        540.0 to 611.7    516.0 to 588.0
+clk_root skew, SS (ps)              103.7             80.0
+clk_root sinks, FF (ps)             334.7 to 387.4    320.8 to 387.3
+worst setup, func SS (ps)           +53.4             +34.8
+worst hold, func FF (ps)            +7.9              +7.9
+=================================== ================= =================
+
+The clock insertion row is therefore off the pending list as well.
+
+4. Not checked
 ==============
 
-The layout with the trim and the 20 um feed points had no drop, timing or
-flat timing result when this record was written, and no whole sign-off of
-the top has run on the R17 or R18 layout. The SDC audit, clocks, routing,
-DRC and LVS checks of the top were not run on it. Whether one node per lane
-is how a lane's current reaches the top was not checked.
+No whole sign-off of the top has run on this layout. Its SDC audit,
+clocks, routing, DRC, LVS, macros, equivalence, netlist simulation and
+crossing checks were not run on it, and neither were the own netlist
+simulations. Whether one node per lane is how a lane's current reaches the
+top was not checked.

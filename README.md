@@ -13,10 +13,12 @@ that holds the shared connection table.
 layout now in the main line (run of 2026-12-23 on the clock trees of record
 R17). The top's last whole sign-off (R16) was on the earlier layout and
 ended SIGNOFF FAIL on its static IR drop alone (10.06% against 1.5%). The
-main line now carries the R17 clock trees, the R18 top grid and feed
-points at the chip's M8 crossings (integration notes, section 6); on that
-grid the drop read 1.24% and 1.68% before the last changes, and no whole
-top run has been made on it. Equivalence stays open on two 'tool:' rows.
+main line now carries the R17 clock trees and the R18 top grid, fed where
+the chip's M8 straps cross its M7 straps (integration notes, section 6).
+On it, `--only` runs of lock, grid, power, parasitics, electrical, slack
+and ir pass (drop 1.12% on VDD and 1.01% on VSS), and flat timing meets
+every clock limit (clk_root 508.0 to 588.0 ps, skew 80.0 ps). No whole top
+run has been made on it yet. Equivalence stays open on two 'tool:' rows.
 The RTL is frozen at commit eac55c4: after it, an RTL
 change needs a reason from a report, a review finding or a failing test.
 One change has been made since, for a failing test: c762155 arms the
