@@ -460,35 +460,76 @@ request's signature. With ``d`` the request's direction and ``o`` the other:
   with both SYN and ACK (a SYN-ACK) is granted only when ``dep_o`` is set
   and ``next_o`` equals value. Otherwise hold. The grant is taken from the
   entry as read. The entry records ``seen_d`` = 1, ``ack_d`` = value when
-  ``ack_flag`` is set, and time. A check with SYN clears ``dep`` of both
-  directions.
+  ``ack_flag`` is set, and time. A check with SYN clears ``dep_d``, and it
+  clears ``dep_o`` as well unless it is a SYN-ACK answered grant.
 * Departure: ``next_d`` becomes value when SYN is set or ``dep_d`` is clear,
   and otherwise the later of ``next_d`` and value by the same wraparound
   compare. The entry records ``dep_d`` = 1, ``seen_d`` = 1 and time. A
   departure is answered grant.
 
+The flags that a check writes depend only on the entry as read, the request
+and the grant, as the following table gives. A departure sets ``dep_d`` and
+leaves ``dep_o``.
+
+========== =================================================================
+Flag       Written by a check
+========== =================================================================
+``dep_d``  ``dep_d`` and not ``syn``
+``dep_o``  (``dep_o`` and not ``syn``) or (``syn`` and ``ack_flag`` and grant)
+========== =================================================================
+
 An opposite direction that was never seen, or that has not departed since
 the last SYN of the connection, is answered hold. Such a segment leaves by
 that direction's departure or by its timeout. This holds a SYN-ACK behind
-its SYN across lanes. Because checks from different streams reach the bank
-in any order, a SYN-ACK's check can arrive before its SYN's check, so a
-check with SYN clears both directions and the SYN-ACK asks for equality
-with the departed SYN. The release model found the weaker rule (clear the
-own direction only) granting a SYN-ACK on a reused 5-tuple's old next
-sequence. One case stays open: if the opening SYN is never checked (a gap,
-a lost frame or a slot discarded by a lane reset) and the SYN-ACK's check is
-late, a later acknowledgment can still be granted on the old entry. Only a
-limit on the entry's age would close it.
+its SYN across lanes.
 
-The rule also costs latency where the server speaks first (SMTP, SSH). The
-SYN-ACK's check clears the client's ``dep``, and the client's pure
-acknowledgment sends no departure, so the client direction has not departed
-again until its first payload leaves. Every server segment before that is
-answered hold, leaves by its timeout (``TIMEOUT`` cycles after its first hold
-answer, 320 ns at reset) and holds its queue's head meanwhile. Departures for
-pure acknowledgments would remove the wait, but at 64-byte frames they would
-nearly double the requests and exceed the banks' capacity (section 5.5).
-Both cases are open findings in the design review.
+Checks from different streams reach the bank in any order, so a SYN-ACK's
+check can arrive before its SYN's check. The SYN-ACK therefore asks for
+equality with the departed SYN, and a SYN-ACK answered hold clears both
+directions as any other SYN does. No check of the server direction that
+follows it can then be granted on a reused 5-tuple's old ``next_o`` before
+the new SYN has departed. A SYN-ACK is answered grant only when it finds
+``dep_o`` set by the departure of the SYN it acknowledges, because an old
+connection's ``next_o`` equals the new initial sequence plus one only by
+chance.
+That SYN's own check travels ahead of its departure on the same stream and
+has already cleared both of the old connection's flags, so the flag that
+the grant leaves set belongs to the new connection. The release model
+checks both cases for both routings, and runs each weaker rule as a seeded
+fault: clearing only the own direction grants a SYN-ACK on the old
+``next_o``, and keeping ``dep_o`` at a SYN-ACK answered hold grants the
+server's next segment on it.
+
+Where the server speaks first (SMTP, SSH), the SYN-ACK's check finds the
+client's SYN departed and is granted, and ``dep_o`` stays set with
+``next_o`` at the client's initial sequence plus one. The client's pure
+acknowledgment still sends no departure, and none is needed. Each server
+segment that acknowledges that sequence is granted at its first check, or
+at the first recheck after the SYN's departure where its first check came
+earlier. It leaves without the timeout, so the latency bound of section
+4.8 applies to it as to any segment whose dependency has left. The release
+model's server-first scenario checks that such a check is granted once the
+SYN has departed, and the earlier rule fails it. No request is added, so
+the capacity of section 5.5 is unchanged.
+
+The following cases remain open.
+
+* If the opening SYN is never checked (a gap, a lost frame or a slot
+  discarded by a lane reset) and the SYN-ACK's check is late, a later
+  acknowledgment can still be granted on a reused 5-tuple's old entry. Only
+  a limit on the entry's age would close it.
+* If a reused 5-tuple's old ``next_o`` equals the new initial sequence plus
+  one, the SYN-ACK is granted on the old entry, and the server's following
+  segments are now granted on it as well. The chance is 2^-32 for each
+  reuse.
+* A retransmitted SYN clears both directions. A retransmitted SYN-ACK that
+  reaches the bank after the client's data has departed, and a SYN-ACK
+  that does not acknowledge data sent with the SYN, are answered hold and
+  clear both directions too. The segments after them wait for the next
+  departure or the timeout.
+* The bank RTL still clears both flags at every check with SYN, and the
+  bench's server-first case still expects the timeout. Both follow this
+  rule only once they are changed.
 
 5.3 Bank pipeline
 -----------------
@@ -503,6 +544,15 @@ write data register instead of the SRAM output when the request's 9-bit
 index equals that of the update still being written. The response leaves
 with the write data, a fixed number of cycles after the request was
 accepted.
+
+The flag rule of section 5.2 adds one product term to the loop, ``syn`` and
+``ack_flag`` and grant, ORed into the opposite flag's write data. With the
+flags stored as ``dep0`` and ``dep1`` it is steered by ``dir``, which takes
+two AND terms and two OR inputs. The term can be taken from the SYN-ACK's
+equality compare, which the grant already uses, so it adds one AND and one
+OR level after that compare. The loop's longest path stays the wraparound
+subtract and select of ``next_d``, by reasoning on the logic depth, since
+no timing run has been made with the term.
 
 5.4 Crossbar
 ------------
