@@ -7,7 +7,8 @@ const
   HALF        : 2;
 
   -- Seeded faults: 0 none, 1 no forwarding select, 2 forwarding compare
-  -- on the row bits only.
+  -- on the row bits only, 3 a SYN-ACK's kept flag taken from the SRAM
+  -- output instead of the forwarding select.
   FAULT       : 0;
 
 type
@@ -22,7 +23,8 @@ type
 
   -- Departures write direction 0 and checks of direction 1 read it, so
   -- every request kind meets every other on one entry.
-  Operation   : enum { OP_DEPART, OP_DEPART_SYN, OP_CHECK, OP_CHECK_SYN };
+  Operation   : enum { OP_DEPART, OP_DEPART_SYN, OP_CHECK, OP_CHECK_SYN,
+                       OP_CHECK_SYN_ACK };
 
   Entry : record
     valid     : boolean;
@@ -33,6 +35,7 @@ type
   Request : record
     kind      : Kind;
     syn       : boolean;
+    ackflag   : boolean;
     dir       : Dir;
     index     : Index;
     value     : Seq;
@@ -89,11 +92,19 @@ begin
   return true;
 end;
 
--- Table rules of the specification, on one entry.
-procedure apply(var e : Entry; r : Request; var grant : boolean);
+-- Table rules of the specification, on one entry. Whether a SYN-ACK keeps
+-- the other direction's flag is decided on source, which is e except in
+-- fault 3. It is decided first because source may be e itself.
+procedure apply(var e : Entry; r : Request; var grant : boolean; source : Entry);
 var o : Dir;
+    keep : boolean;
 begin
   o := 1 - r.dir;
+
+  keep := false;
+  if r.kind = REQ_CHECK & r.syn & r.ackflag & source.valid then
+    if source.dep[o] then keep := source.next[o] = r.value; end;
+  end;
 
   if !e.valid then
     e.valid := true;
@@ -104,14 +115,23 @@ begin
   end;
 
   if r.kind = REQ_CHECK then
-    if e.dep[o] then
-      grant := later_or_equal(e.next[o], r.value);
-    else
+    if !r.ackflag then
+      grant := true;
+    elsif !e.dep[o] then
       grant := false;
+    elsif r.syn then
+      grant := e.next[o] = r.value;
+    else
+      grant := later_or_equal(e.next[o], r.value);
     end;
+
     if r.syn then
       e.dep[r.dir] := false;
       undefine e.next[r.dir];
+      if !keep then
+        e.dep[o] := false;
+        undefine e.next[o];
+      end;
     end;
   else
     if r.syn | !e.dep[r.dir] then
@@ -143,7 +163,7 @@ end;
 procedure complete(r : Request; data : Entry; grant : boolean);
 var expected : boolean;
 begin
-  apply(reference[r.index], r, expected);
+  apply(reference[r.index], r, expected, reference[r.index]);
   assert grant = expected "response differs from the reference answer";
   assert same_entry(data, reference[r.index])
     "written entry differs from the reference";
@@ -182,7 +202,11 @@ ruleset present0 : boolean; present1 : boolean;
         source := read_data;
       end;
       update := source;
-      apply(update, read_req, grant);
+      if FAULT = 3 then
+        apply(update, read_req, grant, read_data);
+      else
+        apply(update, read_req, grant, source);
+      end;
     end;
 
     -- write port
@@ -216,8 +240,11 @@ ruleset present0 : boolean; present1 : boolean;
       read_valid := true;
       read_req.kind := (operation = OP_DEPART | operation = OP_DEPART_SYN)
                        ? REQ_DEPART : REQ_CHECK;
-      read_req.syn := operation = OP_DEPART_SYN | operation = OP_CHECK_SYN;
-      read_req.dir := operation = OP_CHECK ? 1 : 0;
+      read_req.syn := operation = OP_DEPART_SYN | operation = OP_CHECK_SYN |
+                      operation = OP_CHECK_SYN_ACK;
+      read_req.ackflag := operation = OP_CHECK | operation = OP_CHECK_SYN_ACK;
+      read_req.dir := (operation = OP_CHECK | operation = OP_CHECK_SYN_ACK)
+                      ? 1 : 0;
       read_req.index := index;
       read_req.value := value;
       read_req.stream := winner;

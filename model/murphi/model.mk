@@ -16,10 +16,14 @@ MODEL_RUNS := \
   release_srst:release:FIRST_SCENARIO=2,LAST_SCENARIO=2:stuck:pass \
   release_drops:release:FIRST_SCENARIO=3,LAST_SCENARIO=3:stuck:pass \
   release_window:release:FIRST_SCENARIO=4,LAST_SCENARIO=4:stuck:pass \
+  release_server_first:release:FIRST_SCENARIO=5,LAST_SCENARIO=5:stuck:pass \
   release_reused_own_clear:release:FIRST_SCENARIO=1,LAST_SCENARIO=1,TABLE_RULES=0:stuck:fail \
+  release_reused_held_keeps:release:FIRST_SCENARIO=1,LAST_SCENARIO=1,TABLE_RULES=4:stuck:fail \
+  release_server_first_clear_both:release:FIRST_SCENARIO=5,LAST_SCENARIO=5,TABLE_RULES=2:stuck:fail \
   bank:bank:FAULT=0:off:pass \
   bank_no_forward:bank:FAULT=1:off:fail \
-  bank_row_compare:bank:FAULT=2:off:fail
+  bank_row_compare:bank:FAULT=2:off:fail \
+  bank_keep_unforwarded:bank:FAULT=3:off:fail
 
 .PHONY: model
 model:
@@ -55,7 +59,7 @@ model:
 	  states=$$(grep -o "[0-9]* states, [0-9]* rules fired" $(MODEL_OUT)/$$name.log 2>/dev/null | tail -1); \
 	  reason=$$(grep -m1 "Assertion failed\|Invariant .* failed\|deadlock" $(MODEL_OUT)/$$name.log 2>/dev/null | sed 's/^[[:space:]]*//'); \
 	  if [ $$result = $$expect ]; then verdict=ok; else verdict=MISS; status=1; fi; \
-	  printf "%-24s %-6s expected %-4s %-4s %6.1f s  %s  %s\n" $$name $$result $$expect $$verdict "$${seconds:-0}" "$$states" "$$reason" \
+	  printf "%-32s %-6s expected %-4s %-4s %6.1f s  %s  %s\n" $$name $$result $$expect $$verdict "$${seconds:-0}" "$$states" "$$reason" \
 	    | tee -a $(MODEL_OUT)/summary.txt; \
 	done; \
 	exit $$status

@@ -9,11 +9,13 @@ const
   FRONT       : 4;
   MAX_OUT     : 8;
   FIRST_SCENARIO : 0;
-  LAST_SCENARIO  : 4;
+  LAST_SCENARIO  : 5;
 
-  -- Table rules: 2 as specified (SYN-ACK equality, a SYN check clears both
-  -- directions); 1 and 0 are the weaker earlier rules, run as seeded faults.
-  TABLE_RULES : 2;
+  -- Table rules: 3 as specified (SYN-ACK equality, a SYN check clears both
+  -- directions unless it is a SYN-ACK answered grant). The others are run
+  -- as seeded faults: 2 a SYN check always clears both, 1 and 0 the earlier
+  -- rules, 4 a SYN-ACK never clears the other direction.
+  TABLE_RULES : 3;
 
 type
   Seq         : 0..SEQ_MOD-1;
@@ -40,6 +42,7 @@ type
     ackflag   : boolean;
     syn       : boolean;
     pure      : boolean;
+    prompt    : boolean;
     fate      : Fate;
   end;
 
@@ -189,6 +192,29 @@ begin
          endforall;
 end;
 
+-- The departure of slot i has been applied at the table.
+function departed_at_table(d : Dir; i : SegIdx) : boolean;
+begin
+  if stream[d].script[i].pure then return false; end;
+  if stream[d].status[i] != ST_LEFT & stream[d].status[i] != ST_GAP_SENT then
+    return false;
+  end;
+  for k : SegIdx do
+    if k < stream[d].departs.count then
+      if stream[d].departs.entry[k] = i then return false; end;
+    end;
+  end;
+  for k : OutIdx do
+    if k < stream[d].request.count then
+      if stream[d].request.entry[k].kind = REQ_DEPART &
+         stream[d].request.entry[k].seg = i then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
 function done() : boolean;
 begin
   return forall d : Dir do
@@ -279,6 +305,26 @@ begin
   end;
 end;
 
+-- A check of a prompt segment that reaches the table after the departure
+-- of a segment ending at or after its acknowledgment must be granted.
+procedure check_prompt(d : Dir; r : Request; grant : boolean);
+var o : Dir;
+    s : Segment;
+begin
+  o := 1 - d;
+  s := stream[d].script[r.seg];
+  if r.kind = REQ_CHECK & s.prompt & !grant then
+    for j : SegIdx do
+      if j < stream[o].length then
+        if later_or_equal(stream[o].script[j].endseq, s.ackseq) then
+          assert !departed_at_table(o, j)
+            "segment held after the segment ending at its ack departed";
+        end;
+      end;
+    end;
+  end;
+end;
+
 -- ===========================================================================
 -- Table entry
 -- ===========================================================================
@@ -314,8 +360,10 @@ begin
       undefine entry.next[d];
     end;
     if s.syn & TABLE_RULES >= 2 then
-      entry.dep[o] := false;
-      undefine entry.next[o];
+      if TABLE_RULES = 2 | !s.ackflag | (TABLE_RULES = 3 & !grant) then
+        entry.dep[o] := false;
+        undefine entry.next[o];
+      end;
     end;
   else
     if s.syn | !entry.dep[d] then
@@ -413,6 +461,7 @@ ruleset d : Dir do
     r := stream[d].request.entry[0];
     pop_request(stream[d].request);
     table_apply(d, r, grant);
+    check_prompt(d, r, grant);
     answer.kind := r.kind;
     answer.grant := grant;
     answer.epoch := r.epoch;
@@ -582,6 +631,7 @@ invariant "at most one segment per direction on the output"
 procedure segment(d : Dir; i : SegIdx; endseq : Seq; ackseq : Seq;
               ackflag : boolean; syn : boolean; pure : boolean; fate : Fate);
 begin
+  stream[d].script[i].prompt := false;
   stream[d].script[i].endseq := endseq;
   stream[d].script[i].ackseq := ackseq;
   stream[d].script[i].ackflag := ackflag;
@@ -665,6 +715,16 @@ ruleset scenario : ScenarioId; symmetric : boolean do
       segment(0, 3,  8, 10, true, false, false, FATE_DATA);
       segment(0, 4, 10, 10, true, false, false, FATE_DATA);
       segment(1, 0, 10, 2,  true, false, false, FATE_DATA);
+    case 5:
+      -- Server speaks first: its data follows the SYN-ACK, and the client
+      -- answers with pure acknowledgments only.
+      segment(0, 0,  3, 0,  false, true,  false, FATE_DATA);
+      segment(0, 1,  3, 9,  true,  false, true,  FATE_DATA);
+      segment(1, 0,  9, 3,  true,  true,  false, FATE_DATA);
+      segment(1, 1, 11, 3,  true,  false, false, FATE_DATA);
+      segment(1, 2, 13, 3,  true,  false, false, FATE_DATA);
+      stream[1].script[1].prompt := true;
+      stream[1].script[2].prompt := true;
     end;
   end;
 end;
