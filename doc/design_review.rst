@@ -114,13 +114,13 @@ and are still open.
 ==== ======== ================================== =============================== ==============================
 Id   Severity Failing case                       Fix                             Covered by
 ==== ======== ================================== =============================== ==============================
-L1   medium   A server that speaks first (SMTP,  None yet. Departures for pure   bench ``table`` (server speaks
-              SSH). The SYN-ACK's check clears   acknowledgments would end the   first) prints the hold as a
-              the client's departed bit, and the wait but nearly double the      note; found by reasoning and
-              client's pure acknowledgment sends requests at 64-byte frames,     confirmed there
-              no departure, so every server      beyond the banks' capacity
-              segment before the client's first  (specification 5.5). Listed as
-              payload waits for its timeout and  open.
+L1   medium   A server that speaks first (SMTP,  A SYN-ACK answered grant leaves bench ``split`` (server speaks
+              SSH). The SYN-ACK's check clears   the client's departed bit set   first) prints the hold as a
+              the client's departed bit, and the (specification 5.2), and no     note; release model runs
+              client's pure acknowledgment sends request is added. The bank RTL  ``release_server_first`` and
+              no departure, so every server      and the bench case do not       ``release_server_first_clear_both``
+              segment before the client's first  follow it yet, so the finding
+              payload waits for its timeout and  stays open.
               holds the server queue's head.
 L2   low      The opening SYN is never checked   None yet. Only a limit on an    found by reasoning; no bench
               (a gap, a lost frame, or a slot    entry's age would close it.     case

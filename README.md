@@ -69,9 +69,11 @@ the reasons given in the specification, section 1.
 ## Known weaknesses
 
 - Servers that speak first (SMTP, SSH) have their first segments held until
-  the timeout, because the table rule clears the client's departed flag at
+  the timeout, because the bank RTL clears the client's departed flag at
   the SYN-ACK and a pure acknowledgment sends no departure (review finding
-  L1). The bench prints the hold as `NOTE server_first_hold_cycles`.
+  L1). The bench prints the hold as `NOTE server_first_hold_cycles`. The
+  specification (section 5.2) and the models now keep the flag at a SYN-ACK
+  answered grant, which the RTL and the bench have not taken yet.
 - An opening SYN that is never checked leaves a reused 5-tuple's old entry
   in force (review finding L2).
 - Two mutants survive the top's mutant run (28 of 30, 20 of 20 in control
