@@ -72,7 +72,7 @@ the plan as it was written.
 ==== ======== ================================== =============================== ==============================
 Id   Severity Failing case                       Fix                             Covered by
 ==== ======== ================================== =============================== ==============================
-S1   high     A client SYN held by back-pressure An opposite direction that was  bench ``table`` (SYN-ACK on
+S1   high     A client SYN held by back-pressure An opposite direction that was  bench ``split`` (SYN-ACK on
               on lane 0; the SYN-ACK on lane 1   never seen, or has not          another lane); release
               was granted because the table had  departed since its SYN, is      model
               no client state, and left first.   answered hold (specification
@@ -90,7 +90,7 @@ S4   high     A register read of a lane in srst  The top completes accesses to a
               was never acknowledged and locked  lane in srst itself: reads 0,   srst)
               the register port.                 writes ignored (specification
                                                  3.4).
-S5   high     A reused 5-tuple kept the old next A check with SYN clears the      bench ``table`` (reused
+S5   high     A reused 5-tuple kept the old next A check with SYN clears the      bench ``split`` (reused
               sequence, so acknowledgments of    departed bits of both           5-tuple); release model
               the new connection were granted    directions, a SYN-ACK needs
               early.                             equality with the departed SYN,
@@ -114,13 +114,13 @@ and are still open.
 ==== ======== ================================== =============================== ==============================
 Id   Severity Failing case                       Fix                             Covered by
 ==== ======== ================================== =============================== ==============================
-L1   medium   A server that speaks first (SMTP,  None yet. Departures for pure   bench ``table`` (server speaks
+L1   medium   A server that speaks first (SMTP,  None yet. Departures for pure   bench ``split`` (server speaks
               SSH). The SYN-ACK's check clears   acknowledgments would end the   first) prints the hold as a
               the client's departed bit, and the wait but nearly double the      note; found by reasoning and
-              client's pure acknowledgment sends requests at 64-byte frames,     confirmed there
-              no departure, so every server      beyond the banks' capacity
-              segment before the client's first  (specification 5.5). Listed as
-              payload waits for its timeout and  open.
+              client's pure acknowledgment sends requests at 64-byte frames,     confirmed there. Bench
+              no departure, so every server      beyond the banks' capacity      ``server_first`` holds it to
+              segment before the client's first  (specification 5.5). Listed as  the latency bound and fails
+              payload waits for its timeout and  open.                           (283 cycles against 40)
               holds the server queue's head.
 L2   low      The opening SYN is never checked   None yet. Only a limit on an    found by reasoning; no bench
               (a gap, a lost frame, or a slot    entry's age would close it.     case

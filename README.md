@@ -46,7 +46,7 @@ measured figure and the run that gave it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload` |
-| Store-and-forward latency | at most 40 cycles | 27 cycles | bench `latency` |
+| Store-and-forward latency | at most 40 cycles | 27 cycles; 283 cycles for the data of a server that speaks first (fails) | bench `latency`; bench `server_first` at commit 1766c25 |
 | Lane setup and hold, both modes, SS and FF | slack at least 0 | +45.7 ps and +8.1 ps | lane sign-off R15 |
 | Top setup and hold, both modes, SS and FF | slack at least 0 | 36 of 36 slack items pass; flat timing worst setup +9.6 ps (func SS), worst hold +3.2 ps (shift FF) | top sign-off R16, `make top-flat` on R15 and R16 |
 | Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 439.8 ps, 49.6 ps, 92.9 ps | `make lane-clocks` |
@@ -71,7 +71,11 @@ the reasons given in the specification, section 1.
 - Servers that speak first (SMTP, SSH) have their first segments held until
   the timeout, because the table rule clears the client's departed flag at
   the SYN-ACK and a pure acknowledgment sends no departure (review finding
-  L1). The bench prints the hold as `NOTE server_first_hold_cycles`.
+  L1). The bench's `server_first` run holds that data to the latency bound
+  and fails on this RTL (283 cycles against 40, seven server timeouts), and
+  stands in `signoff/pending`. The `split` run prints the hold as
+  `NOTE server_first_hold_cycles` and expects the timeout, so it has to
+  change together with the table rule.
 - An opening SYN that is never checked leaves a reused 5-tuple's old entry
   in force (review finding L2).
 - Two mutants survive the top's mutant run (28 of 30, 20 of 20 in control
