@@ -73,7 +73,10 @@ the reasons given in the specification, section 1.
   the SYN-ACK and a pure acknowledgment sends no departure (review finding
   L1). The bench's `server_first` run holds that data to the latency bound
   and fails on this RTL (283 cycles against 40, seven server timeouts), and
-  stands in `signoff/pending`. The `split` run prints the hold as
+  stands in `signoff/pending`. While it fails, the top's coverage and
+  mutants checks stop with an error on it and are pending too, so their
+  figures above are those of the ten runs before it. Gatesim, not run since,
+  needs every run to pass as well. The `split` run prints the hold as
   `NOTE server_first_hold_cycles` and expects the timeout, so it has to
   change together with the table rule.
 - An opening SYN that is never checked leaves a reused 5-tuple's old entry
