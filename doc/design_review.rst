@@ -72,7 +72,7 @@ the plan as it was written.
 ==== ======== ================================== =============================== ==============================
 Id   Severity Failing case                       Fix                             Covered by
 ==== ======== ================================== =============================== ==============================
-S1   high     A client SYN held by back-pressure An opposite direction that was  bench ``table`` (SYN-ACK on
+S1   high     A client SYN held by back-pressure An opposite direction that was  bench ``split`` (SYN-ACK on
               on lane 0; the SYN-ACK on lane 1   never seen, or has not          another lane); release
               was granted because the table had  departed since its SYN, is      model
               no client state, and left first.   answered hold (specification
@@ -90,7 +90,7 @@ S4   high     A register read of a lane in srst  The top completes accesses to a
               was never acknowledged and locked  lane in srst itself: reads 0,   srst)
               the register port.                 writes ignored (specification
                                                  3.4).
-S5   high     A reused 5-tuple kept the old next A check with SYN clears the      bench ``table`` (reused
+S5   high     A reused 5-tuple kept the old next A check with SYN clears the      bench ``split`` (reused
               sequence, so acknowledgments of    departed bits of both           5-tuple); release model
               the new connection were granted    directions, a SYN-ACK needs
               early.                             equality with the departed SYN,
@@ -114,13 +114,13 @@ and are still open.
 ==== ======== ================================== =============================== ==============================
 Id   Severity Failing case                       Fix                             Covered by
 ==== ======== ================================== =============================== ==============================
-L1   medium   A server that speaks first (SMTP,  A SYN-ACK answered grant leaves bench ``split`` (server speaks
-              SSH). The SYN-ACK's check clears   the client's departed bit set   first) prints the hold as a
-              the client's departed bit, and the (specification 5.2), and no     note; release model runs
-              client's pure acknowledgment sends request is added. The bank RTL  ``release_server_first`` and
-              no departure, so every server      and the bench case do not       ``release_server_first_clear_both``
-              segment before the client's first  follow it yet, so the finding
-              payload waits for its timeout and  stays open.
+L1   medium   A server that speaks first (SMTP,  A SYN-ACK answered grant leaves bench ``server_first`` holds
+              SSH). The SYN-ACK's check clears   the client's departed bit set   it to the latency bound and
+              the client's departed bit, and the (specification 5.2), and no     fails on the present RTL (283
+              client's pure acknowledgment sends request is added. The bank RTL  cycles against 40); release
+              no departure, so every server      does not follow it yet, so the  model runs
+              segment before the client's first  finding stays open.             ``release_server_first`` and
+              payload waits for its timeout and                                  ``release_server_first_clear_both``
               holds the server queue's head.
 L2   low      The opening SYN is never checked   None yet. Only a limit on an    found by reasoning; no bench
               (a gap, a lost frame, or a slot    entry's age would close it.     case
