@@ -142,6 +142,14 @@ $(LANE_DIR)/clock_%.rpt: $(LANE_DIR)/final/bcm_lane.def scripts/clock_report.tcl
 	  $(call PNR_RUN,scripts/clock_report.tcl,$@.log) > /dev/null 2>&1; \
 	  code=$$?; grep -E '^(PASS|FAIL)' $@.log > $@; tail -3 $@.log; exit $$code
 
+# The lane's clk_root insertion from its pin to its registers, one session a
+# corner, against which the top's tree step and routed ECO set the delay
+# chain at the top tree's root.
+$(LANE_DIR)/insertion_%.rpt: $(LANE_DIR)/final/bcm_lane.def scripts/lane_insertion.tcl $(LANE_SDC)
+	CORNER=$* CLOCK_DEF=$(LANE_DIR)/final/bcm_lane.def SDC=$(LANE_SDC) OUTPUT=$@ \
+	  $(call PNR_RUN,scripts/lane_insertion.tcl,$@.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $@.log; exit 1)
+
 $(LANE_DIR)/abstract.inputs: $(LANE_DIR)/final/bcm_lane.def $(LANE_SDC) flow/lane/abstract.tcl \
                              $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
@@ -180,10 +188,11 @@ lane-cts:       $(LANE_DIR)/cts.odb
 lane-route:     $(LANE_DIR)/route.odb
 lane-final:     $(LANE_DIR)/final/bcm_lane.gds
 lane-clocks:    $(LANE_DIR)/clock_ss.rpt $(LANE_DIR)/clock_ff.rpt
+lane-insertion: $(LANE_DIR)/insertion_ss.rpt $(LANE_DIR)/insertion_ff.rpt
 lane-abstract:  $(LANE_DIR)/views/bcm_lane_ss.lib $(LANE_DIR)/views/bcm_lane_ff.lib \
                 $(LANE_DIR)/views/bcm_lane_tt.lib
 lane-check:     $(LANE_DIR)/check_floorplan.rpt
-lane:           lane-check lane-final lane-abstract lane-clocks
+lane:           lane-check lane-final lane-abstract lane-clocks lane-insertion
 
 # ----------------------------------------------------------------------------
 # Top
