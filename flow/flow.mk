@@ -200,6 +200,7 @@ lane:           lane-check lane-final lane-abstract lane-clocks lane-insertion
 
 LANE_VIEWS := $(LANE_DIR)/views/bcm_lane.lef $(LANE_DIR)/views/bcm_lane_ss.lib \
               $(LANE_DIR)/views/bcm_lane_ff.lib
+LANE_INSERTION := $(LANE_DIR)/insertion_ss.rpt $(LANE_DIR)/insertion_ff.rpt
 
 $(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(LANE_DIR)/views/bcm_lane.lef flow/top/floorplan.tcl \
                              $(FLOW_CONFIG) flow-inputs
@@ -227,12 +228,12 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.inputs
 	  $(call PNR_RUN,flow/top/place.tcl,$(TOP_DIR)/place.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_DIR)/place.log; exit 1)
 
-$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(LANE_VIEWS) $(TOP_SDC) flow/top/cts.tcl \
+$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(LANE_VIEWS) $(LANE_INSERTION) $(TOP_SDC) flow/top/cts.tcl \
                        $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
-	SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
+	SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_DIR)/views LANE_BUILD=$(LANE_DIR) BUILD_DIR=$(TOP_DIR) \
 	  $(call PNR_RUN,flow/top/cts.tcl,$(TOP_DIR)/cts.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_DIR)/cts.log; exit 1)
 
@@ -245,8 +246,8 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 	  $(call PNR_RUN,flow/top/route.tcl,$(TOP_DIR)/route.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_DIR)/route.log; exit 1)
 
-$(TOP_DIR)/eco.inputs: $(TOP_DIR)/route.odb $(LANE_VIEWS) $(TOP_SDC) constraints/bcm_top_shift.sdc flow/top/eco.tcl \
-                       $(FLOW_CONFIG) flow-inputs
+$(TOP_DIR)/eco.inputs: $(TOP_DIR)/route.odb $(LANE_VIEWS) $(LANE_INSERTION) $(TOP_SDC) constraints/bcm_top_shift.sdc \
+                       flow/top/eco.tcl $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
 
 # Setup on the extracted wires in the functional mode at SS, then hold one
@@ -261,7 +262,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
 	  out=$(TOP_DIR)/eco_$${mode}_$${corner}; \
 	  echo "ECO round $$mode $$corner"; \
 	  MODE=$$mode CORNER=$$corner SDC=$$sdc INPUT_DB=$$db OUTPUT_DB=$$out.odb \
-	    LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
+	    LANE_VIEWS=$(LANE_DIR)/views LANE_BUILD=$(LANE_DIR) BUILD_DIR=$(TOP_DIR) \
 	    $(call PNR_RUN,flow/top/eco.tcl,$$out.log) > /dev/null 2>&1 \
 	    || { rm -f $@; tail -20 $$out.log; exit 1; }; \
 	  db=$$out.odb; \

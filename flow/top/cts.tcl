@@ -8,6 +8,7 @@ set_thread_count $threads
 set build_dir  [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/bcm_top"}]
 set func_sdc   [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/bcm_top_func.sdc"}]
 set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/bcm_lane/views"}]
+set lane_build [expr {[info exists ::env(LANE_BUILD)] ? $::env(LANE_BUILD) : "build/bcm_lane"}]
 
 define_corners {*}$corner_names
 read_libs $top_macros $corner_names
@@ -338,25 +339,26 @@ foreach pair $sram_nets { puts [format "  SRAM clock %-50s on %s" {*}$pair] }
 # Lane trunk
 # ----------------------------------------------------------------------------
 
-# Clock latency inside the lane, from its timing view.
-proc lane_insertion {lib_file} {
-  set file [open $lib_file]
-  set text [read $file]
-  close $file
-  set at [string first {pin("clk_root")} $text]
-  if {$at < 0} { utl::error FLW 80 "no clk_root pin in $lib_file" }
-  set text [string range $text $at [expr {$at + 20000}]]
-  # A table over the input slew gives its first, sharpest entry.
-  if {[regexp {max_clock_tree_path;\s*cell_rise\([a-z_0-9]*\)\s*\{\s*values\("([0-9.]+)} \
-         [string map {" " ""} $text] -> value]} {
-    return $value
+# The lane's mean clk_root insertion from its pin to its registers, which
+# the lane build measures on its routed wires at an ideal edge.
+proc lane_insertion {file} {
+  if {![file readable $file]} {
+    utl::error FLW 80 "lane insertion figure missing: $file"
   }
-  return 0.0
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^mean +([-0-9.]+)$} $text -> value]} {
+    utl::error FLW 81 "no mean insertion in $file"
+  }
+  return $value
 }
+set lane_figure  $lane_build/insertion_ss.rpt
+set lane_latency [lane_insertion $lane_figure]
 estimate_parasitics -placement
-set lane_latency [lane_insertion $lane_views/bcm_lane_ss.lib]
 set top_latency  [mean_register_latency [get_clocks clk_root] ss]
-puts [format "Top registers at %.1f ps, lane tree %.1f ps" $top_latency $lane_latency]
+puts [format "Top registers at %.1f ps, lane registers %.1f ps after the pin (%s)" \
+        $top_latency $lane_latency $lane_figure]
 
 set strip_low    [[[lindex $lanes 1] getBBox] yMax]
 set channel_01   [expr {([[[lindex $lanes 0] getBBox] yMax] + [[[lindex $lanes 1] getBBox] yMin]) / 2}]
@@ -410,9 +412,9 @@ proc remove_branch {index} {
 }
 
 # The lanes are evened out to the latest of them. The top's own tree then
-# waits behind delay buffers at its root only as far as the skew through
-# the hierarchy needs, so that insertion stays as short as the lane's own
-# tree allows; cts.rpt shows both.
+# waits behind delay buffers at its root until its registers' mean reaches
+# the lanes' registers' mean, the lane pins' mean arrival plus the lane's
+# own insertion; cts.rpt shows both.
 set natural {}
 foreach index {0 1 2 3} { build_branch $index 0 }
 estimate_parasitics -placement
@@ -440,9 +442,16 @@ foreach iterm [$root_net getITerms] {
   if {[$iterm isInputSignal] && [string match clkbuf_* [$inst getName]]} { set top_root $iterm }
 }
 set chain_net $root_net
-set lane_registers [expr {$pin_target + $lane_latency}]
-set hierarchy_skew 100
-while {$top_latency < $lane_registers - $hierarchy_skew + 20 && $top_delays < 24 && $top_root ne ""} {
+set pin_arrivals [lmap row $branch_report { lindex $row 2 }]
+set pin_mean [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals]}]
+set lane_registers [expr {$pin_mean + $lane_latency}]
+
+# The chain stops at the first length at or past the target, and the routed
+# ECO sets it again on extracted wires. Estimates put the lane pins about
+# 50 ps and the top's registers about 20 ps later than the routed layout of
+# R18, so that ECO removes a stage there rather than adding cells to a
+# routed tree.
+while {$top_latency < $lane_registers && $top_delays < 24 && $top_root ne ""} {
   $top_root disconnect
   set chain_net [add_buffer $delay_buffer "top_clock_delay_$top_delays" $chain_net $root_x $root_y]
   $top_root connect $chain_net
@@ -450,8 +459,8 @@ while {$top_latency < $lane_registers - $hierarchy_skew + 20 && $top_delays < 24
   estimate_parasitics -placement
   set top_latency [mean_register_latency [get_clocks clk_root] ss]
 }
-puts [format "Top tree behind %d delay buffers, registers at %.1f ps, lane registers at %.1f ps" \
-        $top_delays $top_latency $lane_registers]
+puts [format "Top tree behind %d delay buffers, registers at %.1f ps, lane registers at %.1f ps (pins %.1f + lane %.1f)" \
+        $top_delays $top_latency $lane_registers $pin_mean $lane_latency]
 
 # The divider's tap follows the top's tree behind the same delay, and more
 # delay buffers until the divided registers come within 30 ps of the
@@ -580,7 +589,7 @@ foreach corner $corner_names {
   }
 }
 puts $report ""
-puts $report "Lane clk_root pins (ps), lane tree from its view: $lane_latency"
+puts $report "Lane clk_root pins (ps), lane registers $lane_latency ps after the pin ($lane_figure)"
 foreach corner $corner_names {
   foreach index {0 1 2 3} {
     puts $report [format "  u_lane%d/clk_root %-4s %8.1f" $index $corner [arrival u_lane$index/clk_root $corner]]

@@ -75,15 +75,98 @@ set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 
 # The tree step balances the top's registers against the lanes on estimated
-# wires and the lanes' views, which this session also reads, so it cannot
-# see how the routed levels meet. Flat timing measures it, and this step
-# removes stages of the delay chain at the top tree's root to match. With
-# the LVT top tree of R11 it removed two. On the SLVT tree of R17 with no
-# trim, and the M7 straps at 5.4 um of R18, flat timing read the top's
-# registers at 540.0 to 611.7 ps (mean 575.0) against the lanes' 508.0 to
-# 587.9 ps (means 533.5 to 554.8) at SS. One stage is removed. A new top
-# tree needs the trim measured again with flat timing.
-set top_clock_trim 1
+# wires, so the functional round at SS sets the delay chain at the top
+# tree's root again on the extracted wires. A lane's registers are predicted
+# as its clk_root pin's arrival here plus the lane's own insertion from that
+# pin, which the lane build measures on its routed wires (insertion_ss.rpt).
+# The view's clock tree path can't stand in for it, because it gives only
+# the latest path from the pin.
+set lane_build [expr {[info exists ::env(LANE_BUILD)] ? $::env(LANE_BUILD) : "build/bcm_lane"}]
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set insertion_limit 600
+set most_added      4
+
+proc lane_insertion {file} {
+  if {![file readable $file]} {
+    utl::error FLW 91 "lane insertion figure missing: $file"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set figure [dict create]
+  foreach key {earliest mean latest} {
+    if {![regexp -line "^$key +(\[-0-9.\]+)\$" $text -> value]} {
+      utl::error FLW 92 "no '$key' figure in $file"
+    }
+    dict set figure $key $value
+  }
+  return $figure
+}
+
+proc mean_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    utl::error FLW 93 "no clk_root arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The top's clk_root sinks as flat timing counts them: no SRAM, no divider
+# register and no clk_div4 register.
+proc top_register_arrivals {} {
+  set divided [dict create]
+  foreach pin [all_registers -clock [get_clocks clk_div4] -edge_triggered -clock_pins] {
+    dict set divided [get_full_name $pin] 1
+  }
+  set values {}
+  foreach pin [all_registers -clock [get_clocks clk_root] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[get_property [$pin instance] is_macro] || [string match u_clk_div.* $name]} { continue }
+    if {[dict exists $divided $name]} { continue }
+    lappend values [mean_arrival $pin]
+  }
+  if {[llength $values] == 0} { utl::error FLW 94 "no clk_root register clock pins at the top" }
+  return $values
+}
+
+proc spread {values} {
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+# Lanes' registers from their pins and the lane's figure, and the top's own,
+# as earliest, latest and mean
+proc clock_balance {figure_file} {
+  global lanes
+  set figure [lane_insertion $figure_file]
+  set pins [lmap lane $lanes { mean_arrival [get_pins $lane/clk_root] }]
+  lassign [spread $pins] pin_low pin_high pin_mean
+  set lane_low  [expr {$pin_low + [dict get $figure earliest]}]
+  set lane_high [expr {$pin_high + [dict get $figure latest]}]
+  set lane_mean [expr {$pin_mean + [dict get $figure mean]}]
+  lassign [spread [top_register_arrivals]] top_low top_high top_mean
+  set lines [list \
+    [format "  lane figure %s: %.1f to %.1f ps, mean %.1f" $figure_file \
+       [dict get $figure earliest] [dict get $figure latest] [dict get $figure mean]] \
+    [format "  lane pins %.1f to %.1f ps, mean %.1f" $pin_low $pin_high $pin_mean] \
+    [format "  lane registers %.1f to %.1f ps, mean %.1f (target of the top's registers)" \
+       $lane_low $lane_high $lane_mean] \
+    [format "  top registers %.1f to %.1f ps, mean %.1f" $top_low $top_high $top_mean] \
+    [format "  clk_root through both levels %.1f to %.1f ps, skew %.1f" [expr {min($top_low, $lane_low)}] \
+       [expr {max($top_high, $lane_high)}] [expr {max($top_high, $lane_high) - min($top_low, $lane_low)}]]]
+  return [dict create lines $lines lane_low $lane_low lane_high $lane_high lane_mean $lane_mean \
+            top_low $top_low top_high $top_high top_mean $top_mean]
+}
+
+# Scores compare item by item, the first one that differs deciding
+proc ranks_before {score other} {
+  foreach new $score old $other {
+    if {$new < $old - 1e-6} { return 1 }
+    if {$new > $old + 1e-6} { return 0 }
+  }
+  return 0
+}
 
 proc clock_arrival {pin} {
   with_output_to_variable text { report_arrival -digits 3 $pin }
@@ -98,18 +181,41 @@ foreach inst [$block getInsts] {
   if {[regexp {^top_clock_delay_([0-9]+)$} [$inst getName] -> index]} { lappend chain [list $index $inst] }
 }
 set chain [lsort -integer -index 0 $chain]
-if {$mode eq "func" && $corner eq "ss" && [llength $chain] == 0} {
-  set balance "Clock balance: no top_clock_delay chain at the top tree's root, nothing removed"
+
+# At FF, and without a chain, the balance is only logged.
+if {$mode eq "func" && ($corner ne "ss" || [llength $chain] == 0)} {
+  set figures [clock_balance $lane_build/insertion_$corner.rpt]
+  set balance [join [concat [list "Clock balance at $corner, chain of [llength $chain] stages kept:"] \
+                       [dict get $figures lines]] \n]
   puts $balance
 }
+
 if {$mode eq "func" && $corner eq "ss" && [llength $chain] > 0} {
-  # A chain no longer than the trim goes whole, and its input net then
-  # drives the top tree's root.
-  set trim [expr {min($top_clock_trim, [llength $chain])}]
+  set figures [clock_balance $lane_build/insertion_$corner.rpt]
   set chain_driver [[[[lindex $chain 0 1] findITerm A] getNet] getFirstOutput]
   set chain_start [get_pins [[$chain_driver getInst] getName]/[[$chain_driver getMTerm] getName]]
   set before [clock_arrival [get_pins [[lindex $chain end 1] getName]/Y]]
-  # The last stages go: their loads move to the net ahead of them.
+  set stage [expr {($before - [clock_arrival $chain_start]) / [llength $chain]}]
+
+  # Each count, from four stages added to the whole chain removed, moves the
+  # top's registers by that many stages. The count taken gives the least
+  # skew through both levels among those within the insertion limit, else
+  # the least insertion.
+  set best ""
+  for {set count -$most_added} {$count <= [llength $chain]} {incr count} {
+    set shift [expr {$count * $stage}]
+    set low   [expr {min([dict get $figures top_low] - $shift, [dict get $figures lane_low])}]
+    set high  [expr {max([dict get $figures top_high] - $shift, [dict get $figures lane_high])}]
+    set score [list [expr {max(0.0, $high - $insertion_limit)}] [expr {$high - $low}] [expr {abs($count)}]]
+    if {$best eq "" || [ranks_before $score [lindex $best 1]]} {
+      set best [list $count $score $low $high]
+    }
+  }
+  lassign $best trim score predicted_low predicted_high
+
+  # The last stages go: their loads move to the net ahead of them. A chain
+  # no longer than the trim goes whole, and its input net then drives the
+  # top tree's root.
   for {set step 0} {$step < $trim} {incr step} {
     set inst    [lindex $chain end-$step 1]
     set in_net  [[$inst findITerm A] getNet]
@@ -135,13 +241,49 @@ if {$mode eq "func" && $corner eq "ss" && [llength $chain] > 0} {
     $in_net setDoNotTouch 1
     if {[$in_net getWire] ne "NULL"} { odb::dbWire_destroy [$in_net getWire] }
   }
-  if {$trim < [llength $chain]} {
-    set after [clock_arrival [get_pins [[lindex $chain end-$trim 1] getName]/Y]]
-  } else {
-    set after [clock_arrival $chain_start]
+
+  # Added stages follow the last one, at its place until the legalizer
+  # moves them.
+  set next_index [expr {[lindex $chain end 0] + 1}]
+  set last [lindex $chain end 1]
+  for {set step 0} {$step < -$trim} {incr step} {
+    set out_net [[$last findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set name "top_clock_delay_[expr {$next_index + $step}]"
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster [[$last getMaster] getName]] $name]
+    set net  [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    $out_net setDoNotTouch 0
+    [$inst findITerm A] connect $out_net
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $load setDoNotTouch $held
+    }
+    $inst setLocation {*}[$last getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    $out_net setDoNotTouch 1
+    if {[$out_net getWire] ne "NULL"} { odb::dbWire_destroy [$out_net getWire] }
+    set last $inst
   }
-  set balance [format "Clock balance: %d of %d top_clock_delay stages removed, chain end at %.1f ps, was %.1f ps" \
-                 $trim [llength $chain] $after $before]
+
+  set after_figures [clock_balance $lane_build/insertion_$corner.rpt]
+  set balance [join [concat \
+    [list [format "Clock balance at %s, chain of %d stages of %.1f ps:" $corner [llength $chain] $stage]] \
+    [dict get $figures lines] \
+    [list [format "  %s %d stages, predicted clk_root %.1f to %.1f ps, skew %.1f" \
+             [expr {$trim < 0 ? "added" : "removed"}] [expr {abs($trim)}] \
+             $predicted_low $predicted_high [expr {$predicted_high - $predicted_low}]]] \
+    [list "  after the change:"] [lrange [dict get $after_figures lines] 3 end]] \n]
   puts $balance
 }
 
