@@ -76,25 +76,36 @@ scan_clk         both   port scan_clk (clk_root in the lane), shift paths only
 
 The insertion delay from the clk_root pin is at most 600 ps to clk_root
 registers and 700 ps through a divider, to match the engines' clock tree.
+The skew is at most 80 ps within a lane's own clock domain, and 100 ps
+within a domain through both levels and between the two clocks of each
+flop pair that crosses between clk_root and a divided clock.
 The forwarded clocks leave the top with the phase of the internal clk_div4,
 and the tap and register port budgets of the interface specification,
 section 2.5, count from their rising edges.
 
-The built design misses the insertion limits at SS. In run R11, flat timing
-of both levels read clk_root registers at 718.4 to 801.0 ps and the lanes'
-clk_div2 registers up to 862.2 ps, with 82.6 ps of skew in the clk_root
-domain. FF is within the limits, at 440.5 to 495.1 ps for clk_root registers.
-An integrator who balances the engines' tree against this block should take
-the flat figures, not the lane views. With the views, the top's own timing
-session put its registers level with the lanes' latest. Flat timing put
-them about 50 ps later (record R11).
+The top balances its own clk_root registers against the lanes' when its
+routed layout is repaired. The lanes' registers are predicted as the
+arrival at each lane's clk_root pin plus the lane's own insertion from that
+pin, which the lane build measures on its routed wires. The delay chain at
+the root of the top's register tree is then set to the length that gives
+the least skew through both levels within the 600 ps limit, and the lane's
+figures and the chosen length stand in the ECO's report.
 
-The study layout of record R17, with SLVT clock trees and a shorter root
-path, met the limits in flat timing: clk_root registers at 508.6 to
-592.3 ps at SS with 83.7 ps of skew, and divided registers up to 625.6 ps.
-It is not signed off. The flat figures are again the ones to take: there
-the top's registers sit about 20 ps after the lanes' mean, which the top's
-own session, on the views, can't see.
+Flat timing of both levels on the layout of run R20 meets every clock
+limit. The following table gives its figures.
+
+==================================== ================ ================
+Figure (flat timing, run R20)        SS               FF
+==================================== ================ ================
+clk_root registers, both levels (ps) 508.0 to 588.0   320.8 to 387.3
+clk_root skew through both levels    80.0             66.5
+divided registers, latest (ps)       625.0            397.4
+worst crossing pair (ps)             76.5             45.0
+==================================== ================ ================
+
+An integrator who balances the engines' tree against this block should
+take these flat figures, not the lane's timing views, which give only the
+latest path from the lane's clk_root pin.
 
 4. Reset and start-up
 =====================

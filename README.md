@@ -111,10 +111,11 @@ the reasons given in the specification, section 1.
 - The top's drop analysis draws each lane's power at one node in its
   centre, which is the worst point of the top (1.12%). How a lane's current
   really reaches the top's grid was not checked.
-- The top's ECO trims the delay chain at the root of its register tree by a
-  fixed two stages. Flat timing measured that need on this layout, and the
-  ECO's own timing, which reads the lanes as views, can't measure it. A new
-  top tree needs the trim measured again with `make top-flat`.
+- The top's ECO sets the delay chain at the root of its register tree from
+  the lane build's measured insertion (record R20). That figure reads about
+  7 ps below the lane's share in flat timing, and its spread 13 ps
+  narrower, so the ECO sees a few ps less skew than `make top-flat`, which
+  stays the judge.
 - The 'tool:' rows of the top's equivalence checks stand in for the lanes'
   scan_in pins; the shift simulation through every chain of both levels
   (`scan-shift-top`) and the lane's own equivalence with scan_en = 0 stand
