@@ -142,6 +142,14 @@ $(LANE_DIR)/clock_%.rpt: $(LANE_DIR)/final/bcm_lane.def scripts/clock_report.tcl
 	  $(call PNR_RUN,scripts/clock_report.tcl,$@.log) > /dev/null 2>&1; \
 	  code=$$?; grep -E '^(PASS|FAIL)' $@.log > $@; tail -3 $@.log; exit $$code
 
+# The lane's clk_root insertion from its pin to its registers, one session a
+# corner, against which the top's tree step and routed ECO set the delay
+# chain at the top tree's root.
+$(LANE_DIR)/insertion_%.rpt: $(LANE_DIR)/final/bcm_lane.def scripts/lane_insertion.tcl $(LANE_SDC)
+	CORNER=$* CLOCK_DEF=$(LANE_DIR)/final/bcm_lane.def SDC=$(LANE_SDC) OUTPUT=$@ \
+	  $(call PNR_RUN,scripts/lane_insertion.tcl,$@.log) > /dev/null 2>&1 \
+	  || (rm -f $@; tail -20 $@.log; exit 1)
+
 $(LANE_DIR)/abstract.inputs: $(LANE_DIR)/final/bcm_lane.def $(LANE_SDC) flow/lane/abstract.tcl \
                              $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
@@ -180,10 +188,11 @@ lane-cts:       $(LANE_DIR)/cts.odb
 lane-route:     $(LANE_DIR)/route.odb
 lane-final:     $(LANE_DIR)/final/bcm_lane.gds
 lane-clocks:    $(LANE_DIR)/clock_ss.rpt $(LANE_DIR)/clock_ff.rpt
+lane-insertion: $(LANE_DIR)/insertion_ss.rpt $(LANE_DIR)/insertion_ff.rpt
 lane-abstract:  $(LANE_DIR)/views/bcm_lane_ss.lib $(LANE_DIR)/views/bcm_lane_ff.lib \
                 $(LANE_DIR)/views/bcm_lane_tt.lib
 lane-check:     $(LANE_DIR)/check_floorplan.rpt
-lane:           lane-check lane-final lane-abstract lane-clocks
+lane:           lane-check lane-final lane-abstract lane-clocks lane-insertion
 
 # ----------------------------------------------------------------------------
 # Top
@@ -191,6 +200,7 @@ lane:           lane-check lane-final lane-abstract lane-clocks
 
 LANE_VIEWS := $(LANE_DIR)/views/bcm_lane.lef $(LANE_DIR)/views/bcm_lane_ss.lib \
               $(LANE_DIR)/views/bcm_lane_ff.lib
+LANE_INSERTION := $(LANE_DIR)/insertion_ss.rpt $(LANE_DIR)/insertion_ff.rpt
 
 $(TOP_DIR)/floorplan.inputs: $(TOP_NETLIST) $(LANE_DIR)/views/bcm_lane.lef flow/top/floorplan.tcl \
                              $(FLOW_CONFIG) flow-inputs
@@ -218,12 +228,12 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/place.inputs
 	  $(call PNR_RUN,flow/top/place.tcl,$(TOP_DIR)/place.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_DIR)/place.log; exit 1)
 
-$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(LANE_VIEWS) $(TOP_SDC) flow/top/cts.tcl \
+$(TOP_DIR)/cts.inputs: $(TOP_DIR)/place.odb $(LANE_VIEWS) $(LANE_INSERTION) $(TOP_SDC) flow/top/cts.tcl \
                        $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
-	SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
+	SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_DIR)/views LANE_BUILD=$(LANE_DIR) BUILD_DIR=$(TOP_DIR) \
 	  $(call PNR_RUN,flow/top/cts.tcl,$(TOP_DIR)/cts.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_DIR)/cts.log; exit 1)
 
@@ -236,8 +246,8 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.inputs
 	  $(call PNR_RUN,flow/top/route.tcl,$(TOP_DIR)/route.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_DIR)/route.log; exit 1)
 
-$(TOP_DIR)/eco.inputs: $(TOP_DIR)/route.odb $(LANE_VIEWS) $(TOP_SDC) constraints/bcm_top_shift.sdc flow/top/eco.tcl \
-                       $(FLOW_CONFIG) flow-inputs
+$(TOP_DIR)/eco.inputs: $(TOP_DIR)/route.odb $(LANE_VIEWS) $(LANE_INSERTION) $(TOP_SDC) constraints/bcm_top_shift.sdc \
+                       flow/top/eco.tcl $(FLOW_CONFIG) flow-inputs
 	$(hash_inputs)
 
 # Setup on the extracted wires in the functional mode at SS, then hold one
@@ -252,7 +262,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
 	  out=$(TOP_DIR)/eco_$${mode}_$${corner}; \
 	  echo "ECO round $$mode $$corner"; \
 	  MODE=$$mode CORNER=$$corner SDC=$$sdc INPUT_DB=$$db OUTPUT_DB=$$out.odb \
-	    LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
+	    LANE_VIEWS=$(LANE_DIR)/views LANE_BUILD=$(LANE_DIR) BUILD_DIR=$(TOP_DIR) \
 	    $(call PNR_RUN,flow/top/eco.tcl,$$out.log) > /dev/null 2>&1 \
 	    || { rm -f $@; tail -20 $$out.log; exit 1; }; \
 	  db=$$out.odb; \
