@@ -270,30 +270,48 @@ if {$mode eq "func"} {
     error "no register clock pins with a clock arrival"
   }
 
-  # Crossing skew per flop pair, for every pair of domains that has paths
-  # between registers, within a lane, within the top and between the levels.
+  # Crossing skew per flop pair, for every pair of domains of different
+  # divider outputs that has paths between registers, within a lane, within
+  # the top and between the levels. The lanes' copies and the forwarded
+  # clocks count as the clock of their divider.
+  proc base_clock {name} {
+    if {![regexp {^(clk_root|clk_div2|clk_div4)} $name -> base]} {
+      error "clock $name is none of clk_root, clk_div2 and clk_div4"
+    }
+    return $base
+  }
+
   puts $report ""
   puts $report [format "%-16s %-16s %-4s %7s %8s  %s" launch capture corner pairs worst "worst pair"]
   set pair_file [open [file rootname $report_file]_pairs.tsv w]
-  puts $pair_file "launch_clock\tcapture_clock\tlaunch\tcapture\tlaunch_ps\tcapture_ps\tskew_ps"
+  puts $pair_file "launch_clock\tcapture_clock\tlaunch\tcapture\tlaunch_ps\tcapture_ps\tskew_ps\tcorner\tcapture_pins"
   set crossings 0
+  set pairs_written 0
+  set endpoint_cap 1000
+  set capped_endpoints {}
   foreach from $domains {
     foreach to $domains {
-      if {$from eq $to || ($from ne "clk_root" && $to ne "clk_root" &&
-          [string range $from end-5 end] ne [string range $to end-5 end])} { continue }
+      if {$from eq $to || [base_clock $from] eq [base_clock $to]} { continue }
       set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-                   -group_path_count 1000000 -endpoint_path_count 1000]
+                   -group_path_count 1000000 -endpoint_path_count $endpoint_cap]
       set worst_skew 0.0
       set worst_pair "-"
       set count 0
       set seen [dict create]
+      set per_endpoint [dict create]
+      set pair_times [dict create]
       foreach path $paths {
+        dict incr per_endpoint [get_full_name [$path endpoint]]
         set start   [clock_pin_of [get_full_name [$path startpoint]]]
         set capture [clock_pin_of [get_full_name [$path endpoint]]]
         if {$start eq "" || $capture eq ""} { continue }
         set key "[get_full_name $start] [get_full_name $capture]"
-        if {[dict exists $seen $key]} { continue }
-        dict set seen $key 1
+        set data_pin [file tail [get_full_name [$path endpoint]]]
+        if {[dict exists $seen $key]} {
+          if {$data_pin ni [dict get $seen $key]} { dict lappend seen $key $data_pin }
+          continue
+        }
+        dict set seen $key [list $data_pin]
         set launch_time  [arrival_of $start]
         set capture_time [arrival_of $capture]
         if {$launch_time eq "" || $capture_time eq ""} {
@@ -301,13 +319,24 @@ if {$mode eq "func"} {
           error "no clock arrival at a crossing pair: $key"
         }
         set skew [expr {abs($capture_time - $launch_time)}]
-        puts $pair_file [format "%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $from $to {*}$key \
-                           $launch_time $capture_time $skew]
+        dict set pair_times $key [list $launch_time $capture_time $skew]
         incr count
+        incr pairs_written
         if {$skew > $worst_skew} {
           set worst_skew $skew
           set worst_pair $key
         }
+      }
+      # The capture pins show a pair that is timed through a scan link only
+      dict for {key times} $pair_times {
+        puts $pair_file [format "%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%s\t%s" $from $to {*}$key \
+                           {*}$times $corner [join [lsort [dict get $seen $key]] ,]]
+      }
+
+      # An endpoint with as many paths as the search returns may have
+      # launching registers beyond them, so its pairs are incomplete.
+      dict for {endpoint found} $per_endpoint {
+        if {$found >= $endpoint_cap} { lappend capped_endpoints "$from $to $endpoint" }
       }
       if {$count == 0} { continue }
       incr crossings
@@ -317,10 +346,63 @@ if {$mode eq "func"} {
                       $worst_pair [expr {$ok ? "PASS" : "FAIL"}]]
     }
   }
+  # The pair file ends on its count, so that a reader can tell a cut file
+  puts $pair_file "# end of pairs: $pairs_written"
   close $pair_file
   if {$crossings == 0} {
     close $report
     error "no crossing between clk_root and a divided clock found"
+  }
+  if {[llength $capped_endpoints] > 0} {
+    puts $report ""
+    foreach capped $capped_endpoints {
+      puts $report "INCOMPLETE pairs at $capped: $endpoint_cap paths or more"
+    }
+    incr clock_failing [llength $capped_endpoints]
+  }
+
+  # Port paths of the latency budget, each lane's worst at this corner: from
+  # the west tap ports to the tap registers, and from the output registers to
+  # the east ports. Times are from the clock's edge at its source pin.
+  proc path_times {text} {
+    set times [dict create]
+    foreach line [split $text \n] {
+      set fields [regexp -all -inline {\S+} $line]
+      foreach {key pattern index} {start {input external delay} 1 clock {clock network delay} 1
+                                  arrival {data arrival time} 0} {
+        if {[string first $pattern $line] >= 0 && ![dict exists $times $key]} {
+          dict set times $key [lindex $fields $index]
+        }
+      }
+      if {[regexp {^\s*(\S+)\s+slack} $line -> value]} { dict set times slack $value }
+      if {[regexp {^Startpoint: (\S+)} $line -> name]} { dict set times startpoint $name }
+      if {[regexp {^Endpoint: (\S+)} $line -> name]} { dict set times endpoint $name }
+    }
+    return $times
+  }
+
+  puts $report ""
+  puts $report [format "%-12s %-4s %10s %10s %10s %10s  %s" "port path" corner "start" arrival path slack "register"]
+  foreach lane $lanes {
+    set index [string index $lane end]
+    foreach {side selection needed} [list west [list -from [get_ports tap${index}_*]] {start arrival slack endpoint} \
+                                         east [list -to [get_ports out${index}_*]] {clock arrival slack startpoint}] {
+      with_output_to_variable text {
+        report_checks {*}$selection -path_delay max -group_path_count 1 -format full -digits 1
+      }
+      set times [path_times $text]
+      foreach key $needed {
+        if {![dict exists $times $key] || ($key ni {endpoint startpoint} && ![string is double -strict [dict get $times $key]])} {
+          close $report
+          error "port path $side of $lane at $corner: no '$key' in the path report:\n$text"
+        }
+      }
+      set start [dict get $times [expr {$side eq "west" ? "start" : "clock"}]]
+      set register [dict get $times [expr {$side eq "west" ? "endpoint" : "startpoint"}]]
+      puts $report [format "%-12s %-4s %10.1f %10.1f %10.1f %10.1f  %s" "$side $lane" $corner $start \
+                      [dict get $times arrival] [expr {[dict get $times arrival] - $start}] \
+                      [dict get $times slack] $register]
+    }
   }
 }
 close $report
