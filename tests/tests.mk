@@ -299,3 +299,44 @@ check-selftest: $(CASE_DIR)/lane_links_swapped.v $(CASE_DIR)/lane_si_cut.v $(CAS
 	$(call expect_failure,scan-shift-lane,TEST_NON_SCAN="--non-scan 'u_clk_div.*' --non-scan-limit 1",registers left without scan,non_scan_limit)
 	$(call expect_failure,floorplan-check-lane,TEST_LANE_DEF=$(CASE_DIR)/lane_plain_flop.def,^FAIL scan:swapped,plain_flop)
 	@echo "check-selftest: PASS, every check failed on its faulty input"
+
+# ----------------------------------------------------------------------------
+# Crossing skew per flop pair
+# ----------------------------------------------------------------------------
+
+# Flat timing writes the pairs of every crossing between clk_root, clk_div2
+# and clk_div4 at SS and FF. Its own verdict is printed, and the summary is
+# made whatever it is.
+CROSSING_DIR    ?= $(TEST_DIR)/crossing_skew
+CROSSING_SS     ?= $(TEST_DIR)/flat_timing/flat_func_ss_pairs.tsv
+CROSSING_FF     ?= $(TEST_DIR)/flat_timing/flat_func_ff_pairs.tsv
+CROSSING_SOURCE ?= Layout: $(FLAT_TOP_SIGNOFF) and $(FLAT_LANE_SIGNOFF)
+
+.PHONY: crossing-skew crossing-report crossing-selftest
+crossing-skew:
+	@mkdir -p $(CROSSING_DIR)
+	status=0; for corner in ss ff; do \
+	  $(MAKE) --no-print-directory -f tests/tests.mk flat-timing FLAT_MODE=func FLAT_CORNER=$$corner \
+	    > $(CROSSING_DIR)/flat_func_$$corner.log 2>&1 || status=1; \
+	  tail -1 $(CROSSING_DIR)/flat_func_$$corner.log; \
+	done; \
+	$(MAKE) --no-print-directory -f tests/tests.mk crossing-report || status=1; exit $$status
+
+crossing-report:
+	$(call require_inputs,$(CROSSING_SS) $(CROSSING_FF),$@)
+	@mkdir -p $(CROSSING_DIR)
+	$(PYTHON) scripts/crossing_skew.py --pairs ss $(CROSSING_SS) --pairs ff $(CROSSING_FF) \
+	    --source "$(CROSSING_SOURCE)" -o $(CROSSING_DIR)/crossing_skew.txt
+
+# Faulty copies of the SS pairs: one pair 120.5 ps apart, one line that is
+# no pair, and a file cut before its end line
+crossing-selftest: $(CROSSING_SS) $(CROSSING_FF)
+	@mkdir -p $(TEST_DIR)/selftest $(CASE_DIR)
+	awk -F'\t' -v OFS='\t' 'NR == 2 { $$6 = sprintf("%.1f", $$5 + 120.5); $$7 = "120.5" } { print }' \
+	    $(CROSSING_SS) > $(CASE_DIR)/pairs_skew_over.tsv
+	awk 'NR == 3 { print "clk_root clk_div2 u_lane0/a/CLK" } { print }' $(CROSSING_SS) > $(CASE_DIR)/pairs_unparsed.tsv
+	grep -v '^# end of pairs' $(CROSSING_SS) > $(CASE_DIR)/pairs_cut.tsv
+	$(call expect_failure,crossing-report,CROSSING_SS=$(CASE_DIR)/pairs_skew_over.tsv CROSSING_FF=$(CROSSING_FF),^FAIL ss pair .*120.5 ps over 100 ps,crossing_over)
+	$(call expect_failure,crossing-report,CROSSING_SS=$(CASE_DIR)/pairs_unparsed.tsv CROSSING_FF=$(CROSSING_FF),^FAIL unparsed input: .*:3: 1 fields,crossing_unparsed)
+	$(call expect_failure,crossing-report,CROSSING_SS=$(CASE_DIR)/pairs_cut.tsv CROSSING_FF=$(CROSSING_FF),^FAIL unparsed input: .*the file is cut,crossing_cut)
+	@echo "crossing-selftest: PASS, the summary failed on every faulty input"
