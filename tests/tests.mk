@@ -216,6 +216,18 @@ $(CASE_DIR)/lane_dividers_swapped.v: $(TEST_LANE_NETLIST) tests/cases/netlist_ca
 	$(PYTHON) tests/cases/netlist_case.py --swap u_clk_div.g_div2.u_div2_mux.u_clk_ao.A1 \
 	    u_clk_div.u_div4_mux.u_clk_ao.A1 $< $@
 
+# clk_div4's mux takes the divider register's inverted output, so that
+# clk_div4 starts two clk_root cycles off its phase
+$(CASE_DIR)/lane_div4_wrong_phase.v: $(TEST_LANE_NETLIST) tests/cases/netlist_case.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/cases/netlist_case.py --skip-inverter u_clk_div.u_div4_mux.u_clk_ao.A1 $< $@
+
+# The divider's reset register takes rst or srst_busy, so that srst restarts
+# the divider as in review finding R6 while rst acts as before
+$(CASE_DIR)/lane_divider_on_srst.v: $(TEST_LANE_NETLIST) tests/cases/netlist_case.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/cases/netlist_case.py --or-net 'u_clk_div.rst_q$$_DFF_P_.D' srst_busy $< $@
+
 # Every cell but the taps becomes SLVT, and every INVx1 an INVx11
 $(CASE_DIR)/lane_slvt_upsized.def: $(TEST_LANE_DEF)
 	@mkdir -p $(dir $@)
@@ -282,8 +294,14 @@ define expect_failure
 	fi
 endef
 
-.PHONY: check-selftest
-check-selftest: $(CASE_DIR)/lane_links_swapped.v $(CASE_DIR)/lane_si_cut.v $(CASE_DIR)/lane_tvalid_cut.v \
+.PHONY: divider-selftest check-selftest
+divider-selftest: $(CASE_DIR)/lane_div4_wrong_phase.v $(CASE_DIR)/lane_divider_on_srst.v
+	@mkdir -p $(TEST_DIR)/selftest
+	$(call expect_failure,divider-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_div4_wrong_phase.v,clk_div4_(o|i) is,div4_wrong_phase)
+	$(call expect_failure,divider-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_divider_on_srst.v,clk_div(2|4_o|4_i) is,divider_on_srst)
+	$(call expect_failure,divider-top,TEST_LANE_NETLIST=$(CASE_DIR)/lane_div4_wrong_phase.v,u_lane[0-3].clk_div4_o is,top_div4_wrong_phase)
+
+check-selftest: divider-selftest $(CASE_DIR)/lane_links_swapped.v $(CASE_DIR)/lane_si_cut.v $(CASE_DIR)/lane_tvalid_cut.v \
                 $(CASE_DIR)/lane_dividers_swapped.v $(CASE_DIR)/lane_slvt_upsized.def \
                 $(CASE_DIR)/lane_plain_flop.def
 	@mkdir -p $(TEST_DIR)/selftest

@@ -60,6 +60,10 @@ def main():
                         help="exchange the nets of two pins")
     parser.add_argument("--swap-links", nargs=2, action="append", default=[], metavar="CHAIN:POSITION",
                         help="exchange the SI nets of two flops given by chain and position")
+    parser.add_argument("--or-net", nargs=2, action="append", default=[], metavar=("INSTANCE.PIN", "NET"),
+                        help="drive the pin with the OR of its net and another net")
+    parser.add_argument("--skip-inverter", action="append", default=[], metavar="INSTANCE.PIN",
+                        help="connect the pin to the input of the inverter that drives it")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -87,6 +91,26 @@ def main():
         header = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\b[^;]*;", text)
         text = text[:header.end()] + f"\n wire {wire};" + text[header.end():]
         print(f"netlist_case: {instance}.{pin} cut")
+
+    for number, (argument, other) in enumerate(args.or_net):
+        start, end = pin_span(text, *split_pin(argument))
+        net = text[start:end].strip()
+        wire = f"case_or_{number}"
+        text = text[:start] + wire + text[end:]
+        header = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\b[^;]*;", text)
+        text = (text[:header.end()] + f"\n wire {wire};\n OR2x2_ASAP7_75t_R {wire}_gate (.A({net}), .B({other}), "
+                f".Y({wire}));" + text[header.end():])
+        print(f"netlist_case: {argument} takes {net} or {other}")
+
+    for argument in args.skip_inverter:
+        instance, pin = split_pin(argument)
+        start, end = pin_span(text, instance, pin)
+        net = text[start:end].strip()
+        driver = re.search(r"\bINVx\w+\s+\S+\s*\(\s*\.A\(([^()]*)\),\s*\.Y\(" + re.escape(net) + r"\)\);", text)
+        if not driver:
+            raise SystemExit(f"netlist_case: no inverter drives {net} at {instance}.{pin}")
+        text = text[:start] + driver.group(1) + text[end:]
+        print(f"netlist_case: {instance}.{pin} takes {driver.group(1)} instead of its inverse {net}")
 
     with open(args.output, "w") as out:
         out.write(text)

@@ -1,5 +1,5 @@
 // ============================================================================
-// divider_tb.sv : divided clock phase after every rst
+// divider_tb.sv : divided clock phase after rst, srst and scan exit
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -8,28 +8,50 @@ module divider_tb;
 
   import harness_pkg::*;
 
-  localparam realtime PERIOD     = 1.25ns;
-  localparam int      RUN_CYCLES = 48;
+  localparam realtime PERIOD      = 1.25ns;
+  localparam realtime SCAN_PERIOD = 10ns;
+  localparam int      RUN_CYCLES  = 48;
 
   // Reset lengths that release the running counter in each of its phases
   localparam int NUM_RESETS = 6;
   localparam int HOLD_CYCLES [NUM_RESETS] = '{16, 13, 22, 31, 40, 27};
 
-  logic                   clk_root = 1'b0;
-  logic                   rst      = 1'b1;
+  // Lane srst, held past the lane's own 16-cycle hold
+  localparam int SRST_CYCLES = 40;
+  localparam int BUSY_LIMIT  = 200;
+
+  // Scan shift lengths before each exit, and the rst hold after it that the
+  // integration notes ask for
+  localparam int NUM_EXITS = 2;
+  localparam int SHIFT_CYCLES [NUM_EXITS] = '{37, 42};
+  localparam int EXIT_HOLD_CYCLES = 16;
+
+  logic                   root_oscillator = 1'b0;
+  logic                   root_enable     = 1'b1;
+  logic                   shift_clock     = 1'b0;
+  logic                   clk_root;
+  logic                   scan_clk;
+  logic                   rst       = 1'b1;
+  logic                   srst      = 1'b0;
+  logic                   scan_mode = 1'b0;
+  logic                   scan_en   = 1'b0;
   logic [7:0]             scan_out;
   logic [NUM_CONTROL-1:0] control;
   logic [NUM_DIVIDED-1:0] divided;
 
-  always #(PERIOD / 2) clk_root = ~clk_root;
+  always #(PERIOD / 2) root_oscillator = ~root_oscillator;
+
+  // The shift clock reaches the lane on clk_root and the top on scan_clk
+  assign clk_root = (root_enable & root_oscillator) | (SHIFT_ON_ROOT & shift_clock);
+  assign scan_clk = !SHIFT_ON_ROOT & shift_clock;
 
   dut_harness harness (
     .clk_root  (clk_root),
-    .scan_clk  (1'b0),
+    .scan_clk  (scan_clk),
     .rst       (rst),
-    .srst      (1'b0),
-    .scan_mode (1'b0),
-    .scan_en   (1'b0),
+    .srst      (srst),
+    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
     .scan_in   (8'h00),
     .scan_out  (scan_out),
     .control   (control),
@@ -54,7 +76,8 @@ module divider_tb;
   int      checked      = 0;
 
   // The divider is forced to phase 0 a fixed number of edges after the first
-  // edge that samples rst low. Before the first release the phase is unknown.
+  // edge that samples rst low. Before the first release the phase is unknown,
+  // and so it is again from scan entry until the release after the exit.
   always @(posedge clk_root) begin
     edge_index++;
     edge_time = $realtime;
@@ -82,7 +105,7 @@ module divider_tb;
   always begin
     @(posedge clk_root);
     #(PERIOD / 4);
-    if (phase0_edge >= 0) begin
+    if (phase0_edge >= 0 && scan_mode === 1'b0) begin
       foreach (DIVIDED_NAME[i]) begin
         automatic int   phase    = (edge_index - phase0_edge) % DIVIDED_RATIO[i];
         automatic logic expected = phase < DIVIDED_RATIO[i] / 2;
@@ -106,7 +129,18 @@ module divider_tb;
   // Sequence
   // ----------------------------------------------------------------------------
 
+  // Samples taken in the run after each case, so that no case passes unjudged
+  function automatic void expect_samples(string name, int start_count);
+    if (checked - start_count < RUN_CYCLES * NUM_DIVIDED / 2) begin
+      $error("divider: FAIL, %0d clock samples after %s", checked - start_count, name);
+      failures++;
+    end
+  endfunction
+
   initial begin
+    automatic int start_count;
+
+    // rst
     foreach (HOLD_CYCLES[r]) begin
       automatic int previous = phase0_edge;
       rst = 1'b1;
@@ -121,7 +155,67 @@ module divider_tb;
                  r, HOLD_CYCLES[r], phase0_edge, (phase0_edge - previous) % 4);
     end
 
-    $display("divider: %s, %0d resets, %0d clock samples", LEVEL, NUM_RESETS, checked);
+    // Lane srst: the dividers keep running through the drain and the hold.
+    // At the top the harness applies it to lane 1 alone.
+    begin
+      automatic bit busy_seen = 1'b0;
+      automatic int waited    = 0;
+      start_count = checked;
+      @(negedge clk_root) srst = 1'b1;
+      repeat (SRST_CYCLES) begin
+        @(negedge clk_root);
+        if (harness.srst_busy === 1'b1) busy_seen = 1'b1;
+      end
+      srst = 1'b0;
+      while (harness.srst_busy !== 1'b0 && waited < BUSY_LIMIT) begin
+        @(negedge clk_root);
+        waited++;
+      end
+      repeat (RUN_CYCLES) @(negedge clk_root);
+      if (!busy_seen || harness.srst_busy !== 1'b0) begin
+        $error("divider: FAIL, srst_busy %s during srst and %b %0d cycles after it",
+               busy_seen ? "rose" : "never rose", harness.srst_busy, waited);
+        failures++;
+      end
+      expect_samples("srst", start_count);
+      $display("divider: srst held %0d cycles, srst_busy fell %0d cycles after srst, phase 0 kept from root edge %0d",
+               SRST_CYCLES, waited, phase0_edge);
+    end
+
+    // Scan exit in the integration notes' order: scan_mode changes only while
+    // rst is high and with both clocks low, and rst is then held 16 clk_root
+    // cycles with clk_root running.
+    foreach (SHIFT_CYCLES[e]) begin
+      start_count = checked;
+      @(negedge clk_root) rst = 1'b1;
+      repeat (8) @(negedge clk_root);
+      root_enable = 1'b0;
+      #(PERIOD);
+      // The dividers count shift edges and their counters shift scan data
+      release_edge = -1;
+      phase0_edge  = -1;
+      scan_mode = 1'b1;
+      scan_en   = 1'b1;
+      repeat (SHIFT_CYCLES[e]) begin
+        #(SCAN_PERIOD / 2) shift_clock = 1'b1;
+        #(SCAN_PERIOD / 2) shift_clock = 1'b0;
+      end
+      #(SCAN_PERIOD / 2);
+      scan_en = 1'b0;
+      #(PERIOD);
+      scan_mode = 1'b0;
+      #(PERIOD);
+      @(negedge root_oscillator) root_enable = 1'b1;
+      repeat (EXIT_HOLD_CYCLES) @(negedge clk_root);
+      rst = 1'b0;
+      repeat (RUN_CYCLES) @(negedge clk_root);
+      expect_samples($sformatf("scan exit %0d", e), start_count);
+      $display("divider: scan exit %0d after %0d shift cycles, rst held %0d cycles, phase 0 at root edge %0d",
+               e, SHIFT_CYCLES[e], EXIT_HOLD_CYCLES, phase0_edge);
+    end
+
+    $display("divider: %s, %0d resets, 1 srst, %0d scan exits, %0d clock samples",
+             LEVEL, NUM_RESETS, NUM_EXITS, checked);
     $display("  %s%s", pad("Clock", 29), "Ratio");
     foreach (DIVIDED_NAME[i]) $display("  %s%0d", pad(DIVIDED_NAME[i], 29), DIVIDED_RATIO[i]);
     if (checked == 0) begin

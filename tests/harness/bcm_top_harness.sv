@@ -47,6 +47,7 @@ module dut_harness (
   logic       reg_ack;
   logic       clk_div4_w;
   logic       clk_div4_n;
+  logic       srst_busy;
 
   // ----------------------------------------------------------------------------
   // Top
@@ -105,6 +106,19 @@ module dut_harness (
     .clk_div4_w    (clk_div4_w),
     .clk_div4_n    (clk_div4_n)
   );
+
+  // ----------------------------------------------------------------------------
+  // Lane software reset
+  // ----------------------------------------------------------------------------
+
+  // srst resets lane 1 alone. The register port is tied off here, so the
+  // lane's srst pin is forced instead of written through LANE_SRST.
+  always @(srst) begin
+    if (srst === 1'b1) force dut.u_lane1.srst = 1'b1;
+    else               release dut.u_lane1.srst;
+  end
+
+  assign srst_busy = dut.u_lane1.srst_busy;
 
   // ----------------------------------------------------------------------------
   // Observed outputs
