@@ -361,6 +361,22 @@ if {$mode eq "func"} {
     incr clock_failing [llength $capped_endpoints]
   }
 
+  # Forwarded clocks at their pins, rising edge, early and late
+  puts $report ""
+  puts $report [format "%-16s %-20s %-4s %10s %10s" "forwarded clock" pin corner early late]
+  set forwarded [list clk_div4_w [get_ports clk_div4_w] clk_div4_n [get_ports clk_div4_n]]
+  foreach lane $lanes {
+    lappend forwarded clk_div4_lane[string index $lane end] [get_pins $lane/clk_div4_o]
+  }
+  foreach {name pin} $forwarded {
+    with_output_to_variable arrival { report_arrival -digits 1 $pin }
+    if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late]} {
+      close $report
+      error "no rising $name arrival at [get_full_name $pin]: $arrival"
+    }
+    puts $report [format "%-16s %-20s %-4s %10.1f %10.1f" $name [get_full_name $pin] $corner $early $late]
+  }
+
   # Port paths of the latency budget, each lane's worst at this corner: from
   # the west tap ports to the tap registers, and from the output registers to
   # the east ports. Times are from the clock's edge at its source pin.
