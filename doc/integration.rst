@@ -42,59 +42,196 @@ hold arcs stay near zero at the top.
 3. Clocks
 =========
 
+3.1 Clock definitions
+---------------------
+
 All clocks derive from clk_root and keep a fixed phase after rst. The
-following table lists each clock of the constraints, its master, and the
-crossings that it times. Every crossing is a timed synchronous path with
-no exception.
+following table lists each clock of the functional constraints, the object
+that it is defined on, its master and the crossings that it times. The lane's
+clocks are defined in the lane's functional constraints and the top's in the
+top's. The top sees each lane through its timing view, so the lanes' clk_div2
+has no definition at the top. Flat timing of both levels adds it as
+clk_div2_lane0 to clk_div2_lane3, on the same mux output of each lane.
 
-================ ====== ===================================== ===================================
-Clock            Level  Source and master                     Crossings timed
-================ ====== ===================================== ===================================
-clk_root         both   port clk_root                         master of all below
-clk_div2         lane   divide by 2 of clk_root, on the       clk_div4_i to clk_div2 (tap
-                        divider's bypass mux output           registers to gearbox); clk_div2 to
-                                                              clk_root (gearbox and header
-                                                              extractor to segment buffer and
-                                                              release); clk_root to clk_div2
-                                                              (domain reset)
-clk_div4         lane   divide by 4 of clk_root, on the       drives clk_div4_o only
-                        divider's bypass mux output
-clk_div4_o       lane   divide by 1 of clk_div4, on the port  none (a forwarded clock)
-clk_div4_i       lane   port clk_div4_i, in clk_div4's phase, clk_div4_i to clk_div2 (tap data);
-                        with the loop through clk_div4_o and  clk_root to clk_div4_i (domain
-                        the channel as its source latency     reset)
-clk_div4         top    divide by 4 of clk_root, on the top   register port to clk_root and back
-                        divider's bypass mux output
-clk_div4_laneL   top    divide by 4 of clk_root, on lane L's  tap ports of lane L
-                        clk_div4_o pin
-clk_div4_w       top    divide by 1 of clk_div4, on the port  none (forwarded to the MACs)
-clk_div4_n       top    divide by 1 of clk_div4, on the port  none (forwarded to the register
-                                                              master)
-scan_clk         both   port scan_clk (clk_root in the lane), shift paths only
-                        shift mode only
-================ ====== ===================================== ===================================
+================ ====== ================================ ========================== ===================================
+Clock            Level  Defined on                       Master                     Crossings timed
+================ ====== ================================ ========================== ===================================
+clk_root         both   port clk_root                    (primary, 1.25 ns)         master of all below
+clk_div2         lane   u_clk_div.g_div2.u_div2_mux      clk_root, divided by 2     clk_div4_i to clk_div2 (tap
+                        output, the AO22 after the                                  registers to gearbox); clk_div2 to
+                        divider register                                            clk_root (gearbox to segment
+                                                                                    buffer, header extractor to
+                                                                                    release); clk_root to clk_div2
+                                                                                    (domain reset)
+clk_div4         lane   u_clk_div.u_div4_mux output      clk_root, divided by 4     drives clk_div4_o only
+clk_div4_o       lane   port clk_div4_o                  clk_div4, divided by 1     none (a forwarded clock)
+clk_div4_i       lane   port clk_div4_i                  primary, 5 ns, in          clk_div4_i to clk_div2 (tap data);
+                                                         clk_div4's phase, with the clk_root to clk_div4_i (domain
+                                                         loop through clk_div4_o    reset)
+                                                         and the channel as its
+                                                         source latency
+clk_div4         top    u_clk_div.u_div4_mux output      clk_root, divided by 4     register port to clk_root and back
+clk_div4_laneL   top    pin u_laneL/clk_div4_o           clk_root, divided by 4     tap ports of lane L, and in flat
+                                                                                    timing every crossing of lane L's
+                                                                                    tap registers
+clk_div4_w       top    port clk_div4_w                  top clk_div4, divided by 1 none (forwarded to the MACs)
+clk_div4_n       top    port clk_div4_n                  top clk_div4, divided by 1 none (forwarded to the register
+                                                                                    master)
+================ ====== ================================ ========================== ===================================
 
-The insertion delay from the clk_root pin is at most 600 ps to clk_root
-registers and 700 ps through a divider, to match the engines' clock tree.
-The forwarded clocks leave the top with the phase of the internal clk_div4,
-and the tap and register port budgets of the interface specification,
-section 2.5, count from their rising edges.
+In shift mode scan_clk is the only clock of each level (clk_root's port in
+the lane), with scan_clk_i on clk_div4_i and scan_clk_div4_o, scan_clk_w and
+scan_clk_n as its forwarded copies. It times shift paths only.
 
-The built design misses the insertion limits at SS. In run R11, flat timing
-of both levels read clk_root registers at 718.4 to 801.0 ps and the lanes'
-clk_div2 registers up to 862.2 ps, with 82.6 ps of skew in the clk_root
-domain. FF is within the limits, at 440.5 to 495.1 ps for clk_root registers.
+The lane's sign-off configuration declares clk_div4_i related to clk_root,
+because a primary clock can carry the loop as its source latency and a
+generated clock can't. The forwarded clocks leave the top with the phase of
+the internal clk_div4, and the tap and register port budgets of the
+interface specification, section 2.5, count from their rising edges.
+
+3.2 Crossings
+-------------
+
+Every crossing between clk_root, clk_div2 and clk_div4 is a timed
+synchronous path in both levels. The four constraint files (func and shift of
+each level) hold no false path, no clock group and no multicycle path, so no
+exception needs a reason or a proof. The top's clock tree and routing
+sessions set a false hold path to the lanes' tap pins only when the lane's
+views lack the clk_div4_o arc, which the views now carry. That exception is
+a port budget, not a crossing, and it never reaches the constraints.
+
+The following table lists the functional crossings of one lane and of the
+top, from flat timing of both levels. Bits are the capture registers of one
+lane. The lane's crossings repeat in each of the four lanes.
+
+=========== ============= ================================ ====== ========================
+Launch      Capture       Units                            Bits   Worst skew SS, FF (ps)
+=========== ============= ================================ ====== ========================
+clk_div4_i  clk_div2      tap receiver to gearbox, each    357    12.9, 10.0
+                          direction
+clk_div2    clk_root      gearbox to segment buffer, each  354    62.5, 32.9
+                          direction
+clk_div2    clk_root      header extractor to release,     113    56.6, 29.7
+                          each direction
+clk_root    clk_div2      reset control (domain reset)     1      21.2, 3.0
+clk_root    clk_div4_i    reset control (domain reset)     1      14.4, 2.9
+clk_div4    clk_root      top register port                50     54.6, 29.7
+clk_root    clk_div4      top register port                33     46.8, 7.9
+=========== ============= ================================ ====== ========================
+
+Of the 14,199 crossing flop pairs of both levels, 5,180 cross clocks only
+through a scan flop's SI pin, because the timer keeps the SI arc with
+scan_en held at 0. They include the chain links from each lane into the next and from the
+top into lane 0, and they give the worst pair of all (76.5 ps at SS, clk_root
+to clk_div2 in a lane). They are timed as ordinary paths, and their hold is
+met.
+
+3.3 Insertion delay and skew
+----------------------------
+
+The limits are counted from the clk_root pin of the level named. The
+insertion delay is at most 600 ps to clk_root registers and 700 ps to
+registers behind a divider, to match the engines' clock tree. The skew is at
+most 80 ps within a domain of the lane, from the lane's own pin, and at most
+100 ps within a domain through both levels. The crossing skew is at most
+100 ps for every flop pair whose launch and capture registers are on
+different clocks of clk_root, clk_div2 and clk_div4. These four limits are
+not in either level's sign-off limits, and sign-off does not check them.
+Flat timing of both levels and the lane's clock report check them.
+
+Every figure below is from the clock run of 2026-12-23 on the main line's
+R18 layout (the top's final layout of main line commit 8fbe87a with the lane
+of record R17). It ran ``make crossing-skew``, which times both levels flat
+at SS and FF, and the lane's clock report at SS and FF. The figures will be
+rerun on the release layout. Each level's parasitics are one extraction for
+every corner, so the FF figures differ from the SS ones in cell delay only.
+Each register's arrival is the mean of early and late.
+
+The following table gives the figures through both levels, from the top's
+clk_root pin.
+
+========================= ================ ================ =========== ======
+Figure                    SS (ps)          FF (ps)          Limit (ps)  Result
+========================= ================ ================ =========== ======
+clk_root insertion        508.0 to 588.0   320.8 to 387.3   600         pass
+clk_root skew             80.0             66.5             100         pass
+top's own share           516.0 to 588.0   320.8 to 373.3   \-          \-
+each lane's share, skew   58.6             42.4             80          pass
+clk_div2 insertion        578.0 to 625.0   370.1 to 397.4   700         pass
+clk_div2 skew, each lane  25.6             19.8             100         pass
+clk_div4 (tap registers)  570.9 to 614.1   365.4 to 390.9   700         pass
+clk_div4 skew, each lane  21.8             18.0             100         pass
+top clk_div4 insertion    575.2 to 604.0   324.6 to 350.0   700         pass
+top clk_div4 skew         28.8             25.4             100         pass
+crossing skew, any pair   76.5             45.0             100         pass
+crossing skew, functional 62.5             32.9             100         pass
+========================= ================ ================ =========== ======
+
+The following table gives the lane's own figures, from the lane's clk_root
+pin.
+
+================ ================= ================= ===================
+Clock            Insertion SS (ps) Insertion FF (ps) Skew SS, FF (ps)
+================ ================= ================= ===================
+clk_root         290.6 to 335.8    184.5 to 220.0    45.2, 35.5
+clk_div2         343.7 to 371.5    215.9 to 234.5    27.8, 18.5
+clk_div4_i       346.7 to 366.7    217.0 to 233.2    20.0, 16.2
+================ ================= ================= ===================
+
+The forwarded clocks carry no register, and no limit applies to them. The
+following table gives their rising edge at the pin, early and late, from the
+top's clk_root pin.
+
+=================== ================= =================
+Pin                 SS (ps)           FF (ps)
+=================== ================= =================
+clk_div4_w          606.9, 694.4      346.4, 394.3
+clk_div4_n          640.0, 730.4      357.1, 405.8
+u_lane0..3          354.5 to 428.6    225.6 to 265.8
+clk_div4_o
+=================== ================= =================
+
 An integrator who balances the engines' tree against this block should take
 the flat figures, not the lane views. With the views, the top's own timing
-session put its registers level with the lanes' latest. Flat timing put
-them about 50 ps later (record R11).
+session can't see where the top's registers sit against the lanes' (record
+R11).
 
-The study layout of record R17, with SLVT clock trees and a shorter root
-path, met the limits in flat timing: clk_root registers at 508.6 to
-592.3 ps at SS with 83.7 ps of skew, and divided registers up to 625.6 ps.
-It is not signed off. The flat figures are again the ones to take: there
-the top's registers sit about 20 ps after the lanes' mean, which the top's
-own session, on the views, can't see.
+3.4 Divider alignment
+---------------------
+
+Every divider starts on phase 0 after rst, keeps its phase through a lane's
+srst, and starts on phase 0 again when scan mode is left in the order of
+section 5. The divider simulation on the final netlists of both levels shows
+this for each lane's clk_div2 and clk_div4 and for the top's clk_div4 and its
+forwarded copies, after six resets, one lane srst (lane 1 at the top) and two
+scan exits. It fails on a lane whose clk_div4 starts two clk_root cycles off
+its phase and on a lane whose divider is reset by srst.
+
+3.5 Latency at the pins
+-----------------------
+
+The specification's bound is 40 clk_root cycles from the last beat in to the
+first beat out, and the bench's latency run measures 27 cycles between the
+tap registers and the output registers. The bound holds at both corners. Each
+port path meets its budget in flat timing (west slack at least 1438.5 ps at
+SS, east at least 132.2 ps), so the registers capture and launch in the
+cycles that the bench counts. The following table adds the worst port paths
+of the four lanes as time.
+
+============================================= ============ ============
+Figure                                        SS           FF
+============================================= ============ ============
+west tap pin to tap register (ps)             810.1        387.9
+clk_root pin to east output pin (ps)          1062.4       601.7
+of which output register to pin (ps)          472.5        223.6
+bench latency, 27 cycles (ps)                 33,750       33,750
+total at the pins (ps)                        35,622.5     34,739.6
+total in clk_root cycles                      28.5         27.8
+bound (cycles)                                40           40
+============================================= ============ ============
+
+The bench figure is from the latency run at RTL on 2026-12-23. The port
+paths are from the clock run of section 3.3.
 
 4. Reset and start-up
 =====================
