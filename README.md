@@ -51,8 +51,8 @@ measured figure and the run that gave it.
 | Top setup and hold, both modes, SS and FF | slack at least 0 | 36 of 36 slack items pass; flat timing worst setup +9.6 ps (func SS), worst hold +3.2 ps (shift FF) | top sign-off R16, `make top-flat` on R15 and R16 |
 | Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 439.8 ps, 49.6 ps, 92.9 ps | `make lane-clocks` |
 | clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 588.0 ps, 80.0 ps (801.0 ps on the R16 layout) | `make top-flat` on the R18 layout |
-| Divided-clock insertion through both levels at SS | 700 ps | within 700 ps (clk_div4 sinks up to 606.3 ps); 862.2 ps on the R16 layout | `make top-flat` on the R18 layout |
-| Crossing skew per flop pair through both levels | 100 ps | 97.5 ps (clk_root to clk_div2, SS) | `make top-flat` on R15 and R16 |
+| Divided-clock insertion through both levels at SS | 700 ps | 625.0 ps (clk_div2 of lane 3; clk_div4 sinks up to 614.1 ps); 862.2 ps on the R16 layout | `make crossing-skew` on the R18 layout |
+| Crossing skew per flop pair through both levels | 100 ps | 76.5 ps at SS, 45.0 ps at FF (a scan link, clk_root to clk_div2); 62.5 and 32.9 ps through D | `make crossing-skew` on the R18 layout |
 | Lane utilization, routed | 53% | 56.1% | `make cell-report-lane` on the final DEF (R14) |
 | SLVT share of cells | at most 28% | 2.4% in the lane | `make cell-report-lane` |
 | Lane power at TT | | 27.8 mW | lane sign-off R15 |
