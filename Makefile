@@ -85,7 +85,7 @@ FINAL_TESTS := TEST_LANE_NETLIST=build/bcm_lane/final/bcm_lane.v TEST_LANE_DEF=b
 
 netlist-checks: lane top
 	$(MAKE) scan-shift-lane reset-x-lane divider-lane cell-report-lane lane-clocks $(FINAL_TESTS)
-	$(MAKE) scan-shift-top reset-x-top divider-top cell-report-top top-flat $(FINAL_TESTS)
+	$(MAKE) scan-shift-top reset-x-top divider-top cell-report-top top-flat crossing-skew $(FINAL_TESTS)
 
 signoff: handoff
 	signoff run signoff/bcm_lane.toml --out build/signoff/bcm_lane
