@@ -216,6 +216,18 @@ $(CASE_DIR)/lane_dividers_swapped.v: $(TEST_LANE_NETLIST) tests/cases/netlist_ca
 	$(PYTHON) tests/cases/netlist_case.py --swap u_clk_div.g_div2.u_div2_mux.u_clk_ao.A1 \
 	    u_clk_div.u_div4_mux.u_clk_ao.A1 $< $@
 
+# clk_div4's mux takes the divider register's inverted output, so that
+# clk_div4 starts two clk_root cycles off its phase
+$(CASE_DIR)/lane_div4_wrong_phase.v: $(TEST_LANE_NETLIST) tests/cases/netlist_case.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/cases/netlist_case.py --skip-inverter u_clk_div.u_div4_mux.u_clk_ao.A1 $< $@
+
+# The divider's reset register takes rst or srst_busy, so that srst restarts
+# the divider as in review finding R6 while rst acts as before
+$(CASE_DIR)/lane_divider_on_srst.v: $(TEST_LANE_NETLIST) tests/cases/netlist_case.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/cases/netlist_case.py --or-net 'u_clk_div.rst_q$$_DFF_P_.D' srst_busy $< $@
+
 # Every cell but the taps becomes SLVT, and every INVx1 an INVx11
 $(CASE_DIR)/lane_slvt_upsized.def: $(TEST_LANE_DEF)
 	@mkdir -p $(dir $@)
@@ -282,8 +294,14 @@ define expect_failure
 	fi
 endef
 
-.PHONY: check-selftest
-check-selftest: $(CASE_DIR)/lane_links_swapped.v $(CASE_DIR)/lane_si_cut.v $(CASE_DIR)/lane_tvalid_cut.v \
+.PHONY: divider-selftest check-selftest
+divider-selftest: $(CASE_DIR)/lane_div4_wrong_phase.v $(CASE_DIR)/lane_divider_on_srst.v
+	@mkdir -p $(TEST_DIR)/selftest
+	$(call expect_failure,divider-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_div4_wrong_phase.v,clk_div4_(o|i) is,div4_wrong_phase)
+	$(call expect_failure,divider-lane,TEST_LANE_NETLIST=$(CASE_DIR)/lane_divider_on_srst.v,clk_div(2|4_o|4_i) is,divider_on_srst)
+	$(call expect_failure,divider-top,TEST_LANE_NETLIST=$(CASE_DIR)/lane_div4_wrong_phase.v,u_lane[0-3].clk_div4_o is,top_div4_wrong_phase)
+
+check-selftest: divider-selftest $(CASE_DIR)/lane_links_swapped.v $(CASE_DIR)/lane_si_cut.v $(CASE_DIR)/lane_tvalid_cut.v \
                 $(CASE_DIR)/lane_dividers_swapped.v $(CASE_DIR)/lane_slvt_upsized.def \
                 $(CASE_DIR)/lane_plain_flop.def
 	@mkdir -p $(TEST_DIR)/selftest
@@ -299,3 +317,44 @@ check-selftest: $(CASE_DIR)/lane_links_swapped.v $(CASE_DIR)/lane_si_cut.v $(CAS
 	$(call expect_failure,scan-shift-lane,TEST_NON_SCAN="--non-scan 'u_clk_div.*' --non-scan-limit 1",registers left without scan,non_scan_limit)
 	$(call expect_failure,floorplan-check-lane,TEST_LANE_DEF=$(CASE_DIR)/lane_plain_flop.def,^FAIL scan:swapped,plain_flop)
 	@echo "check-selftest: PASS, every check failed on its faulty input"
+
+# ----------------------------------------------------------------------------
+# Crossing skew per flop pair
+# ----------------------------------------------------------------------------
+
+# Flat timing writes the pairs of every crossing between clk_root, clk_div2
+# and clk_div4 at SS and FF. Its own verdict is printed, and the summary is
+# made whatever it is.
+CROSSING_DIR    ?= $(TEST_DIR)/crossing_skew
+CROSSING_SS     ?= $(TEST_DIR)/flat_timing/flat_func_ss_pairs.tsv
+CROSSING_FF     ?= $(TEST_DIR)/flat_timing/flat_func_ff_pairs.tsv
+CROSSING_SOURCE ?= Layout: $(FLAT_TOP_SIGNOFF) and $(FLAT_LANE_SIGNOFF)
+
+.PHONY: crossing-skew crossing-report crossing-selftest
+crossing-skew:
+	@mkdir -p $(CROSSING_DIR)
+	status=0; for corner in ss ff; do \
+	  $(MAKE) --no-print-directory -f tests/tests.mk flat-timing FLAT_MODE=func FLAT_CORNER=$$corner \
+	    > $(CROSSING_DIR)/flat_func_$$corner.log 2>&1 || status=1; \
+	  tail -1 $(CROSSING_DIR)/flat_func_$$corner.log; \
+	done; \
+	$(MAKE) --no-print-directory -f tests/tests.mk crossing-report || status=1; exit $$status
+
+crossing-report:
+	$(call require_inputs,$(CROSSING_SS) $(CROSSING_FF),$@)
+	@mkdir -p $(CROSSING_DIR)
+	$(PYTHON) scripts/crossing_skew.py --pairs ss $(CROSSING_SS) --pairs ff $(CROSSING_FF) \
+	    --source "$(CROSSING_SOURCE)" -o $(CROSSING_DIR)/crossing_skew.txt
+
+# Faulty copies of the SS pairs: one pair 120.5 ps apart, one line that is
+# no pair, and a file cut before its end line
+crossing-selftest: $(CROSSING_SS) $(CROSSING_FF)
+	@mkdir -p $(TEST_DIR)/selftest $(CASE_DIR)
+	awk -F'\t' -v OFS='\t' 'NR == 2 { $$6 = sprintf("%.1f", $$5 + 120.5); $$7 = "120.5" } { print }' \
+	    $(CROSSING_SS) > $(CASE_DIR)/pairs_skew_over.tsv
+	awk 'NR == 3 { print "clk_root clk_div2 u_lane0/a/CLK" } { print }' $(CROSSING_SS) > $(CASE_DIR)/pairs_unparsed.tsv
+	grep -v '^# end of pairs' $(CROSSING_SS) > $(CASE_DIR)/pairs_cut.tsv
+	$(call expect_failure,crossing-report,CROSSING_SS=$(CASE_DIR)/pairs_skew_over.tsv CROSSING_FF=$(CROSSING_FF),^FAIL ss pair .*120.5 ps over 100 ps,crossing_over)
+	$(call expect_failure,crossing-report,CROSSING_SS=$(CASE_DIR)/pairs_unparsed.tsv CROSSING_FF=$(CROSSING_FF),^FAIL unparsed input: .*:3: 1 fields,crossing_unparsed)
+	$(call expect_failure,crossing-report,CROSSING_SS=$(CASE_DIR)/pairs_cut.tsv CROSSING_FF=$(CROSSING_FF),^FAIL unparsed input: .*the file is cut,crossing_cut)
+	@echo "crossing-selftest: PASS, the summary failed on every faulty input"
