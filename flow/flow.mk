@@ -21,7 +21,7 @@ FLOW_CONFIG := flow/config.tcl
 
 .PHONY: lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final lane-clocks \
         lane-abstract lane-check lane \
-        top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-gds top-flat top \
+        top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-gds top-abstract top-flat top \
         flow-inputs
 
 # ----------------------------------------------------------------------------
@@ -291,6 +291,22 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final/bcm_top.def flow/top/picture.tcl
 	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || (tail -20 $(TOP_DIR)/picture.log; exit 1)
 
+$(TOP_DIR)/abstract.inputs: $(TOP_DIR)/final/bcm_top.def $(LANE_VIEWS) $(LANE_DIR)/views/bcm_lane_tt.lib \
+                            $(TOP_SDC) flow/top/abstract.tcl $(FLOW_CONFIG) flow-inputs
+	$(hash_inputs)
+
+# One session a corner, each with the lane's view of its corner; the slow
+# one writes the LEF.
+define top_abstract_rule
+$(TOP_DIR)/views/bcm_top_$(1).lib: $(TOP_DIR)/abstract.inputs
+	CORNER=$(1) SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
+	  $$(call PNR_RUN,flow/top/abstract.tcl,$(TOP_DIR)/abstract_$(1).log) > /dev/null 2>&1 \
+	  || (rm -f $$@; tail -20 $(TOP_DIR)/abstract_$(1).log; exit 1)
+endef
+$(foreach corner,ss ff tt,$(eval $(call top_abstract_rule,$(corner))))
+
+$(TOP_DIR)/views/bcm_top.lef: $(TOP_DIR)/views/bcm_top_ss.lib
+
 # Flat timing of the top with its lanes, from the netlist and parasitics of
 # each level's sign-off run (TOP_SIGNOFF, LANE_SIGNOFF); fails on any
 # negative slack.
@@ -310,4 +326,6 @@ top-route:     $(TOP_DIR)/route.odb
 top-eco:       $(TOP_DIR)/eco.odb
 top-final:     $(TOP_DIR)/final/bcm_top.def $(TOP_DIR)/final.png
 top-gds:       $(TOP_DIR)/final/bcm_top.gds
+top-abstract:  $(TOP_DIR)/views/bcm_top_ss.lib $(TOP_DIR)/views/bcm_top_ff.lib \
+               $(TOP_DIR)/views/bcm_top_tt.lib
 top:           top-final top-gds
