@@ -16,7 +16,7 @@ include tests/tests.mk
 
 LEVELS := bcm_lane bcm_top
 
-.PHONY: all test ci bench mutants early eq-lane-placed signoff handoff netlist-checks pictures clean
+.PHONY: all test ci bench mutants early eq-lane-placed signoff handoff view-compare netlist-checks pictures clean
 
 # ----------------------------------------------------------------------------
 # Everything up to placement
@@ -55,24 +55,47 @@ early: lane-place lane-abstract synth-bcm_top
 # ----------------------------------------------------------------------------
 
 HANDOFF := build/handoff
+VIEW_CORNERS := ss ff tt
 
+# The kit has one set of extraction rules, so one extraction is written under
+# every corner's name.
 define spef_rule
-$(HANDOFF)/$(1).spef: build/$(1)/final/$(1).odb
+$(HANDOFF)/$(1)_ss.spef: build/$(1)/final/$(1).odb
 	mkdir -p $(HANDOFF)
 	LEVEL=$(1) INPUT_DB=$$< OUTPUT_SPEF=$$@ \
 	  LANE_LEF=build/bcm_lane/views/bcm_lane.lef LANE_LIB=build/bcm_lane/views/bcm_lane_ss.lib \
 	  $$(call PNR_RUN,flow/spef.tcl,$(HANDOFF)/spef_$(1).log) > /dev/null 2>&1 \
 	  || (rm -f $$@; tail -20 $(HANDOFF)/spef_$(1).log; exit 1)
+	cp $$@ $(HANDOFF)/$(1)_ff.spef
+	cp $$@ $(HANDOFF)/$(1)_tt.spef
 endef
 $(foreach level,$(LEVELS),$(eval $(call spef_rule,$(level))))
 
-handoff: lane lane-abstract top-gds $(HANDOFF)/bcm_lane.spef $(HANDOFF)/bcm_top.spef
+handoff: lane lane-abstract top-gds top-abstract $(HANDOFF)/bcm_lane_ss.spef $(HANDOFF)/bcm_top_ss.spef
 	mkdir -p $(HANDOFF)
 	cp build/bcm_top/final/bcm_top.gds build/bcm_lane/final/bcm_lane.gds $(HANDOFF)/
 	cp build/bcm_top/final/bcm_top.v build/bcm_lane/final/bcm_lane.v $(HANDOFF)/
 	cp build/bcm_lane/views/bcm_lane.lef build/bcm_lane/views/bcm_lane_*.lib $(HANDOFF)/
+	cp build/bcm_top/views/bcm_top.lef build/bcm_top/views/bcm_top_*.lib $(HANDOFF)/
 	cp constraints/*.sdc $(HANDOFF)/
+	HANDOFF=$(HANDOFF) $(call PNR_RUN,scripts/check_views.tcl,$(HANDOFF)/check_views.log) > /dev/null 2>&1; \
+	  code=$$?; grep -E '^(PASS|FAIL)' $(HANDOFF)/check_views.log; exit $$code
 	ls -l $(HANDOFF)
+
+# The top's views against a timing model of the flat top with its lanes, at
+# SS and FF, from the netlists and parasitics of each level's sign-off run.
+VIEWS_FLAT := build/bcm_top/views_flat
+
+view-compare: top-abstract
+	mkdir -p $(VIEWS_FLAT)
+	for corner in ss ff; do \
+	  CORNER=$$corner OUTPUT_DIR=$(VIEWS_FLAT) \
+	    $(call PNR_RUN,scripts/flat_model.tcl,$(VIEWS_FLAT)/flat_model_$$corner.log) > /dev/null 2>&1 \
+	    || { tail -12 $(VIEWS_FLAT)/flat_model_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/compare_views.py \
+	  $(foreach corner,ss ff,--corner $(corner):build/bcm_top/views/bcm_top_$(corner).lib:$(VIEWS_FLAT)/bcm_top_flat_$(corner).lib:$(VIEWS_FLAT)/forwarded_$(corner).txt) \
+	  | tee $(VIEWS_FLAT)/compare.txt
 
 # ----------------------------------------------------------------------------
 # Sign-off, outside CI
