@@ -74,10 +74,16 @@ write_timing_model -library_name bcm_top_flat_$corner -cell_name bcm_top \
 set file [open $output_dir/forwarded_$corner.txt w]
 foreach port {clk_div4_w clk_div4_n} {
   with_output_to_variable arrival {report_arrival -digits 3 [get_ports $port]}
-  if {![regexp "\\($port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late]} {
+  if {![regexp "\\($port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> rise_early rise_late]
+      || ![regexp "\\($port v\\) r \\S+ f (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> fall_early fall_late]} {
     close $file
     error "no $port arrival at its port: $arrival"
   }
-  puts $file [format "%s %.3f" $port [expr {($early + $late) / 2}]]
+  # The view's arc holds the later of rise and fall, the fall taken half a
+  # divided period back.
+  set half_period [expr {[get_property [get_clocks $port] period] / 2}]
+  set rise [expr {($rise_early + $rise_late) / 2}]
+  set fall [expr {($fall_early + $fall_late) / 2 - $half_period}]
+  puts $file [format "%s %.3f" $port [expr {max($rise, $fall)}]]
 }
 close $file
