@@ -17,27 +17,131 @@ the die edges named in the interface specification, section 2.
 2. Views
 ========
 
-``make handoff`` builds the delivery views from a clean checkout. The
-following table lists them.
+``make handoff`` builds the delivery views of both levels from the final
+layouts in ``build/`` and places them in ``build/handoff``. The views are
+build results and are not kept in the repository. The following table lists
+them and how each is made.
 
-================= ====================================================
-View              Contents
-================= ====================================================
-GDS               top with the lane's GDS merged
-LEF               abstract of the top, and of the lane
-Liberty           the lane's timing views at SS, TT and FF
-Netlist           final netlists of both levels
-SPEF              parasitics of both levels at each corner
-SDC               func and shift constraints of both levels
-================= ====================================================
+============ ======================================= ======================================
+View         Files                                   Made by
+============ ======================================= ======================================
+GDS          ``bcm_top.gds``, ``bcm_lane.gds``       the final stage of each level; the
+                                                     top's holds the lane's layout
+LEF          ``bcm_top.lef``, ``bcm_lane.lef``       ``write_abstract_lef`` on the final
+                                                     database, in the SS session
+Liberty      ``LEVEL_ss.lib``, ``LEVEL_ff.lib``,     ``write_timing_model`` on the final
+             ``LEVEL_tt.lib``                        database, one session a corner
+Netlist      ``bcm_top.v``, ``bcm_lane.v``           the final stage of each level
+SPEF         ``LEVEL_ss.spef``, ``LEVEL_ff.spef``,   one extraction of the final database,
+             ``LEVEL_tt.spef``                       written under each corner's name
+SDC          ``LEVEL_func.sdc``, ``LEVEL_shift.sdc`` the constraints of each level
+============ ======================================= ======================================
 
-The lane's Liberty views are written one corner a session. Each holds an
-added clock-to-output arc from clk_root to clk_div4_o, with the delay and
-slew measured on the routed lane, because the timing model leaves that arc
-out and the top's generated clocks on clk_div4_o would otherwise start with
-no latency. The tap inputs are repaired for hold from the clk_div4_i pin's
-edge as well as from the tap registers' mean arrival, so that the view's tap
-hold arcs stay near zero at the top.
+Each Liberty view is written in a session that loads one corner only. With
+several corners loaded, the fast view would carry the slow clock-to-output
+and hide hold misses at the next level. The top's session at each corner
+reads the lane's view of the same corner. Both levels write their views from
+their functional constraints without ``set_driving_cell``, because the model
+would otherwise count the clock port's driver into every arc (about 25 ps).
+Input delays, output loads and derates are taken out by the model writer.
+Every arc is related to clk_root, also where the check inside is made by a
+divided clock. The top's views have an early and a late clock-to-output
+arc at each output.
+
+The model writer gives no arc from clk_root to a forwarded clock. The lane's
+views therefore carry an added arc to clk_div4_o, and the top's views added
+arcs to clk_div4_w and clk_div4_n, with the delay and slew measured in the
+same session. Without them, a generated clock on those pins would start a
+whole insertion and divider early. The tap inputs of the lane are repaired
+for hold from the clk_div4_i pin's edge as well as from the tap registers'
+mean arrival, so that the lane view's tap hold arcs stay near zero at the
+top.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+are equal. They come from the layout flow's extraction, which does not set
+the via resistances that sign-off sets before its own extraction. The two
+were not compared.
+
+The SDC files source sign-off's SDC helper for ``at_mean_arrival``, which
+sets each port budget against the mean clock arrival of the layout. The
+chip's timing tools must supply that procedure or replace those lines with
+the reference pins that it returns.
+
+``make handoff`` ends with ``scripts/check_views.tcl``, which reads every
+LEF and Liberty view in the router and compares each level's LEF with its
+final DEF (outline and signal pins) and each Liberty view's pins with the
+LEF. In run R19 every check passed: the top's LEF is 328.428 by 608.310 um
+with 6,666 signal pins, and the lane's 311.796 by 96.120 um with 1,975. A
+LEF with a renamed pin and another with a changed height were seen to fail
+the check.
+
+2.1 Estimates
+-------------
+
+The following figures rest on models rather than on the layout's own cells
+and wires, and are estimates.
+
+* Every arc of the top's views that passes through a lane rests on the
+  lane's Liberty view, not on the lane's netlist. This covers the tap inputs
+  and the clk_div4 loop of each lane.
+* Both SRAMs (256x128 in the lane, 256x256 at the top) have a typical
+  timing view only, which is read at every corner. Every arc through an SRAM
+  in the SS and FF views, and the flat models below, therefore hold typical
+  SRAM timing. The constraints derate the SRAMs by 10% for that reason, but
+  the model writer takes the derates out.
+* The TT views of both levels have no flat comparison.
+
+2.2 Top view against flat timing
+--------------------------------
+
+The top's SS and FF views were compared with a timing model of the flat top
+written in the same way, from the final netlists and parasitics of both
+levels with each lane in place (``make view-compare``, which runs
+``scripts/flat_model.tcl`` and ``scripts/compare_views.py``). The flat model
+uses the same constraints and corner as the view, so each difference is the
+error of the lane's abstract and of the top's own model. Each arc's table is
+read at 20 ps of slew and 5 fF of load.
+
+The following table gives, for each port group, the worst figure of the
+view and of the flat model and their difference (view minus flat), and the
+range of the difference port by port. All times are in ps from the clk_root
+rising edge at the port, from run R19 on the R18 layout. The tap and output
+data groups hold all four lanes. A positive difference is pessimistic for
+setup, hold and the late clock-to-output, and optimistic for the early
+clock-to-output.
+
+============ ======== ========================================= =========================================
+Group        Check    SS: view / flat / diff (port range)       FF: view / flat / diff (port range)
+============ ======== ========================================= =========================================
+tap data     setup    324.6 / 322.4 / +2.2 (-8.5 to +51.0)      69.7 / 54.5 / +15.2 (-0.5 to +25.1)
+tap data     hold     275.3 / 269.7 / +5.6 (-36.8 to +9.8)      203.1 / 203.8 / -0.7 (-19.0 to +3.5)
+out*_tready  setup    38.7 / 32.2 / +6.5 (+6.2 to +8.3)         -62.2 / -67.4 / +5.2 (+5.2 to +6.5)
+out*_tready  hold     349.3 / 353.6 / -4.3 (-6.6 to -4.3)       254.8 / 259.4 / -4.6 (-6.0 to -4.6)
+reg inputs   setup    54.5 / 51.8 / +2.7 (-16.2 to +13.1)       -21.6 / -19.6 / -2.0 (-14.7 to +4.3)
+reg inputs   hold     489.4 / 492.8 / -3.4 (-9.0 to +15.1)      286.2 / 286.5 / -0.3 (-4.5 to +12.8)
+rst          setup    -205.1 / -206.0 / +0.9                    -165.6 / -165.2 / -0.4
+rst          hold     342.6 / 342.9 / -0.3                      236.9 / 236.4 / +0.5
+scan_in      setup    -98.5 / -95.8 / -2.7 (-2.8 to +8.9)       -95.0 / -92.2 / -2.8 (-3.0 to +4.4)
+scan_in      hold     375.7 / 375.6 / +0.1 (-8.9 to +2.4)       238.3 / 235.4 / +2.9 (-4.7 to +2.9)
+out data     late     978.5 / 980.0 / -1.5 (-4.7 to +2.3)       557.7 / 560.2 / -2.5 (-5.1 to -1.5)
+out data     early    725.1 / 728.0 / -2.9 (-5.1 to +2.7)       443.5 / 447.8 / -4.3 (-5.5 to -1.6)
+reg outputs  late     1343.0 / 1328.7 / +14.3 (-6.8 to +15.2)   702.0 / 703.0 / -1.0 (-8.3 to +2.0)
+reg outputs  early    975.7 / 975.2 / +0.5 (-7.5 to +12.1)      534.3 / 536.5 / -2.2 (-7.5 to +2.4)
+scan_out     late     991.5 / 992.4 / -0.9 (-4.5 to +6.5)       604.7 / 606.1 / -1.4 (-7.0 to -1.5)
+scan_out     early    804.4 / 808.9 / -4.5 (-5.0 to +6.4)       481.3 / 487.6 / -6.3 (-6.9 to -2.1)
+clk_div4_w   late     627.2 / 629.6 / -2.3                      360.0 / 361.6 / -1.7
+clk_div4_n   late     650.7 / 653.9 / -3.2                      367.2 / 371.1 / -4.0
+============ ======== ========================================= =========================================
+
+The worst figure of each group is within 7 ps of flat timing, except the
+tap data setup at FF (15 to 16 ps pessimistic in every lane) and the
+register outputs' late clock-to-output at SS (14.3 ps pessimistic). Port by
+port the view is up to 36.8 ps optimistic on tap data hold at SS and 19.0 ps
+at FF, so a chip that times the tap inputs against the view should keep
+that much hold margin at those pins. The early clock-to-output of the
+data and scan outputs is 3 to 6 ps smaller in the view than flat, which is
+pessimistic for hold at the chip. That of the register outputs at SS is up
+to 12.1 ps larger port by port, which is optimistic for hold there.
 
 3. Clocks
 =========

@@ -132,7 +132,8 @@ step. `build/` is a scratch folder and may be a link.
 | `make test` | the test command, run by CI: the bench and mutants through the sign-off, the lane flow to placement with its floorplan check, equivalence of the placed lane, early sign-off of both levels |
 | `make lane top` | both levels to GDS |
 | `make pictures` | the committed layout pictures, from each level's final picture |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty (SS, FF, TT), netlists, SPEF and SDC of both levels in `build/handoff`, with a check of each LEF and Liberty view against its level's DEF |
+| `make view-compare` | the top's SS and FF views against a timing model of the flat top, by port group |
 | `make signoff` | everything from a clean checkout, the sign-off of both levels and the own netlist checks |
 | `make model` | the protocol models (needs the `rumur` package) |
 
