@@ -114,14 +114,15 @@ and are still open.
 ==== ======== ================================== =============================== ==============================
 Id   Severity Failing case                       Fix                             Covered by
 ==== ======== ================================== =============================== ==============================
-L1   medium   A server that speaks first (SMTP,  A SYN-ACK answered grant leaves bench ``server_first`` holds
-              SSH). The SYN-ACK's check clears   the client's departed bit set   it to the latency bound and
-              the client's departed bit, and the (specification 5.2), and no     fails on the present RTL (283
-              client's pure acknowledgment sends request is added. The bank RTL  cycles against 40); release
-              no departure, so every server      does not follow it yet, so the  model runs
-              segment before the client's first  finding stays open.             ``release_server_first`` and
-              payload waits for its timeout and                                  ``release_server_first_clear_both``
-              holds the server queue's head.
+L1   medium   A server that speaks first (SMTP,  A SYN-ACK answered grant leaves bench ``server_first`` and
+              SSH). The SYN-ACK's check clears   the client's departed bit set   the server-first case of
+              the client's departed bit, and the (specification 5.2), and no     bench ``split`` hold it to the
+              client's pure acknowledgment sends request is added. The bank RTL  latency bound and fail on the
+              no departure, so every server      does not follow it yet, so the  present RTL (283 and 1035
+              segment before the client's first  finding stays open.             cycles against 40); release
+              payload waits for its timeout and                                  model runs
+              holds the server queue's head.                                     ``release_server_first`` and
+                                                                                 ``release_server_first_clear_both``
 L2   low      The opening SYN is never checked   None yet. Only a limit on an    found by reasoning; no bench
               (a gap, a lost frame, or a slot    entry's age would close it.     case
               discarded by a lane reset) and the Listed as open.

@@ -78,9 +78,11 @@ the reasons given in the specification, section 1.
   stands in `signoff/pending`. While it fails, the top's coverage and
   mutants checks stop with an error on it and are pending too, so their
   figures above are those of the ten runs before it. Gatesim, not run since,
-  needs every run to pass as well. The `split` run prints the hold as
-  `NOTE server_first_hold_cycles` and expects the timeout, so it has to
-  change together with the table rule.
+  needs every run to pass as well. The `split` run's server-speaks-first
+  case now follows the table rule too and fails on this RTL in both
+  configurations (1035 cycles against 40, one server timeout on each of
+  lanes 2 and 3), so the lane's bench fails on it and the lane's coverage
+  and mutants checks are pending as well (`tests/README.rst`, section 6.3).
 - An opening SYN that is never checked leaves a reused 5-tuple's old entry
   in force (review finding L2).
 - Two mutants survive the top's mutant run (28 of 30, 20 of 20 in control
