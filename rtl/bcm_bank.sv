@@ -269,7 +269,7 @@ module bcm_bank
   logic        new_dep   [2];
   logic        new_seen  [2];
   logic        grant;
-  logic        new_dep_both;
+  logic        keep_flag [2];
 
   always_comb begin
     keep_next[0] = current ? entry_next[0] : 32'd0;
@@ -314,18 +314,6 @@ module bcm_bank
     end
   end
 
-  // A check with SYN opens the connection anew, so neither direction's next
-  // sequence is trusted until it departs again. Clearing only the own
-  // direction let a SYN-ACK that reached the bank before its SYN be granted
-  // on the old connection's next sequence.
-  always_comb begin
-    if (req_kind == KIND_CHECK && req_syn) begin
-      new_dep_both = 1'b0;
-    end else begin
-      new_dep_both = 1'b1;
-    end
-  end
-
   // A SYN-ACK acknowledges exactly the opposite SYN, so it needs equality.
   logic same [2];
 
@@ -346,15 +334,28 @@ module bcm_bank
     end
   end
 
+  // A check with SYN opens the connection anew, so neither direction's next
+  // sequence is trusted until it departs again. Clearing only the own
+  // direction let a SYN-ACK that reached the bank before its SYN be granted
+  // on the old connection's next sequence. A SYN-ACK answered grant has
+  // matched the departed SYN exactly, so it keeps the opposite flag, and a
+  // server that speaks first is not held behind the client's pure ACK.
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      keep_flag[x] = !(req_kind == KIND_CHECK && req_syn)
+                     || (req_dir != x[0] && req_ack_flag && grant);
+    end
+  end
+
   always_comb begin
     update                       = '0;
     update[SIG_LSB +: 32]        = req_sig;
     update[NEXT0_LSB +: 32]      = new_next[0];
-    update[DEP0_BIT]             = new_dep[0] && new_dep_both;
+    update[DEP0_BIT]             = new_dep[0] && keep_flag[0];
     update[SEEN0_BIT]            = new_seen[0];
     update[ACK0_LSB +: 32]       = new_ack[0];
     update[NEXT1_LSB +: 32]      = new_next[1];
-    update[DEP1_BIT]             = new_dep[1] && new_dep_both;
+    update[DEP1_BIT]             = new_dep[1] && keep_flag[1];
     update[SEEN1_BIT]            = new_seen[1];
     update[ACK1_LSB +: 32]       = new_ack[1];
     update[TIME_LSB +: 32]       = req_time;
