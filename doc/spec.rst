@@ -522,14 +522,24 @@ The following cases remain open.
   one, the SYN-ACK is granted on the old entry, and the server's following
   segments are now granted on it as well. The chance is 2^-32 for each
   reuse.
-* A retransmitted SYN clears both directions. A retransmitted SYN-ACK that
-  reaches the bank after the client's data has departed, and a SYN-ACK
-  that does not acknowledge data sent with the SYN, are answered hold and
-  clear both directions too. The segments after them wait for the next
-  departure or the timeout.
-* The bank RTL still clears both flags at every check with SYN, and the
-  bench's server-first case still expects the timeout. Both follow this
-  rule only once they are changed.
+* A SYN retransmitted after the SYN-ACK has left clears both directions.
+  The client's next segment is then held on the server direction, and the
+  server's reply on the client direction, so both leave by their timeouts
+  (256 cycles at reset) although their dependencies have left. This misses
+  the latency bound of section 4.8. A SYN check that finds ``dep_d`` set and
+  ``next_d`` equal to its own end sequence could be taken as a
+  retransmission and clear neither flag, at the cost of a third equality
+  compare in the loop and of the SYN's end sequence in the request's value
+  field. The release model's scenarios do not include it.
+* A retransmitted SYN-ACK that reaches the bank after the client's data has
+  departed, and a SYN-ACK that does not acknowledge data sent with the SYN,
+  are answered hold and clear both directions too. The segments after them
+  leave by the timeout, which misses the latency bound as well. Telling such
+  a SYN-ACK from a reused 5-tuple's would need the entry's age.
+* In a simultaneous open, the second SYN clears the first SYN's departed
+  flag, so the first SYN-ACK is granted only after the other SYN-ACK has
+  departed and it is checked again. This adds about one recheck interval
+  and a table round trip to its latency, beyond the bound of section 4.8.
 
 5.3 Bank pipeline
 -----------------
@@ -548,11 +558,13 @@ accepted.
 The flag rule of section 5.2 adds one product term to the loop, ``syn`` and
 ``ack_flag`` and grant, ORed into the opposite flag's write data. With the
 flags stored as ``dep0`` and ``dep1`` it is steered by ``dir``, which takes
-two AND terms and two OR inputs. The term can be taken from the SYN-ACK's
-equality compare, which the grant already uses, so it adds one AND and one
-OR level after that compare. The loop's longest path stays the wraparound
-subtract and select of ``next_d``, by reasoning on the logic depth, since
-no timing run has been made with the term.
+two AND terms and two OR inputs. The term must use the grant itself, whose
+flag is masked by the entry being current. An equality compare of the raw
+``next_o`` alone would set ``dep_o`` on an entry replaced for a foreign
+signature whose stale ``next_o`` happened to match. The grant of a SYN-ACK
+is one AND after its equality compare, so the term adds one AND and one OR
+level after that compare, in parallel with the wraparound subtract and
+select of ``next_d``, which stay the loop's longest path.
 
 5.4 Crossbar
 ------------
