@@ -224,6 +224,12 @@ Eight streams on one bank         The bank takes one request every two
                                   the last one served. Each stream waits at
                                   most seven turns.
 Departure and check on one stream The departure is sent first.
+SYN-ACK check and the other       A SYN-ACK granted on the departed SYN
+direction's departed flag         leaves the client's departed flag set, so
+                                  server segments that acknowledge the SYN
+                                  are granted without the timeout and are
+                                  not counted in TIMEOUTS_S. A SYN-ACK
+                                  answered hold clears both flags.
 in one cycle
 Register write while its counter  The write clears the counter and an event
 updates                           of the same cycle is counted, so the
