@@ -93,7 +93,7 @@ foreach blockage $blocks { odb::dbBlockage_destroy $blockage }
 
 set rows_per_band  4
 set divider_flops  {u_clk_div.div4_q* u_clk_div.count_q*}
-top_stitch_scan_chains $scan_chains $rows_per_band u_lane0 $divider_flops
+top_stitch_scan_chains $scan_chains $rows_per_band u_lane3 $divider_flops
 # The top's leaves drive fewer pins than the lane's, because its scan flops
 # are spread wider and a leaf's slew reached 340 ps at SS with 24.
 set top_scan_enable_fanout 16

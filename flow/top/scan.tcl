@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.tcl : top scan flops, chains into lane 0, scan_en tree
+# scan.tcl : top scan flops, chains after lane 3, scan_en tree
 # ============================================================================
 
 proc top_scan_master {master_name} {
@@ -70,7 +70,7 @@ proc top_swap_scan_flops {} {
 
 # A flop whose D comes from a port or another register, through buffers at
 # most, may be a synchronizer's first stage and must not end a chain, since
-# lane 0's scan_in pin would then load it.
+# the scan_out port would then load it.
 proc top_may_be_first_stage {flop} {
   set net [[$flop findITerm D] getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -102,10 +102,15 @@ proc top_output_net {iterm name} {
   return $net
 }
 
-# The flops are cut into one horizontal band per chain, north to south. A
-# chain threads its band in rows that turn at the die's edges and leaves on
-# the side where both its scan_in port and lane 0's scan_in pin stand, so
-# that the long wires run north to south in the edge band.
+# Chain k leaves the last lane's scan_out[k] pin, threads the top's flops and
+# ends on the scan_out[k] port, so that the lanes keep the chain order of the
+# RTL and only the top's SI pins and the scan_out ports are rewired.
+# The flops are cut into one horizontal band per chain, north to south, and
+# each band into rows. Both pins stand at about the same x, north of the
+# strip, so a chain starts in the band's row nearest them at that x, runs
+# east and back through the rows on one side, then west and back on the
+# other, and ends beside its start. The long wires then run straight north
+# over the lanes.
 # The divider's registers follow each other in one chain, its clock register
 # first, because the clock tree clocks them early together. The register
 # after them is then the only one that sees the early launch, and its hold
@@ -114,6 +119,7 @@ proc top_output_net {iterm name} {
 proc top_stitch_scan_chains {chains rows_per_band lane_name {group {}}} {
   set block [ord::get_db_block]
   set lane  [$block findInst $lane_name]
+  if {$rows_per_band % 2} { utl::error FLW 75 "rows_per_band must be even, not $rows_per_band" }
   set grouped {}
   foreach pattern $group {
     foreach flop [top_scan_flops] {
@@ -133,7 +139,6 @@ proc top_stitch_scan_chains {chains rows_per_band lane_name {group {}}} {
   if {$count < $chains * $rows_per_band} {
     utl::error FLW 72 "$count scan flops for $chains chains"
   }
-  set middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
 
   set by_y [lsort -decreasing -command {apply {{a b} {expr {[top_y $a] - [top_y $b]}}}} $flops]
   set lengths {}
@@ -141,23 +146,45 @@ proc top_stitch_scan_chains {chains rows_per_band lane_name {group {}}} {
     set size_all [llength $by_y]
     set band [lrange $by_y [expr {$k * $size_all / $chains}] [expr {($k + 1) * $size_all / $chains - 1}]]
 
-    set port   [$block findBTerm "scan_in\[$k\]"]
-    set target [$lane findITerm "scan_in\[$k\]"]
-    if {$port eq "NULL" || $target eq "NULL"} {
-      utl::error FLW 73 "scan_in\[$k\] is missing on the top or on $lane_name"
+    set source [$lane findITerm "scan_out\[$k\]"]
+    set port   [$block findBTerm "scan_out\[$k\]"]
+    if {$port eq "NULL" || $source eq "NULL"} {
+      utl::error FLW 73 "scan_out\[$k\] is missing on the top or on $lane_name"
     }
-    set east [expr {[[$port getBBox] xCenter] > $middle}]
+    set pivot_x [expr {([[$source getBBox] xCenter] + [[$port getBBox] xCenter]) / 2}]
+    set pivot_y [expr {([[$source getBBox] yCenter] + [[$port getBBox] yCenter]) / 2}]
 
-    set order {}
+    set rows {}
     set size [llength $band]
     for {set row 0} {$row < $rows_per_band} {incr row} {
-      set members [lrange $band [expr {$row * $size / $rows_per_band}] \
-                     [expr {($row + 1) * $size / $rows_per_band - 1}]]
-      set outward [expr {($row % 2 == 0) != $east}]
-      set members [lsort -command {apply {{a b} {expr {[top_x $a] - [top_x $b]}}}} $members]
-      if {!$outward} { set members [lreverse $members] }
-      set order [concat $order $members]
+      lappend rows [lrange $band [expr {$row * $size / $rows_per_band}] \
+                      [expr {($row + 1) * $size / $rows_per_band - 1}]]
     }
+    if {$pivot_y < [top_y [lindex $band [expr {$size / 2}]]]} { set rows [lreverse $rows] }
+
+    # Rows alternate in x, out from the pivot on even rows and back on odd
+    # ones: the east side from the first row to the last, then the west side
+    # from the last row back to the first.
+    set east_side {}
+    set west_side {}
+    set row 0
+    foreach members $rows {
+      set members [lsort -command {apply {{a b} {expr {[top_x $a] - [top_x $b]}}}} $members]
+      set east {}
+      set west {}
+      foreach flop $members {
+        if {[top_x $flop] >= $pivot_x} { lappend east $flop } else { lappend west $flop }
+      }
+      if {$row % 2} {
+        lappend east_side [lreverse $east]
+        lappend west_side $west
+      } else {
+        lappend east_side $east
+        lappend west_side [lreverse $west]
+      }
+      incr row
+    }
+    set order [concat {*}$east_side {*}[lreverse $west_side]]
 
     if {[llength $grouped] > 1} {
       set at [lsearch -exact $order [lindex $grouped 0]]
@@ -172,14 +199,19 @@ proc top_stitch_scan_chains {chains rows_per_band lane_name {group {}}} {
     }
     set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
 
-    # scan_in[k] leaves lane 0 for the head of the top's chain.
-    set previous [$port getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$k\]"]
-      $port connect $previous
+    # The lane's scan_out[k] pin leaves the port's net for the head of the
+    # top's chain.
+    set port_net [$port getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_out\[$k\]"]
+      $port connect $port_net
     }
-    if {[$target getNet] ne "NULL"} { $target disconnect }
-    set old_net [$previous getName]
+    if {[$source getNet] ne "NULL"} { $source disconnect }
+    if {[llength [$port_net getITerms]] > 0} {
+      utl::error FLW 76 "scan_out\[$k\] has loads or drivers besides $lane_name"
+    }
+    set previous [odb::dbNet_create $block "scan_head_$k"]
+    $source connect $previous
     foreach flop $order {
       set si [$flop findITerm SI]
       if {[$si getNet] ne "NULL"} { $si disconnect }
@@ -187,18 +219,16 @@ proc top_stitch_scan_chains {chains rows_per_band lane_name {group {}}} {
       set previous [top_output_net [$flop findITerm QN] "scan_chain${k}_[$flop getId]"]
     }
 
-    # The tail's QN may drive logic, so lane 0's pin hangs on a buffer.
+    # The tail's QN may drive logic, so the port hangs on a buffer.
     set last [lindex $order end]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] "scan_tail_buffer_$k"]
-    set tail_net [odb::dbNet_create $block "scan_tail_$k"]
     [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $tail_net
-    $target connect $tail_net
+    [$buffer findITerm Y] connect $port_net
     $buffer setLocation {*}[$last getLocation]
     $buffer setPlacementStatus PLACED
     lappend lengths [llength $order]
   }
-  puts "Top scan chains: $chains, lengths $lengths, $count flops, each into $lane_name"
+  puts "Top scan chains: $chains, lengths $lengths, $count flops, each after $lane_name"
 }
 
 # ----------------------------------------------------------------------------
