@@ -162,9 +162,9 @@ proc top_stitch_scan_chains {chains rows_per_band lane_name {group {}}} {
     }
     if {$pivot_y < [top_y [lindex $band [expr {$size / 2}]]]} { set rows [lreverse $rows] }
 
-    # Rows alternate in x, out from the pivot on even rows and back on odd
-    # ones: the east side from the first row to the last, then the west side
-    # from the last row back to the first.
+    # The east side runs from the first row to the last, out from the pivot
+    # on even rows and back on odd ones. The west side then runs from the
+    # last row back to the first, out on odd rows and back on even ones.
     set east_side {}
     set west_side {}
     set row 0
@@ -177,10 +177,10 @@ proc top_stitch_scan_chains {chains rows_per_band lane_name {group {}}} {
       }
       if {$row % 2} {
         lappend east_side [lreverse $east]
-        lappend west_side $west
+        lappend west_side [lreverse $west]
       } else {
         lappend east_side $east
-        lappend west_side [lreverse $west]
+        lappend west_side $west
       }
       incr row
     }
