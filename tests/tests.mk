@@ -17,8 +17,9 @@ TEST_LANE_DEF     ?= build/bcm_lane/place.def
 TEST_TOP_DEF      ?= build/bcm_top/place.def
 TEST_LANE_LEF     ?= build/bcm_lane/views/bcm_lane.lef
 
-# Expected lane chains from a file instead of the netlist's own trace
+# Expected chains from a file instead of the netlist's own trace
 TEST_CHAINS       ?=
+TEST_TOP_CHAINS   ?=
 
 TEST_LANE_FILES   := $(TEST_LANE_NETLIST) tb/models/fakeram_256x128.sv
 TEST_TOP_FILES    := $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) \
@@ -115,9 +116,14 @@ endif
 scan-shift-top:
 	$(call require_inputs,$(TEST_TOP_FILES),$@)
 	$(call cell_models,$(TEST_DIR)/scan_shift_top,$(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST))
-	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_top $(TEST_NON_SCAN) --segments "own u_lane0 u_lane1 u_lane2 u_lane3" \
+ifeq ($(TEST_TOP_CHAINS),)
+	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_top $(TEST_NON_SCAN) --segments "u_lane0 u_lane1 u_lane2 u_lane3 own" \
 	    --plusargs $(TEST_DIR)/scan_shift_top/chains.f $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) \
 	    || { echo "$@: FAIL, chains do not trace"; exit 1; }
+else
+	cp $(TEST_TOP_CHAINS) $(TEST_DIR)/scan_shift_top/chains.f.new
+	mv $(TEST_DIR)/scan_shift_top/chains.f.new $(TEST_DIR)/scan_shift_top/chains.f
+endif
 	$(call run_netlist_sim,$(TEST_DIR)/scan_shift_top,scan_shift_tb,tests/harness/bcm_top_harness.sv,\
 	    $(TEST_TOP_FILES),tests/scan_shift/scan_shift_tb.sv -f $(TEST_DIR)/scan_shift_top/chains.f,$@)
 
@@ -216,6 +222,12 @@ $(CASE_DIR)/lane_dividers_swapped.v: $(TEST_LANE_NETLIST) tests/cases/netlist_ca
 	$(PYTHON) tests/cases/netlist_case.py --swap u_clk_div.g_div2.u_div2_mux.u_clk_ao.A1 \
 	    u_clk_div.u_div4_mux.u_clk_ao.A1 $< $@
 
+# The same exchange among the top's own flops, behind the lanes
+$(CASE_DIR)/top_links_swapped.v: $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) tests/cases/netlist_case.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/cases/netlist_case.py --top bcm_top --partition $(TEST_LANE_NETLIST) \
+	    --swap-links 0:100 1:700 $< $@
+
 # Every cell but the taps becomes SLVT, and every INVx1 an INVx11
 $(CASE_DIR)/lane_slvt_upsized.def: $(TEST_LANE_DEF)
 	@mkdir -p $(dir $@)
@@ -299,3 +311,15 @@ check-selftest: $(CASE_DIR)/lane_links_swapped.v $(CASE_DIR)/lane_si_cut.v $(CAS
 	$(call expect_failure,scan-shift-lane,TEST_NON_SCAN="--non-scan 'u_clk_div.*' --non-scan-limit 1",registers left without scan,non_scan_limit)
 	$(call expect_failure,floorplan-check-lane,TEST_LANE_DEF=$(CASE_DIR)/lane_plain_flop.def,^FAIL scan:swapped,plain_flop)
 	@echo "check-selftest: PASS, every check failed on its faulty input"
+
+# The top's chains, traced and then simulated against the good netlist's
+# chains. The simulation takes as long as scan-shift-top itself.
+.PHONY: scan-selftest-top
+scan-selftest-top: $(CASE_DIR)/top_links_swapped.v
+	@mkdir -p $(TEST_DIR)/selftest
+	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_top $(TEST_NON_SCAN) \
+	    --plusargs $(TEST_DIR)/selftest/good_top_chains.f $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) > /dev/null
+	$(call expect_failure,scan-shift-top,TEST_TOP_NETLIST=$(CASE_DIR)/top_links_swapped.v,ends on scan_out,top_links_trace)
+	$(call expect_failure,scan-shift-top,TEST_TOP_NETLIST=$(CASE_DIR)/top_links_swapped.v \
+	    TEST_TOP_CHAINS=$(TEST_DIR)/selftest/good_top_chains.f,^  [01] .* FAIL$$,top_links_simulation)
+	@echo "scan-selftest-top: PASS, scan-shift-top failed on its faulty input"

@@ -37,18 +37,24 @@ def split_pin(argument):
     return instance, pin
 
 
-def chain_flop(netlist, top, chain, position):
-    modules = scan_trace.read_modules([netlist])
-    scan_trace.connect(modules)
+# Positions count the module's own flops only. A partition on the chain is
+# stepped over from its scan_in to its scan_out pin of the same index.
+def chain_flop(modules, top, chain, position):
     module = modules[top]
     net = f"scan_in[{chain}]"
-    for _ in range(position + 1):
+    count = -1
+    while count < position:
         hops = scan_trace.next_hops(module, modules, net, False, set())
-        if len(hops) != 1 or hops[0][0] != "flop":
+        if len(hops) != 1 or hops[0][0] not in ("flop", "partition"):
             raise SystemExit(f"netlist_case: chain {chain} has no flop at {position}")
-        flop = hops[0][1]
-        net = module.instances[flop][1]["QN"][0]
-    return flop
+        kind, target, index, _ = hops[0]
+        if kind == "partition":
+            pins = module.instances[target][1]["scan_out"]
+            net = pins[len(pins) - 1 - index]
+            continue
+        count += 1
+        net = module.instances[target][1]["QN"][0]
+    return target
 
 
 def main():
@@ -60,6 +66,8 @@ def main():
                         help="exchange the nets of two pins")
     parser.add_argument("--swap-links", nargs=2, action="append", default=[], metavar="CHAIN:POSITION",
                         help="exchange the SI nets of two flops given by chain and position")
+    parser.add_argument("--partition", action="append", default=[], metavar="NETLIST",
+                        help="netlist of a partition that the chains pass")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -68,8 +76,11 @@ def main():
         text = source.read()
 
     swaps = [tuple(split_pin(p) for p in pair) for pair in args.swap]
+    if args.swap_links:
+        modules = scan_trace.read_modules([args.netlist] + args.partition)
+        scan_trace.connect(modules)
     for first, second in args.swap_links:
-        flops = [chain_flop(args.netlist, args.top, *map(int, p.split(":"))) for p in (first, second)]
+        flops = [chain_flop(modules, args.top, *map(int, p.split(":"))) for p in (first, second)]
         swaps.append(((flops[0], "SI"), (flops[1], "SI")))
         print(f"netlist_case: SI of {flops[0]} and {flops[1]} exchanged")
 

@@ -252,6 +252,11 @@ def main():
             print(f"scan_trace: FAIL, chain {k} runs through {' '.join(order) or 'nothing'}, "
                   f"expected {' '.join(expected)}", file=sys.stderr)
             failed = True
+        for name, _ in segments:
+            partition, _, index = name.partition(".")
+            if index and int(index) != k:
+                print(f"scan_trace: FAIL, chain {k} runs through chain {index} of {partition}", file=sys.stderr)
+                failed = True
     return 1 if failed else 0
 
 
