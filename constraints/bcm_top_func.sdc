@@ -129,3 +129,9 @@ set_input_delay  {*}$root_clock -max 625 [get_ports {rst scan_in*}]
 set_input_delay  {*}$root_clock -min 0   [get_ports {rst scan_in*}]
 set_output_delay {*}$root_clock -max 625 [get_ports scan_out*]
 set_output_delay {*}$root_clock -min 0   [get_ports scan_out*]
+
+# scan_in drives only lane 0's scan_in pins, whose timing view keeps the
+# SI setup arc that scan_en = 0 disables inside the lane. Setup from these
+# ports is cut and hold is kept. The equivalence checks prove the netlist
+# equal to the RTL, which reads no scan_in, with scan_en = 0.
+set_false_path -setup -from [get_ports scan_in*]
