@@ -111,10 +111,13 @@ before it accesses the lane again.
 =======
 
 In shift mode scan_mode and scan_en are 1, and scan_clk clocks every flop
-through the root mux and the dividers' bypass muxes. Each of the eight
-chains threads the top's own flops and then the matching chain of lanes 0
-to 3. Every scan flop has only an inverted output, so a chain inverts once
-per flop. The scan shift check gives each chain's length and inversion.
+through the root mux and the dividers' bypass muxes. Chain k enters on
+scan_in[k], threads chain k of lanes 0 to 3 in turn and then the top's own
+flops, and leaves on scan_out[k]. The lanes are joined exactly as the RTL
+joins them, and only the top's flops and the scan_out ports are stitched
+in the layout. Every scan flop has only an inverted output, so a chain
+inverts once per flop. The scan shift check gives each chain's length and
+inversion.
 
 Change scan_mode only while rst is high, and after leaving scan mode hold
 rst for at least 16 clk_root cycles with clk_root running, as at start-up.

@@ -221,8 +221,11 @@ shift            1            scan_clk through the root mux and every
 ================ ============ =============================================
 
 Scan is full scan with eight chains in each lane and eight at the top. Top
-chain k threads the top's own flops and then chain k of lanes 0 to 3. Clock
-gates take scan_en on their test enable. The scan ports stand in the RTL with
+chain k threads chain k of lanes 0 to 3 and then the top's own flops. The
+lanes come first because the top's flops are stitched after placement. In
+this order stitching changes only the top's own scan inputs and its scan_out
+ports, and every lane pin keeps the driver that the RTL gives it, which the
+equivalence check compares. Clock gates take scan_en on their test enable. The scan ports stand in the RTL with
 the chains unconnected (scan_out tied low), and the chains are stitched after
 placement.
 
