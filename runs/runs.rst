@@ -35,6 +35,7 @@ R15     bcm_lane  sign-off    +45.7        0        +8.1       0        pass    
 R16     bcm_top   sign-off    +6.1         0        +9.5       0        pass      9,678
 R17     both      study       +32.8        0        +7.9       0        0         \-
 R18     bcm_top   study       +53.4        0        +7.9       0        0         \-
+R19     bcm_top   restitch    +70.0        0        +12.4      8        0         \-
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -77,6 +78,9 @@ The following records give the cause and the fix of each deciding run.
 * R18 Top power grid and feed points: feed points at the chip's M8
   crossings, M7 straps doubled, one stage of the top tree trimmed. The
   layout of R17 and R18 is now the main line's.
+* R19 Top scan chains after the lanes: every lane pin keeps its RTL
+  driver, so equiv and rtl pass; setup from the scan_in ports is cut in the
+  functional mode, where lane 0's view kept the SI arc.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,
