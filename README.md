@@ -18,7 +18,9 @@ the chip's M8 straps cross its M7 straps (integration notes, section 6).
 On it, `--only` runs of lock, grid, power, parasitics, electrical, slack
 and ir pass (drop 1.12% on VDD and 1.01% on VSS), and flat timing meets
 every clock limit (clk_root 508.0 to 588.0 ps, skew 80.0 ps). No whole top
-run has been made on it yet. Equivalence stays open on two 'tool:' rows.
+run has been made on it yet. Run R19 restitched the top with the lanes
+first in every chain, so lane 0's scan_in pins keep the drivers that the
+RTL gives them, and `--only equiv,rtl` passes on its top.
 The RTL is frozen at commit eac55c4: after it, an RTL
 change needs a reason from a report, a review finding or a failing test.
 One change has been made since, for a failing test: c762155 arms the
@@ -115,10 +117,15 @@ the reasons given in the specification, section 1.
   fixed two stages. Flat timing measured that need on this layout, and the
   ECO's own timing, which reads the lanes as views, can't measure it. A new
   top tree needs the trim measured again with `make top-flat`.
-- The 'tool:' rows of the top's equivalence checks stand in for the lanes'
-  scan_in pins; the shift simulation through every chain of both levels
-  (`scan-shift-top`) and the lane's own equivalence with scan_en = 0 stand
-  in for them.
+- In the functional mode setup from the scan_in ports is cut (record R19),
+  because lane 0's timing view keeps the SI setup arc that scan_en = 0
+  disables inside the lane. The proof is the equivalence with scan_en = 0
+  against the RTL, which reads no scan_in; hold from those ports is still
+  timed.
+- The top's chains are stitched from the positions of the first global
+  placement. Two register port flops that stand in the north-east corner of
+  the final placement head chain 0, so its first links run from lane 3's
+  scan_out[0] pin to that corner and back to the strip (record R19).
 
 ## Use
 
