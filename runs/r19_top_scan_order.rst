@@ -84,8 +84,9 @@ must.
 
 No whole sign-off was run on layout C, and gatesim, crossings, clocks, ir,
 drc and lvs were not run on it. ``--only sdc,constrained,exceptions``,
-which judges the new false path, was started on layout C and had not
-reported when this record was written. Flat timing (``make top-flat``) was not
+which judges the new false path, was started on layout C and stopped after
+37 minutes, still in its audit of the functional mode at SS. The false path
+is therefore not yet judged by the exceptions and constrained checks. Flat timing (``make top-flat``) was not
 run, so the clock insertion and crossing figures of the main line were not
 measured again. The top's other netlist checks (reset-x-top, divider-top,
 cell-report-top) were not repeated.

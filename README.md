@@ -121,7 +121,8 @@ the reasons given in the specification, section 1.
   because lane 0's timing view keeps the SI setup arc that scan_en = 0
   disables inside the lane. The proof is the equivalence with scan_en = 0
   against the RTL, which reads no scan_in; hold from those ports is still
-  timed.
+  timed. The sdc, constrained and exceptions checks have not yet reported
+  on it.
 - The top's chains are stitched from the positions of the first global
   placement. Two register port flops that stand in the north-east corner of
   the final placement head chain 0, so its first links run from lane 3's
