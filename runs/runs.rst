@@ -37,6 +37,7 @@ R17     both      study       +32.8        0        +7.9       0        0       
 R18     bcm_top   study       +53.4        0        +7.9       0        0         \-
 R19     both      views       \-           \-       \-         \-       \-        \-
 R20     bcm_top   rebuild     +34.8        0        +7.9       0        0         \-
+R21     bcm_top   restitch    +70.0        0        +12.4      8        0         \-
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -86,6 +87,9 @@ The following records give the cause and the fix of each deciding run.
   top tree's root is set from the lane build's measured insertion instead
   of a hand-set trim. The rebuilt layout equals R18's, and its slack
   figures are from flat timing.
+* R21 Top scan chains after the lanes: every lane pin keeps its RTL
+  driver, so equiv and rtl pass; setup from the scan_in ports is cut in the
+  functional mode, where lane 0's view kept the SI arc.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

@@ -17,8 +17,9 @@ TEST_LANE_DEF     ?= build/bcm_lane/place.def
 TEST_TOP_DEF      ?= build/bcm_top/place.def
 TEST_LANE_LEF     ?= build/bcm_lane/views/bcm_lane.lef
 
-# Expected lane chains from a file instead of the netlist's own trace
+# Expected chains from a file instead of the netlist's own trace
 TEST_CHAINS       ?=
+TEST_TOP_CHAINS   ?=
 
 TEST_LANE_FILES   := $(TEST_LANE_NETLIST) tb/models/fakeram_256x128.sv
 TEST_TOP_FILES    := $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) \
@@ -115,9 +116,14 @@ endif
 scan-shift-top:
 	$(call require_inputs,$(TEST_TOP_FILES),$@)
 	$(call cell_models,$(TEST_DIR)/scan_shift_top,$(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST))
-	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_top $(TEST_NON_SCAN) --segments "own u_lane0 u_lane1 u_lane2 u_lane3" \
+ifeq ($(TEST_TOP_CHAINS),)
+	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_top $(TEST_NON_SCAN) --segments "u_lane0 u_lane1 u_lane2 u_lane3 own" \
 	    --plusargs $(TEST_DIR)/scan_shift_top/chains.f $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) \
 	    || { echo "$@: FAIL, chains do not trace"; exit 1; }
+else
+	cp $(TEST_TOP_CHAINS) $(TEST_DIR)/scan_shift_top/chains.f.new
+	mv $(TEST_DIR)/scan_shift_top/chains.f.new $(TEST_DIR)/scan_shift_top/chains.f
+endif
 	$(call run_netlist_sim,$(TEST_DIR)/scan_shift_top,scan_shift_tb,tests/harness/bcm_top_harness.sv,\
 	    $(TEST_TOP_FILES),tests/scan_shift/scan_shift_tb.sv -f $(TEST_DIR)/scan_shift_top/chains.f,$@)
 
@@ -227,6 +233,12 @@ $(CASE_DIR)/lane_div4_wrong_phase.v: $(TEST_LANE_NETLIST) tests/cases/netlist_ca
 $(CASE_DIR)/lane_divider_on_srst.v: $(TEST_LANE_NETLIST) tests/cases/netlist_case.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) tests/cases/netlist_case.py --or-net 'u_clk_div.rst_q$$_DFF_P_.D' srst_busy $< $@
+
+# The same exchange among the top's own flops, behind the lanes
+$(CASE_DIR)/top_links_swapped.v: $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) tests/cases/netlist_case.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/cases/netlist_case.py --top bcm_top --partition $(TEST_LANE_NETLIST) \
+	    --swap-links 0:100 1:700 $< $@
 
 # Every cell but the taps becomes SLVT, and every INVx1 an INVx11
 $(CASE_DIR)/lane_slvt_upsized.def: $(TEST_LANE_DEF)
@@ -358,3 +370,15 @@ crossing-selftest: $(CROSSING_SS) $(CROSSING_FF)
 	$(call expect_failure,crossing-report,CROSSING_SS=$(CASE_DIR)/pairs_unparsed.tsv CROSSING_FF=$(CROSSING_FF),^FAIL unparsed input: .*:3: 1 fields,crossing_unparsed)
 	$(call expect_failure,crossing-report,CROSSING_SS=$(CASE_DIR)/pairs_cut.tsv CROSSING_FF=$(CROSSING_FF),^FAIL unparsed input: .*the file is cut,crossing_cut)
 	@echo "crossing-selftest: PASS, the summary failed on every faulty input"
+
+# The top's chains, traced and then simulated against the good netlist's
+# chains. The simulation takes as long as scan-shift-top itself.
+.PHONY: scan-selftest-top
+scan-selftest-top: $(CASE_DIR)/top_links_swapped.v
+	@mkdir -p $(TEST_DIR)/selftest
+	$(PYTHON) tests/scan_shift/scan_trace.py --top bcm_top $(TEST_NON_SCAN) \
+	    --plusargs $(TEST_DIR)/selftest/good_top_chains.f $(TEST_TOP_NETLIST) $(TEST_LANE_NETLIST) > /dev/null
+	$(call expect_failure,scan-shift-top,TEST_TOP_NETLIST=$(CASE_DIR)/top_links_swapped.v,ends on scan_out,top_links_trace)
+	$(call expect_failure,scan-shift-top,TEST_TOP_NETLIST=$(CASE_DIR)/top_links_swapped.v \
+	    TEST_TOP_CHAINS=$(TEST_DIR)/selftest/good_top_chains.f,^  [01] .* FAIL$$,top_links_simulation)
+	@echo "scan-selftest-top: PASS, scan-shift-top failed on its faulty input"
