@@ -104,29 +104,85 @@ S6   medium   A short later frame overtook a     A head does not start while the
                                                  4.6).
 ==== ======== ================================== =============================== ==============================
 
-4. Later findings
-=================
+4. Review of the first full pass
+================================
 
-The following table lists the findings made while the design was built and
-checked. Both follow from the table rule of the specification, section 5.2,
-and are still open.
+The following table lists the findings of the review of the first pass of
+both levels to GDS and sign-off.
 
 ==== ======== ================================== =============================== ==============================
 Id   Severity Failing case                       Fix                             Covered by
 ==== ======== ================================== =============================== ==============================
-L1   medium   A server that speaks first (SMTP,  A SYN-ACK answered grant leaves bench ``server_first`` and
-              SSH). The SYN-ACK's check clears   the client's departed bit set   the server-first case of
-              the client's departed bit, and the (specification 5.2), and no     bench ``split`` hold it to the
-              client's pure acknowledgment sends request is added. The bank RTL  latency bound and fail on the
-              no departure, so every server      does not follow it yet, so the  present RTL (283 and 1035
-              segment before the client's first  finding stays open.             cycles against 40); release
-              payload waits for its timeout and                                  model runs
-              holds the server queue's head.                                     ``release_server_first`` and
-                                                                                 ``release_server_first_clear_both``
+P1   high     The top's chains ran through the   Each chain runs through chain k sign-off equiv and rtl of the
+              top's flops first and then into    of lanes 0 to 3 first and then  top; scan-shift-top and
+              lane 0, so stitching rewired lane  the top's flops, so only the    scan-selftest-top (record R21)
+              0's scan_in pins and the top's     top's SI pins and the scan_out
+              equivalence checks stayed open.    ports change.
+P2   high     A server that speaks first had     A SYN-ACK answered grant keeps  bench ``server_first`` and
+              its data held to the timeout, 283  the client's departed flag      ``split``; release model
+              cycles against the 40-cycle bound. (specification 5.2).            ``release_server_first``
+P3   medium   About 12,700 of the lane's cells   Hold buffers classified by      record R22; cell-report-lane
+              were hold buffers, so its routed   cause, and the lane sized from
+              utilization was 55 to 56% against  its final content.
+              the 53% that sized it.
+P4   medium   The top carried about 18,900 hold  Classified by cause with the    record R22
+              buffers, with no record of their   lane's.
+              cause.
+P5   high     The top's only whole run judged a  A whole run on the main line's  record R23
+              layout that was no longer the      layout, and whole runs of both
+              main line's.                       levels from one commit.
+P6   medium   The hand-off had the lane's        The top's LEF and Liberty are   ``make handoff``; record R19
+              abstract but none of the top.      written a corner a session and
+                                                 compared with flat timing.
+P7   low      CI took up to 1781 s, against an   The required steps stay (bench, CI run time of each stop
+              aim of about 20 minutes.           mutants, coverage, the lane
+                                                 flow to global placement with
+                                                 its floorplan check, its
+                                                 equivalence, the early
+                                                 sign-off of both levels); the
+                                                 last run took 1167 s.
+==== ======== ================================== =============================== ==============================
+
+5. Later findings
+=================
+
+The following table lists the findings made while the design was built and
+checked, all on the table rule of the specification, section 5.2. L3 to L6
+came from the review of the changed rule for L1, which worked each case
+through the rule and the release model with probe scenarios.
+
+==== ======== ================================== =============================== ==============================
+Id   Severity Failing case                       Fix                             Covered by
+==== ======== ================================== =============================== ==============================
+L1   medium   A server that speaks first (SMTP,  A SYN-ACK answered grant leaves bench ``server_first`` (27
+              SSH). The SYN-ACK's check clears   the client's departed bit set   cycles against 40) and the
+              the client's departed bit, and the (specification 5.2), and no     server-first case of bench
+              client's pure acknowledgment sends request is added.               ``split``; release model runs
+              no departure, so every server                                      ``release_server_first`` and
+              segment before the client's first                                  ``release_server_first_clear_both``
+              payload waits for its timeout and
+              holds the server queue's head.
 L2   low      The opening SYN is never checked   None yet. Only a limit on an    found by reasoning; no bench
               (a gap, a lost frame, or a slot    entry's age would close it.     case
               discarded by a lane reset) and the Listed as open.
               SYN-ACK's check is late, so a
               later acknowledgment is granted on
               the reused 5-tuple's old entry.
+L3   medium   A SYN retransmitted after the      None yet. Detecting a           found by reasoning and a probe
+              SYN-ACK has left clears both       retransmission needs the SYN's  of the release model; no
+              flags, so the client's next data   end sequence in the request and bench case
+              and the server's reply both leave  a third compare in the loop.
+              by their timeouts.                 Listed as open.
+L4   low      A retransmitted SYN-ACK checked    None. Telling it from a reused  found by reasoning and a probe
+              after the client's data departed   5-tuple's SYN-ACK needs the     of the release model; no
+              is held and clears both flags, so  entry's age. Listed as open.    bench case
+              the segments after it time out.
+L5   low      In a simultaneous open the second  None. A plain SYN must clear    found by reasoning and a probe
+              SYN clears the first SYN's flag,   the other direction for the     of the release model; no
+              so the first SYN-ACK waits one     reused 5-tuple. Listed as open. bench case
+              recheck beyond the latency bound.
+L6   low      The added flag term built from the The term is the grant itself,   release model and bench runs of
+              raw equality compare would set the which masks the flag with the   the bank RTL; no case of a
+              flag on a foreign entry whose      entry being current             foreign entry with a matching
+              stale next sequence matched.       (specification 5.3).            stale sequence
 ==== ======== ================================== =============================== ==============================
