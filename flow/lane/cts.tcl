@@ -285,10 +285,12 @@ set tap_mean  [mean_latency clk_div4_i]
 puts [format "Tree latency at SS before insertion: clk_root %.1f, clk_div2 %.1f, clk_div4_i %.1f ps" \
         $root_mean $div2_mean $tap_mean]
 
-# The divided trees end together, and clk_root's sinks a lag ahead of them.
+# clk_root's sinks end a lag ahead of the divided ones. The tap tree is left
+# as built, ahead of clk_div2: a delay at its root would be held on every tap
+# input, where the gearbox crossing pays it on half as many word registers,
+# behind their half select.
 set divided_mean [expr {max($div2_mean, $tap_mean)}]
-foreach {clock mean} [list clk_div2 $div2_mean clk_div4_i $tap_mean \
-                        clk_root [expr {$root_mean + $divided_clock_lag}]] {
+foreach {clock mean} [list clk_div2 $div2_mean clk_root [expr {$root_mean + $divided_clock_lag}]] {
   set delay [expr {$divided_mean - $mean}]
   if {$delay > 8.0} {
     set added [delay_root [root_input [get_clocks $clock]] $delay $clock]
