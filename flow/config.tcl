@@ -72,11 +72,22 @@ proc read_libs {macros corners} {
 
 # Growth from the synthesized netlist to the routed block, as shares of the
 # netlist's standard-cell area. Scan is counted exactly from the flops.
-set growth(repair)           0.08 ;# repair_design, timing repair and clock tree
-set growth(hold)             0.05 ;# hold buffers on the crossings
-set growth(top_scan)         0.10 ;# top's scan flops, not counted one by one
-set sram_hold_buffers        5    ;# per SRAM input, 50 ps of hold at each corner
+# The lane's terms are measured on its final layout of run R19 at the
+# earlier outline (311.796 x 96.120 um), against 7,380 um2 synthesized:
+# 713 um2 of repair, clock tree and port buffer sizing, 1,057 um2 of hold
+# cells off the SRAM inputs and 254 hold cells on the 552 SRAM inputs.
+set growth(lane,repair)      0.100 ;# 9.7% measured, rounded up
+set growth(lane,hold)        0.144 ;# 14.3% measured, 7.5% of it on the tap inputs
+set sram_hold_buffers        0.5   ;# per SRAM input, 0.46 measured
 set hold_buffer              BUFx2_ASAP7_75t_R
+
+# The same run's lane has 4,738 tap cells, 7 taps and 6.5 endcaps a row.
+set tap_endcaps_per_row      6.5
+
+# The top's terms are the lane's earlier ones, not measured at the top.
+set growth(top,repair)       0.08  ;# repair_design, timing repair and clock tree
+set growth(top,hold)         0.05  ;# hold buffers on the crossings
+set growth(top,scan)         0.10  ;# top's scan flops, not counted one by one
 
 set utilization(lane)        0.53
 

@@ -72,18 +72,19 @@ foreach bterm [$block getBTerms] {
 set buffer_area  [master_area [$db findMaster $port_buffer]]
 set hold_area    [master_area [$db findMaster $hold_buffer]]
 set port_area    [expr {$port_bits * $buffer_area}]
-set repair_area  [expr {$growth(repair) * $cell_area}]
-set hold_cells   [expr {$growth(hold) * $cell_area + $sram_inputs * $sram_hold_buffers * $hold_area}]
+set repair_area  [expr {$growth(lane,repair) * $cell_area}]
+set hold_cells   [expr {$growth(lane,hold) * $cell_area + $sram_inputs * $sram_hold_buffers * $hold_area}]
 
 set grown_area   [expr {$cell_area + $scan_area + $port_area + $repair_area + $hold_cells}]
 
 # Taps are staggered, one every two tap_distance in a row, and each row
-# segment has two endcaps; the SRAM row cuts each row into five segments.
+# segment has two endcaps. The SRAM row cuts most rows into segments, some
+# of which are too short to keep, so the endcaps are counted as measured.
 set rows         [expr {round($core_height(lane) / $row_height)}]
 set tap_area     [master_area [$db findMaster $tap_cell]]
 set core_area    [expr {($grown_area + $sram_area) / $utilization(lane)}]
 set core_width   [expr {$core_area / $core_height(lane)}]
-set taps         [expr {$rows * (ceil($core_width / $tap_distance / 2) + 10)}]
+set taps         [expr {$rows * (ceil($core_width / $tap_distance / 2) + $tap_endcaps_per_row)}]
 set core_area    [expr {($grown_area + $sram_area + $taps * $tap_area) / $utilization(lane)}]
 set sites        [expr {int(ceil($core_area / $core_height(lane) / $site_width))}]
 set core_width   [expr {$sites * $site_width}]
@@ -95,8 +96,8 @@ puts [format "  %-40s %10d"        "standard cells"                      $cell_c
 puts [format "  %-40s %10.1f um2"  "standard-cell area"                  $cell_area]
 puts [format "  %-40s %10.1f um2"  "scan flops ($flop_count swapped)"    $scan_area]
 puts [format "  %-40s %10.1f um2"  "port buffers ($port_bits ports)"     $port_area]
-puts [format "  %-40s %10.1f um2"  "repair and clock tree ([expr {100 * $growth(repair)}]%)" $repair_area]
-puts [format "  %-40s %10.1f um2"  "hold buffers ($sram_inputs SRAM inputs)" $hold_cells]
+puts [format "  %-40s %10.1f um2"  "repair and clock tree ([expr {100 * $growth(lane,repair)}]%)" $repair_area]
+puts [format "  %-40s %10.1f um2"  "hold buffers ([expr {100 * $growth(lane,hold)}]%, $sram_inputs SRAM inputs)" $hold_cells]
 puts [format "  %-40s %10.1f um2"  "taps (about [expr {int($taps)}])"    [expr {$taps * $tap_area}]]
 puts [format "  %-40s %10.1f um2"  "SRAMs (4 x $sram_width x $sram_height)" $sram_area]
 puts [format "  %-40s %10.1f %%"   "target utilization"                  [expr {100 * $utilization(lane)}]]
@@ -105,6 +106,8 @@ puts [format "  %-40s %10.3f um"   "core height ($rows rows)"            $core_h
 puts [format "  %-40s %10.3f um"   "core width ($sites sites)"           $core_width]
 puts [format "  %-40s %10.1f %%"   "expected utilization after placement" \
           [expr {100 * $placed_area / ($core_width * $core_height(lane))}]]
+puts [format "  %-40s %10.1f %%"   "expected utilization after routing" \
+          [expr {100 * ($grown_area + $sram_area + $taps * $tap_area) / ($core_width * $core_height(lane))}]]
 
 set sram_band [expr {$sram_height + 2 * $macro_halo(lane) + 4 * $row_height}]
 if {$core_height(lane) < $sram_band} {
@@ -134,6 +137,15 @@ puts [format "Die %.3f x %.3f um" $die_width $die_height]
 # pin edges of a pair face their channel.
 set row_width [expr {4 * $sram_width + 2 * $pin_channel(lane) + $back_gap(lane)}]
 set x [expr {$margin + floor(($core_width - $row_width) / 2 / $site_width) * $site_width}]
+
+# The row starts on a site that is also an M5 track, which puts every SRAM's
+# pin edge under an M5 track as on the first outline. With the client pair's
+# low SRAM half a track off, the router left 648 violations around that pair.
+set m5_offset 0.012
+set m5_pitch  0.048
+while {(round($x * $dbu) - round($m5_offset * $dbu)) % round($m5_pitch * $dbu) != 0} {
+  set x [expr {$x - $site_width}]
+}
 set y [expr {$margin + round(($core_height(lane) - $sram_height) / 2 / $row_height) * $row_height}]
 
 foreach direction {client server} {

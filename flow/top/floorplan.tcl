@@ -58,8 +58,8 @@ set bank_width  [expr {2 * $sram_width + $bank_logic_width(top)}]
 set row_width   [expr {2 * $bank_width + $bank_logic_width(top)}]
 
 # The strip's free area must hold the top's cells at the placement density,
-# grown as at the lane. The two SRAM rows stand at its edges.
-set grown_area  [expr {$cell_area * (1 + $growth(repair) + $growth(hold) + $growth(top_scan))}]
+# grown by the top's own terms. The two SRAM rows stand at its edges.
+set grown_area  [expr {$cell_area * (1 + $growth(top,repair) + $growth(top,hold) + $growth(top,scan))}]
 set inner_width [expr {max($lane_width, $row_width)}]
 set strip_min   [expr {2 * ($sram_height + 2 * $halo)}]
 set free_in_rows [expr {2 * ($sram_height + 2 * $halo) * ($inner_width - 4 * ($sram_width + 2 * $halo))}]
