@@ -135,7 +135,7 @@ static drop limit of 3% is shared as 1.5% in each lane and 1.5% at the top,
 counting 2.5 mW per 256x128 SRAM and 9 mW per 256x256 SRAM.
 
 The chip's grid above M7 must feed the top on every M7 strap. Its M8 straps
-must cross the die at most 25 um apart for each net and be joined to each
+must cross the die at most 20 um apart for each net and be joined to each
 M7 strap of their net that they cross. Sign-off takes those crossings as
 ideal supplies, so the drop in the chip's M8 and above counts against the
 chip's own budget. The following table gives the top's M7 straps and the
@@ -144,9 +144,11 @@ M8 positions for which the top's drop was computed.
 ============ ============================ ============================
 Net          M7 strap centres (um)        M8 strap centres (um)
 ============ ============================ ============================
-VDD          x = 3.546 + 5.4 k, k = 0..60 y = 12.5 + 25 j, j = 0..23
-VSS          x = 2.810 + 5.4 k, k = 0..60 y = 25.0 + 25 j, j = 0..23
+VDD          x = 3.546 + 5.4 k, k = 0..62 y = 10.0 + 20 j, j = 0..29
+VSS          x = 2.810 + 5.4 k, k = 0..62 y = 20.0 + 20 j, j = 0..29
 ============ ============================ ============================
 
 Each M7 strap is 0.544 um wide and runs the full height of the core. The
-drop was computed for these M8 positions only.
+drop was computed for these M8 positions only, on the top of run R18, whose
+die was 328.428 x 608.310 um. The top of run R19 is 340.902 x 608.310 um,
+with two more M7 straps of each net, and its drop has not been computed.

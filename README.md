@@ -53,7 +53,7 @@ measured figure and the run that gave it.
 | clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 588.0 ps, 80.0 ps (801.0 ps on the R16 layout) | `make top-flat` on the R18 layout |
 | Divided-clock insertion through both levels at SS | 700 ps | within 700 ps (clk_div4 sinks up to 606.3 ps); 862.2 ps on the R16 layout | `make top-flat` on the R18 layout |
 | Crossing skew per flop pair through both levels | 100 ps | 97.5 ps (clk_root to clk_div2, SS) | `make top-flat` on R15 and R16 |
-| Lane utilization, routed | 53% | 56.1% | `make cell-report-lane` on the final DEF (R14) |
+| Lane utilization, routed | 53% | 52.7% (56.1% in R14) | `make cell-report-lane` on the final DEF (R19) |
 | SLVT share of cells | at most 28% | 2.4% in the lane | `make cell-report-lane` |
 | Lane power at TT | | 27.8 mW | lane sign-off R15 |
 | Static IR drop, top share | 1.5% | 1.12% on VDD, 1.01% on VSS (10.06% and 10.01% in R16) | `--only` run of the top on the R18 layout |
@@ -62,8 +62,8 @@ measured figure and the run that gave it.
 | Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 (18 of 20 by the design's own runs, without the counters run) | sign-off `mutants`, `--only` runs of 2026-12-23 on the bench of commit 5ad090d |
 | Coverage | 90% | top 100% of lines, 99.7% of branches; lane 100% and 100% | sign-off `coverage`, the same runs |
 
-The lane's die is 311.796 x 96.120 um (29,970 um2) and the top's 328.428 x
-608.310 um. The placed total is about twice the plan's 130,000 cells, for
+The lane's die is 324.270 x 96.120 um (31,169 um2) and the top's 340.902 x
+608.310 um (R19). The placed total is about twice the plan's 130,000 cells, for
 the reasons given in the specification, section 1.
 
 ## Known weaknesses
