@@ -35,6 +35,7 @@ R15     bcm_lane  sign-off    +45.7        0        +8.1       0        pass    
 R16     bcm_top   sign-off    +6.1         0        +9.5       0        pass      9,678
 R17     both      study       +32.8        0        +7.9       0        0         \-
 R18     bcm_top   study       +53.4        0        +7.9       0        0         \-
+R19     bcm_lane  partial     +44.6        0        +7.6       0        0         10,319
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -77,6 +78,10 @@ The following records give the cause and the fix of each deciding run.
 * R18 Top power grid and feed points: feed points at the chip's M8
   crossings, M7 straps doubled, one stage of the top tree trimmed. The
   layout of R17 and R18 is now the main line's.
+* R19 Hold buffers by cause and the lane's outline: no delay at the tap
+  tree's root, growth terms measured on the final lane, the SRAM row on an
+  M5 track. The lane routes at 52.7% in a die of 31,169 um2, and the top
+  widens with it.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,
