@@ -409,9 +409,11 @@ M8 positions for which the top's drop was computed.
 ============ ============================ ============================
 Net          M7 strap centres (um)        M8 strap centres (um)
 ============ ============================ ============================
-VDD          x = 3.546 + 5.4 k, k = 0..60 y = 10.0 + 20 j, j = 0..29
-VSS          x = 2.810 + 5.4 k, k = 0..60 y = 20.0 + 20 j, j = 0..29
+VDD          x = 3.546 + 5.4 k, k = 0..62 y = 10.0 + 20 j, j = 0..29
+VSS          x = 2.810 + 5.4 k, k = 0..62 y = 20.0 + 20 j, j = 0..29
 ============ ============================ ============================
 
 Each M7 strap is 0.544 um wide and runs the full height of the core. The
-drop was computed for these M8 positions only.
+drop was computed for these M8 positions only, on the top of run R18, whose
+die was 328.428 x 608.310 um. The top of run R22 is 340.902 x 608.310 um,
+with two more M7 straps of each net, and its drop has not been computed.

@@ -38,6 +38,7 @@ R18     bcm_top   study       +53.4        0        +7.9       0        0       
 R19     both      views       \-           \-       \-         \-       \-        \-
 R20     bcm_top   rebuild     +34.8        0        +7.9       0        0         \-
 R21     bcm_top   restitch    +70.0        0        +12.4      8        0         \-
+R22     bcm_lane  partial     +44.6        0        +7.6       0        0         10,319
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -90,6 +91,10 @@ The following records give the cause and the fix of each deciding run.
 * R21 Top scan chains after the lanes: every lane pin keeps its RTL
   driver, so equiv and rtl pass; setup from the scan_in ports is cut in the
   functional mode, where lane 0's view kept the SI arc.
+* R22 Hold buffers by cause and the lane's outline: no delay at the tap
+  tree's root, growth terms measured on the final lane, the SRAM row on an
+  M5 track. The lane routes at 52.7% in a die of 31,169 um2, and the top
+  widens with it.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

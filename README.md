@@ -55,7 +55,7 @@ measured figure and the run that gave it.
 | clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 588.0 ps, 80.0 ps (801.0 ps on the R16 layout) | `make top-flat` on the R18 layout |
 | Divided-clock insertion through both levels at SS | 700 ps | 625.0 ps (clk_div2 of lane 3; clk_div4 sinks up to 614.1 ps); 862.2 ps on the R16 layout | `make crossing-skew` on the R18 layout |
 | Crossing skew per flop pair through both levels | 100 ps | 76.5 ps at SS, 45.0 ps at FF (a scan link, clk_root to clk_div2); 62.5 and 32.9 ps through D | `make crossing-skew` on the R18 layout |
-| Lane utilization, routed | 53% | 56.1% | `make cell-report-lane` on the final DEF (R14) |
+| Lane utilization, routed | 53% | 52.7% (56.1% in R14) | `make cell-report-lane` on the final DEF (R22) |
 | SLVT share of cells | at most 28% | 2.4% in the lane | `make cell-report-lane` |
 | Lane power at TT | | 27.8 mW | lane sign-off R15 |
 | Static IR drop, top share | 1.5% | 1.12% on VDD, 1.01% on VSS (10.06% and 10.01% in R16) | `--only` run of the top on the R18 layout |
@@ -64,8 +64,8 @@ measured figure and the run that gave it.
 | Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 (18 of 20 by the design's own runs, without the counters run) | sign-off `mutants`, `--only` runs of 2026-12-23 on the bench of commit 5ad090d |
 | Coverage | 90% | top 100% of lines, 99.7% of branches; lane 100% and 100% | sign-off `coverage`, the same runs |
 
-The lane's die is 311.796 x 96.120 um (29,970 um2) and the top's 328.428 x
-608.310 um. The placed total is about twice the plan's 130,000 cells, for
+The lane's die is 324.270 x 96.120 um (31,169 um2) and the top's 340.902 x
+608.310 um (R22). The placed total is about twice the plan's 130,000 cells, for
 the reasons given in the specification, section 1.
 
 ## Known weaknesses
