@@ -76,7 +76,16 @@ puts "ECO $label: [expr {[llength [$block getInsts]] - $cells_before}] cells add
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $build_dir/eco_${label}_drc.rpt -verbose 1
-set violations [detailed_route -check_only]
+# The router's own count is read from a fresh check of the whole block,
+# because the return of detailed_route is not a violation count.
+file delete -force $build_dir/eco_${label}_check.rpt
+drt::check_drc -output_file $build_dir/eco_${label}_check.rpt
+if {![file exists $build_dir/eco_${label}_check.rpt]} {
+  utl::error FLW 61 "the router's check wrote no report at $label"
+}
+set file [open $build_dir/eco_${label}_check.rpt]
+set violations [regexp -all -line {violation type} [read $file]]
+close $file
 if {$violations > 0} {
   utl::error FLW 60 "$violations router violations after the ECO at $label"
 }
