@@ -93,3 +93,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by location after the first global placement"
+
+# In the functional mode scan_en = 0 leaves every SI pin unread, so scan_in
+# is a static input there. Its setup to lane 0's pins is cut in the
+# functional constraints, which makes the port asynchronous to the search.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan_in is read only in shift mode; with scan_en = 0 the equivalence checks prove the design independent of it"
