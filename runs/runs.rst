@@ -39,6 +39,8 @@ R19     both      views       \-           \-       \-         \-       \-      
 R20     bcm_top   rebuild     +34.8        0        +7.9       0        0         \-
 R21     bcm_top   restitch    +70.0        0        +12.4      8        0         \-
 R22     bcm_lane  partial     +44.6        0        +7.6       0        0         10,319
+R23     bcm_top   sign-off    +48.5        0        +13.4      0        pass      8,848
+R24     both      rebuild     +44.6, +14.6 0        +7.6,+13.5 0        pass      lane 10,319
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -95,6 +97,12 @@ The following records give the cause and the fix of each deciding run.
   tree's root, growth terms measured on the final lane, the SRAM row on an
   M5 track. The lane routes at 52.7% in a die of 31,169 um2, and the top
   widens with it.
+* R23 Whole top sign-off of the R18 layout: SIGNOFF OPEN, 27 checks pass,
+  ir passes at 1.12% and 1.01%; equiv and rtl open on the former chain
+  order's 'tool:' rows.
+* R24 Both levels rebuilt from commit 85b110d: every check run passes at
+  the lane and, after the static scan_in crossing, at the top; the own
+  scripts pass but flat timing, which misses hold on scan_out[0] by 7.2 ps.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

@@ -9,23 +9,22 @@ skew-corrected timestamp order. It is built in ASAP7 at 800 MHz as four
 copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
-**Status: not signed off.** The lane partition has SIGNOFF PASS on the
-layout now in the main line (run of 2026-12-23 on the clock trees of record
-R17). The top's last whole sign-off (R16) was on the earlier layout and
-ended SIGNOFF FAIL on its static IR drop alone (10.06% against 1.5%). The
-main line now carries the R17 clock trees and the R18 top grid, fed where
-the chip's M8 straps cross its M7 straps (integration notes, section 6).
-On it, `--only` runs of lock, grid, power, parasitics, electrical, slack
-and ir pass (drop 1.12% on VDD and 1.01% on VSS), and flat timing meets
-every clock limit (clk_root 508.0 to 588.0 ps, skew 80.0 ps). No whole top
-run has been made on it yet. Run R21 restitched the top with the lanes
-first in every chain, so lane 0's scan_in pins keep the drivers that the
-RTL gives them, and `--only equiv,rtl` passes on its top.
-The RTL is frozen at commit eac55c4: after it, an RTL
-change needs a reason from a report, a review finding or a failing test.
-One change has been made since, for a failing test: c762155 arms the
-simulation-only assertion flag after eight cycles of reset. The flag drives
-nothing, and both levels synthesise to identical netlists (record R11).
+**Status: not signed off.** Both levels were rebuilt from commit 85b110d
+(record R24). On those layouts every sign-off check that was run passes:
+23 checks of the lane, and 22 of the top once scan_in is listed as a static
+crossing in the functional mode. No whole run has been made on them, and
+the SDC audit of both levels, the top's power, ir and levels checks and
+the lane's mutants were not run on them. Flat timing through both levels
+misses hold by 7.2 ps at FF on scan_out[0] in the functional mode, and that
+miss is open. The last whole top run (R23) was on the layout before this
+round and gave SIGNOFF OPEN, with every check passing but equiv and rtl,
+which the former chain order kept open. `signoff/pending` is empty.
+
+The RTL was frozen at commit eac55c4. Two changes have been made since:
+c762155 arms the simulation-only assertion flag after eight cycles of reset
+(for a failing test, record R11), and c9245a8 keeps the opposite departed
+flag at a SYN-ACK answered grant (for review finding L1, specification
+section 5.2).
 
 ![Top-level layout](doc/bcm_top.png)
 
@@ -33,8 +32,8 @@ nothing, and both levels synthesise to identical netlists (record R11).
 
 | Level | Verdict | Run |
 |---|---|---|
-| `bcm_lane` | SIGNOFF PASS, 27 checks passed (run R15, commit f6b6c5a, on the lane rebuilt from it) | `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/bcm_lane_signoff.txt` |
-| `bcm_top` | SIGNOFF FAIL (run R16, commit c2b5f9b, on the top rebuilt from it): 26 checks pass, among them slack (36 of 36), sdc, constrained, clocks, drc, lvs, routing and levels; ir fails at 10.06% drop on VDD and 10.01% on VSS against 1.5%; equiv and rtl are OPEN on their 'tool:' rows. The ir miss has stood in `signoff/pending` since the run, and `--only ir` on the same layout then gave the same figures, OPEN on that row | `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/bcm_top_signoff.txt` |
+| `bcm_lane` | SIGNOFF PARTIAL on commit 85b110d: 23 of 23 checks run pass (R24); the last whole run, SIGNOFF PASS, was R15 on an earlier layout | `--only` run, excerpt in `runs/reports/r24_rebuild_signoff.txt` |
+| `bcm_top` | SIGNOFF PARTIAL on commit 85b110d: 20 of 22 checks pass, crossings then passes with the static scan_in entry, levels needs the lane's run that followed (R24); the last whole run, SIGNOFF OPEN (27 pass, equiv and rtl open), was R23 on the R18 layout | `--only` runs, excerpts in `runs/reports/r24_rebuild_signoff.txt` and `runs/reports/r23_top_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -48,21 +47,21 @@ measured figure and the run that gave it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload` |
-| Store-and-forward latency | at most 40 cycles | 27 cycles; 283 cycles for the data of a server that speaks first (fails) | bench `latency`; bench `server_first` at commit 1766c25 |
-| Lane setup and hold, both modes, SS and FF | slack at least 0 | +45.7 ps and +8.1 ps | lane sign-off R15 |
-| Top setup and hold, both modes, SS and FF | slack at least 0 | 36 of 36 slack items pass; flat timing worst setup +9.6 ps (func SS), worst hold +3.2 ps (shift FF) | top sign-off R16, `make top-flat` on R15 and R16 |
-| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 439.8 ps, 49.6 ps, 92.9 ps | `make lane-clocks` |
-| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 588.0 ps, 80.0 ps (801.0 ps on the R16 layout) | `make top-flat` on the R18 layout |
-| Divided-clock insertion through both levels at SS | 700 ps | 625.0 ps (clk_div2 of lane 3; clk_div4 sinks up to 614.1 ps); 862.2 ps on the R16 layout | `make crossing-skew` on the R18 layout |
-| Crossing skew per flop pair through both levels | 100 ps | 76.5 ps at SS, 45.0 ps at FF (a scan link, clk_root to clk_div2); 62.5 and 32.9 ps through D | `make crossing-skew` on the R18 layout |
-| Lane utilization, routed | 53% | 52.7% (56.1% in R14) | `make cell-report-lane` on the final DEF (R22) |
-| SLVT share of cells | at most 28% | 2.4% in the lane | `make cell-report-lane` |
-| Lane power at TT | | 27.8 mW | lane sign-off R15 |
-| Static IR drop, top share | 1.5% | 1.12% on VDD, 1.01% on VSS (10.06% and 10.01% in R16) | `--only` run of the top on the R18 layout |
-| Static IR drop, lane share | 1.5% | 0.28% on VDD, 0.30% on VSS | lane sign-off R15 |
-| Placed cells | about 130,000 | 267,658 at first placement; 350,843 logic cells routed, hold buffers included | R01, `make cell-report-top` (R14) |
-| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20; lane 30 of 30, 19 of 20 (18 of 20 by the design's own runs, without the counters run) | sign-off `mutants`, `--only` runs of 2026-12-23 on the bench of commit 5ad090d |
-| Coverage | 90% | top 100% of lines, 99.7% of branches; lane 100% and 100% | sign-off `coverage`, the same runs |
+| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first | bench `latency` and `server_first` (R24) |
+| Lane setup and hold, both modes, SS and FF | slack at least 0 | +44.6 ps and +7.6 ps | lane sign-off, R24 |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | sign-off +14.6 ps and +13.5 ps (36 of 36); flat timing func SS setup +11.5 ps, hold -7.2 ps at FF on scan_out[0] (fails) | top sign-off and `make top-flat`, R24 |
+| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 300.8 ps, 47.9 ps, 84.5 ps | `make lane-clocks`, R24 |
+| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 553.2 ps, 87.8 ps (FF 373.5 ps, 75.5 ps) | `make top-flat`, R24 |
+| Divided-clock insertion through both levels at SS | 700 ps | 597.1 ps (clk_div2 of lane 3) | `make top-flat`, R24 |
+| Crossing skew per flop pair through both levels | 100 ps | 83.8 ps at SS, 52.4 ps at FF | `make crossing-skew`, R24, `runs/reports/crossing_skew_r24.txt` |
+| Lane utilization, routed | 53% | 52.7% (56.1% before R22) | `make cell-report-lane`, R24 |
+| SLVT share of cells | at most 28% | 4.8% in the lane, 5.2% with four lanes | `make cell-report-lane`, `cell-report-top`, R24 |
+| Lane power at TT | | 27.77 mW | lane sign-off, R24 |
+| Static IR drop, top share | 1.5% | 1.12% on VDD, 1.01% on VSS on the R18 layout; not run on R24 | top sign-off R23 |
+| Static IR drop, lane share | 1.5% | 0.20% on VDD, 0.35% on VSS | lane sign-off, R24 |
+| Placed cells | about 130,000 | 267,658 at first placement (R01); 316,758 routed with four lanes, hold buffers included | `make cell-report-top`, R24 |
+| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20 (R24 RTL); lane 30 of 30, 19 of 20 on the RTL before c9245a8 | sign-off `mutants` |
+| Coverage | 90% | top and lane 100% of lines and 100% of branches | sign-off `coverage`, R24 |
 
 The lane's die is 324.270 x 96.120 um (31,169 um2) and the top's 340.902 x
 608.310 um (R22). The placed total is about twice the plan's 130,000 cells, for
@@ -70,25 +69,17 @@ the reasons given in the specification, section 1.
 
 ## Known weaknesses
 
-- Servers that speak first (SMTP, SSH) have their first segments held until
-  the timeout, because the bank RTL clears the client's departed flag at
-  the SYN-ACK and a pure acknowledgment sends no departure (review finding
-  L1). The specification (section 5.2) and the models now keep the flag at a
-  SYN-ACK answered grant, which the bank RTL has not taken yet.
-  The bench's `server_first` run holds that data to the latency bound
-  and fails on this RTL (283 cycles against 40, seven server timeouts), and
-  stands in `signoff/pending`. While it fails, the top's coverage and
-  mutants checks stop with an error on it and are pending too, so their
-  figures above are those of the ten runs before it. Gatesim, not run since,
-  needs every run to pass as well. The `split` run's server-speaks-first
-  case now follows the table rule too and fails on this RTL in both
-  configurations (1035 cycles against 40, one server timeout on each of
-  lanes 2 and 3), so the lane's bench fails on it and the lane's coverage
-  and mutants checks are pending as well (`tests/README.rst`, section 6.3).
+- Flat timing misses hold by 7.2 ps at FF in the functional mode on
+  scan_out[0], whose last chain flop is a top register clocked 41 ps before
+  the mean clk_root arrival that the port's budget counts from. The top's
+  own timing sees the lanes as views and does not see it (record R24).
+- A retransmitted SYN or SYN-ACK and a simultaneous open still wait for a
+  timeout or a recheck beyond the latency bound (review findings L3 to L5,
+  specification section 5.2).
 - An opening SYN that is never checked leaves a reused 5-tuple's old entry
   in force (review finding L2).
 - Two mutants survive the top's mutant run (28 of 30, 20 of 20 in control
-  logic, on the bench with the scan capture run). The register port's start
+  logic). The register port's start
   phase (`fresh` inverted) moves the clk_root cycle at which an access
   samples or writes a register inside its clk_div4 cycle, and the interface
   specification leaves that cycle open. The release engine's `fate_count`
@@ -119,8 +110,6 @@ the reasons given in the specification, section 1.
 - One bench monitor holds out_tdata stable while out_tvalid is low and
   nothing new was written. That is the design's behaviour, not a rule of the
   interface specification.
-- The lane's routed utilization is 56.1% against the 53% that sized it,
-  because hold repair of the tap inputs added 6,195 delay cells.
 - The top's drop analysis draws each lane's power at one node in its
   centre, which is the worst point of the top (1.12%). How a lane's current
   really reaches the top's grid was not checked.
@@ -133,8 +122,9 @@ the reasons given in the specification, section 1.
   because lane 0's timing view keeps the SI setup arc that scan_en = 0
   disables inside the lane. The proof is the equivalence with scan_en = 0
   against the RTL, which reads no scan_in; hold from those ports is still
-  timed. The sdc, constrained and exceptions checks have not yet reported
-  on it.
+  timed. The crossing search then takes scan_in as asynchronous, so it is
+  listed as a static crossing in the functional mode. The sdc, constrained
+  and exceptions checks have not yet reported on the cut.
 - The top's chains are stitched from the positions of the first global
   placement. Two register port flops that stand in the north-east corner of
   the final placement head chain 0, so its first links run from lane 3's
