@@ -90,7 +90,7 @@ S4   high     A register read of a lane in srst  The top completes accesses to a
               was never acknowledged and locked  lane in srst itself: reads 0,   srst)
               the register port.                 writes ignored (specification
                                                  3.4).
-S5   high     A reused 5-tuple kept the old next A check with SYN clears the      bench ``split`` (reused
+S5   high     A reused 5-tuple kept the old next A check with SYN clears the     bench ``split`` (reused
               sequence, so acknowledgments of    departed bits of both           5-tuple); release model
               the new connection were granted    directions, a SYN-ACK needs
               early.                             equality with the departed SYN,

@@ -183,18 +183,6 @@ clk_div4_n       top    port clk_div4_n                  top clk_div4, divided b
                                                                                     master)
 ================ ====== ================================ ========================== ===================================
 
-Figure (flat timing, run R20)        SS               FF
-==================================== ================ ================
-clk_root registers, both levels (ps) 508.0 to 588.0   320.8 to 387.3
-clk_root skew through both levels    80.0             66.5
-divided registers, latest (ps)       625.0            397.4
-worst crossing pair (ps)             76.5             45.0
-==================================== ================ ================
-
-An integrator who balances the engines' tree against this block should
-take these flat figures, not the lane's timing views, which give only the
-latest path from the lane's clk_root pin.
-=======
 In shift mode scan_clk is the only clock of each level (clk_root's port in
 the lane), with scan_clk_i on clk_div4_i and scan_clk_div4_o, scan_clk_w and
 scan_clk_n as its forwarded copies. It times shift paths only.
