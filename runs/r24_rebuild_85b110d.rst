@@ -28,7 +28,8 @@ rebuilt both levels from it into an empty build folder:
 No whole run was made on these layouts. The lane ran every check but
 mutants and its SDC audit (sdc, constrained, exceptions, clocks) in one
 ``--only`` run, and the top ran every check but mutants, power, ir and its
-SDC audit. The top's SDC audit was started and stopped after about 100
+SDC audit, and ir and levels followed in a run of their own. The top's SDC
+audit was started and stopped after about 100
 minutes, because it could not end before the session did. The excerpt is
 ``runs/reports/r24_rebuild_signoff.txt``. The following table gives the
 results.
@@ -40,6 +41,7 @@ bcm_lane        23 checks                                    23 pass
 bcm_top         22 checks                                    20 pass, crossings and levels fail
 bcm_top         crossings, after the static entry            pass, 3 of 3
 bcm_top         mutants (same RTL)                           pass, 28 of 30, 20 of 20 in control
+bcm_top         ir and levels, after the lane's run          ir pass, levels fails
 =============== ============================================ =================================
 
 The top's crossings check failed on the cut setup from scan_in, which
@@ -50,8 +52,14 @@ makes the port asynchronous to the search::
 
 scan_in is read only in shift mode, so it is listed as a static crossing in
 the functional mode, with that reason. The levels check failed because no
-lane run had yet judged the rebuilt lane's GDS. The lane's run has done so
-since, and levels has not been run again.
+lane run had yet judged the rebuilt lane's GDS. Run again after the lane's
+``--only`` run, it fails because that run's verdict is PARTIAL::
+
+    fail bcm_lane: build/signoff/bcm_lane/report.json says PARTIAL
+
+Only a whole lane run can satisfy it. The top's static drop with each
+lane's 27.77 mW is 0.99% on VDD and 0.87% on VSS, at the node where the
+analysis draws lane 3's and lane 0's power.
 
 3. Figures
 ==========
@@ -69,6 +77,7 @@ Lane setup / hold (ps)               +50.7 / +7.9         +44.6 / +7.6
 Lane static drop, VDD / VSS          0.28% / 0.30%        0.20% / 0.35%
 Lane power at TT (mW)                27.64                27.77
 Lane SLVT share                      2.4%                 4.8%
+Top static drop, VDD / VSS           1.12% / 1.01%        0.99% / 0.87%
 Top die (um)                         328.428 x 608.310    340.902 x 608.310
 Top setup / hold (ps)                +48.5 / +13.4        +14.6 / +13.5
 Cells with four lanes                350,843              316,758
@@ -119,7 +128,8 @@ is not made yet and stands as a miss.
 6. Not run
 ==========
 
-* Whole runs of either level, the SDC audit of both levels, and the top's
-  power, ir and levels checks on these layouts.
+* Whole runs of either level, the SDC audit of both levels, the top's
+  power check and the lane's mutants on these layouts. The top's levels
+  check needs a whole lane run.
 * ``make view-compare`` on the new views. ``make handoff`` ran and its
   view check passed.

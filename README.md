@@ -10,11 +10,11 @@ copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
 **Status: not signed off.** Both levels were rebuilt from commit 85b110d
-(record R24). On those layouts every sign-off check that was run passes:
-23 checks of the lane, and 22 of the top once scan_in is listed as a static
-crossing in the functional mode. No whole run has been made on them, and
-the SDC audit of both levels, the top's power, ir and levels checks and
-the lane's mutants were not run on them. Flat timing through both levels
+(record R24). On those layouts 23 checks of the lane pass, and 22 of the
+top once scan_in is listed as a static crossing in the functional mode.
+The top's levels check fails until a whole lane run judges the lane's GDS.
+No whole run has been made on them, and the SDC audit of both levels, the
+top's power check and the lane's mutants were not run on them. Flat timing through both levels
 misses hold by 7.2 ps at FF on scan_out[0] in the functional mode, and that
 miss is open. The last whole top run (R23) was on the layout before this
 round and gave SIGNOFF OPEN, with every check passing but equiv and rtl,
@@ -33,7 +33,7 @@ section 5.2).
 | Level | Verdict | Run |
 |---|---|---|
 | `bcm_lane` | SIGNOFF PARTIAL on commit 85b110d: 23 of 23 checks run pass (R24); the last whole run, SIGNOFF PASS, was R15 on an earlier layout | `--only` run, excerpt in `runs/reports/r24_rebuild_signoff.txt` |
-| `bcm_top` | SIGNOFF PARTIAL on commit 85b110d: 20 of 22 checks pass, crossings then passes with the static scan_in entry, levels needs the lane's run that followed (R24); the last whole run, SIGNOFF OPEN (27 pass, equiv and rtl open), was R23 on the R18 layout | `--only` runs, excerpts in `runs/reports/r24_rebuild_signoff.txt` and `runs/reports/r23_top_signoff.txt` |
+| `bcm_top` | SIGNOFF PARTIAL on commit 85b110d: 20 of 22 checks pass, crossings then passes with the static scan_in entry, ir passes at 0.99% and 0.87%, levels fails until a whole lane run (R24); the last whole run, SIGNOFF OPEN (27 pass, equiv and rtl open), was R23 on the R18 layout | `--only` runs, excerpts in `runs/reports/r24_rebuild_signoff.txt` and `runs/reports/r23_top_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -57,7 +57,7 @@ measured figure and the run that gave it.
 | Lane utilization, routed | 53% | 52.7% (56.1% before R22) | `make cell-report-lane`, R24 |
 | SLVT share of cells | at most 28% | 4.8% in the lane, 5.2% with four lanes | `make cell-report-lane`, `cell-report-top`, R24 |
 | Lane power at TT | | 27.77 mW | lane sign-off, R24 |
-| Static IR drop, top share | 1.5% | 1.12% on VDD, 1.01% on VSS on the R18 layout; not run on R24 | top sign-off R23 |
+| Static IR drop, top share | 1.5% | 0.99% on VDD, 0.87% on VSS | top `--only ir`, R24 |
 | Static IR drop, lane share | 1.5% | 0.20% on VDD, 0.35% on VSS | lane sign-off, R24 |
 | Placed cells | about 130,000 | 267,658 at first placement (R01); 316,758 routed with four lanes, hold buffers included | `make cell-report-top`, R24 |
 | Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20 (R24 RTL); lane 30 of 30, 19 of 20 on the RTL before c9245a8 | sign-off `mutants` |
