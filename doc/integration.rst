@@ -247,7 +247,11 @@ Every figure below is from the clock run of 2026-12-23 on the main line's
 R18 layout (the top's final layout of main line commit 8fbe87a with the lane
 of record R17). It ran ``make crossing-skew``, which times both levels flat
 at SS and FF, and the lane's clock report at SS and FF. The figures will be
-rerun on the release layout. Each level's parasitics are one extraction for
+rerun on the release layout. On the layouts of record R24, which widen the
+lane and thread the chains through the lanes first, flat timing gave
+clk_root 465.3 to 553.2 ps at SS (skew 87.8 ps) and 298.0 to 373.5 ps at FF
+(skew 75.5 ps), divided registers up to 597.1 ps, and crossing pairs up to
+83.8 ps at SS and 52.4 ps at FF. Each level's parasitics are one extraction for
 every corner, so the FF figures differ from the SS ones in cell delay only.
 Each register's arrival is the mean of early and late.
 
