@@ -25,7 +25,9 @@ rebuilt both levels from it into an empty build folder:
 2. Sign-off
 ===========
 
-No whole run was made on these layouts. The lane ran every check but
+The lane's whole run, ``signoff run signoff/bcm_lane.toml --record``,
+gave SIGNOFF PASS with 28 checks (1,587 s), after the runs below. No whole
+top run was made on these layouts. Before it, the lane ran every check but
 mutants and its SDC audit (sdc, constrained, exceptions, clocks) in one
 ``--only`` run, and the top ran every check but mutants, power, ir and its
 SDC audit, and ir and levels followed in a run of their own. The top's SDC
@@ -57,7 +59,8 @@ lane run had yet judged the rebuilt lane's GDS. Run again after the lane's
 
     fail bcm_lane: build/signoff/bcm_lane/report.json says PARTIAL
 
-Only a whole lane run can satisfy it. The top's static drop with each
+Only a whole lane run can satisfy it, and the lane's whole run that
+followed gave SIGNOFF PASS. The top's levels check was not run again. The top's static drop with each
 lane's 27.77 mW is 0.99% on VDD and 0.87% on VSS, at the node where the
 analysis draws lane 3's and lane 0's power.
 
@@ -128,8 +131,7 @@ is not made yet and stands as a miss.
 6. Not run
 ==========
 
-* Whole runs of either level, the SDC audit of both levels, the top's
-  power check and the lane's mutants on these layouts. The top's levels
-  check needs a whole lane run.
+* A whole top run, the top's SDC audit and power check, and the top's
+  levels check after the lane's whole run.
 * ``make view-compare`` on the new views. ``make handoff`` ran and its
   view check passed.

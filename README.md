@@ -10,11 +10,11 @@ copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
 **Status: not signed off.** Both levels were rebuilt from commit 85b110d
-(record R24). On those layouts 23 checks of the lane pass, and 22 of the
-top once scan_in is listed as a static crossing in the functional mode.
-The top's levels check fails until a whole lane run judges the lane's GDS.
-No whole run has been made on them, and the SDC audit of both levels, the
-top's power check and the lane's mutants were not run on them. Flat timing through both levels
+(record R24). The lane's whole run on its layout gives SIGNOFF PASS (28
+checks). At the top 22 checks pass once scan_in is listed as a static
+crossing in the functional mode, and levels failed in a run made before the
+lane's whole run. No whole top run has been made on these layouts, and the
+top's SDC audit and power check were not run on them. Flat timing through both levels
 misses hold by 7.2 ps at FF on scan_out[0] in the functional mode, and that
 miss is open. The last whole top run (R23) was on the layout before this
 round and gave SIGNOFF OPEN, with every check passing but equiv and rtl,
@@ -32,8 +32,8 @@ section 5.2).
 
 | Level | Verdict | Run |
 |---|---|---|
-| `bcm_lane` | SIGNOFF PARTIAL on commit 85b110d: 23 of 23 checks run pass (R24); the last whole run, SIGNOFF PASS, was R15 on an earlier layout | `--only` run, excerpt in `runs/reports/r24_rebuild_signoff.txt` |
-| `bcm_top` | SIGNOFF PARTIAL on commit 85b110d: 20 of 22 checks pass, crossings then passes with the static scan_in entry, ir passes at 0.99% and 0.87%, levels fails until a whole lane run (R24); the last whole run, SIGNOFF OPEN (27 pass, equiv and rtl open), was R23 on the R18 layout | `--only` runs, excerpts in `runs/reports/r24_rebuild_signoff.txt` and `runs/reports/r23_top_signoff.txt` |
+| `bcm_lane` | SIGNOFF PASS on commit 85b110d, 28 checks passed (R24) | `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r24_rebuild_signoff.txt` |
+| `bcm_top` | SIGNOFF PARTIAL on commit 85b110d: 20 of 22 checks pass, crossings then passes with the static scan_in entry, ir passes at 0.99% and 0.87%, levels failed in a run before the lane's whole run and was not run again (R24); the last whole run, SIGNOFF OPEN (27 pass, equiv and rtl open), was R23 on the R18 layout | `--only` runs, excerpts in `runs/reports/r24_rebuild_signoff.txt` and `runs/reports/r23_top_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -60,7 +60,7 @@ measured figure and the run that gave it.
 | Static IR drop, top share | 1.5% | 0.99% on VDD, 0.87% on VSS | top `--only ir`, R24 |
 | Static IR drop, lane share | 1.5% | 0.20% on VDD, 0.35% on VSS | lane sign-off, R24 |
 | Placed cells | about 130,000 | 267,658 at first placement (R01); 316,758 routed with four lanes, hold buffers included | `make cell-report-top`, R24 |
-| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20 (R24 RTL); lane 30 of 30, 19 of 20 on the RTL before c9245a8 | sign-off `mutants` |
+| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20 (R24 RTL); lane 100%, 95% in control (R24) | sign-off `mutants` |
 | Coverage | 90% | top and lane 100% of lines and 100% of branches | sign-off `coverage`, R24 |
 
 The lane's die is 324.270 x 96.120 um (31,169 um2) and the top's 340.902 x
