@@ -288,6 +288,46 @@ if {$mode eq "func" && $corner eq "ss" && [llength $chain] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Port hold budgets through both levels
+# ----------------------------------------------------------------------------
+
+# The SDC counts the clk_root port budgets from the register nearest the mean
+# clk_root arrival. Here the lanes are timing views whose registers are not
+# seen, so that register is one of the top's, and a top register that drives
+# an output shares most of its clock path with it: reconvergence pessimism
+# then gives back about 24 ps of hold at FF. In flat timing the lanes'
+# registers make the mean, the reference is a lane register, and the shared
+# path ends at the root (R24: scan_out[0] at FF, -7.2 ps flat against +30.6
+# ps here). In the functional rounds the outputs timed against clk_root are
+# therefore also held against the lane's clk_root pin nearest the lanes'
+# mean, with the lane's own insertion from the lane build's figure at its
+# late derate, as flat timing sees them.
+set port_budget ""
+if {$mode eq "func"} {
+  set figure [lane_insertion $lane_build/insertion_$corner.rpt]
+  set pins [lmap lane $lanes { get_pins $lane/clk_root }]
+  set arrivals [lmap pin $pins { mean_arrival $pin }]
+  set pin_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set reference ""
+  foreach pin $pins arrival $arrivals {
+    if {$reference eq "" || abs($arrival - $pin_mean) < $nearest} {
+      set reference $pin
+      set nearest [expr {abs($arrival - $pin_mean)}]
+    }
+  }
+  set inside [expr {[dict get $figure mean] * (1.0 + $ocv_derate)}]
+  set budget_ports [get_ports {out*_tvalid out*_tdata* out*_tkeep* out*_tlast out*_tid out*_tuser* scan_out*}]
+  if {[llength $budget_ports] == 0} {
+    utl::error FLW 99 "no clk_root output ports found for the hold budget"
+  }
+  set_output_delay -clock clk_root -reference_pin $reference -min -add_delay [expr {-$inside}] $budget_ports
+  set port_budget [format "Output hold budget at %s: also against %s (%.1f ps) and %.1f ps of the lane's insertion" \
+                     $corner [get_full_name $reference] [mean_arrival $reference] $inside]
+  puts $port_budget
+  lappend rows [worst_slacks "$mode, budget"]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -361,6 +401,7 @@ foreach row $rows { puts $report [format "%-16s %10s %10s" {*}$row] }
 puts $report ""
 puts $report "Cells added: $added"
 if {[info exists balance]} { puts $report $balance }
+if {$port_budget ne ""} { puts $report $port_budget }
 puts $report "Router violations: $violations"
 close $report
 puts [exec cat $build_dir/eco_${mode}_${corner}.rpt]
