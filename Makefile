@@ -16,7 +16,8 @@ include tests/tests.mk
 
 LEVELS := bcm_lane bcm_top
 
-.PHONY: all test ci bench mutants early eq-lane-placed signoff handoff view-compare netlist-checks pictures clean
+.PHONY: all test ci bench mutants early eq-lane-placed signoff signoff-lane signoff-top handoff view-compare \
+        netlist-checks netlist-simulations netlist-timing pictures clean
 
 # ----------------------------------------------------------------------------
 # Everything up to placement
@@ -107,13 +108,42 @@ FINAL_TESTS := TEST_LANE_NETLIST=build/bcm_lane/final/bcm_lane.v TEST_LANE_DEF=b
                TEST_TOP_NETLIST=build/bcm_top/final/bcm_top.v TEST_TOP_DEF=build/bcm_top/final/bcm_top.def
 
 netlist-checks: lane top
-	$(MAKE) scan-shift-lane reset-x-lane divider-lane cell-report-lane lane-clocks $(FINAL_TESTS)
-	$(MAKE) scan-shift-top reset-x-top divider-top cell-report-top top-flat crossing-skew $(FINAL_TESTS)
+	$(MAKE) netlist-simulations
+	$(MAKE) netlist-timing
 
-signoff: handoff
-	signoff run signoff/bcm_lane.toml --out build/signoff/bcm_lane
-	signoff run signoff/bcm_top.toml --out build/signoff/bcm_top
-	$(MAKE) netlist-checks
+# Simulations and reports on the final netlists and layouts, which read no
+# sign-off run
+netlist-simulations:
+	$(MAKE) scan-shift-lane reset-x-lane divider-lane cell-report-lane lane-clocks $(FINAL_TESTS)
+	$(MAKE) scan-shift-top reset-x-top divider-top cell-report-top $(FINAL_TESTS)
+
+# Flat timing and crossing skew, from the netlists and parasitics of both
+# levels' sign-off runs
+netlist-timing:
+	$(MAKE) top-flat crossing-skew $(FINAL_TESTS)
+
+# Cores of each whole sign-off run. Four stay free for the layout or the
+# simulations that run beside it.
+SIGNOFF_CORES ?= 11
+
+signoff-lane:
+	signoff run signoff/bcm_lane.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bcm_lane
+
+signoff-top:
+	signoff run signoff/bcm_top.toml -j $(SIGNOFF_CORES) --record --out build/signoff/bcm_top
+
+# One whole sign-off runs at a time, the lane's first, since the top's levels
+# check reads its verdict. The top's layout and the hand-off views are built
+# beside the lane's run, which reads none of them, and the netlist
+# simulations beside the top's run; flat timing reads both runs and comes
+# last. Every step runs even when one fails, and the target then fails.
+signoff:
+	$(MAKE) lane
+	status=0; \
+	$(MAKE) -k -j2 signoff-lane handoff || status=1; \
+	$(MAKE) -k -j2 signoff-top netlist-simulations || status=1; \
+	$(MAKE) -k netlist-timing || status=1; \
+	echo "make signoff: exit $$status"; exit $$status
 
 clean:
 	rm -rf build/*
