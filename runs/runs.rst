@@ -41,6 +41,7 @@ R21     bcm_top   restitch    +70.0        0        +12.4      8        0       
 R22     bcm_lane  partial     +44.6        0        +7.6       0        0         10,319
 R23     bcm_top   sign-off    +48.5        0        +13.4      0        pass      8,848
 R24     both      rebuild     +44.6, +14.6 0        +7.6,+13.5 0        pass      lane 10,319
+R25     bcm_top   routed ECO  +12.2        0        +8.1       0        0         \-
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -103,6 +104,11 @@ The following records give the cause and the fix of each deciding run.
 * R24 Both levels rebuilt from commit 85b110d: every check run passes at
   the lane and, after the static scan_in crossing, at the top; the own
   scripts pass but flat timing, which misses hold on scan_out[0] by 7.2 ps.
+* R25 Top output hold through both levels: the top's ECO also holds the
+  clk_root outputs against a lane's clk_root pin plus the lane's
+  insertion, as flat timing times them; scan_out[0] at FF goes from -7.2
+  ps to a passing path, and the worst flat hold is +8.1 ps. Its slack
+  figures are from flat timing of its layout.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,
