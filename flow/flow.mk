@@ -136,6 +136,10 @@ $(LANE_DIR)/final/bcm_lane.def: $(LANE_DIR)/final.inputs
 
 $(LANE_DIR)/final/bcm_lane.gds: $(LANE_DIR)/final/bcm_lane.def
 
+# The final stage writes its database beside the DEF. Without this rule a
+# parallel make that reaches the hand-off's parasitics first stops on it.
+$(LANE_DIR)/final/bcm_lane.odb: $(LANE_DIR)/final/bcm_lane.def
+
 # One clock report a corner, each in its own session.
 $(LANE_DIR)/clock_%.rpt: $(LANE_DIR)/final/bcm_lane.def scripts/clock_report.tcl $(LANE_SDC)
 	CORNER=$* CLOCK_DEF=$(LANE_DIR)/final/bcm_lane.def SDC=$(LANE_SDC) \
@@ -275,6 +279,9 @@ $(TOP_DIR)/final/bcm_top.def: $(TOP_DIR)/final.inputs
 	LANE_VIEWS=$(LANE_DIR)/views BUILD_DIR=$(TOP_DIR) \
 	  $(call PNR_RUN,flow/top/final.tcl,$(TOP_DIR)/final.log) > /dev/null 2>&1 \
 	  || (rm -f $@; tail -20 $(TOP_DIR)/final.log; exit 1)
+
+# The final stage writes its database beside the DEF (see the lane's rule).
+$(TOP_DIR)/final/bcm_top.odb: $(TOP_DIR)/final/bcm_top.def
 
 PYTHON_EXE ?= python3
 
