@@ -70,8 +70,11 @@ the reference pins that it returns.
 ``make handoff`` ends with ``scripts/check_views.tcl``, which reads every
 LEF and Liberty view in the router and compares each level's LEF with its
 final DEF (outline and signal pins) and each Liberty view's pins with the
-LEF. In run R19 every check passed: the top's LEF is 328.428 by 608.310 um
-with 6,666 signal pins, and the lane's 311.796 by 96.120 um with 1,975. A
+LEF. On a build of commit 0183ab0, whose final DEFs equal those of the
+release run R26, every check passed: the top's LEF is 340.902 by 608.310 um
+with 6,666 signal pins, and the lane's 324.270 by 96.120 um with 1,975. In
+the release run itself the hand-off step stopped on a missing make rule
+(record R26). A
 LEF with a renamed pin and another with a changed height were seen to fail
 the check.
 
@@ -105,43 +108,52 @@ read at 20 ps of slew and 5 fF of load.
 The following table gives, for each port group, the worst figure of the
 view and of the flat model and their difference (view minus flat), and the
 range of the difference port by port. All times are in ps from the clk_root
-rising edge at the port, from run R19 on the R18 layout. The tap and output
-data groups hold all four lanes. A positive difference is pessimistic for
+rising edge at the port. They are from ``make view-compare`` on a build of
+commit 0183ab0, whose final DEFs and netlists equal those of the release run
+R26 byte for byte, with the parasitics of ``--only parasitics`` runs of that
+build. The tap and output data groups hold all four lanes: the view and
+flat figures are the worst of any lane, and the difference is theirs. The
+scan_in ports have no setup arc, since setup from them is cut in the
+functional mode (record R21), and the forwarded clocks' rows give their
+edge at the pin. A positive difference is pessimistic for
 setup, hold and the late clock-to-output, and optimistic for the early
 clock-to-output.
 
 ============ ======== ========================================= =========================================
 Group        Check    SS: view / flat / diff (port range)       FF: view / flat / diff (port range)
 ============ ======== ========================================= =========================================
-tap data     setup    324.6 / 322.4 / +2.2 (-8.5 to +51.0)      69.7 / 54.5 / +15.2 (-0.5 to +25.1)
-tap data     hold     275.3 / 269.7 / +5.6 (-36.8 to +9.8)      203.1 / 203.8 / -0.7 (-19.0 to +3.5)
-out*_tready  setup    38.7 / 32.2 / +6.5 (+6.2 to +8.3)         -62.2 / -67.4 / +5.2 (+5.2 to +6.5)
-out*_tready  hold     349.3 / 353.6 / -4.3 (-6.6 to -4.3)       254.8 / 259.4 / -4.6 (-6.0 to -4.6)
-reg inputs   setup    54.5 / 51.8 / +2.7 (-16.2 to +13.1)       -21.6 / -19.6 / -2.0 (-14.7 to +4.3)
-reg inputs   hold     489.4 / 492.8 / -3.4 (-9.0 to +15.1)      286.2 / 286.5 / -0.3 (-4.5 to +12.8)
-rst          setup    -205.1 / -206.0 / +0.9                    -165.6 / -165.2 / -0.4
-rst          hold     342.6 / 342.9 / -0.3                      236.9 / 236.4 / +0.5
-scan_in      setup    -98.5 / -95.8 / -2.7 (-2.8 to +8.9)       -95.0 / -92.2 / -2.8 (-3.0 to +4.4)
-scan_in      hold     375.7 / 375.6 / +0.1 (-8.9 to +2.4)       238.3 / 235.4 / +2.9 (-4.7 to +2.9)
-out data     late     978.5 / 980.0 / -1.5 (-4.7 to +2.3)       557.7 / 560.2 / -2.5 (-5.1 to -1.5)
-out data     early    725.1 / 728.0 / -2.9 (-5.1 to +2.7)       443.5 / 447.8 / -4.3 (-5.5 to -1.6)
-reg outputs  late     1343.0 / 1328.7 / +14.3 (-6.8 to +15.2)   702.0 / 703.0 / -1.0 (-8.3 to +2.0)
-reg outputs  early    975.7 / 975.2 / +0.5 (-7.5 to +12.1)      534.3 / 536.5 / -2.2 (-7.5 to +2.4)
-scan_out     late     991.5 / 992.4 / -0.9 (-4.5 to +6.5)       604.7 / 606.1 / -1.4 (-7.0 to -1.5)
-scan_out     early    804.4 / 808.9 / -4.5 (-5.0 to +6.4)       481.3 / 487.6 / -6.3 (-6.9 to -2.1)
-clk_div4_w   late     627.2 / 629.6 / -2.3                      360.0 / 361.6 / -1.7
-clk_div4_n   late     650.7 / 653.9 / -3.2                      367.2 / 371.1 / -4.0
+tap data     setup    263.8 / 252.2 / +11.6 (-0.2 to +49.5)     25.3 / 18.7 / +6.6 (-0.6 to +25.1)
+tap data     hold     269.4 / 272.6 / -3.2 (-41.5 to +9.0)      194.4 / 199.2 / -4.8 (-18.6 to +4.0)
+out*_tready  setup    129.5 / 118.4 / +11.1 (+8.1 to +11.0)     -22.4 / -30.1 / +7.7 (+5.9 to +7.8)
+out*_tready  hold     276.8 / 286.0 / -9.2 (-9.5 to -6.2)       218.8 / 223.6 / -4.8 (-7.0 to -4.8)
+reg inputs   setup    99.1 / 85.1 / +14.0 (-7.3 to +17.5)       -2.1 / -5.5 / +3.4 (-5.0 to +8.9)
+reg inputs   hold     393.2 / 399.8 / -6.6 (-16.1 to +5.4)      239.5 / 242.9 / -3.4 (-9.1 to +4.6)
+rst          setup    -165.8 / -156.8 / -9.0                    -133.5 / -127.7 / -5.8
+rst          hold     296.2 / 289.1 / +7.1                      200.2 / 194.6 / +5.6
+scan_in      hold     -159.7 / -148.0 / -11.7 (-27.3 to -8.3)   6.6 / 10.4 / -3.8 (-10.4 to -1.9)
+out data     late     740.9 / 744.6 / -3.7 (-8.3 to +1.2)       456.8 / 461.5 / -4.7 (-6.7 to -1.5)
+out data     early    665.0 / 666.0 / -1.0 (-8.8 to +1.3)       407.7 / 412.9 / -5.2 (-7.3 to -1.9)
+reg outputs  late     1215.4 / 1218.8 / -3.4 (-9.3 to +8.8)     646.9 / 654.5 / -7.6 (-12.3 to -1.2)
+reg outputs  early    936.9 / 944.4 / -7.5 (-8.6 to +6.2)       522.0 / 533.4 / -11.4 (-11.4 to -0.4)
+scan_out     late     833.6 / 845.0 / -11.4 (-18.1 to -7.1)     494.7 / 504.0 / -9.3 (-16.2 to -5.6)
+scan_out     early    658.2 / 665.1 / -6.9 (-17.2 to -6.9)      395.1 / 400.9 / -5.8 (-15.0 to -5.8)
+clk_div4_w   late     569.1 / 576.8 / -7.7                      341.4 / 348.4 / -7.0
+clk_div4_n   late     610.4 / 613.7 / -3.3                      356.3 / 362.0 / -5.7
 ============ ======== ========================================= =========================================
 
-The worst figure of each group is within 7 ps of flat timing, except the
-tap data setup at FF (15 to 16 ps pessimistic in every lane) and the
-register outputs' late clock-to-output at SS (14.3 ps pessimistic). Port by
-port the view is up to 36.8 ps optimistic on tap data hold at SS and 19.0 ps
-at FF, so a chip that times the tap inputs against the view should keep
-that much hold margin at those pins. The early clock-to-output of the
-data and scan outputs is 3 to 6 ps smaller in the view than flat, which is
-pessimistic for hold at the chip. That of the register outputs at SS is up
-to 12.1 ps larger port by port, which is optimistic for hold there.
+The worst figure of each group is within 14 ps of flat timing. The
+largest differences are pessimistic: setup at the register inputs (+14.0
+ps at SS), the tap data (+11.6 ps) and out*_tready (+11.1 ps). Three are
+optimistic by up to 11.7 ps: the scan_in hold requirement at SS, and the
+late clock-to-output of scan_out (-11.4 ps at SS) and of the register
+outputs (-7.6 ps at FF). Port by port the view is up to 41.5 ps optimistic
+on tap data hold at SS and 18.6 ps at FF, and up to 18.1 ps on the late
+clock-to-output of scan_out, so a chip that times those pins against the
+view should keep that much margin there. The early clock-to-output of the
+data, scan and register outputs is up to 11.4 ps smaller in the view than
+flat, which is pessimistic for hold at the chip, except single ports of
+the data outputs (up to 1.3 ps) and the register outputs at SS (up to 6.2
+ps), where it is optimistic.
 
 3. Clocks
 =========
@@ -243,16 +255,13 @@ different clocks of clk_root, clk_div2 and clk_div4. These four limits are
 not in either level's sign-off limits, and sign-off does not check them.
 Flat timing of both levels and the lane's clock report check them.
 
-Every figure below is from the clock run of 2026-12-23 on the main line's
-R18 layout (the top's final layout of main line commit 8fbe87a with the lane
-of record R17). It ran ``make crossing-skew``, which times both levels flat
-at SS and FF, and the lane's clock report at SS and FF. The figures will be
-rerun on the release layout. On the layouts of record R24, which widen the
-lane and thread the chains through the lanes first, flat timing gave
-clk_root 465.3 to 553.2 ps at SS (skew 87.8 ps) and 298.0 to 373.5 ps at FF
-(skew 75.5 ps), divided registers up to 597.1 ps, and crossing pairs up to
-83.8 ps at SS and 52.4 ps at FF. Each level's parasitics are one extraction for
-every corner, so the FF figures differ from the SS ones in cell delay only.
+Every figure below is from the release run R26: ``make signoff`` on a
+clean checkout of commit d89c65e, whose flat timing (``make top-flat`` and
+``make crossing-skew``) times both levels flat at SS and FF from the
+netlists and parasitics of both whole sign-off runs, and whose lane clock
+report (``make lane-clocks``) times the lane alone. Each level's parasitics
+are one extraction for every corner, so the FF figures differ from the SS
+ones in cell delay only.
 Each register's arrival is the mean of early and late.
 
 The top balances its own clk_root registers against the lanes' when its
@@ -261,8 +270,10 @@ arrival at each lane's clk_root pin plus the lane's own insertion from that
 pin, which the lane build measures on its routed wires. The delay chain at
 the root of the top's register tree is then set to the length that gives
 the least skew through both levels within the 600 ps limit, and the lane's
-figures and the chosen length stand in the ECO's report (record R20, whose
-rebuilt layout equals R18's, so the figures below hold for it too).
+figures and the chosen length stand in the ECO's report (record R20). In its
+functional rounds the ECO also holds the clk_root outputs against a lane's
+clk_root pin plus the lane's insertion, as flat timing times them (record
+R25).
 
 The following table gives the figures through both levels, from the top's
 clk_root pin.
@@ -270,18 +281,18 @@ clk_root pin.
 ========================= ================ ================ =========== ======
 Figure                    SS (ps)          FF (ps)          Limit (ps)  Result
 ========================= ================ ================ =========== ======
-clk_root insertion        508.0 to 588.0   320.8 to 387.3   600         pass
-clk_root skew             80.0             66.5             100         pass
-top's own share           516.0 to 588.0   320.8 to 373.3   \-          \-
-each lane's share, skew   58.6             42.4             80          pass
-clk_div2 insertion        578.0 to 625.0   370.1 to 397.4   700         pass
-clk_div2 skew, each lane  25.6             19.8             100         pass
-clk_div4 (tap registers)  570.9 to 614.1   365.4 to 390.9   700         pass
-clk_div4 skew, each lane  21.8             18.0             100         pass
-top clk_div4 insertion    575.2 to 604.0   324.6 to 350.0   700         pass
-top clk_div4 skew         28.8             25.4             100         pass
-crossing skew, any pair   76.5             45.0             100         pass
-crossing skew, functional 62.5             32.9             100         pass
+clk_root insertion        465.3 to 553.2   298.0 to 373.5   600         pass
+clk_root skew             87.8             75.6             100         pass
+top's own share           485.3 to 532.1   298.0 to 338.5   \-          \-
+each lane's share, skew   73.4             52.7             80          pass
+clk_div2 insertion        562.5 to 597.1   359.2 to 390.6   700         pass
+clk_div2 skew, each lane  20.1             18.4             100         pass
+clk_div4 (tap registers)  537.9 to 565.9   339.9 to 368.5   700         pass
+clk_div4 skew, each lane  13.6             15.5             100         pass
+top clk_div4 insertion    523.1 to 563.7   304.1 to 336.5   700         pass
+top clk_div4 skew         40.7             32.3             100         pass
+crossing skew, any pair   83.8             52.4             100         pass
+crossing skew, data pairs 81.0             45.9             100         pass
 ========================= ================ ================ =========== ======
 
 The following table gives the lane's own figures, from the lane's clk_root
@@ -290,9 +301,9 @@ pin.
 ================ ================= ================= ===================
 Clock            Insertion SS (ps) Insertion FF (ps) Skew SS, FF (ps)
 ================ ================= ================= ===================
-clk_root         290.6 to 335.8    184.5 to 220.0    45.2, 35.5
-clk_div2         343.7 to 371.5    215.9 to 234.5    27.8, 18.5
-clk_div4_i       346.7 to 366.7    217.0 to 233.2    20.0, 16.2
+clk_root         252.9 to 300.8    164.8 to 203.4    47.9, 38.5
+clk_div2         329.8 to 349.2    206.3 to 223.4    19.4, 17.1
+clk_div4_i       329.7 to 343.2    201.1 to 215.3    13.5, 14.2
 ================ ================= ================= ===================
 
 The forwarded clocks carry no register, and no limit applies to them. The
@@ -302,9 +313,9 @@ top's clk_root pin.
 =================== ================= =================
 Pin                 SS (ps)           FF (ps)
 =================== ================= =================
-clk_div4_w          606.9, 694.4      346.4, 394.3
-clk_div4_n          640.0, 730.4      357.1, 405.8
-u_lane0..3          354.5 to 428.6    225.6 to 265.8
+clk_div4_w          557.6, 638.8      329.5, 376.0
+clk_div4_n          603.0, 689.3      346.4, 394.7
+u_lane0..3          371.1 to 440.2    232.7 to 279.9
 clk_div4_o
 =================== ================= =================
 
@@ -330,25 +341,26 @@ its phase and on a lane whose divider is reset by srst.
 The specification's bound is 40 clk_root cycles from the last beat in to the
 first beat out, and the bench's latency run measures 27 cycles between the
 tap registers and the output registers. The bound holds at both corners. Each
-port path meets its budget in flat timing (west slack at least 1438.5 ps at
-SS, east at least 132.2 ps), so the registers capture and launch in the
+port path meets its budget in flat timing (west slack at least 1533.7 ps at
+SS, east at least 358.0 ps), so the registers capture and launch in the
 cycles that the bench counts. The following table adds the worst port paths
 of the four lanes as time.
 
 ============================================= ============ ============
 Figure                                        SS           FF
 ============================================= ============ ============
-west tap pin to tap register (ps)             810.1        387.9
-clk_root pin to east output pin (ps)          1062.4       601.7
-of which output register to pin (ps)          472.5        223.6
+west tap pin to tap register (ps)             722.5        336.7
+clk_root pin to east output pin (ps)          813.4        497.8
+of which output register to pin (ps)          272.9        135.0
 bench latency, 27 cycles (ps)                 33,750       33,750
-total at the pins (ps)                        35,622.5     34,739.6
-total in clk_root cycles                      28.5         27.8
+total at the pins (ps)                        35,285.9     34,584.5
+total in clk_root cycles                      28.2         27.7
 bound (cycles)                                40           40
 ============================================= ============ ============
 
-The bench figure is from the latency run at RTL on 2026-12-23. The port
-paths are from the clock run of section 3.3.
+The bench figure is from the latency run of the lane's whole sign-off in
+the release run R26. The port paths are from its flat timing, as in
+section 3.3.
 
 4. Reset and start-up
 =====================
