@@ -42,6 +42,7 @@ R22     bcm_lane  partial     +44.6        0        +7.6       0        0       
 R23     bcm_top   sign-off    +48.5        0        +13.4      0        pass      8,848
 R24     both      rebuild     +44.6, +14.6 0        +7.6,+13.5 0        pass      lane 10,319
 R25     bcm_top   routed ECO  +12.2        0        +8.1       0        0         \-
+R26     both      release run +44.6, +12.2 0        +7.6,+5.0  0        pass      lane 10,319
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -109,6 +110,11 @@ The following records give the cause and the fix of each deciding run.
   insertion, as flat timing times them; scan_out[0] at FF goes from -7.2
   ps to a passing path, and the worst flat hold is +8.1 ps. Its slack
   figures are from flat timing of its layout.
+* R26 Release run: ``make signoff`` on a clean checkout of commit d89c65e.
+  The lane's whole run gives SIGNOFF PASS and every own check passes; the
+  hand-off step stopped on a missing make rule, fixed afterwards. The top's
+  slack figures in the table are from flat timing, the lane's from its
+  sign-off.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

@@ -9,16 +9,18 @@ skew-corrected timestamp order. It is built in ASAP7 at 800 MHz as four
 copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
-**Status: not signed off.** Both levels were rebuilt from commit 85b110d
-(record R24). The lane's whole run on its layout gives SIGNOFF PASS (28
-checks). At the top 22 checks pass once scan_in is listed as a static
-crossing in the functional mode, and levels failed in a run made before the
-lane's whole run. No whole top run has been made on these layouts, and the
-top's SDC audit and power check were not run on them. Flat timing through both levels
-misses hold by 7.2 ps at FF on scan_out[0] in the functional mode, and that
-miss is open. The last whole top run (R23) was on the layout before this
-round and gave SIGNOFF OPEN, with every check passing but equiv and rtl,
-which the former chain order kept open. `signoff/pending` is empty.
+**Status: not signed off yet; release 1.0 not yet stated.** `make signoff` on a
+clean checkout of commit d89c65e (record R26) rebuilt both levels to GDS,
+ran the whole sign-off of each and the own netlist checks. bcm_lane gives
+SIGNOFF PASS (27 checks pass) and bcm_top has no verdict yet: its whole run had not ended when this was landed, with 19 checks passed and sdc, constrained, exceptions, clocks, ir, routing, levels and goals not yet reported. Every own
+check passes: flat timing through both levels in func and shift at SS and
+FF, insertion, skew and crossing skew, scan shift, reset and divider
+simulations at both levels, and the cell report. `signoff/pending` is
+empty. The run's hand-off step stopped on a missing make rule for the top's
+final database, so `make signoff` ended with exit 1. The rule is fixed in
+commit 0183ab0, and the views built and passed their check on a build whose
+layouts equal the run's; release 1.0 waits for one clean `make signoff` of
+the fixed commit. What else stays open is listed under Known weaknesses.
 
 The RTL was frozen at commit eac55c4. Two changes have been made since:
 c762155 arms the simulation-only assertion flag after eight cycles of reset
@@ -32,8 +34,14 @@ section 5.2).
 
 | Level | Verdict | Run |
 |---|---|---|
-| `bcm_lane` | SIGNOFF PASS on commit 85b110d, 28 checks passed (R24) | `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r24_rebuild_signoff.txt` |
-| `bcm_top` | SIGNOFF PARTIAL on commit 85b110d: 20 of 22 checks pass, crossings then passes with the static scan_in entry, ir passes at 0.99% and 0.87%, levels failed in a run before the lane's whole run and was not run again (R24); the last whole run, SIGNOFF OPEN (27 pass, equiv and rtl open), was R23 on the R18 layout | `--only` runs, excerpts in `runs/reports/r24_rebuild_signoff.txt` and `runs/reports/r23_top_signoff.txt` |
+| `bcm_lane` | SIGNOFF PASS on commit d89c65e, 27 checks passed (R26) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r26_release_signoff.txt` |
+| `bcm_top` | no verdict on commit d89c65e: the whole run had not ended at landing; 19 checks passed, 8 not yet reported (R26) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r26_release_signoff.txt` |
+
+The release run was made from a clean checkout outside the project's own
+folder. There the lane's run found no locked limits to compare, and its lock
+check reported N/A; a lock link was in place before the top's run, whose
+lock check passed, and `signoff run signoff/bcm_lane.toml --only lock` on
+the same checkout then passed as well (record R26).
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -46,33 +54,29 @@ measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload` |
-| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first | bench `latency` and `server_first` (R24) |
-| Lane setup and hold, both modes, SS and FF | slack at least 0 | +44.6 ps and +7.6 ps | lane sign-off, R24 |
-| Top setup and hold, both modes, SS and FF | slack at least 0 | sign-off +14.6 ps and +13.5 ps (36 of 36); flat timing func SS setup +11.5 ps, hold -7.2 ps at FF on scan_out[0] (fails) | top sign-off and `make top-flat`, R24 |
-| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 300.8 ps, 47.9 ps, 84.5 ps | `make lane-clocks`, R24 |
-| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 553.2 ps, 87.8 ps (FF 373.5 ps, 75.5 ps) | `make top-flat`, R24 |
-| Divided-clock insertion through both levels at SS | 700 ps | 597.1 ps (clk_div2 of lane 3) | `make top-flat`, R24 |
-| Crossing skew per flop pair through both levels | 100 ps | 83.8 ps at SS, 52.4 ps at FF | `make crossing-skew`, R24, `runs/reports/crossing_skew_r24.txt` |
-| Lane utilization, routed | 53% | 52.7% (56.1% before R22) | `make cell-report-lane`, R24 |
-| SLVT share of cells | at most 28% | 4.8% in the lane, 5.2% with four lanes | `make cell-report-lane`, `cell-report-top`, R24 |
-| Lane power at TT | | 27.77 mW | lane sign-off, R24 |
-| Static IR drop, top share | 1.5% | 0.99% on VDD, 0.87% on VSS | top `--only ir`, R24 |
-| Static IR drop, lane share | 1.5% | 0.20% on VDD, 0.35% on VSS | lane sign-off, R24 |
-| Placed cells | about 130,000 | 267,658 at first placement (R01); 316,758 routed with four lanes, hold buffers included | `make cell-report-top`, R24 |
-| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20 (R24 RTL); lane 100%, 95% in control (R24) | sign-off `mutants` |
-| Coverage | 90% | top and lane 100% of lines and 100% of branches | sign-off `coverage`, R24 |
+| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R26 |
+| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths | bench `latency` and `server_first`, flat timing, R26 |
+| Lane setup and hold, both modes, SS and FF | slack at least 0 | +44.6 ps and +7.6 ps | lane sign-off, R26 |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | sign-off slack check passed (36 of 36 items); its worst figures are written at the run's end; flat timing through both levels: setup +12.2 ps (func SS), hold +5.0 ps (func FF) | top sign-off and `make top-flat`, R26 |
+| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 300.8 ps, 47.9 ps, 84.5 ps | `make lane-clocks`, R26 |
+| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 553.2 ps, 87.8 ps (FF 373.5 ps, 75.6 ps) | `make top-flat`, R26 |
+| Divided-clock insertion through both levels at SS | 700 ps | 597.1 ps (clk_div2 of lane 3) | `make top-flat`, R26 |
+| Crossing skew per flop pair through both levels | 100 ps | 83.8 ps at SS, 52.4 ps at FF (data pairs 81.0 and 45.9 ps) | `make crossing-skew`, R26, `runs/reports/crossing_skew_r26.txt` |
+| Lane utilization, routed | 53% | 52.7% | `make cell-report-lane`, R26 |
+| SLVT share of cells | at most 28% | 4.8% in the lane, 5.2% with four lanes | `make cell-report-lane`, `cell-report-top`, R26 |
+| Power at TT | | lane 27.77 mW, top with four lanes not yet written (the power check passed) mW | sign-off `power`, R26 |
+| Static IR drop, top share | 1.5% | not yet reported in R26 (R24 layout: 0.99% on VDD, 0.87% on VSS) | top sign-off, R26 |
+| Static IR drop, lane share | 1.5% | 0.20% on VDD, 0.35% on VSS | lane sign-off, R26 |
+| Placed cells | about 130,000 | 267,658 at first placement (R01); 316,763 routed with four lanes, hold buffers included | `make cell-report-top`, R26 |
+| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20 in control; lane 30 of 30, 19 of 20 in control | sign-off `mutants`, R26 |
+| Coverage | 90% | top 100% of lines and 100% of branches; lane 100% of lines and 100% of branches | sign-off `coverage`, R26 |
 
 The lane's die is 324.270 x 96.120 um (31,169 um2) and the top's 340.902 x
-608.310 um (R22). The placed total is about twice the plan's 130,000 cells, for
+608.310 um (R26). The placed total is about twice the plan's 130,000 cells, for
 the reasons given in the specification, section 1.
 
 ## Known weaknesses
 
-- Flat timing misses hold by 7.2 ps at FF in the functional mode on
-  scan_out[0], whose last chain flop is a top register clocked 41 ps before
-  the mean clk_root arrival that the port's budget counts from. The top's
-  own timing sees the lanes as views and does not see it (record R24).
 - A retransmitted SYN or SYN-ACK and a simultaneous open still wait for a
   timeout or a recheck beyond the latency bound (review findings L3 to L5,
   specification section 5.2).
@@ -125,6 +129,11 @@ the reasons given in the specification, section 1.
   timed. The crossing search then takes scan_in as asynchronous, so it is
   listed as a static crossing in the functional mode. The sdc, constrained
   and exceptions checks have not yet reported on the cut.
+- The top's ECO holds the clk_root outputs against a model of flat timing:
+  a lane's clk_root pin plus the lane's mean insertion at the late derate
+  (record R25). The model matched flat timing within 0.1 ps on the path
+  that it was made for, but it is a prediction; `make top-flat` stays the
+  judge of hold at the ports through both levels.
 - The top's chains are stitched from the positions of the first global
   placement. Two register port flops that stand in the north-east corner of
   the final placement head chain 0, so its first links run from lane 3's
