@@ -153,7 +153,7 @@ step. `build/` is a scratch folder and may be a link.
 | `make pictures` | the committed layout pictures, from each level's final picture |
 | `make handoff` | GDS, LEF, Liberty (SS, FF, TT), netlists, SPEF and SDC of both levels in `build/handoff`, with a check of each LEF and Liberty view against its level's DEF |
 | `make view-compare` | the top's SS and FF views against a timing model of the flat top, by port group |
-| `make signoff` | everything from a clean checkout, the sign-off of both levels and the own netlist checks |
+| `make signoff` | both levels to GDS and the hand-off views, the whole sign-off of the lane and then of the top (each with `--record`), and the own netlist checks; the lane's run goes beside the top's layout, the netlist simulations beside the top's run, flat timing and crossing skew last |
 | `make model` | the protocol models (needs the `rumur` package) |
 
 ## Documents
