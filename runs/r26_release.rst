@@ -42,11 +42,18 @@ landed. By then 19 checks had passed: lock, size, structure, design, equiv,
 rtl, bench (15 of 15, server_first 27 cycles), coverage, crossings,
 placement, gatesim (22 of 22), grid, mutants (28 of 30, 20 of 20 in
 control), lvs, power, parasitics, electrical, slack (36 of 36) and corners,
-and drc. The SDC audit of the shift mode ran from 01:09; that of the
-functional mode waits for it, because the command runs its large steps side
-by side only while their estimated memory fits the machine. sdc,
-constrained, exceptions, clocks, ir, routing, levels and goals had not
-reported.
+and drc. The SDC audit of the shift mode ran from 01:09 to 03:54, and that
+of the functional mode started only at 03:54: the command runs its layout
+sessions side by side only while their estimated memory fits the machine,
+and it estimates each from the size of the top's database (416 MB, most of
+it 1,437,419 two-site filler cells), so on this 47 GB machine its sessions
+ran one at a time. sdc, constrained, exceptions, clocks, ir, routing, levels
+and goals had not reported when the run was stopped unfinished. With
+the functional audit at about 1.5 hours and ir after it, the top's run
+would have taken about 5.5 hours, and ``make signoff`` as a whole about 6.5.
+Wider fill cells (the lane fills with decaps up to DECAPx10) would shrink
+the top's database and let the audits run side by side; that is not tried
+yet.
 
 3. Own checks
 =============
@@ -80,8 +87,8 @@ figures of this run.
 4. Hand-off step
 ================
 
-The hand-off step of ``make signoff`` failed, so the run as a whole ended
-with exit 1 and cannot carry the release. In its parallel step, beside the
+The hand-off step of ``make signoff`` failed, so the run as a whole could
+not pass and cannot carry the release. In its parallel step, beside the
 lane's whole run, make stopped the hand-off with::
 
     make[1]: *** No rule to make target 'build/bcm_top/final/bcm_top.odb',

@@ -113,6 +113,8 @@ The following records give the cause and the fix of each deciding run.
 * R26 Release run: ``make signoff`` on a clean checkout of commit d89c65e.
   The lane's whole run gives SIGNOFF PASS and every own check passes; the
   hand-off step stopped on a missing make rule, fixed afterwards. The top's
+  whole run was stopped unfinished after 19 passing checks, during its
+  functional SDC audit. The top's
   slack figures in the table are from flat timing, the lane's from its
   sign-off.
 * R09 and R10 have no record of their own: they are the whole sign-off

@@ -11,13 +11,13 @@ that holds the shared connection table.
 
 **Status: not signed off yet; release 1.0 not yet stated.** `make signoff` on a
 clean checkout of commit d89c65e (record R26) rebuilt both levels to GDS,
-ran the whole sign-off of each and the own netlist checks. bcm_lane gives
-SIGNOFF PASS (27 checks pass) and bcm_top has no verdict yet: its whole run had not ended when this was landed, with 19 checks passed and sdc, constrained, exceptions, clocks, ir, routing, levels and goals not yet reported. Every own
+started the whole sign-off of each level and ran the own netlist checks. bcm_lane gives
+SIGNOFF PASS (27 checks pass) and bcm_top has no verdict: its whole run was stopped unfinished during its functional SDC audit, with 19 checks passed and sdc, constrained, exceptions, clocks, ir, routing, levels and goals not reported. Every own
 check passes: flat timing through both levels in func and shift at SS and
 FF, insertion, skew and crossing skew, scan shift, reset and divider
 simulations at both levels, and the cell report. `signoff/pending` is
 empty. The run's hand-off step stopped on a missing make rule for the top's
-final database, so `make signoff` ended with exit 1. The rule is fixed in
+final database, so that `make signoff` could not pass in any case. The rule is fixed in
 commit 0183ab0, and the views built and passed their check on a build whose
 layouts equal the run's; release 1.0 waits for one clean `make signoff` of
 the fixed commit. What else stays open is listed under Known weaknesses.
@@ -35,7 +35,7 @@ section 5.2).
 | Level | Verdict | Run |
 |---|---|---|
 | `bcm_lane` | SIGNOFF PASS on commit d89c65e, 27 checks passed (R26) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r26_release_signoff.txt` |
-| `bcm_top` | no verdict on commit d89c65e: the whole run had not ended at landing; 19 checks passed, 8 not yet reported (R26) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r26_release_signoff.txt` |
+| `bcm_top` | no verdict on commit d89c65e: the whole run was stopped unfinished during its SDC audit; 19 checks had passed, 8 had not reported (R26) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r26_release_signoff.txt` |
 
 The release run was made from a clean checkout outside the project's own
 folder. There the lane's run found no locked limits to compare, and its lock
@@ -57,15 +57,15 @@ measured figure and the run that gave it.
 | Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R26 |
 | Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths | bench `latency` and `server_first`, flat timing, R26 |
 | Lane setup and hold, both modes, SS and FF | slack at least 0 | +44.6 ps and +7.6 ps | lane sign-off, R26 |
-| Top setup and hold, both modes, SS and FF | slack at least 0 | sign-off slack check passed (36 of 36 items); its worst figures are written at the run's end; flat timing through both levels: setup +12.2 ps (func SS), hold +5.0 ps (func FF) | top sign-off and `make top-flat`, R26 |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | sign-off slack check passed (36 of 36 items); the run ended before it wrote its figures; flat timing through both levels: setup +12.2 ps (func SS), hold +5.0 ps (func FF) | top sign-off and `make top-flat`, R26 |
 | Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 300.8 ps, 47.9 ps, 84.5 ps | `make lane-clocks`, R26 |
 | clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 553.2 ps, 87.8 ps (FF 373.5 ps, 75.6 ps) | `make top-flat`, R26 |
 | Divided-clock insertion through both levels at SS | 700 ps | 597.1 ps (clk_div2 of lane 3) | `make top-flat`, R26 |
 | Crossing skew per flop pair through both levels | 100 ps | 83.8 ps at SS, 52.4 ps at FF (data pairs 81.0 and 45.9 ps) | `make crossing-skew`, R26, `runs/reports/crossing_skew_r26.txt` |
 | Lane utilization, routed | 53% | 52.7% | `make cell-report-lane`, R26 |
 | SLVT share of cells | at most 28% | 4.8% in the lane, 5.2% with four lanes | `make cell-report-lane`, `cell-report-top`, R26 |
-| Power at TT | | lane 27.77 mW, top with four lanes not yet written (the power check passed) mW | sign-off `power`, R26 |
-| Static IR drop, top share | 1.5% | not yet reported in R26 (R24 layout: 0.99% on VDD, 0.87% on VSS) | top sign-off, R26 |
+| Power at TT | | lane 27.77 mW, top with four lanes not written (the power check passed; the run ended before it wrote its figures) | sign-off `power`, R26 |
+| Static IR drop, top share | 1.5% | not reported in R26 (R24 layout: 0.99% on VDD, 0.87% on VSS) | top sign-off, R26 |
 | Static IR drop, lane share | 1.5% | 0.20% on VDD, 0.35% on VSS | lane sign-off, R26 |
 | Placed cells | about 130,000 | 267,658 at first placement (R01); 316,763 routed with four lanes, hold buffers included | `make cell-report-top`, R26 |
 | Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20 in control; lane 30 of 30, 19 of 20 in control | sign-off `mutants`, R26 |
@@ -134,6 +134,12 @@ the reasons given in the specification, section 1.
   (record R25). The model matched flat timing within 0.1 ps on the path
   that it was made for, but it is a prediction; `make top-flat` stays the
   judge of hold at the ports through both levels.
+- A whole top sign-off run takes about 5.5 hours and `make signoff` about
+  6.5 (record R26). The command
+  sizes the memory of each layout session from the top's database (416 MB,
+  mostly 1,437,419 two-site filler cells) and so runs them one at a time,
+  the two SDC audits included (2 h 45 min for the shift mode alone). Wider
+  fill cells would shrink the database; that is not tried yet.
 - The top's chains are stitched from the positions of the first global
   placement. Two register port flops that stand in the north-east corner of
   the final placement head chain 0, so its first links run from lane 3's
