@@ -23,8 +23,10 @@ set block [ord::get_db_block]
 # Fill
 # ----------------------------------------------------------------------------
 
-filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L \
-                                   FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# The lane's fill list, decaps up to DECAPx10 first: with two-site fillers
+# only, the top's empty rows took 1.4 million instances, and the database
+# that sign-off builds from the DEF grew to 416 MB.
+filler_placement -prefix FILLER_ $fill_cells
 global_connect
 check_placement -verbose -report_file_name $build_dir/final_check.rpt
 
