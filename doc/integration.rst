@@ -70,11 +70,9 @@ the reference pins that it returns.
 ``make handoff`` ends with ``scripts/check_views.tcl``, which reads every
 LEF and Liberty view in the router and compares each level's LEF with its
 final DEF (outline and signal pins) and each Liberty view's pins with the
-LEF. On a build of commit 0183ab0, whose final DEFs equal those of the
-release run R26, every check passed: the top's LEF is 340.902 by 608.310 um
-with 6,666 signal pins, and the lane's 324.270 by 96.120 um with 1,975. In
-the release run itself the hand-off step stopped on a missing make rule
-(record R26). A
+LEF. In the release run R27 (``make signoff`` on a clean checkout of
+commit 005c353) every check passed: the top's LEF is 340.902 by 608.310 um
+with 6,666 signal pins, and the lane's 324.270 by 96.120 um with 1,975. A
 LEF with a renamed pin and another with a changed height were seen to fail
 the check.
 
@@ -108,10 +106,10 @@ read at 20 ps of slew and 5 fF of load.
 The following table gives, for each port group, the worst figure of the
 view and of the flat model and their difference (view minus flat), and the
 range of the difference port by port. All times are in ps from the clk_root
-rising edge at the port. They are from ``make view-compare`` on a build of
-commit 0183ab0, whose final DEFs and netlists equal those of the release run
-R26 byte for byte, with the parasitics of ``--only parasitics`` runs of that
-build. The tap and output data groups hold all four lanes: the view and
+rising edge at the port. They are from ``make view-compare`` on the
+working build of commit 005c353, whose final DEFs and netlists equal those
+of the release run R27 byte for byte, with the netlists and parasitics of
+R27's whole sign-off runs (``runs/reports/view_compare_r27.txt``). The tap and output data groups hold all four lanes: the view and
 flat figures are the worst of any lane, and the difference is theirs. The
 scan_in ports have no setup arc, since setup from them is cut in the
 functional mode (record R21), and the forwarded clocks' rows give their
@@ -122,38 +120,39 @@ clock-to-output.
 ============ ======== ========================================= =========================================
 Group        Check    SS: view / flat / diff (port range)       FF: view / flat / diff (port range)
 ============ ======== ========================================= =========================================
-tap data     setup    263.8 / 252.2 / +11.6 (-0.2 to +49.5)     25.3 / 18.7 / +6.6 (-0.6 to +25.1)
-tap data     hold     269.4 / 272.6 / -3.2 (-41.5 to +9.0)      194.4 / 199.2 / -4.8 (-18.6 to +4.0)
-out*_tready  setup    129.5 / 118.4 / +11.1 (+8.1 to +11.0)     -22.4 / -30.1 / +7.7 (+5.9 to +7.8)
-out*_tready  hold     276.8 / 286.0 / -9.2 (-9.5 to -6.2)       218.8 / 223.6 / -4.8 (-7.0 to -4.8)
-reg inputs   setup    99.1 / 85.1 / +14.0 (-7.3 to +17.5)       -2.1 / -5.5 / +3.4 (-5.0 to +8.9)
-reg inputs   hold     393.2 / 399.8 / -6.6 (-16.1 to +5.4)      239.5 / 242.9 / -3.4 (-9.1 to +4.6)
-rst          setup    -165.8 / -156.8 / -9.0                    -133.5 / -127.7 / -5.8
-rst          hold     296.2 / 289.1 / +7.1                      200.2 / 194.6 / +5.6
-scan_in      hold     -159.7 / -148.0 / -11.7 (-27.3 to -8.3)   6.6 / 10.4 / -3.8 (-10.4 to -1.9)
-out data     late     740.9 / 744.6 / -3.7 (-8.3 to +1.2)       456.8 / 461.5 / -4.7 (-6.7 to -1.5)
-out data     early    665.0 / 666.0 / -1.0 (-8.8 to +1.3)       407.7 / 412.9 / -5.2 (-7.3 to -1.9)
-reg outputs  late     1215.4 / 1218.8 / -3.4 (-9.3 to +8.8)     646.9 / 654.5 / -7.6 (-12.3 to -1.2)
-reg outputs  early    936.9 / 944.4 / -7.5 (-8.6 to +6.2)       522.0 / 533.4 / -11.4 (-11.4 to -0.4)
-scan_out     late     833.6 / 845.0 / -11.4 (-18.1 to -7.1)     494.7 / 504.0 / -9.3 (-16.2 to -5.6)
-scan_out     early    658.2 / 665.1 / -6.9 (-17.2 to -6.9)      395.1 / 400.9 / -5.8 (-15.0 to -5.8)
-clk_div4_w   late     569.1 / 576.8 / -7.7                      341.4 / 348.4 / -7.0
-clk_div4_n   late     610.4 / 613.7 / -3.3                      356.3 / 362.0 / -5.7
+tap data     setup    263.6 / 252.2 / +11.4 (-0.5 to +49.5)     25.0 / 18.7 / +6.3 (-0.7 to +25.2)
+tap data     hold     269.4 / 272.6 / -3.2 (-41.5 to +9.3)      194.2 / 199.2 / -5.0 (-18.7 to +4.2)
+out*_tready  setup    129.5 / 118.4 / +11.1 (+7.7 to +11.0)     -22.4 / -30.1 / +7.7 (+5.6 to +7.8)
+out*_tready  hold     276.8 / 286.0 / -9.2 (-9.5 to -5.7)       219.1 / 223.6 / -4.5 (-7.0 to -4.6)
+reg inputs   setup    99.9 / 85.1 / +14.8 (-7.5 to +18.6)       -1.7 / -5.5 / +3.8 (-5.1 to +9.4)
+reg inputs   hold     393.6 / 399.8 / -6.2 (-16.7 to +5.7)      239.6 / 242.9 / -3.3 (-9.4 to +4.6)
+rst          setup    -165.9 / -156.8 / -9.1                    -133.5 / -127.7 / -5.8
+rst          hold     296.4 / 289.1 / +7.3                      200.2 / 194.6 / +5.6
+scan_in      hold     -161.2 / -148.0 / -13.2 (-30.3 to -10.2)  5.8 / 10.4 / -4.6 (-11.8 to -2.9)
+out data     late     741.0 / 744.6 / -3.6 (-8.3 to +1.6)       457.1 / 461.5 / -4.4 (-6.7 to -1.3)
+out data     early    665.1 / 666.0 / -0.9 (-8.7 to +1.7)       407.7 / 412.9 / -5.2 (-7.3 to -1.6)
+reg outputs  late     1216.1 / 1218.8 / -2.7 (-8.6 to +11.7)    647.1 / 654.5 / -7.4 (-12.0 to -0.6)
+reg outputs  early    937.7 / 944.4 / -6.7 (-7.4 to +8.8)       522.4 / 533.4 / -11.0 (-11.0 to +0.2)
+scan_out     late     834.0 / 845.0 / -11.0 (-18.0 to -6.8)     494.9 / 504.0 / -9.1 (-16.2 to -5.5)
+scan_out     early    658.4 / 665.1 / -6.7 (-17.0 to -6.7)      395.2 / 400.9 / -5.7 (-14.9 to -5.6)
+clk_div4_w   late     569.6 / 576.8 / -7.2                      341.6 / 348.4 / -6.8
+clk_div4_n   late     611.0 / 613.7 / -2.7                      356.6 / 362.0 / -5.4
 ============ ======== ========================================= =========================================
 
-The worst figure of each group is within 14 ps of flat timing. The
-largest differences are pessimistic: setup at the register inputs (+14.0
-ps at SS), the tap data (+11.6 ps) and out*_tready (+11.1 ps). Three are
-optimistic by up to 11.7 ps: the scan_in hold requirement at SS, and the
-late clock-to-output of scan_out (-11.4 ps at SS) and of the register
-outputs (-7.6 ps at FF). Port by port the view is up to 41.5 ps optimistic
-on tap data hold at SS and 18.6 ps at FF, and up to 18.1 ps on the late
+The worst figure of each group is within 15 ps of flat timing. The
+largest differences are pessimistic: setup at the register inputs (+14.8
+ps at SS), the tap data (+11.4 ps) and out*_tready (+11.1 ps). Three are
+optimistic by up to 13.2 ps: the scan_in hold requirement at SS, and the
+late clock-to-output of scan_out (-11.0 ps at SS) and of the register
+outputs (-7.4 ps at FF). Port by port the view is up to 41.5 ps optimistic
+on tap data hold at SS and 18.7 ps at FF, up to 30.3 ps on the hold
+requirement of one scan_in port at SS, and up to 18.0 ps on the late
 clock-to-output of scan_out, so a chip that times those pins against the
 view should keep that much margin there. The early clock-to-output of the
-data, scan and register outputs is up to 11.4 ps smaller in the view than
+data, scan and register outputs is up to 11.0 ps smaller in the view than
 flat, which is pessimistic for hold at the chip, except single ports of
-the data outputs (up to 1.3 ps) and the register outputs at SS (up to 6.2
-ps), where it is optimistic.
+the data outputs (up to 1.7 ps) and the register outputs (up to 8.8 ps at
+SS, 0.2 ps at FF), where it is optimistic.
 
 3. Clocks
 =========
