@@ -43,6 +43,7 @@ R23     bcm_top   sign-off    +48.5        0        +13.4      0        pass    
 R24     both      rebuild     +44.6, +14.6 0        +7.6,+13.5 0        pass      lane 10,319
 R25     bcm_top   routed ECO  +12.2        0        +8.1       0        0         \-
 R26     both      release run +44.6, +12.2 0        +7.6,+5.0  0        pass      lane 10,319
+R27     both      release run +44.6, +16.2 0        +7.6,+13.5 0        pass      lane 10,319
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -117,6 +118,11 @@ The following records give the cause and the fix of each deciding run.
   functional SDC audit. The top's
   slack figures in the table are from flat timing, the lane's from its
   sign-off.
+* R27 Release run: ``make signoff`` on a clean checkout of commit 005c353,
+  whose top fills with decaps: SIGNOFF PASS at both levels in whole runs
+  (28 and 29 checks), every own check passes, and the run ends in 4 h 22
+  min, since the smaller database lets sign-off run the top's sessions side
+  by side. Release 1.0. Slack figures are from both sign-off runs.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,
