@@ -9,18 +9,17 @@ skew-corrected timestamp order. It is built in ASAP7 at 800 MHz as four
 copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
-**Status: not signed off yet; release 1.0 not yet stated.** `make signoff` on a
-clean checkout of commit d89c65e (record R26) rebuilt both levels to GDS,
-started the whole sign-off of each level and ran the own netlist checks. bcm_lane gives
-SIGNOFF PASS (27 checks pass) and bcm_top has no verdict: its whole run was stopped unfinished during its functional SDC audit, with 19 checks passed and sdc, constrained, exceptions, clocks, ir, routing, levels and goals not reported. Every own
-check passes: flat timing through both levels in func and shift at SS and
-FF, insertion, skew and crossing skew, scan shift, reset and divider
-simulations at both levels, and the cell report. `signoff/pending` is
-empty. The run's hand-off step stopped on a missing make rule for the top's
-final database, so that `make signoff` could not pass in any case. The rule is fixed in
-commit 0183ab0, and the views built and passed their check on a build whose
-layouts equal the run's; release 1.0 waits for one clean `make signoff` of
-the fixed commit. What else stays open is listed under Known weaknesses.
+**Status: release 1.0, signed off at both levels on commit 005c353.**
+`make signoff` on a clean checkout of commit 005c353 (record R27, empty
+build folder and HOME) rebuilt both levels to GDS with the hand-off views,
+ran the whole sign-off of each level and the own netlist checks, and exited
+0 in 4 h 22 min. bcm_lane and bcm_top both give SIGNOFF PASS (28 and 29
+checks, lock included), `signoff/pending` is empty, and every own check
+passes: flat timing through both levels in func and shift at SS and FF,
+insertion, skew and crossing skew, scan shift, reset and divider
+simulations at both levels, and the cell report. Later commits change only
+the picture, documents and records. What stays open is listed under Known
+weaknesses.
 
 The RTL was frozen at commit eac55c4. Two changes have been made since:
 c762155 arms the simulation-only assertion flag after eight cycles of reset
@@ -34,14 +33,8 @@ section 5.2).
 
 | Level | Verdict | Run |
 |---|---|---|
-| `bcm_lane` | SIGNOFF PASS on commit d89c65e, 27 checks passed (R26) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r26_release_signoff.txt` |
-| `bcm_top` | no verdict on commit d89c65e: the whole run was stopped unfinished during its SDC audit; 19 checks had passed, 8 had not reported (R26) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r26_release_signoff.txt` |
-
-The release run was made from a clean checkout outside the project's own
-folder. There the lane's run found no locked limits to compare, and its lock
-check reported N/A; a lock link was in place before the top's run, whose
-lock check passed, and `signoff run signoff/bcm_lane.toml --only lock` on
-the same checkout then passed as well (record R26).
+| `bcm_lane` | SIGNOFF PASS on commit 005c353, 28 checks passed (R27) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r27_release_signoff.txt` |
+| `bcm_top` | SIGNOFF PASS on commit 005c353, 29 checks passed (R27) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r27_release_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -54,25 +47,25 @@ measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R26 |
-| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths | bench `latency` and `server_first`, flat timing, R26 |
-| Lane setup and hold, both modes, SS and FF | slack at least 0 | +44.6 ps and +7.6 ps | lane sign-off, R26 |
-| Top setup and hold, both modes, SS and FF | slack at least 0 | sign-off slack check passed (36 of 36 items); the run ended before it wrote its figures; flat timing through both levels: setup +12.2 ps (func SS), hold +5.0 ps (func FF) | top sign-off and `make top-flat`, R26 |
-| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 300.8 ps, 47.9 ps, 84.5 ps | `make lane-clocks`, R26 |
-| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 553.2 ps, 87.8 ps (FF 373.5 ps, 75.6 ps) | `make top-flat`, R26 |
-| Divided-clock insertion through both levels at SS | 700 ps | 597.1 ps (clk_div2 of lane 3) | `make top-flat`, R26 |
-| Crossing skew per flop pair through both levels | 100 ps | 83.8 ps at SS, 52.4 ps at FF (data pairs 81.0 and 45.9 ps) | `make crossing-skew`, R26, `runs/reports/crossing_skew_r26.txt` |
-| Lane utilization, routed | 53% | 52.7% | `make cell-report-lane`, R26 |
-| SLVT share of cells | at most 28% | 4.8% in the lane, 5.2% with four lanes | `make cell-report-lane`, `cell-report-top`, R26 |
-| Power at TT | | lane 27.77 mW, top with four lanes not written (the power check passed; the run ended before it wrote its figures) | sign-off `power`, R26 |
-| Static IR drop, top share | 1.5% | not reported in R26 (R24 layout: 0.99% on VDD, 0.87% on VSS) | top sign-off, R26 |
-| Static IR drop, lane share | 1.5% | 0.20% on VDD, 0.35% on VSS | lane sign-off, R26 |
-| Placed cells | about 130,000 | 267,658 at first placement (R01); 316,763 routed with four lanes, hold buffers included | `make cell-report-top`, R26 |
-| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20 in control; lane 30 of 30, 19 of 20 in control | sign-off `mutants`, R26 |
-| Coverage | 90% | top 100% of lines and 100% of branches; lane 100% of lines and 100% of branches | sign-off `coverage`, R26 |
+| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R27 |
+| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths | bench `latency` and `server_first`, flat timing, R27 |
+| Lane setup and hold, both modes, SS and FF | slack at least 0 | +44.6 ps and +7.6 ps | lane sign-off, R27 |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | +16.2 ps and +13.5 ps; flat timing through both levels: setup +12.2 ps (func SS), hold +5.0 ps (func FF) | top sign-off and `make top-flat`, R27 |
+| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 300.8 ps, 47.9 ps, 84.5 ps | `make lane-clocks`, R27 |
+| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 553.2 ps, 87.8 ps (FF 373.5 ps, 75.6 ps) | `make top-flat`, R27 |
+| Divided-clock insertion through both levels at SS | 700 ps | 597.1 ps (clk_div2 of lane 3) | `make top-flat`, R27 |
+| Crossing skew per flop pair through both levels | 100 ps | 83.8 ps at SS, 52.4 ps at FF (data pairs 81.0 and 45.9 ps) | `make crossing-skew`, R27, `runs/reports/crossing_skew_r27.txt` |
+| Lane utilization, routed | 53% | 52.7% | `make cell-report-lane`, R27 |
+| SLVT share of cells | at most 28% | 4.8% in the lane, 5.2% with four lanes | `make cell-report-lane`, `cell-report-top`, R27 |
+| Power at TT | | lane 27.77 mW, top with four lanes 206.83 mW | sign-off `power`, R27 |
+| Static IR drop, top share | 1.5% | 0.99% on VDD, 0.87% on VSS | top sign-off, R27 |
+| Static IR drop, lane share | 1.5% | 0.20% on VDD, 0.35% on VSS | lane sign-off, R27 |
+| Placed cells | about 130,000 | 267,658 at first placement (R01); 316,763 routed with four lanes, hold buffers included | `make cell-report-top`, R27 |
+| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20 in control; lane 30 of 30, 19 of 20 in control | sign-off `mutants`, R27 |
+| Coverage | 90% | top 100% of lines and 100% of branches; lane 100% of lines and 100% of branches | sign-off `coverage`, R27 |
 
 The lane's die is 324.270 x 96.120 um (31,169 um2) and the top's 340.902 x
-608.310 um (R26). The placed total is about twice the plan's 130,000 cells, for
+608.310 um (R27). The placed total is about twice the plan's 130,000 cells, for
 the reasons given in the specification, section 1.
 
 ## Known weaknesses
@@ -115,7 +108,7 @@ the reasons given in the specification, section 1.
   nothing new was written. That is the design's behaviour, not a rule of the
   interface specification.
 - The top's drop analysis draws each lane's power at one node in its
-  centre, which is the worst point of the top (1.12%). How a lane's current
+  centre, which is the worst point of the top (0.99%, R27). How a lane's current
   really reaches the top's grid was not checked.
 - The top's ECO sets the delay chain at the root of its register tree from
   the lane build's measured insertion (record R20). That figure reads about
@@ -128,18 +121,18 @@ the reasons given in the specification, section 1.
   against the RTL, which reads no scan_in; hold from those ports is still
   timed. The crossing search then takes scan_in as asynchronous, so it is
   listed as a static crossing in the functional mode. The sdc, constrained
-  and exceptions checks have not yet reported on the cut.
+  and exceptions checks pass with the cut (R27).
 - The top's ECO holds the clk_root outputs against a model of flat timing:
   a lane's clk_root pin plus the lane's mean insertion at the late derate
   (record R25). The model matched flat timing within 0.1 ps on the path
   that it was made for, but it is a prediction; `make top-flat` stays the
   judge of hold at the ports through both levels.
-- A whole top sign-off run takes about 5.5 hours and `make signoff` about
-  6.5 (record R26). The command
-  sizes the memory of each layout session from the top's database (416 MB,
-  mostly 1,437,419 two-site filler cells) and so runs them one at a time,
-  the two SDC audits included (2 h 45 min for the shift mode alone). Wider
-  fill cells would shrink the database; that is not tried yet.
+- A whole top sign-off run takes about 3 h 10 min and `make signoff` about
+  4 h 20 min (record R27), on this 47 GB machine. The SDC audit of the shift
+  mode binds the top's run (about 2 h 50 min). The command sizes the memory
+  of each layout session from the database, so the top fills with decaps
+  (183,394 fill instances, 159 MB database; with two-site fillers it was
+  1.4 million and 477 MB, and the sessions ran one at a time, record R26).
 - The top's chains are stitched from the positions of the first global
   placement. Two register port flops that stand in the north-east corner of
   the final placement head chain 0, so its first links run from lane 3's
