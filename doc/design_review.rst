@@ -128,7 +128,7 @@ P3   medium   About 12,700 of the lane's cells   Hold buffers classified by     
 P4   medium   The top carried about 18,900 hold  Classified by cause with the    record R22
               buffers, with no record of their   lane's.
               cause.
-P5   high     The top's only whole run judged a  A whole run on the main line's  record R23
+P5   high     The top's only whole run judged a  A whole run on the main line's  records R23, R27
               layout that was no longer the      layout, and whole runs of both
               main line's.                       levels from one commit.
 P6   medium   The hand-off had the lane's        The top's LEF and Liberty are   ``make handoff``; record R19
