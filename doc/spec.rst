@@ -152,8 +152,11 @@ receiving side takes each word exactly once, as follows.
   launched on a clk_div4 edge is first seen on the clk_div2 edge one
   clk_div2 period later.
 * clk_div2 to clk_root (gearbox and header extraction to segment buffer and
-  release): the clk_root logic samples divided registers only in the root
-  cycle of phase 1 or 3, that is one clk_root period after the divided edge.
+  release): the receiving registers load through clock gates that are
+  enabled in the root cycles of phase 1 and 3 and pass the clk_root edge
+  that ends them. That edge is the next clk_div2 edge, two clk_root periods
+  after the launching edge, and it launches the next word, so the hold
+  margin of these pairs is the clock skew alone.
 * clk_root to clk_div2 and clk_div4 (register values to parsing and tap
   capture): these are static configuration values and are timed as ordinary
   single-cycle paths.

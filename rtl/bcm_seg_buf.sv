@@ -59,10 +59,12 @@ module bcm_seg_buf
   // Crossing from clk_div2
   // --------------------------------------------------------------------------
 
-  // The beat is sampled at the end of every phase 1 and 3 cycle, one clk_root
-  // period after the clk_div2 edge. It then stays put for two cycles, which
-  // covers the write in phase 0/2 (client) or 1/3 (server). Beats count only
-  // once the front end is out of its own, longer reset.
+  // The beat is sampled at the end of every phase 1 and 3 cycle, on the next
+  // clk_div2 edge, two clk_root periods after the edge that launched it. That
+  // edge also launches the next word, so hold on these pairs rests on the
+  // clock skew alone. The beat then stays put for two cycles, which covers the
+  // write in phase 0/2 (client) or 1/3 (server). Beats count only once the
+  // front end is out of its own, longer reset.
   logic                   cross_clk;
   logic                   x_valid;
   logic                   x_first;
