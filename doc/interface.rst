@@ -72,8 +72,11 @@ reg_rdata            out   32     read data, valid with reg_ack
 The master raises reg_req with reg_we, reg_addr and reg_wdata and holds them
 until the cycle in which reg_ack is high. reg_ack is high for exactly one
 clk_div4 cycle for each access, and reg_rdata is valid in that cycle for a
-read (0 for a write). The master may present its next access in the cycle
-after reg_ack. One access is in progress at a time.
+read (0 for a write). reg_ack is high at most four clk_div4 cycles after the
+first cycle in which reg_req is high. It is high after three cycles when the
+top completes the access itself, and after four for a lane register. The
+master may present its next access in the cycle after reg_ack. One access is
+in progress at a time.
 
 2.4 Clock, reset and test (north edge)
 --------------------------------------
@@ -181,8 +184,8 @@ Address     Name           Access Reset    Meaning
                                            (bits 15:0)
 0x004       RECHECK        RW     16       recheck interval, clk_root cycles
                                            (bits 7:0, 0 counts as 1)
-0x010       FRAMES_C       RC     0        client frames received
-0x011       FRAMES_S       RC     0        server frames received
+0x010       FRAMES_C       RC     0        client frames taken at the tap
+0x011       FRAMES_S       RC     0        server frames taken at the tap
 0x012       DROPS_C        RC     0        client frames dropped whole
 0x013       DROPS_S        RC     0        server frames dropped whole
 0x014       LOST_C         RC     0        client frames lost with a full queue
@@ -197,7 +200,9 @@ Address     Name           Access Reset    Meaning
 =========== ============== ====== ======== =====================================
 
 A counter (RC) counts up and wraps at 2^32. A write of any value clears it.
-Bits that a register does not hold read 0.
+A read leaves a counter unchanged. FRAMES_C and FRAMES_S count every frame
+taken at the tap, including frames later dropped or lost. A frame ignored in
+reset is not counted. Bits that a register does not hold read 0.
 
 5. Requests that meet
 =====================
@@ -231,11 +236,18 @@ direction's departed flag         leaves the client's departed flag set, so
                                   not counted in TIMEOUTS_S. A SYN-ACK
                                   answered hold clears both flags.
 in one cycle
-Register write while its counter  The write clears the counter and an event
-updates                           of the same cycle is counted, so the
+Register write while its counter  A write acts on the second clk_root edge
+updates                           after the clk_div4_n edge that samples
+                                  reg_req (top register) or on the fifth
+                                  (lane register). It clears the counter,
+                                  and an event in the clk_root cycle that
+                                  ends on that edge still counts, so the
                                   counter reads 1.
-Register write to SKEW or TIMEOUT Takes effect for slots reserved, or holds
-during traffic                    that start, after the write.
+Register write to SKEW, TIMEOUT   SKEW and TIMEOUT take effect for slots
+or RECHECK during traffic         reserved, or holds that start, after the
+                                  write. RECHECK takes effect from the next
+                                  hold answer, or from the next slot to
+                                  reach the head.
 Register access in the first      Completed normally, because the port's
 cycle after rst ends              domain is out of reset in that cycle.
 Register access to a lane in      Completed by the top: a read returns 0 and

@@ -248,7 +248,8 @@ Each tap carries one Ethernet frame per packet, without FCS, byte 0 in
 ``tdata[7:0]``. ``tkeep`` is contiguous from bit 0 and all ones except on the
 last beat. ``tuser`` is the frame's 64-bit timestamp, taken from the first
 beat. A frame of 14 to 2,048 bytes is stored. A longer frame is dropped whole
-and counted as an overflow.
+and counted as an overflow. A frame shorter than 14 bytes is not expected. It
+is released as a non-TCP frame.
 
 The tap receiver registers every beat with ``tvalid`` high. While its reset
 is high it takes an idle tap cycle as a frame boundary, so its frame
@@ -362,9 +363,11 @@ a time. Between the two heads it starts the eligible one with the earlier
 corrected timestamp, the client on a tie. A head does not start while the
 other direction holds a slot with an earlier timestamp that is reserved but
 not complete, or complete but not yet answered for the first time, so that a
-short frame cannot overtake a long one that started earlier. A slot that was
-answered hold does not block the other direction, because a hold can last
-until the timeout.
+short frame cannot overtake a long one that started earlier. A server head
+also waits for a client slot of equal timestamp that is reserved but not
+complete, or not yet answered. A slot that was answered hold does not block
+the other direction, because a hold can last until the timeout. Corrected
+timestamps are compared as unsigned 64-bit numbers.
 
 The start rule compares each head with the other direction's first slot
 that has no answer yet, so corrected timestamps must not decrease within a
@@ -378,7 +381,8 @@ Segment starts are pipelined so that a direction with queued eligible
 segments gives one beat every two cycles across segment boundaries. Both
 taps at full bus rate then leave the lane at one beat per cycle.
 
-A head answered hold is checked again every ``RECHECK`` clk_root cycles. Its
+A slot answered hold is checked again at the head ``RECHECK`` clk_root
+cycles after its latest hold answer, or after it reaches the head if later. Its
 timeout counts clk_root cycles from its first hold answer, and when it
 reaches ``TIMEOUT`` the segment is released and counted. A gap slot sends
 its departure and leaves the queue when it reaches the head, and an empty
@@ -404,9 +408,9 @@ ready is registered.
 4.8 Latency budget
 ------------------
 
-Latency is counted from the clk_root cycle in which a segment's last beat is
-accepted at the west edge to the cycle in which its first beat is accepted
-at the east edge, with no other traffic. It is checked with minimum-size
+Latency is counted from the clk_root edge that is the clk_div4 edge capturing
+a segment's last tap beat to the clk_root edge at which its first output beat
+transfers, with no other traffic. It is checked with minimum-size
 frames, whose ports, sequence and acknowledgment arrive in the last half
 beat. The bound is 40 cycles.
 
