@@ -56,6 +56,7 @@
       "+test=line_rate +seed=1",
       "+test=split +seed=1",
       "+test=server_first +seed=1",
+      "+test=release +seed=1",
       "+test=bulk +seed=1",
       "+test=stalls +seed=2",
       "+test=table +seed=1",
