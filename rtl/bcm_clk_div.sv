@@ -19,24 +19,33 @@ module bcm_clk_div #(
   // --------------------------------------------------------------------------
 
   logic       rst_q;
+  logic       rst_hold_q;
   logic [1:0] count_q;
   logic [1:0] count_next;
+  logic       release_hold;
+  logic       release_align;
 
   always_ff @(posedge clk_i) begin
-    rst_q <= rst_i;
+    rst_q      <= rst_i;
+    rst_hold_q <= rst_q;
   end
 
   // The counter runs through reset, so the divided domains see edges while in
-  // reset. It restarts from 0 on the edge at which rst_q falls, which aligns
-  // every divider of the chip.
-  assign count_next = (rst_q && !rst_i) ? 2'd0 : count_q + 2'd1;
+  // reset. Its release takes two edges, so that no phase of either clock is
+  // cut short whatever the count: on the first a count of 1 holds, which
+  // stretches clk_div4's high phase, and on the second, at which rst_hold_q
+  // falls, the count restarts from 0. Every divider of the chip is then in
+  // phase.
+  assign release_hold  = rst_q && !rst_i && (count_q == 2'd1);
+  assign release_align = rst_hold_q && !rst_q;
+  assign count_next    = release_align ? 2'd0 : (release_hold ? count_q : count_q + 2'd1);
 
   always_ff @(posedge clk_i) begin
     count_q <= count_next;
   end
 
   assign phase_o = count_q;
-  assign rst_o   = rst_q;
+  assign rst_o   = rst_hold_q;
 
   // --------------------------------------------------------------------------
   // clk_div4: high in phases 0 and 1

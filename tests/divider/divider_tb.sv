@@ -92,9 +92,23 @@ module divider_tb;
 
   realtime last_change [NUM_DIVIDED];
   int      changes     [NUM_DIVIDED];
+  realtime phase_start [NUM_DIVIDED];
+  int      short_phases = 0;
 
+  // A reset may stretch a phase of a divided clock but never shorten one, so
+  // every high and low phase from the first release on lasts at least half a
+  // period. Phases that begin or end in shift mode are not judged.
   for (genvar i = 0; i < NUM_DIVIDED; i++) begin : g_watch
     always @(divided[i]) begin
+      automatic realtime length = $realtime - phase_start[i];
+      if (phase_start[i] > 0 && scan_mode === 1'b0 && release_edge >= 0
+          && length < DIVIDED_RATIO[i] / 2 * PERIOD - PERIOD / 8) begin
+        $error("divider: %s phase of %0.3f ns ended at %0t, shorter than %0d root periods",
+               DIVIDED_NAME[i], length, $realtime, DIVIDED_RATIO[i] / 2);
+        short_phases++;
+        failures++;
+      end
+      phase_start[i] = (scan_mode === 1'b0 && release_edge >= 0) ? $realtime : 0;
       last_change[i] = $realtime;
       changes[i]++;
     end
@@ -214,8 +228,8 @@ module divider_tb;
                e, SHIFT_CYCLES[e], EXIT_HOLD_CYCLES, phase0_edge);
     end
 
-    $display("divider: %s, %0d resets, 1 srst, %0d scan exits, %0d clock samples",
-             LEVEL, NUM_RESETS, NUM_EXITS, checked);
+    $display("divider: %s, %0d resets, 1 srst, %0d scan exits, %0d clock samples, %0d short phases",
+             LEVEL, NUM_RESETS, NUM_EXITS, checked, short_phases);
     $display("  %s%s", pad("Clock", 29), "Ratio");
     foreach (DIVIDED_NAME[i]) $display("  %s%0d", pad(DIVIDED_NAME[i], 29), DIVIDED_RATIO[i]);
     if (checked == 0) begin

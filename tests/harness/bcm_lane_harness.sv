@@ -9,7 +9,7 @@ package harness_pkg;
 
   // clk_root edges from the first edge that samples the rst port low to the
   // edge at which every divider is forced to phase 0
-  localparam int RESET_TO_PHASE0 = 0;
+  localparam int RESET_TO_PHASE0 = 1;
 
   localparam int    NUM_CONTROL = 7;
   localparam string CONTROL_NAME [NUM_CONTROL] = '{
