@@ -364,7 +364,11 @@ module bcm_release
 
     logic nxt_valid;
 
-    assign cand[d] = h_eligible && !nxt_valid && !drain && !head_moved[d];
+    // The next segment starts only once the running one is at its last beat,
+    // so the start rule judges it when it can leave, not a whole segment early.
+    logic cur_ending;
+
+    assign cand[d] = h_eligible && cur_ending && !nxt_valid && !drain && !head_moved[d];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -410,8 +414,10 @@ module bcm_release
     logic [7:0] recheck_count;
     logic       recheck_due;
 
+    // A head whose timeout has run out starts instead of being checked
+    // again, because its slot can be reserved anew before an answer returns.
     assign recheck_due = h_complete && h_data && s_held[h] && !s_grant[h] && !s_pend[h]
-                         && (recheck_count == 8'd0) && !drain;
+                         && !timer_zero[h[1:0]] && (recheck_count == 8'd0) && !drain;
 
     // ------------------------------------------------------------------
     // Departures and retirement
@@ -676,6 +682,7 @@ module bcm_release
     assign read_cycle = (d == 0) ? phase[0] : !phase[0];
     assign issue[d]   = cur_valid && read_cycle && out_ready;
     assign last       = cur_left == 6'd0;
+    assign cur_ending = !cur_valid || last;
     assign cur_free   = !cur_valid || (issue[d] && last);
     assign load_cur   = cur_free && (nxt_valid || (start[d] && !cur_valid));
     assign load_nxt   = start[d] && cur_valid;
@@ -759,6 +766,7 @@ module bcm_release
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(rsp_valid_q && outstanding == 4'd0));
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(rsp_valid_q && rsp_kind_q == tag_q[tag_rd][4]));
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(fate_push && fate_count == 4'd8));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(start[d] && (s_pend[h] || check_sel[h])));
 
   end
 
