@@ -356,7 +356,7 @@ module bcm_release
     assign h_data     = s_tcp[h] && !s_drop[h];
     assign h_bypass   = !s_tcp[h] && !s_drop[h];
     assign h_skip     = s_drop[h];
-    assign h_granted  = s_ans[h] && s_grant[h];
+    assign h_granted  = (s_ans[h] && s_grant[h]) || !(s_ack_flag[h] || s_syn[h]);
     assign h_expired  = s_held[h] && timer_zero[h[1:0]] && !s_pend[h];
     assign h_eligible = h_complete && (h_bypass || (h_data && (h_granted || h_expired)));
     assign skip       = h_complete && h_skip && !drain;
@@ -388,7 +388,8 @@ module bcm_release
     logic       a_pass;
 
     assign a            = ans_ptr[3:0];
-    assign a_pass       = (ans_ptr != hx_ptr) && (s_drop[a] || !s_tcp[a] || s_ans[a]);
+    assign a_pass       = (ans_ptr != hx_ptr)
+                          && (s_drop[a] || !s_tcp[a] || s_ans[a] || !(s_ack_flag[a] || s_syn[a]));
     assign ans_valid[d] = ans_ptr != tail;
     assign ans_ts[d]    = s_ts[a];
 
@@ -403,10 +404,13 @@ module bcm_release
     logic       first_due;
     logic       c_skip;
 
+    // A TCP segment with neither ACK nor SYN is granted whatever the entry
+    // holds, so it sends no check and counts as granted. A data segment of
+    // that kind then costs one table request, its departure.
     assign c          = chk_ptr[3:0];
     assign c_offset   = chk_ptr - head;
     assign c_complete = chk_ptr != hx_ptr;
-    assign c_data     = s_tcp[c] && !s_drop[c];
+    assign c_data     = s_tcp[c] && !s_drop[c] && (s_ack_flag[c] || s_syn[c]);
     assign first_due  = c_complete && c_data && (c_offset < 5'd4) && !drain;
     assign c_skip     = c_complete && !c_data;
 

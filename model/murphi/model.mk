@@ -17,9 +17,11 @@ MODEL_RUNS := \
   release_drops:release:FIRST_SCENARIO=3,LAST_SCENARIO=3:stuck:pass \
   release_window:release:FIRST_SCENARIO=4,LAST_SCENARIO=4:stuck:pass \
   release_server_first:release:FIRST_SCENARIO=5,LAST_SCENARIO=5:stuck:pass \
+  release_no_ack:release:FIRST_SCENARIO=6,LAST_SCENARIO=6:stuck:pass \
   release_reused_own_clear:release:FIRST_SCENARIO=1,LAST_SCENARIO=1,TABLE_RULES=0:stuck:fail \
   release_reused_held_keeps:release:FIRST_SCENARIO=1,LAST_SCENARIO=1,TABLE_RULES=4:stuck:fail \
   release_server_first_clear_both:release:FIRST_SCENARIO=5,LAST_SCENARIO=5,TABLE_RULES=2:stuck:fail \
+  release_no_ack_skip_all:release:FIRST_SCENARIO=6,LAST_SCENARIO=6,CHECK_RULE=1:stuck:fail \
   bank:bank:FAULT=0:off:pass \
   bank_no_forward:bank:FAULT=1:off:fail \
   bank_row_compare:bank:FAULT=2:off:fail \

@@ -9,13 +9,17 @@ const
   FRONT       : 4;
   MAX_OUT     : 8;
   FIRST_SCENARIO : 0;
-  LAST_SCENARIO  : 5;
+  LAST_SCENARIO  : 6;
 
   -- Table rules: 3 as specified (SYN-ACK equality, a SYN check clears both
   -- directions unless it is a SYN-ACK answered grant). The others are run
   -- as seeded faults: 2 a SYN check always clears both, 1 and 0 the earlier
   -- rules, 4 a SYN-ACK never clears the other direction.
   TABLE_RULES : 3;
+
+  -- Check rule: 0 as specified (a segment with neither ACK nor SYN sends no
+  -- check). 1 is run as a seeded fault: no data segment sends a check.
+  CHECK_RULE : 0;
 
 type
   Seq         : 0..SEQ_MOD-1;
@@ -398,7 +402,13 @@ ruleset d : Dir; f : Fate do
       stream[d].status[i] := ST_GAP;
     else
       stream[d].status[i] := ST_DATA;
-      stream[d].check[i] := CK_NONE;
+      -- A segment with neither ACK nor SYN is granted at the table whatever
+      -- the entry holds, so it sends no check.
+      if (stream[d].script[i].ackflag & CHECK_RULE = 0) | stream[d].script[i].syn then
+        stream[d].check[i] := CK_NONE;
+      else
+        stream[d].check[i] := CK_GRANT;
+      end;
       stream[d].timedout[i] := false;
       stream[d].stamp[i] := clock;
       clock := clock + 1;
@@ -725,6 +735,14 @@ ruleset scenario : ScenarioId; symmetric : boolean do
       segment(1, 2, 13, 3,  true,  false, false, FATE_DATA);
       stream[1].script[1].prompt := true;
       stream[1].script[2].prompt := true;
+    case 6:
+      -- Client data without ACK sends no check; the server's data
+      -- acknowledges it, and one client segment may drop or be lost.
+      table_state(true, 4, true, 12);
+      segment(0, 0,  6, 0,  false, false, false, FATE_DATA);
+      segment(0, 1,  8, 0,  false, false, false, FATE_ANY);
+      segment(1, 0, 14, 6,  true,  false, false, FATE_DATA);
+      segment(1, 1,  0, 8,  true,  false, false, FATE_DATA);
     end;
   end;
 end;
