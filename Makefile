@@ -16,7 +16,7 @@ include tests/tests.mk
 
 LEVELS := bcm_lane bcm_top
 
-.PHONY: all test ci bench mutants early eq-lane-placed signoff signoff-lane signoff-top handoff view-compare \
+.PHONY: all test ci bench mutants capacity-probe early eq-lane-placed signoff signoff-lane signoff-top handoff view-compare \
         netlist-checks netlist-simulations netlist-timing pictures clean
 
 # ----------------------------------------------------------------------------
@@ -50,6 +50,26 @@ eq-lane-placed: lane-place
 early: lane-place lane-abstract synth-bcm_top
 	signoff run signoff/bcm_lane.toml --early build/bcm_lane/place.def --out build/signoff/early_lane
 	signoff run signoff/bcm_top.toml --early build/bcm_top/synth/bcm_top.v --out build/signoff/early_top
+
+# ----------------------------------------------------------------------------
+# Table capacity probe, outside CI
+# ----------------------------------------------------------------------------
+
+# The line-rate run with 60-byte data frames that carry ACK instead of pure
+# acknowledgments. Each needs a check and a departure, 2.96 requests per
+# cycle against the four banks' 2 (specification 5.5), so the run is
+# expected to fail. It is listed as a miss, and its figures are its own.
+PROBE_DIR := build/probe
+
+capacity-probe:
+	mkdir -p $(PROBE_DIR)
+	$(PYTHON) tests/models/cell_models.py $(addprefix --lib ,$(SS_CELL_LIBS)) \
+	  $(addprefix --netlist ,$(RTL_FILES)) -o $(PROBE_DIR)/cells.v
+	printf '%s\n' $(PROBE_DIR)/cells.v $(RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv \
+	  model/bcm_ref_model.sv tb/bcm_tb_pkg.sv tb/bcm_tb.sv > $(PROBE_DIR)/files.f
+	$(call SIM_RUN,$(PROBE_DIR)/files.f,bcm_tb,1) +test=line_rate +seed=1 +line_pure_pct=0 \
+	  > $(PROBE_DIR)/line_rate_ack.log 2>&1; status=$$?; \
+	  grep -E 'lost|frames left|BENCH' $(PROBE_DIR)/line_rate_ack.log | head -20; exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views
