@@ -107,6 +107,13 @@ next rising edge. The rising edges of both outputs coincide with clk_div4 at
 the registers within the chip's clock skew, and are fixed in phase after
 every rst.
 
+Both outputs keep running while rst is high. The release of a reset brings
+the dividers into phase by stretching at most one period, by up to three
+clk_root cycles (3.75 ns), and never gives a period shorter than 5.0 ns or a
+high or low phase shorter than 2.5 ns. After the release, both outputs are
+high from the fourth clk_root edge counted from the first one that samples
+rst low, and rise on every fourth edge after it.
+
 3. bcm_lane ports
 =================
 
@@ -229,13 +236,13 @@ Eight streams on one bank         The bank takes one request every two
                                   the last one served. Each stream waits at
                                   most seven turns.
 Departure and check on one stream The departure is sent first.
+in one cycle
 SYN-ACK check and the other       A SYN-ACK granted on the departed SYN
 direction's departed flag         leaves the client's departed flag set, so
                                   server segments that acknowledge the SYN
                                   are granted without the timeout and are
                                   not counted in TIMEOUTS_S. A SYN-ACK
                                   answered hold clears both flags.
-in one cycle
 Register write while its counter  A write acts on the second clk_root edge
 updates                           after the clk_div4_n edge that samples
                                   reg_req (top register) or on the fifth
@@ -258,4 +265,10 @@ falls                             ended.
 Tap frame and lane reset          A frame in progress when a reset starts is
                                   dropped. A frame whose first beat came
                                   during reset is ignored to its tlast.
+                                  After rst, the first frame taken is one
+                                  whose first beat is captured on the
+                                  clk_div4_w edge 19 clk_root edges after
+                                  the first edge that samples rst low (the
+                                  fifth edge of phase 0, counting the one at
+                                  which phase 0 begins) or later.
 ================================= ============================================

@@ -119,12 +119,33 @@ becomes 0. The counter value is also given to the logic of the clk_root domain
 as the phase (``phase`` = ``c``), so that clk_root logic knows which of its
 edges coincide with divided edges.
 
-The divider counts while its reset is high. On the clk_root edge after its
-registered reset falls, it is forced to ``c`` = 0 and counts on from there.
-Every divider receives rst through exactly three flops from the rst pin (two
-at the top, one in the lane, or three at the top for the top's own divider),
-so every clk_div2 and clk_div4 edge in the chip coincides with a clk_root
-edge of phase 0 or 2 after every reset.
+The divider counts while its reset is high, so the divided clocks run
+through rst. Its reset passes two registers of its own, and the release
+takes two clk_root edges so that no phase of either clock is cut short,
+whatever the count. On the edge at which the first register falls, a count
+of 1 is held for one cycle. On the edge at which the second register falls,
+the count is forced to ``c`` = 0 and counts on from there. The following
+table gives the count on these two edges.
+
+======================= ============= ============= ===========================
+``c`` before release    First edge    Second edge   Effect
+======================= ============= ============= ===========================
+0                       1             0             clk_div4 high 4 cycles
+1                       1 (held)      0             clk_div4 high 5 cycles,
+                                                    clk_div2 low 2 cycles
+2                       3             0             none
+3                       0             0             clk_div4 high 3 cycles,
+                                                    clk_div2 high 2 cycles
+======================= ============= ============= ===========================
+
+A release therefore stretches at most one period of each clock, clk_div4's
+by up to three clk_root cycles and clk_div2's by one, and never shortens a
+phase. Every divider receives rst through the same two flops at the top and
+then its own two, so every clk_div2 and clk_div4 edge in the chip coincides
+with a clk_root edge of phase 0 or 2 after every reset. Phase 0 begins on the
+fourth clk_root edge counted from the first edge that samples the rst pin
+low, and the dividers' reset outputs, which reset the rest of the chip, fall
+on that edge.
 
 The lane's clk_div4 leaves on ``clk_div4_o`` and returns on ``clk_div4_i``,
 which clocks the tap capture registers, so the lane's timing views time the
@@ -161,8 +182,9 @@ receiving side takes each word exactly once, as follows.
   capture): these are static configuration values and are timed as ordinary
   single-cycle paths.
 
-No multicycle path is used. The crossing flop pairs are hold-critical at the
-fast corner, because the launching divided clock arrives later than clk_root.
+No multicycle path is used. The pairs from clk_root into the divided
+domains are hold-critical at the fast corner, because the capturing divided
+clock arrives later than clk_root.
 
 3.3 Resets
 ----------
@@ -200,8 +222,9 @@ table request unanswered, because responses are matched to requests by
 order. When ``srst`` rises the lane therefore drains before it resets:
 
 1. The taps stop accepting frames. A frame in progress is dropped.
-2. No new segment starts. A segment already started is sent to its tlast,
-   at the pace of out_tready.
+2. No new segment starts. The segments already started, which are the one
+   on the output and at most one lined up behind it in each direction, are
+   sent to their tlast at the pace of out_tready.
 3. Every queued departure is sent, and the lane waits until every table
    request that it has sent has been answered.
 4. The lane's logic is then held in reset for at least 16 clk_root cycles
@@ -341,9 +364,13 @@ empty         a non-TCP frame that was dropped; removed at the head
 Each direction of a lane has one request stream to the table and one
 response stream, answered in order. A request is a check or a departure.
 
-* A check is sent for every data slot, in queue order, for up to four slots
-  at the front of the queue at once. It records the segment's acknowledgment
-  and the last-seen time, and is answered grant or hold.
+* A check is sent for every data slot whose segment carries ACK or SYN, in
+  queue order, for up to four slots at the front of the queue at once. It
+  records the segment's acknowledgment and the last-seen time, and is
+  answered grant or hold. A segment with neither flag is granted whatever
+  the entry holds (section 5.2), so it sends no check and counts as answered
+  grant once it is complete. Its departure, if it sends one, records the
+  time.
 * A departure is sent when a data segment's last beat is accepted at the east
   edge, and for a gap slot as soon as it reaches the head. It writes the
   direction's next sequence. A pure acknowledgment (no payload, no SYN, no
@@ -371,15 +398,20 @@ timestamps are compared as unsigned 64-bit numbers.
 
 The start rule compares each head with the other direction's first slot
 that has no answer yet, so corrected timestamps must not decrease within a
-direction. On equal timestamps the client goes first. The compares use
-timestamps registered one cycle earlier. A timed-out head still waits for a
-recheck that is outstanding, so that responses stay matched to requests.
-A slot is freed when its departure has been sent, or when its last beat is
-accepted if it sends none.
+direction. The compares use timestamps registered one cycle earlier. A
+timed-out head still waits for a recheck that is outstanding, and no recheck
+is sent once its timeout has expired, so that every response finds the slot
+that sent its request. A slot is freed when its departure has been sent, or
+when its last beat is accepted if it sends none.
 
-Segment starts are pipelined so that a direction with queued eligible
-segments gives one beat every two cycles across segment boundaries. Both
-taps at full bus rate then leave the lane at one beat per cycle.
+A direction starts its next segment only when its running segment has
+reached its last beat, so the start rule judges a segment close to the cycle
+in which it can leave and not a whole segment earlier. The started segment
+waits in a register behind the running one, and its first beat follows the
+last beat of the running one in the direction's next read cycle, so a
+direction with queued eligible segments gives one beat every two cycles
+across segment boundaries. Both taps at full bus rate then leave the lane at
+one beat per cycle.
 
 A slot answered hold is checked again at the head ``RECHECK`` clk_root
 cycles after its latest hold answer, or after it reaches the head if later. Its
@@ -591,9 +623,28 @@ lane can send after ``tbl_req_*_ready`` falls.
 ------------
 
 With 64-byte frames at 100GbE line rate a direction offers one frame every
-5.4 clk_root cycles, which needs a check and at most a departure. The eight
-streams therefore offer about 1.5 requests per cycle against a capacity of
-two with four banks.
+5.4 clk_root cycles, and the four banks together take two requests per
+cycle. The following table gives the requests of each kind of segment and
+the load that eight streams of it offer at that rate.
+
+=============================== ======== =================== =============
+Segment                         Requests Load (per cycle)    Line rate
+=============================== ======== =================== =============
+pure acknowledgment             1        1.48                kept
+data without ACK (SYN aside)    1        1.48                kept
+data with ACK                   2        2.96                67%
+=============================== ======== =================== =============
+
+Data segments with ACK need a check before they leave and a departure after,
+and the requirement's four banks of one lookup-and-update every two cycles
+cannot serve both at line rate. By this count they keep up at 64 bytes to
+one frame every eight cycles in each direction (67% of line rate), and at
+full line rate for frames of 105 bytes or more. A mix keeps up while its
+average stays within two requests per cycle. Beyond that the streams'
+queues fill and frames are lost, and the segments that acknowledge a lost
+frame wait for their timeouts while they hold their queues, so the loss
+grows. At full line rate with 60-byte data frames that carry ACK on all
+eight taps, about a quarter of the frames leave (``make capacity-probe``).
 
 This figure assumes that the hash spreads the connections evenly over the
 banks. A bank takes one request every two cycles, so streams that all
