@@ -179,18 +179,21 @@ proc arrival {pin corner} {
   return ""
 }
 
-proc mean_register_latency {clock corner} {
-  set sum 0.0
-  set count 0
+proc register_latencies {clock corner} {
+  set values {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
     if {[get_property [$pin instance] is_macro]} { continue }
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {[regexp "\\([get_name $clock] \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      set sum [expr {$sum + ($early + $late) / 2}]
-      incr count
+      lappend values [expr {($early + $late) / 2}]
     }
   }
-  return [expr {$count ? $sum / $count : 0.0}]
+  return $values
+}
+
+proc mean_register_latency {clock corner} {
+  set values [register_latencies $clock $corner]
+  return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
 }
 
 # ----------------------------------------------------------------------------
@@ -339,22 +342,23 @@ foreach pair $sram_nets { puts [format "  SRAM clock %-50s on %s" {*}$pair] }
 # Lane trunk
 # ----------------------------------------------------------------------------
 
-# The lane's mean clk_root insertion from its pin to its registers, which
-# the lane build measures on its routed wires at an ideal edge.
-proc lane_insertion {file} {
+# The lane's clk_root insertion from its pin to its registers, which the
+# lane build measures on its routed wires at an ideal edge.
+proc lane_insertion {file {key mean}} {
   if {![file readable $file]} {
     utl::error FLW 80 "lane insertion figure missing: $file"
   }
   set handle [open $file]
   set text [read $handle]
   close $handle
-  if {![regexp -line {^mean +([-0-9.]+)$} $text -> value]} {
-    utl::error FLW 81 "no mean insertion in $file"
+  if {![regexp -line "^$key +(\[-0-9.\]+)\$" $text -> value]} {
+    utl::error FLW 81 "no '$key' figure in $file"
   }
   return $value
 }
 set lane_figure  $lane_build/insertion_ss.rpt
 set lane_latency [lane_insertion $lane_figure]
+set lane_sinks   [lane_insertion $lane_figure sinks]
 estimate_parasitics -placement
 set top_latency  [mean_register_latency [get_clocks clk_root] ss]
 puts [format "Top registers at %.1f ps, lane registers %.1f ps after the pin (%s)" \
@@ -488,6 +492,57 @@ foreach row $branch_report {
 }
 
 # ----------------------------------------------------------------------------
+# Common delay at the root
+# ----------------------------------------------------------------------------
+
+# The clk_root sinks of both levels are built to the engines' insertion of
+# 600 ps, so that the port budgets, which count from the mean register,
+# count from the engines' edge. Delay buffers between the root mux and the
+# root driver move every sink of both levels and both dividers alike, so
+# the skew and the crossings stay as balanced above. The routed ECO sets the
+# chain again on extracted wires.
+set insertion_target 600
+
+# Mean over the clk_root registers of both levels, each lane's counted as
+# its pin's arrival plus the lane's own mean
+proc insertion_mean {} {
+  global lane_latency lane_sinks
+  set top [register_latencies [get_clocks clk_root] ss]
+  set pins [lmap index {0 1 2 3} { arrival u_lane$index/clk_root ss }]
+  set lane_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $lane_latency}]
+  set lane_count [expr {[llength $pins] * $lane_sinks}]
+  return [expr {([tcl::mathop::+ 0.0 {*}$top] + $lane_count * $lane_mean) / ([llength $top] + $lane_count)}]
+}
+
+set driver_input [[$block findInst clock_root_driver] findITerm A]
+set root_chain   $mux_net
+set root_delays  0
+set insertion    [insertion_mean]
+set first_insertion $insertion
+while {$root_delays < 8} {
+  set stage_name "clock_root_delay_$root_delays"
+  $driver_input disconnect
+  set stage_net [add_buffer $delay_buffer $stage_name $root_chain $root_x $root_y]
+  $driver_input connect $stage_net
+  estimate_parasitics -placement
+  set next [insertion_mean]
+  if {abs($next - $insertion_target) >= abs($insertion - $insertion_target)} {
+    $driver_input disconnect
+    odb::dbInst_destroy [$block findInst $stage_name]
+    odb::dbNet_destroy $stage_net
+    $driver_input connect $root_chain
+    break
+  }
+  set root_chain $stage_net
+  set insertion  $next
+  incr root_delays
+}
+estimate_parasitics -placement
+set root_line [format "Root behind %d delay buffers: clk_root mean through both levels %.1f ps, %.1f ps without, target %d ps" \
+                 $root_delays $insertion $first_insertion $insertion_target]
+puts $root_line
+
+# ----------------------------------------------------------------------------
 # Legalize and repair
 # ----------------------------------------------------------------------------
 
@@ -504,7 +559,7 @@ foreach net $trunk_nets {
 set_dont_touch [get_nets [$clock_port_net getName]]
 
 foreach inst [$block getInsts] {
-  if {[regexp {^(clock_root_driver|lane._clock_|lane_clock_root|lane_clock_hub|top_clock_delay_|divider_clock_|sram_clock_)} [$inst getName]]} {
+  if {[regexp {^(clock_root_driver|clock_root_delay_|lane._clock_|lane_clock_root|lane_clock_hub|top_clock_delay_|divider_clock_|sram_clock_)} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
   }
@@ -588,6 +643,8 @@ foreach corner $corner_names {
     puts $report [format "  %-32s %-4s %8s %8s" [$flop getName] $corner $early $late]
   }
 }
+puts $report ""
+puts $report $root_line
 puts $report ""
 puts $report "Lane clk_root pins (ps), lane registers $lane_latency ps after the pin ($lane_figure)"
 foreach corner $corner_names {

@@ -74,17 +74,17 @@ lappend rows [worst_slacks "$mode, routed"]
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 
-# The tree step balances the top's registers against the lanes on estimated
-# wires, so the functional round at SS sets the delay chain at the top
-# tree's root again on the extracted wires. A lane's registers are predicted
-# as its clk_root pin's arrival here plus the lane's own insertion from that
-# pin, which the lane build measures on its routed wires (insertion_ss.rpt).
-# The view's clock tree path can't stand in for it, because it gives only
-# the latest path from the pin.
+# The tree step balances the top's registers against the lanes and sets the
+# common delay at the root on estimated wires, so the functional round at SS
+# sets both chains again on the extracted wires. A lane's registers are
+# predicted as its clk_root pin's arrival here plus the lane's own insertion
+# from that pin, which the lane build measures on its routed wires
+# (insertion_ss.rpt). The view's clock tree path can't stand in for it,
+# because it gives only the latest path from the pin.
 set lane_build [expr {[info exists ::env(LANE_BUILD)] ? $::env(LANE_BUILD) : "build/bcm_lane"}]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set insertion_limit 600
-set most_added      4
+set insertion_target 600
+set most_added       4
 
 proc lane_insertion {file} {
   if {![file readable $file]} {
@@ -94,7 +94,7 @@ proc lane_insertion {file} {
   set text [read $handle]
   close $handle
   set figure [dict create]
-  foreach key {earliest mean latest} {
+  foreach key {sinks earliest mean latest} {
     if {![regexp -line "^$key +(\[-0-9.\]+)\$" $text -> value]} {
       utl::error FLW 92 "no '$key' figure in $file"
     }
@@ -136,7 +136,7 @@ proc spread {values} {
 }
 
 # Lanes' registers from their pins and the lane's figure, and the top's own,
-# as earliest, latest and mean
+# as earliest, latest and mean, and the mean over the sinks of both levels
 proc clock_balance {figure_file} {
   global lanes
   set figure [lane_insertion $figure_file]
@@ -145,7 +145,11 @@ proc clock_balance {figure_file} {
   set lane_low  [expr {$pin_low + [dict get $figure earliest]}]
   set lane_high [expr {$pin_high + [dict get $figure latest]}]
   set lane_mean [expr {$pin_mean + [dict get $figure mean]}]
-  lassign [spread [top_register_arrivals]] top_low top_high top_mean
+  set lane_count [expr {[llength $lanes] * [dict get $figure sinks]}]
+  set top_values [top_register_arrivals]
+  set top_count [llength $top_values]
+  lassign [spread $top_values] top_low top_high top_mean
+  set mean [expr {($lane_count * $lane_mean + $top_count * $top_mean) / ($lane_count + $top_count)}]
   set lines [list \
     [format "  lane figure %s: %.1f to %.1f ps, mean %.1f" $figure_file \
        [dict get $figure earliest] [dict get $figure latest] [dict get $figure mean]] \
@@ -153,10 +157,12 @@ proc clock_balance {figure_file} {
     [format "  lane registers %.1f to %.1f ps, mean %.1f (target of the top's registers)" \
        $lane_low $lane_high $lane_mean] \
     [format "  top registers %.1f to %.1f ps, mean %.1f" $top_low $top_high $top_mean] \
-    [format "  clk_root through both levels %.1f to %.1f ps, skew %.1f" [expr {min($top_low, $lane_low)}] \
-       [expr {max($top_high, $lane_high)}] [expr {max($top_high, $lane_high) - min($top_low, $lane_low)}]]]
+    [format "  clk_root through both levels %.1f to %.1f ps, skew %.1f, mean %.1f (target %d at SS)" \
+       [expr {min($top_low, $lane_low)}] [expr {max($top_high, $lane_high)}] \
+       [expr {max($top_high, $lane_high) - min($top_low, $lane_low)}] $mean $::insertion_target]]
   return [dict create lines $lines lane_low $lane_low lane_high $lane_high lane_mean $lane_mean \
-            top_low $top_low top_high $top_high top_mean $top_mean]
+            top_low $top_low top_high $top_high top_mean $top_mean mean $mean \
+            top_share [expr {double($top_count) / ($lane_count + $top_count)}]]
 }
 
 # Scores compare item by item, the first one that differs deciding
@@ -176,47 +182,27 @@ proc clock_arrival {pin} {
   return [expr {($early + $late) / 2}]
 }
 
-set chain {}
-foreach inst [$block getInsts] {
-  if {[regexp {^top_clock_delay_([0-9]+)$} [$inst getName] -> index]} { lappend chain [list $index $inst] }
-}
-set chain [lsort -integer -index 0 $chain]
-
-# At FF, and without a chain, the balance is only logged.
-if {$mode eq "func" && ($corner ne "ss" || [llength $chain] == 0)} {
-  set figures [clock_balance $lane_build/insertion_$corner.rpt]
-  set balance [join [concat [list "Clock balance at $corner, chain of [llength $chain] stages kept:"] \
-                       [dict get $figures lines]] \n]
-  puts $balance
-}
-
-if {$mode eq "func" && $corner eq "ss" && [llength $chain] > 0} {
-  set figures [clock_balance $lane_build/insertion_$corner.rpt]
-  set chain_driver [[[[lindex $chain 0 1] findITerm A] getNet] getFirstOutput]
-  set chain_start [get_pins [[$chain_driver getInst] getName]/[[$chain_driver getMTerm] getName]]
-  set before [clock_arrival [get_pins [[lindex $chain end 1] getName]/Y]]
-  set stage [expr {($before - [clock_arrival $chain_start]) / [llength $chain]}]
-
-  # Each count, from four stages added to the whole chain removed, moves the
-  # top's registers by that many stages. The count taken gives the least
-  # skew through both levels among those within the insertion limit, else
-  # the least insertion.
-  set best ""
-  for {set count -$most_added} {$count <= [llength $chain]} {incr count} {
-    set shift [expr {$count * $stage}]
-    set low   [expr {min([dict get $figures top_low] - $shift, [dict get $figures lane_low])}]
-    set high  [expr {max([dict get $figures top_high] - $shift, [dict get $figures lane_high])}]
-    set score [list [expr {max(0.0, $high - $insertion_limit)}] [expr {$high - $low}] [expr {abs($count)}]]
-    if {$best eq "" || [ranks_before $score [lindex $best 1]]} {
-      set best [list $count $score $low $high]
-    }
+proc delay_chain {prefix} {
+  set chain {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}(\[0-9\]+)\$" [$inst getName] -> index]} { lappend chain [list $index $inst] }
   }
-  lassign $best trim score predicted_low predicted_high
+  return [lsort -integer -index 0 $chain]
+}
 
-  # The last stages go: their loads move to the net ahead of them. A chain
-  # no longer than the trim goes whole, and its input net then drives the
-  # top tree's root.
-  for {set step 0} {$step < $trim} {incr step} {
+# Mean delay of one stage, from the net ahead of the chain to its end
+proc stage_delay {chain} {
+  set driver [[[[lindex $chain 0 1] findITerm A] getNet] getFirstOutput]
+  set start [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  set end [clock_arrival [get_pins [[lindex $chain end 1] getName]/Y]]
+  return [expr {($end - [clock_arrival $start]) / [llength $chain]}]
+}
+
+# The last stages go: their loads move to the net ahead of them. A chain no
+# longer than the count goes whole, and its input net then drives what the
+# chain drove.
+proc remove_stages {chain count} {
+  for {set step 0} {$step < $count} {incr step} {
     set inst    [lindex $chain end-$step 1]
     set in_net  [[$inst findITerm A] getNet]
     set out_net [[$inst findITerm Y] getNet]
@@ -241,19 +227,21 @@ if {$mode eq "func" && $corner eq "ss" && [llength $chain] > 0} {
     $in_net setDoNotTouch 1
     if {[$in_net getWire] ne "NULL"} { odb::dbWire_destroy [$in_net getWire] }
   }
+}
 
-  # Added stages follow the last one, at its place until the legalizer
-  # moves them.
-  set next_index [expr {[lindex $chain end 0] + 1}]
-  set last [lindex $chain end 1]
-  for {set step 0} {$step < -$trim} {incr step} {
+# Added stages follow an instance and take over its output's loads, at its
+# place until the legalizer moves them.
+proc append_stages {last prefix next_index count} {
+  global clock_delay_buffer
+  set block [ord::get_db_block]
+  for {set step 0} {$step < $count} {incr step} {
     set out_net [[$last findITerm Y] getNet]
     set loads {}
     foreach iterm [$out_net getITerms] {
       if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    set name "top_clock_delay_[expr {$next_index + $step}]"
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster [[$last getMaster] getName]] $name]
+    set name "${prefix}[expr {$next_index + $step}]"
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_buffer] $name]
     set net  [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     $out_net setDoNotTouch 0
@@ -275,15 +263,91 @@ if {$mode eq "func" && $corner eq "ss" && [llength $chain] > 0} {
     if {[$out_net getWire] ne "NULL"} { odb::dbWire_destroy [$out_net getWire] }
     set last $inst
   }
+}
+
+set chain      [delay_chain top_clock_delay_]
+set root_chain [delay_chain clock_root_delay_]
+
+# At FF the balance is only logged.
+if {$mode eq "func" && $corner ne "ss"} {
+  set figures [clock_balance $lane_build/insertion_$corner.rpt]
+  set balance [join [concat [list "Clock balance at $corner, top chain of [llength $chain] and root chain of\
+                                   [llength $root_chain] stages kept:"] \
+                       [dict get $figures lines]] \n]
+  puts $balance
+}
+
+if {$mode eq "func" && $corner eq "ss"} {
+  set figures [clock_balance $lane_build/insertion_$corner.rpt]
+  set lines [dict get $figures lines]
+
+  # Each count, from four stages added to the whole chain removed, moves the
+  # top's registers by that many stages. The count taken gives the least
+  # skew through both levels, then the fewest changes.
+  set trim 0
+  set stage 0.0
+  if {[llength $chain] > 0} {
+    set stage [stage_delay $chain]
+    set best ""
+    for {set count -$most_added} {$count <= [llength $chain]} {incr count} {
+      set shift [expr {$count * $stage}]
+      set low   [expr {min([dict get $figures top_low] - $shift, [dict get $figures lane_low])}]
+      set high  [expr {max([dict get $figures top_high] - $shift, [dict get $figures lane_high])}]
+      set score [list [expr {$high - $low}] [expr {abs($count)}]]
+      if {$best eq "" || [ranks_before $score [lindex $best 1]]} {
+        set best [list $count $score $low $high]
+      }
+    }
+    lassign $best trim score predicted_low predicted_high
+    if {$trim > 0} {
+      remove_stages $chain $trim
+    } elseif {$trim < 0} {
+      append_stages [lindex $chain end 1] top_clock_delay_ [expr {[lindex $chain end 0] + 1}] [expr {-$trim}]
+    }
+    lappend lines [format "  top chain of %d stages of %.1f ps: %s %d, predicted clk_root %.1f to %.1f ps, skew %.1f" \
+                     [llength $chain] $stage [expr {$trim < 0 ? "added" : "removed"}] [expr {abs($trim)}] \
+                     $predicted_low $predicted_high [expr {$predicted_high - $predicted_low}]]
+  } else {
+    lappend lines "  no top chain: the top's registers are left where they are"
+  }
+
+  # The root chain moves every sink of both levels alike, so it takes the
+  # mean through both levels to the target once the balance is set.
+  set predicted [expr {[dict get $figures mean] - $trim * $stage * [dict get $figures top_share]}]
+  set root_stage [expr {[llength $root_chain] ? [stage_delay $root_chain] : $stage}]
+  if {$root_stage > 0} {
+    set best ""
+    for {set count -[llength $root_chain]} {$count <= $most_added} {incr count} {
+      set mean  [expr {$predicted + $count * $root_stage}]
+      set score [list [expr {abs($mean - $insertion_target)}] [expr {abs($count)}]]
+      if {$best eq "" || [ranks_before $score [lindex $best 1]]} {
+        set best [list $count $score $mean]
+      }
+    }
+    lassign $best root_count score root_mean
+    if {$root_count < 0} {
+      remove_stages $root_chain [expr {-$root_count}]
+    } elseif {$root_count > 0} {
+      if {[llength $root_chain]} {
+        set last [lindex $root_chain end 1]
+        set next_index [expr {[lindex $root_chain end 0] + 1}]
+      } else {
+        set last [$block findInst u_root_mux.u_clk_ao]
+        set next_index 0
+      }
+      append_stages $last clock_root_delay_ $next_index $root_count
+    }
+    lappend lines [format "  root chain of %d stages of %.1f ps: %s %d, predicted mean %.1f ps (target %d)" \
+                     [llength $root_chain] $root_stage [expr {$root_count < 0 ? "removed" : "added"}] \
+                     [expr {abs($root_count)}] $root_mean $insertion_target]
+  } else {
+    utl::warn FLW 95 "no delay chain to measure a stage by: the root chain is left as it is"
+    lappend lines "  no chain to measure a stage by: root chain left as it is"
+  }
 
   set after_figures [clock_balance $lane_build/insertion_$corner.rpt]
-  set balance [join [concat \
-    [list [format "Clock balance at %s, chain of %d stages of %.1f ps:" $corner [llength $chain] $stage]] \
-    [dict get $figures lines] \
-    [list [format "  %s %d stages, predicted clk_root %.1f to %.1f ps, skew %.1f" \
-             [expr {$trim < 0 ? "added" : "removed"}] [expr {abs($trim)}] \
-             $predicted_low $predicted_high [expr {$predicted_high - $predicted_low}]]] \
-    [list "  after the change:"] [lrange [dict get $after_figures lines] 3 end]] \n]
+  set balance [join [concat [list "Clock balance at $corner:"] $lines \
+                       [list "  after the change, before routing:"] [lrange [dict get $after_figures lines] 3 end]] \n]
   puts $balance
 }
 
@@ -380,6 +444,11 @@ set added [expr {[llength [$block getInsts]] - $cells_before}]
 
 extract $build_dir/eco_${mode}_${corner}_after.spef
 lappend rows [worst_slacks "$mode, after"]
+if {$mode eq "func"} {
+  set routed_figures [clock_balance $lane_build/insertion_$corner.rpt]
+  set routed_balance [join [concat [list "Clock balance at $corner on the extracted wires after the ECO:"] \
+                              [lrange [dict get $routed_figures lines] 1 end]] \n]
+}
 
 # ----------------------------------------------------------------------------
 # Checks and report
@@ -401,6 +470,7 @@ foreach row $rows { puts $report [format "%-16s %10s %10s" {*}$row] }
 puts $report ""
 puts $report "Cells added: $added"
 if {[info exists balance]} { puts $report $balance }
+if {[info exists routed_balance]} { puts $report $routed_balance }
 if {$port_budget ne ""} { puts $report $port_budget }
 puts $report "Router violations: $violations"
 close $report
