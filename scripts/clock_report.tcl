@@ -10,7 +10,11 @@ set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/bcm_la
 set def_file [expr {[info exists ::env(CLOCK_DEF)] ? $::env(CLOCK_DEF) : "build/bcm_lane/final/bcm_lane.def"}]
 set out_dir  [expr {[info exists ::env(CLOCK_OUT)] ? $::env(CLOCK_OUT) : [file dirname $def_file]}]
 
-# Limits in ps, from the lane's clk_root pin
+# Figures in ps, from the lane's clk_root pin. The insertion targets count
+# from the top's pin, and the top's trunk and root delay make up the rest,
+# so the lane's share must stay below the clk_root target. The top moves
+# all of the lane's sinks alike, so each divided clock's lag behind
+# clk_root, as built here, must lie between zero and the targets' difference.
 set limit(root_insertion)    600
 set limit(divided_insertion) 700
 set limit(skew)              80
@@ -18,6 +22,7 @@ set limit(crossing)          100
 if {[info exists ::env(CLOCK_LIMITS)]} {
   array set limit $::env(CLOCK_LIMITS)
 }
+set divided_lag [expr {$limit(divided_insertion) - $limit(root_insertion)}]
 
 read_lefs $lane_macros
 read_libs $lane_macros $corner
@@ -117,9 +122,19 @@ foreach clock [concat clk_root $divided] {
   set low  [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set key [expr {$clock eq "clk_root" ? "root_insertion" : "divided_insertion"}]
-  verdict [expr {$high <= $limit($key)}] [format "insertion %-10s %s: mean %6.1f, largest %6.1f ps (limit %d), %d sinks" \
-      $clock $corner $mean $high $limit($key) [llength $pins]]
+  if {$clock eq "clk_root"} {
+    set root_mean $mean
+    verdict [expr {$high < $limit(root_insertion)}] \
+      [format "insertion %-10s %s: mean %6.1f, largest %6.1f ps, %6.1f ps left to the top (target %d), %d sinks" \
+         $clock $corner $mean $high [expr {$limit(root_insertion) - $mean}] $limit(root_insertion) [llength $pins]]
+  } elseif {![info exists root_mean]} {
+    verdict 0 "lag       $clock $corner: no clk_root mean to count from"
+  } else {
+    set lag [expr {$mean - $root_mean}]
+    verdict [expr {$lag >= 0 && $lag <= $divided_lag}] \
+      [format "lag       %-10s %s: mean %6.1f, largest %6.1f ps, %6.1f ps after clk_root (0 to %d), %d sinks" \
+         $clock $corner $mean $high $lag $divided_lag [llength $pins]]
+  }
   verdict [expr {$high - $low <= $limit(skew)}] [format "skew      %-10s %s: %6.1f ps, %6.1f to %6.1f (limit %d)" \
       $clock $corner [expr {$high - $low}] $low $high $limit(skew)]
 }

@@ -164,17 +164,25 @@ foreach lane $lanes {
 # ----------------------------------------------------------------------------
 
 # Arrival at every register clock pin of a clock, the lanes' included, as
-# the mean of early and late, from the clk_root port. The limits are the
-# specification's: 600 ps to clk_root sinks, 700 ps to divided sinks, and
-# 100 ps of skew within a domain across the levels, and 100 ps between the
-# two clocks of each flop pair that crosses from clk_root to a divided clock
-# or back. As in the lane's clock report, each register counts under one
-# domain only: the timer also lists the divided registers under clk_root,
-# whose bypass reaches them, and those are the divided clock's sinks.
-set limit(clk_root) 600
-set limit(divided)  700
-set limit(skew)     100
-set limit(crossing) 100
+# the mean of early and late, from the clk_root port. As in the lane's clock
+# report, each register counts under one domain only: the timer also lists
+# the divided registers under clk_root, whose bypass reaches them, and those
+# are the divided clock's sinks.
+# The insertion is a target, not a ceiling: the engines' tree clocks its
+# flops 600 ps after the pin (700 ps behind a divider), and the port budgets
+# count from the mean register. At SS the clk_root mean must lie within the
+# tolerance of 600 ps. A divided sink must lie between the two targets,
+# because each crossing pair must keep within 100 ps and the clk_root sinks
+# stand around 600 ps. The skew and crossing limits hold at every corner.
+# The tolerance is half a stage of the root's delay chain (about 13 ps at
+# SS) and the 7 ps by which the ECO's prediction from the lane figure can
+# differ from flat timing.
+set target(clk_root) 600
+set target(divided)  700
+set tolerance        20
+set target_corner    ss
+set limit(skew)      100
+set limit(crossing)  100
 set clock_failing 0
 
 array set sink_arrival {}
@@ -228,6 +236,12 @@ if {$mode eq "func"} {
   set domains [concat clk_root $domains]
 
   puts $report ""
+  if {$corner eq $target_corner} {
+    puts $report [format "Insertion targets at %s: clk_root mean %d +/- %d ps, divided sinks %d to %d ps; skew %d ps" \
+                    $corner $target(clk_root) $tolerance $target(clk_root) $target(divided) $limit(skew)]
+  } else {
+    puts $report "Insertion targets apply at $target_corner only; at $corner the skew limit of $limit(skew) ps"
+  }
   puts $report [format "%-16s %-4s %7s %10s %10s %10s %8s" clock corner sinks earliest latest mean skew]
   set sinks_found 0
   foreach name $domains {
@@ -249,11 +263,19 @@ if {$mode eq "func"} {
     set low  [lindex $values 0]
     set high [lindex $values end]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set insertion_limit [expr {$name eq "clk_root" ? $limit(clk_root) : $limit(divided)}]
-    set ok [expr {$high <= $insertion_limit && $high - $low <= $limit(skew)}]
-    if {!$ok} { incr clock_failing }
+    set misses {}
+    if {$high - $low > $limit(skew)} { lappend misses skew }
+    if {$corner eq $target_corner} {
+      if {$name eq "clk_root"} {
+        if {abs($mean - $target(clk_root)) > $tolerance} { lappend misses "mean off target" }
+      } elseif {$low < $target(clk_root) || $high > $target(divided)} {
+        lappend misses "outside targets"
+      }
+    }
+    if {[llength $misses]} { incr clock_failing }
     puts $report [format "%-16s %-4s %7d %10.1f %10.1f %10.1f %8.1f %s" $name $corner [llength $values] \
-                    $low $high $mean [expr {$high - $low}] [expr {$ok ? "PASS" : "FAIL"}]]
+                    $low $high $mean [expr {$high - $low}] \
+                    [expr {[llength $misses] ? "FAIL ([join $misses {, }])" : "PASS"}]]
     # Where a domain spans the levels, each level's share, for the reader
     if {[array size part_values] > 1} {
       foreach part [lsort [array names part_values]] {

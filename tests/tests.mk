@@ -282,6 +282,19 @@ $(CASE_DIR)/flat_lane/layout/final.v: $(FLAT_LANE_SIGNOFF)/layout/final.v
 	  if [ $$count -ne 2 ]; then echo "flat case: $$count clk_div2 tree buffers changed, not 2"; exit 1; fi
 	mv $@.new $@
 
+# The delay buffers of the top's common delay at the clock root become slow
+# hold cells in a copy of the top's signed-off netlist, with its parasitics
+# unchanged: every sink of both levels moves later alike, so the clk_root
+# mean misses its target while the skew holds.
+$(CASE_DIR)/flat_top/layout/final.v: $(FLAT_TOP_SIGNOFF)/layout/final.v
+	@mkdir -p $(dir $@)
+	ln -sfn $(abspath $(FLAT_TOP_SIGNOFF)/parasitics) $(CASE_DIR)/flat_top/parasitics
+	@sed -E 's/^( *)[A-Za-z0-9_]+ (clock_root_delay_[0-9]+) /\1HB4xp67_ASAP7_75t_R \2 /' $< > $@.new; \
+	  count=$$(grep -cE '^ *HB4xp67_ASAP7_75t_R clock_root_delay_[0-9]+ ' $@.new); \
+	  if [ $$count -eq 0 ]; then echo "flat case: no delay buffer at the top's clock root"; exit 1; fi; \
+	  echo "flat case: $$count delay buffers at the clock root made HB4xp67"
+	mv $@.new $@
+
 flat-selftest: $(CASE_DIR)/flat_lane/layout/final.v
 	@mkdir -p $(TEST_DIR)/selftest
 	@$(MAKE) --no-print-directory -f tests/tests.mk flat-timing TEST_DIR=$(TEST_DIR)/selftest_good \
@@ -290,6 +303,47 @@ flat-selftest: $(CASE_DIR)/flat_lane/layout/final.v
 	    echo "flat-selftest: the good netlists pass clk_root to clk_div2_lane0"; \
 	  else echo "flat-selftest: FAIL, the good netlists do not pass that crossing"; exit 1; fi
 	$(call expect_failure,flat-timing,FLAT_LANE_SIGNOFF=$(CASE_DIR)/flat_lane,^clk_root +clk_div2_lane0 .* FAIL$$,flat_slow_div2)
+
+.PHONY: flat-insertion-selftest
+flat-insertion-selftest: $(CASE_DIR)/flat_top/layout/final.v
+	@mkdir -p $(TEST_DIR)/selftest
+	@$(MAKE) --no-print-directory -f tests/tests.mk flat-timing TEST_DIR=$(TEST_DIR)/selftest_good \
+	    > $(TEST_DIR)/selftest/flat_insertion_good.log 2>&1; \
+	  if grep -E '^clk_root +ss +[0-9]+ ' $(TEST_DIR)/selftest/flat_insertion_good.log | grep -q 'PASS$$'; then \
+	    echo "flat-insertion-selftest: the good netlists meet the clk_root insertion target"; \
+	  else echo "flat-insertion-selftest: FAIL, the good netlists miss the clk_root insertion target"; exit 1; fi
+	$(call expect_failure,flat-timing,FLAT_TOP_SIGNOFF=$(CASE_DIR)/flat_top,^clk_root +ss .* FAIL .*mean off target,flat_slow_root)
+
+# The lane's clock report on one DEF at one corner (make lane-clocks runs
+# it on the final lane at both corners)
+CLOCK_CORNER ?= ss
+.PHONY: lane-clock-check clock-selftest
+lane-clock-check:
+	@mkdir -p $(TEST_DIR)/clocks
+	@CORNER=$(CLOCK_CORNER) CLOCK_DEF=$(TEST_LANE_DEF) CLOCK_OUT=$(TEST_DIR)/clocks SDC=constraints/bcm_lane_func.sdc \
+	  $(call PNR_RUN,scripts/clock_report.tcl,$(TEST_DIR)/clocks/clock_$(CLOCK_CORNER).log) > /dev/null 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(TEST_DIR)/clocks/clock_$(CLOCK_CORNER).log; exit $$status
+
+# The root buffer of the lane's clk_div2 tree, behind the divider's clock
+# mux, becomes a slow hold cell in a copy of the lane's DEF, so that
+# clk_div2 lags clk_root by more than the two targets differ. It needs the
+# final DEF (TEST_LANE_DEF), since the placed one has no tree.
+$(CASE_DIR)/lane_slow_div2.def: $(TEST_LANE_DEF)
+	@mkdir -p $(dir $@)
+	@net=$$(grep -oE '^ +- [^ ]+ \( u_clk_div\.g_div2\.u_div2_mux\.u_clk_ao Y \)' $< | awk '{print $$2}' | head -1); \
+	  if [ -z "$$net" ]; then echo "clock case: no output net of the clk_div2 mux"; exit 1; fi; \
+	  sed -E "s/^( +- clkbuf_0_$${net} )[A-Za-z0-9_]+ /\1HB4xp67_ASAP7_75t_R /" $< > $@.new; \
+	  if ! grep -qE "^ +- clkbuf_0_$${net} HB4xp67_ASAP7_75t_R " $@.new; then \
+	    echo "clock case: the clk_div2 tree's root buffer was not changed"; exit 1; fi
+	mv $@.new $@
+
+clock-selftest: $(CASE_DIR)/lane_slow_div2.def
+	@mkdir -p $(TEST_DIR)/selftest
+	@if $(MAKE) --no-print-directory -f tests/tests.mk lane-clock-check TEST_DIR=$(TEST_DIR)/selftest_good \
+	      > $(TEST_DIR)/selftest/clock_good.log 2>&1; then \
+	  echo "clock-selftest: the good DEF passes the lane's clock report"; \
+	else echo "clock-selftest: FAIL, the good DEF fails the lane's clock report"; exit 1; fi
+	$(call expect_failure,lane-clock-check,TEST_LANE_DEF=$(CASE_DIR)/lane_slow_div2.def,^FAIL lag +clk_div2 ,clock_slow_div2)
 
 # A check that passes on its faulty input, or fails without the expected
 # report, fails this target. Arguments: target, variables, report, log name
