@@ -244,58 +244,111 @@ met.
 3.3 Insertion delay and skew
 ----------------------------
 
-The limits are counted from the clk_root pin of the level named. The
-insertion delay is at most 600 ps to clk_root registers and 700 ps to
-registers behind a divider, to match the engines' clock tree. The skew is at
-most 80 ps within a domain of the lane, from the lane's own pin, and at most
-100 ps within a domain through both levels. The crossing skew is at most
-100 ps for every flop pair whose launch and capture registers are on
-different clocks of clk_root, clk_div2 and clk_div4. These four limits are
-not in either level's sign-off limits, and sign-off does not check them.
-Flat timing of both levels and the lane's clock report check them.
+The insertion delay from the top's clk_root pin is a target: 600 ps to
+clk_root registers and 700 ps to registers behind a divider, the insertion
+of the engines' clock tree. The port budgets of the constraints count from
+the register nearest the mean clk_root arrival, so they count from the
+engines' edge only when the block's registers stand at that insertion. The
+skew is at most 80 ps within a domain of the lane, from the lane's own pin,
+and at most 100 ps within a domain through both levels. The crossing skew
+is at most 100 ps for every flop pair whose launch and capture registers
+are on different clocks of clk_root, clk_div2 and clk_div4. None of these
+figures is in either level's sign-off limits, and sign-off does not check
+them. Flat timing of both levels and the lane's clock report check them.
 
-Every figure below is from the release run R27: ``make signoff`` on a
-clean checkout of commit 005c353, whose flat timing (``make top-flat`` and
-``make crossing-skew``) times both levels flat at SS and FF from the
-netlists and parasitics of both whole sign-off runs, and whose lane clock
-report (``make lane-clocks``) times the lane alone. Each level's parasitics
-are one extraction for every corner, so the FF figures differ from the SS
-ones in cell delay only.
-Each register's arrival is the mean of early and late.
-
-The top balances its own clk_root registers against the lanes' when its
-routed layout is repaired. The lanes' registers are predicted as the
-arrival at each lane's clk_root pin plus the lane's own insertion from that
-pin, which the lane build measures on its routed wires. The delay chain at
-the root of the top's register tree is then set to the length that gives
-the least skew through both levels within the 600 ps limit, and the lane's
-figures and the chosen length stand in the ECO's report (record R20). In its
+The target is reached by a common delay at the top's clock root. A chain
+of delay buffers (BUFx4, LVT) stands between the root mux and the root
+driver, ahead of the split into the lane branches, the top's register tree
+and the top's divider. It delays every sink of both levels alike at each
+corner, so the skew and every crossing keep the balance that the trees
+below it set, and the forwarded clocks move with the registers. A stage is
+about 26 ps at SS and 13 ps at FF. The tree step sets the chain's length on
+estimated wires. The routed ECO at func SS first sets the delay chain at
+the root of the top's register tree for the least skew through both levels,
+with each lane's registers predicted as the arrival at its clk_root pin
+plus the lane's own insertion, which the lane build measures on its routed
+wires (record R20). It then sets the root chain to the length whose
+predicted mean over the clk_root registers of both levels is nearest
+600 ps, and reports the balance again on the extracted wires. In its
 functional rounds the ECO also holds the clk_root outputs against a lane's
 clk_root pin plus the lane's insertion, as flat timing times them (record
 R25).
 
+The following table lists the checks and when each passes.
+
+============================== ================== ======== =====================================
+Check                          Made by            Corners  Passes when
+============================== ================== ======== =====================================
+clk_root mean, both levels     flat timing        SS       within 20 ps of 600 ps
+clk_root skew, both levels     flat timing        SS, FF   at most 100 ps
+divided registers, both levels flat timing        SS       every register at 600 to 700 ps
+divided skew, each domain      flat timing        SS, FF   at most 100 ps
+crossing skew, each flop pair  flat timing, lane  SS, FF   at most 100 ps
+                               clock report
+lane's clk_root share          lane clock report  SS, FF   latest register below 600 ps
+lane's divided lag             lane clock report  SS, FF   each divided clock's mean 0 to 100 ps
+                                                           after the clk_root mean
+lane skew, each domain         lane clock report  SS, FF   at most 80 ps
+============================== ================== ======== =====================================
+
+The tolerance of 20 ps is half a root stage at SS (13 ps), so that the
+nearest chain length passes, and the 7 ps by which the lane build's figure
+can read below flat timing (record R20). The specification gives one
+insertion for the engines, which the checks read at SS. FF is checked for
+skew and crossings only.
+
+The divided target can't be met by every register together with the
+crossing limit. The clk_root registers spread over the domain's skew
+around their mean, about 555 to 645 ps with a mean of 600 ps and 90 ps of
+skew. A divided register that exchanges data with clk_root registers must
+lie within 100 ps of each of them. It can therefore stand at 700 ps only if
+every clk_root partner stands at 600 ps or later, and at no more than about
+655 ps if a partner is among the earliest. The check takes the range
+between the two targets: no divided register may come before the clk_root
+target or after the divided target, and the crossing limit decides pair by
+pair. The lane builds its divided trees about 65 ps after clk_root (the
+lane's figures below), and the common delay keeps that lag.
+
+The common delay lengthens every clock path from the pin by about 100 ps
+at SS. The constraints' derates of 5% then take about 10 ps more from a
+port path whose reference register gets no reconvergence credit against
+the capturing register, which leaves out0_tready into lane 0 0.3 ps short
+in the flat timing of R28.
+
+The figures below are from the trial run R28, whose top was built with
+this flow on the lane of R27 and is not signed off, and for comparison
+from the release run R27 (``make signoff`` on a clean checkout of commit
+005c353). Flat timing (``make top-flat``) times both levels flat at SS and
+FF from the netlists and parasitics of each level's sign-off run, whole
+runs in R27 and ``--only parasitics`` in R28. Each level's parasitics are
+one extraction for every corner, so the FF figures differ from the SS ones
+in cell delay only. Each register's arrival is the mean of early and late.
+R27's layout misses the clk_root target by 89.4 ps and every divided range,
+which the earlier checks, with 600 and 700 ps as ceilings, passed.
+
 The following table gives the figures through both levels, from the top's
 clk_root pin.
 
-========================= ================ ================ =========== ======
-Figure                    SS (ps)          FF (ps)          Limit (ps)  Result
-========================= ================ ================ =========== ======
-clk_root insertion        465.3 to 553.2   298.0 to 373.5   600         pass
-clk_root skew             87.8             75.6             100         pass
-top's own share           485.3 to 532.1   298.0 to 338.5   \-          \-
-each lane's share, skew   73.4             52.7             80          pass
-clk_div2 insertion        562.5 to 597.1   359.2 to 390.6   700         pass
-clk_div2 skew, each lane  20.1             18.4             100         pass
-clk_div4 (tap registers)  537.9 to 565.9   339.9 to 368.5   700         pass
-clk_div4 skew, each lane  13.6             15.5             100         pass
-top clk_div4 insertion    523.1 to 563.7   304.1 to 336.5   700         pass
-top clk_div4 skew         40.7             32.3             100         pass
-crossing skew, any pair   83.8             52.4             100         pass
-crossing skew, data pairs 81.0             45.9             100         pass
-========================= ================ ================ =========== ======
+========================= ============== ============== ============== ================ ======
+Figure                    R27 SS (ps)    R28 SS (ps)    R28 FF (ps)    Target (ps)      R28
+========================= ============== ============== ============== ================ ======
+clk_root insertion        465.3 to 553.2 555.5 to 645.2 353.4 to 427.3 \-               \-
+clk_root mean             510.6          602.8          387.2          600 +/- 20 at SS pass
+clk_root skew             87.8           89.7           73.9           at most 100      pass
+top's own share           485.3 to 532.1 579.8 to 627.0 353.4 to 389.5 \-               \-
+each lane's share, skew   73.4           73.4           52.7           at most 80       pass
+clk_div2 insertion        562.5 to 597.1 652.7 to 689.2 412.7 to 444.4 600 to 700 at SS pass
+clk_div2 skew, each lane  20.1           20.1           18.4           at most 100      pass
+clk_div4 (tap registers)  537.9 to 565.9 628.1 to 658.0 393.5 to 422.3 600 to 700 at SS pass
+clk_div4 skew, each lane  13.6           13.6           15.5           at most 100      pass
+top clk_div4 insertion    523.1 to 563.7 615.5 to 657.2 357.4 to 391.4 600 to 700 at SS pass
+top clk_div4 skew         40.7           41.6           34.0           at most 100      pass
+crossing skew, any pair   83.8           83.8           52.4           at most 100      pass
+crossing skew, data pairs 81.0           81.0           45.9           at most 100      pass
+========================= ============== ============== ============== ================ ======
 
 The following table gives the lane's own figures, from the lane's clk_root
-pin.
+pin, in R27. R28's lane is R27's and gives the same figures.
 
 ================ ================= ================= ===================
 Clock            Insertion SS (ps) Insertion FF (ps) Skew SS, FF (ps)
@@ -305,23 +358,24 @@ clk_div2         329.8 to 349.2    206.3 to 223.4    19.4, 17.1
 clk_div4_i       329.7 to 343.2    201.1 to 215.3    13.5, 14.2
 ================ ================= ================= ===================
 
-The forwarded clocks carry no register, and no limit applies to them. The
-following table gives their rising edge at the pin, early and late, from the
-top's clk_root pin.
+The forwarded clocks carry no register, and no target applies to them. They
+move with the common delay. The following table gives their rising edge at
+the pin, early and late, from the top's clk_root pin.
 
-=================== ================= =================
-Pin                 SS (ps)           FF (ps)
-=================== ================= =================
-clk_div4_w          557.6, 638.8      329.5, 376.0
-clk_div4_n          603.0, 689.3      346.4, 394.7
-u_lane0..3          371.1 to 440.2    232.7 to 279.9
+=================== ================= ================= =================
+Pin                 R27 SS (ps)       R28 SS (ps)       R28 FF (ps)
+=================== ================= ================= =================
+clk_div4_w          557.6, 638.8      645.7, 736.7      381.2, 433.4
+clk_div4_n          603.0, 689.3      691.9, 788.0      398.1, 452.0
+u_lane0..3          371.1 to 440.2    456.6 to 537.0    283.7 to 336.5
 clk_div4_o
-=================== ================= =================
+=================== ================= ================= =================
 
-An integrator who balances the engines' tree against this block should take
-the flat figures, not the lane views. With the views, the top's own timing
-session can't see where the top's registers sit against the lanes' (record
-R11).
+With the common delay the block's clk_root registers stand at the engines'
+insertion at SS, so the engines' tree needs no balancing against the block.
+An integrator who checks that match should take the flat figures, not the
+lane views. With the views, the top's own timing session can't see where
+the top's registers sit against the lanes' (record R11).
 
 3.4 Divider alignment
 ---------------------

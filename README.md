@@ -18,8 +18,10 @@ checks, lock included), `signoff/pending` is empty, and every own check
 passes: flat timing through both levels in func and shift at SS and FF,
 insertion, skew and crossing skew, scan shift, reset and divider
 simulations at both levels, and the cell report. Later commits change only
-the picture, documents and records. What stays open is listed under Known
-weaknesses.
+the picture, documents and records, up to record R28. That run changes
+the top's clock root and the own clock checks, so that the specification's
+600 ps insertion is a target, which the release layout misses. What stays
+open is listed under Known weaknesses.
 
 The RTL was frozen at commit eac55c4. Two changes have been made since:
 c762155 arms the simulation-only assertion flag after eight cycles of reset
@@ -51,9 +53,9 @@ measured figure and the run that gave it.
 | Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths | bench `latency` and `server_first`, flat timing, R27 |
 | Lane setup and hold, both modes, SS and FF | slack at least 0 | +44.6 ps and +7.6 ps | lane sign-off, R27 |
 | Top setup and hold, both modes, SS and FF | slack at least 0 | +16.2 ps and +13.5 ps; flat timing through both levels: setup +12.2 ps (func SS), hold +5.0 ps (func FF) | top sign-off and `make top-flat`, R27 |
-| Lane clock insertion, skew and crossing skew at SS | 600 ps, 80 ps, 100 ps | 300.8 ps, 47.9 ps, 84.5 ps | `make lane-clocks`, R27 |
-| clk_root insertion and skew through both levels at SS | 600 ps, 100 ps | 553.2 ps, 87.8 ps (FF 373.5 ps, 75.6 ps) | `make top-flat`, R27 |
-| Divided-clock insertion through both levels at SS | 700 ps | 597.1 ps (clk_div2 of lane 3) | `make top-flat`, R27 |
+| Lane clock insertion, skew and crossing skew at SS | share below 600 ps, 80 ps, 100 ps | 300.8 ps, 47.9 ps, 84.5 ps | `make lane-clocks`, R27 |
+| clk_root insertion and skew through both levels at SS | mean 600 ps within 20 ps, 100 ps | mean 510.6 ps (465.3 to 553.2), 87.8 ps (FF 298.0 to 373.5 ps, 75.6 ps): 89.4 ps short of the target | `make top-flat`, R27 |
+| Divided-clock insertion through both levels at SS | 600 to 700 ps | 523.1 to 597.1 ps: below the range | `make top-flat`, R27 |
 | Crossing skew per flop pair through both levels | 100 ps | 83.8 ps at SS, 52.4 ps at FF (data pairs 81.0 and 45.9 ps) | `make crossing-skew`, R27, `runs/reports/crossing_skew_r27.txt` |
 | Lane utilization, routed | 53% | 52.7% | `make cell-report-lane`, R27 |
 | SLVT share of cells | at most 28% | 4.8% in the lane, 5.2% with four lanes | `make cell-report-lane`, `cell-report-top`, R27 |
@@ -70,6 +72,16 @@ the reasons given in the specification, section 1.
 
 ## Known weaknesses
 
+- The release layout R27 clocks its clk_root registers at a mean of
+  510.6 ps at SS, where the specification's 600 ps is the engines' insertion
+  and the port budgets count from the mean register. Against an engine flop
+  clocked at 600 ps, out*_tready misses setup by 18.4 ps at SS, which
+  neither sign-off nor flat timing saw, because the own clock checks then
+  took 600 ps as a ceiling. They now test it as a target and fail this
+  layout. A common delay at the top's clock root (record R28, a trial that
+  is not signed off) brings the mean to 602.8 ps with the skew and every
+  crossing unchanged, and leaves flat timing 0.3 ps short of setup on
+  out0_tready into lane 0.
 - A retransmitted SYN or SYN-ACK and a simultaneous open still wait for a
   timeout or a recheck beyond the latency bound (review findings L3 to L5,
   specification section 5.2).
