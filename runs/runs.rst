@@ -44,6 +44,7 @@ R24     both      rebuild     +44.6, +14.6 0        +7.6,+13.5 0        pass    
 R25     bcm_top   routed ECO  +12.2        0        +8.1       0        0         \-
 R26     both      release run +44.6, +12.2 0        +7.6,+5.0  0        pass      lane 10,319
 R27     both      release run +44.6, +16.2 0        +7.6,+13.5 0        pass      lane 10,319
+R28     bcm_top   trial       -0.3         \-       +5.0       \-       0         \-
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -123,6 +124,12 @@ The following records give the cause and the fix of each deciding run.
   (28 and 29 checks), every own check passes, and the run ends in 4 h 22
   min, since the smaller database lets sign-off run the top's sessions side
   by side. Release 1.0. Slack figures are from both sign-off runs.
+* R28 Clock insertion built to the engines' edge, a trial of the flow and
+  not signed off: a common delay at the top's clock root takes the clk_root
+  mean through both levels from 510.6 to 602.8 ps at SS with the skew and
+  crossings unchanged, and the own clock checks test 600 ps as a target.
+  Its slack figures are from flat timing, which misses setup by 0.3 ps on
+  out0_tready.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,
