@@ -137,9 +137,13 @@ of the engines at FF, so the FF port paths are not judged against them.
   that register and lane 0's capture register. The 4 root stages (about
   106 ps late, 94 ps early) therefore cost about 12 ps of this check.
   Lane 0's registers also sit 16 ps earlier than lane 3's (593.2 against
-  609.5 ps mean), and the path carries four hold buffers at the top. The
-  top's ECO, which sees the lanes as views, read +121.1 ps of setup and
-  did not repair it. Sign-off's slack check passes it at +1.0 ps.
+  609.5 ps mean), and the path carries four hold buffers at the top, as in
+  R27, where flat timing reads +64.4 ps of hold on the out*_tready inputs at
+  FF. The top's ECO pads those inputs against one of the top's registers,
+  with the lanes seen as views, as R25 found for the outputs. It read
+  +121.1 ps of setup at func SS and did not repair the path. Sign-off's
+  slack check passes it at +1.0 ps. Holding those inputs against a lane
+  register in the ECO, as R25 does for the outputs, was not tried.
 * ``make -f tests/tests.mk flat-selftest`` stops before it times anything
   on this lane, as on R27's: "flat case: 1 clk_div2 tree buffers changed,
   not 2". The lane's clk_div2 tree now has one buffer named
