@@ -384,8 +384,8 @@ requests of a stream are outstanding.
 -----------
 
 A slot is eligible at the head of its queue when it is bypass, or when it is
-data and its latest check was answered grant, or when its hold has lasted
-the timeout. The release engine starts at most one segment per direction at
+data and its latest check was answered grant or it sends no check (section
+4.5), or when its hold has lasted the timeout. The release engine starts at most one segment per direction at
 a time. Between the two heads it starts the eligible one with the earlier
 corrected timestamp, the client on a tie. A head does not start while the
 other direction holds a slot with an earlier timestamp that is reserved but
