@@ -180,8 +180,10 @@ foreach iterm [[$loop_port getNet] getITerms] {
 # ----------------------------------------------------------------------------
 
 # Every tree is built as short as it can be: the trees are evened out by
-# delay at their roots below, not by the builder.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+# delay at their roots below, not by the builder. BUFx16f joins the buffer
+# list to keep the tap tree shallow, because its latency is repaired as hold
+# on each of the 1,293 tap inputs.
+clock_tree_synthesis -buf_list [concat $clock_buffers BUFx16f_ASAP7_75t_SL] -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -useful_skew 0 -apply_ndr half -no_tree_balance
 report_cts -out_file $build_dir/cts_tree.rpt
 
