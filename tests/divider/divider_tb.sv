@@ -78,10 +78,15 @@ module divider_tb;
   // The divider is forced to phase 0 a fixed number of edges after the first
   // edge that samples rst low. Before the first release the phase is unknown,
   // and so it is again from scan entry until the release after the exit.
+  // Between that edge and phase 0 the release may hold the count, so the
+  // phase is not judged there; the phase lengths still are.
   always @(posedge clk_root) begin
     edge_index++;
     edge_time = $realtime;
-    if (rst_sampled === 1'b1 && rst === 1'b0) release_edge = edge_index;
+    if (rst_sampled === 1'b1 && rst === 1'b0) begin
+      release_edge = edge_index;
+      if (RESET_TO_PHASE0 > 0) phase0_edge = -1;
+    end
     if (release_edge >= 0 && edge_index == release_edge + RESET_TO_PHASE0) phase0_edge = edge_index;
     rst_sampled = rst;
   end
