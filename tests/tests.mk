@@ -268,10 +268,11 @@ flat-timing:
 	  if [ $$status -ne 0 ]; then tail -3 $(TEST_DIR)/flat_timing/flat_$(FLAT_MODE)_$(FLAT_CORNER).log; \
 	    echo "flat-timing: FAIL (exit $$status)"; exit 1; fi; echo "flat-timing: PASS"
 
-# The first two buffers of the lane's clk_div2 tree, behind the divider's
-# clock mux, become slow hold cells in a copy of its signed-off netlist, with
-# its parasitics unchanged: the crossing skew between clk_root and clk_div2
-# must fail in flat timing, where the good netlist passes it.
+# The root buffer of the lane's clk_div2 tree, behind the divider's clock
+# mux, and the first buffer under it where the tree builder made one, become
+# slow hold cells in a copy of its signed-off netlist, with its parasitics
+# unchanged: the crossing skew between clk_root and clk_div2 must fail in
+# flat timing, where the good netlist passes it.
 $(CASE_DIR)/flat_lane/layout/final.v: $(FLAT_LANE_SIGNOFF)/layout/final.v
 	@mkdir -p $(dir $@)
 	ln -sfn $(abspath $(FLAT_LANE_SIGNOFF)/parasitics) $(CASE_DIR)/flat_lane/parasitics
@@ -279,7 +280,8 @@ $(CASE_DIR)/flat_lane/layout/final.v: $(FLAT_LANE_SIGNOFF)/layout/final.v
 	  if [ -z "$$net" ]; then echo "flat case: no output net of the clk_div2 mux"; exit 1; fi; \
 	  sed -E "s/^( *)[A-Za-z0-9_]+ (clkbuf_0_$${net}|clkbuf_1_0__f_$${net}) /\1HB4xp67_ASAP7_75t_R \2 /" $< > $@.new; \
 	  count=$$(grep -cE "^ *HB4xp67_ASAP7_75t_R clkbuf_(0|1_0__f)_$${net} " $@.new); \
-	  if [ $$count -ne 2 ]; then echo "flat case: $$count clk_div2 tree buffers changed, not 2"; exit 1; fi
+	  if [ $$count -lt 1 ]; then echo "flat case: no clk_div2 tree buffer changed"; exit 1; fi; \
+	  echo "flat case: $$count clk_div2 tree buffers made slow"
 	mv $@.new $@
 
 # The delay buffers of the top's common delay at the clock root become slow
