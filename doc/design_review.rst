@@ -186,3 +186,78 @@ L6   low      The added flag term built from the The term is the grant itself,  
               flag on a foreign entry whose      entry being current             foreign entry with a matching
               stale next sequence matched.       (specification 5.3).            stale sequence
 ==== ======== ================================== =============================== ==============================
+
+6. Defects of release 1.0
+=========================
+
+The following table lists the defects found at the chip's ports in release
+1.0 and the findings of the review of their repairs, which worked each case
+through the changed RTL and ran the bench and a probe. D6 and D7 came from
+that review, and D8 to D11 from the layouts and runs of the repaired
+design.
+
+==== ======== ================================== =============================== ==============================
+Id   Severity Failing case                       Fix                             Covered by
+==== ======== ================================== =============================== ==============================
+D1   high     60-byte TCP data without ACK at    A segment with neither ACK nor  bench ``line_rate`` (data
+              line rate on all eight taps lost   SYN sends no check, so such     case, with one bank request a
+              3,074 of 7,200 frames: a check and data costs one request          frame); release model
+              a departure each, 2.96 requests    (specification 4.5, 5.5).       ``release_no_ack`` and
+              per cycle against 2.                                               ``release_no_ack_skip_all``
+D2   medium   A 40-byte server frame behind a    A direction starts its next     bench ``release``
+              2,048-byte one started ahead of an segment only at the running     (``short_behind_long``)
+              earlier client frame reserved 50   one's last beat (specification
+              cycles before it could leave.      4.6).
+D3   medium   A head released by its timeout in  No recheck once the timeout has bench ``release``
+              the cycle its recheck was sent     expired, and an assertion that  (``timeout_at_recheck``)
+              left the answer to the slot's next no head starts with a check of
+              occupant, which left 34 cycles     its own outstanding
+              after it came in.                  (specification 4.6).
+D4   medium   With the divider's count at 2 when A two-edge release that holds   bench ``resets`` (forwarded
+              rst was released, clk_div4_w and   a count of 1 and then forces 0  clocks through 16 resets of
+              clk_div4_n gave a 1.25 ns low      (specification 3.1, interface   every length and phase);
+              phase and a 3.75 ns period.        2.5).                           ``divider-lane``,
+                                                                                 ``divider-top``
+D5   medium   The clk_root registers were built  Delay at the top's clock root   flat timing (``make
+              465 to 553 ps after the pin, and   builds the sinks of both levels top-flat``) and its self-test
+              the port budgets counted from      to a mean of 600 ps, and the    ``flat-insertion-selftest``;
+              their mean of about 510 ps instead own checks test 600 ps as a     records R28, R29
+              of the engines' 600 ps.            target (integration notes 3.3).
+D6   high     60-byte TCP data with ACK at line  None within the requirement's   ``make capacity-probe``;
+              rate needs a check and a departure four banks of one lookup-and-   listed in signoff/pending
+              per frame. About a quarter of the  update every two cycles. Listed
+              frames leave, and the dependents   as open (specification 5.5).
+              of lost frames time out.
+D7   low      The bench's bank-counter model     Requests are counted as the     bench ``line_rate``, ``table``
+              counted a check for every stored   RTL sends them.
+              TCP frame, so a stored segment
+              without ACK or SYN would have
+              failed it falsely.
+D8   medium   With the 600 ps root delay, flat   None in the flow. Flat timing   ``make top-flat``; records R28,
+              timing missed setup by 0.3 ps on   gives +1.9 ps on that path in   R29, R30
+              out0_tready into lane 0 at SS      R29 and +8.3 ps in R30, so the
+              (R28): the reference register's    margin stays thin.
+              late arrival carries about 12 ps
+              more derate with no
+              reconvergence credit.
+D9   medium   The repaired lane's tap tree came  BUFx16f joins the lane's clock  ``make cell-report-lane``;
+              out one level deeper (199 to 205   buffer list, which keeps the    records R29, R30
+              ps against 170 to 180 ps), and     tap tree shallow: 183 to 193
+              the tap inputs took 6,816 hold     ps, 5,277 hold cells, 52.6%
+              cells against 5,536, so the lane   (R30).
+              used 53.2% of its core against
+              53% (R29).
+D10  low      In R29 the top's clk_div4          None in the flow. With the      ``make top-flat``; records R29,
+              registers started at 587.9 ps and  lane's shorter tap tree every   R30
+              two lanes' clk_div2 registers      range is met (R30).
+              ended at 704.1 ps, outside the
+              600 to 700 ps range of flat
+              timing.
+D11  low      The lane's divider register        The bench presents junk with    lane mutants, 30 of 30 on the
+              inverted at its clk_div4 mux       tvalid high until the middle of current bench
+              moved the tap capture half a       each clk_div4_w period
+              period early and survived the      (netlist checks, section 6.1).
+              lane's mutants (R29), because
+              the bench held each tap beat for
+              the whole period.
+==== ======== ================================== =============================== ==============================
