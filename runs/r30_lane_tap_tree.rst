@@ -66,23 +66,26 @@ lane utilization                    53.2%          52.6%
 lane SLVT share                     4.2%           4.9%
 lane setup / hold, sign-off (ps)    +60.3 / +8.1   +56.2 / +7.6
 lane clk_root skew at SS (ps)       39.0           37.9
-top setup / hold, sign-off (ps)     see R29        +1.9 / +12.7
-flat setup, func SS (ps)            see R29        +8.3
-flat hold, func FF / shift FF (ps)  see R29        +7.7 / +7.6
-clk_root through both levels, SS    see R29        582.2 to 659.1,
-(ps)                                               mean 611.5,
-                                                   skew 76.9
-clk_root through both levels, FF    see R29        364.8 to 423.7,
-(ps)                                               skew 58.9
-divided registers, SS (ps)          see R29        635.9 to 679.0
-worst crossing pair, SS / FF (ps)   see R29        71.5 / 35.4
-SLVT share with four lanes          see R29        5.0% of 320,432
+top setup / hold, sign-off (ps)     +20.5 / +12.4  +1.9 / +12.7
+flat setup, func SS (ps)            +1.9           +8.3
+flat hold, func FF / shift FF (ps)  +8.1 / +8.1    +7.7 / +7.6
+clk_root through both levels, SS    572.9 to 643.4 582.2 to 659.1,
+(ps)                                mean 606.9,    mean 611.5,
+                                    skew 70.5      skew 76.9
+clk_root through both levels, FF    355.3 to 424.3 364.8 to 423.7,
+(ps)                                skew 69.0      skew 58.9
+divided registers, SS (ps)          587.9 to 704.1 635.9 to 679.0
+worst crossing pair, SS / FF (ps)   99.2 / 57.3    71.5 / 35.4
+SLVT share with four lanes          4.7% of        5.0% of
+                                    330,106        320,432
 =================================== ============== ==============
 
-Every check of flat timing passes on the trial, including out0_tready into
-lane 0, which the trial top R28 (on the R27 lane) missed by 0.3 ps. Its
-clk_root mean of 611.5 ps is within the 20 ps of the target, and its
-divided registers lie in the 600 to 700 ps range.
+Every check of flat timing passes on the trial, where R29 missed three
+divided ranges. Its clk_root mean of 611.5 ps is within the 20 ps of the
+target, its divided registers lie in the 600 to 700 ps range, and
+out0_tready into lane 0, which the trial top R28 (on the R27 lane) missed
+by 0.3 ps, has +8.3 ps. R29's crossing figure of 99.2 ps, 0.8 ps inside the
+limit, falls to 71.5 ps.
 
 The own netlist simulations passed on the trial's final netlists:
 scan-shift-lane (8 chains of 1,815 or 1,816 flops, 14,526 registers),

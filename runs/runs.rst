@@ -45,6 +45,8 @@ R25     bcm_top   routed ECO  +12.2        0        +8.1       0        0       
 R26     both      release run +44.6, +12.2 0        +7.6,+5.0  0        pass      lane 10,319
 R27     both      release run +44.6, +16.2 0        +7.6,+13.5 0        pass      lane 10,319
 R28     bcm_top   trial       -0.3         \-       +5.0       \-       0         \-
+R29     both      whole run   +60.3, +20.5 0        +8.1,+12.4 0        pass      lane 10,470
+R30     both      trial       +56.2, +1.9  0        +7.6,+12.7 0        0         \-
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -130,6 +132,14 @@ The following records give the cause and the fix of each deciding run.
   crossings unchanged, and the own clock checks test 600 ps as a target.
   Its slack figures are from flat timing, which misses setup by 0.3 ps on
   out0_tready.
+* R29 Repaired design, ``make signoff`` on a clean checkout of commit
+  8f937f1: SIGNOFF PASS at both levels (28 and 29 checks) in 2 h 18 min,
+  with the lane's utilization (53.2%), three divided ranges of flat timing
+  and the divider check's own fault failing among the own checks. Slack
+  figures are from both sign-off runs.
+* R30 Lane tap tree with BUFx16f, a trial of commit 4d53123's change and
+  not signed off: the lane at 52.6%, and flat timing passing every check.
+  Its slack figures are from ``--only slack`` runs of both levels.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,
