@@ -9,25 +9,32 @@ skew-corrected timestamp order. It is built in ASAP7 at 800 MHz as four
 copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
-**Status: release 1.0, signed off at both levels on commit 005c353.**
-`make signoff` on a clean checkout of commit 005c353 (record R27, empty
-build folder and HOME) rebuilt both levels to GDS with the hand-off views,
-ran the whole sign-off of each level and the own netlist checks, and exited
-0 in 4 h 22 min. bcm_lane and bcm_top both give SIGNOFF PASS (28 and 29
-checks, lock included), `signoff/pending` is empty, and every own check
-passes: flat timing through both levels in func and shift at SS and FF,
-insertion, skew and crossing skew, scan shift, reset and divider
-simulations at both levels, and the cell report. Later commits change only
-the picture, documents and records, up to record R28. That run changes
-the top's clock root and the own clock checks, so that the specification's
-600 ps insertion is a target, which the release layout misses. What stays
-open is listed under Known weaknesses.
+**Status: the defects found in release 1.0 are repaired, and the repaired
+design is signed off at both levels on commit 8f937f1 with three own checks
+missed; the fix of those is in, without a whole run yet.** Release 1.0 is
+commit 005c353 (record R27). The repairs cover the table requests of
+segments without ACK, the release order against the other direction's
+earlier slots, the recheck at a head's timeout, the divider's release from
+rst and the 600 ps insertion target, each with a bench case or own check
+that failed before it (design review, section 6). `make signoff` on a
+clean checkout of commit 8f937f1 (record R29) gives SIGNOFF PASS for
+bcm_lane (28 checks) and bcm_top (29 checks). Among the own checks, the
+lane used 53.2% of its core against 53%, flat timing found three divided
+ranges outside 600 to 700 ps (no negative slack), and the divider checks
+failed on a fault of their own, since corrected and passing on R29's
+netlists. Commit 4d53123 keeps the lane's tap tree shallow, and its trial
+build (record R30) meets the lane's utilization (52.6%) and every check of
+flat timing, with partial sign-off and the netlist simulations passing. Its
+whole run is the next step. Minimum-size data that carries ACK at full
+line rate on all eight taps exceeds the table's capacity, which is listed
+in `signoff/pending` and under Known weaknesses.
 
-The RTL was frozen at commit eac55c4. Two changes have been made since:
-c762155 arms the simulation-only assertion flag after eight cycles of reset
-(for a failing test, record R11), and c9245a8 keeps the opposite departed
-flag at a SYN-ACK answered grant (for review finding L1, specification
-section 5.2).
+The RTL was frozen at commit eac55c4. Changes since: c762155 arms the
+simulation-only assertion flag after eight cycles of reset (record R11),
+c9245a8 keeps the opposite departed flag at a SYN-ACK answered grant
+(review finding L1), and 267941f, 54829b8 and ca4c2ce repair the divider's
+release, the release engine's start rule and recheck, and the table
+requests (findings D1 to D4).
 
 ![Top-level layout](doc/bcm_top.png)
 
@@ -35,8 +42,8 @@ section 5.2).
 
 | Level | Verdict | Run |
 |---|---|---|
-| `bcm_lane` | SIGNOFF PASS on commit 005c353, 28 checks passed (R27) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r27_release_signoff.txt` |
-| `bcm_top` | SIGNOFF PASS on commit 005c353, 29 checks passed (R27) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r27_release_signoff.txt` |
+| `bcm_lane` | SIGNOFF PASS on commit 8f937f1, 28 checks passed (R29) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r29_signoff.txt` |
+| `bcm_top` | SIGNOFF PASS on commit 8f937f1, 29 checks passed (R29) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r29_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -49,54 +56,58 @@ measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R27 |
-| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths | bench `latency` and `server_first`, flat timing, R27 |
-| Lane setup and hold, both modes, SS and FF | slack at least 0 | +44.6 ps and +7.6 ps | lane sign-off, R27 |
-| Top setup and hold, both modes, SS and FF | slack at least 0 | +16.2 ps and +13.5 ps; flat timing through both levels: setup +12.2 ps (func SS), hold +5.0 ps (func FF) | top sign-off and `make top-flat`, R27 |
-| Lane clock insertion, skew and crossing skew at SS | share below 600 ps, 80 ps, 100 ps | 300.8 ps, 47.9 ps, 84.5 ps | `make lane-clocks`, R27 |
-| clk_root insertion and skew through both levels at SS | mean 600 ps within 20 ps, 100 ps | mean 510.6 ps (465.3 to 553.2), 87.8 ps (FF 298.0 to 373.5 ps, 75.6 ps): 89.4 ps short of the target | `make top-flat`, R27 |
-| Divided-clock insertion through both levels at SS | 600 to 700 ps | 523.1 to 597.1 ps: below the range | `make top-flat`, R27 |
-| Crossing skew per flop pair through both levels | 100 ps | 83.8 ps at SS, 52.4 ps at FF (data pairs 81.0 and 45.9 ps) | `make crossing-skew`, R27, `runs/reports/crossing_skew_r27.txt` |
-| Lane utilization, routed | 53% | 52.7% | `make cell-report-lane`, R27 |
-| SLVT share of cells | at most 28% | 4.8% in the lane, 5.2% with four lanes | `make cell-report-lane`, `cell-report-top`, R27 |
-| Power at TT | | lane 27.77 mW, top with four lanes 206.83 mW | sign-off `power`, R27 |
-| Static IR drop, top share | 1.5% | 0.99% on VDD, 0.87% on VSS | top sign-off, R27 |
-| Static IR drop, lane share | 1.5% | 0.20% on VDD, 0.35% on VSS | lane sign-off, R27 |
-| Placed cells | about 130,000 | 267,658 at first placement (R01); 316,763 routed with four lanes, hold buffers included | `make cell-report-top`, R27 |
-| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20 in control; lane 30 of 30, 19 of 20 in control | sign-off `mutants`, R27 |
-| Coverage | 90% | top 100% of lines and 100% of branches; lane 100% of lines and 100% of branches | sign-off `coverage`, R27 |
+| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R29 |
+| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths (R27 layout) | bench `latency` and `server_first`, R29; flat timing, R27 |
+| 64-byte TCP data at line rate on eight taps | no frame lost | without ACK: none of 2,400 lost; with ACK: about a quarter of the frames leave (listed miss) | bench `line_rate`, R29; `make capacity-probe` |
+| Lane setup and hold, both modes, SS and FF | slack at least 0 | +60.3 ps and +8.1 ps (R30 trial: +56.2 and +7.6 ps) | lane sign-off, R29 |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | +20.5 ps and +12.4 ps; flat timing through both levels: setup +1.9 ps (func SS), hold +8.1 ps (func FF) | top sign-off and `make top-flat`, R29 |
+| Lane clock insertion, skew and crossing skew at SS | share below 600 ps, 80 ps, 100 ps | 319.6 ps, 39.0 ps, 84.9 ps | `make lane-clocks`, R29 |
+| clk_root insertion and skew through both levels at SS | mean 600 ps within 20 ps, 100 ps | mean 606.9 ps (572.9 to 643.4), 70.5 ps (FF 355.3 to 424.3 ps, 69.0 ps) | `make top-flat`, R29 |
+| Divided-clock insertion through both levels at SS | 600 to 700 ps | 587.9 to 704.1 ps: 3 ranges missed (R30 trial: 635.9 to 679.0 ps, met) | `make top-flat`, R29 and R30 |
+| Crossing skew per flop pair through both levels | 100 ps | 99.2 ps at SS, 57.3 ps at FF (R30 trial: 71.5 and 35.4 ps) | `make crossing-skew`, R29 |
+| Lane utilization, routed | 53% | 53.2%: missed (R30 trial: 52.6%) | `make cell-report-lane`, R29 and R30 |
+| SLVT share of cells | at most 28% | 4.2% in the lane, 4.7% with four lanes | `make cell-report-lane`, `cell-report-top`, R29 |
+| Power at TT | | lane 27.79 mW, top with four lanes 207.57 mW | sign-off `power`, R29 |
+| Static IR drop, top share | 1.5% | 0.99% on VDD, 0.87% on VSS | top sign-off, R29 |
+| Static IR drop, lane share | 1.5% | 0.25% on VDD, 0.36% on VSS | lane sign-off, R29 |
+| Placed cells | about 130,000 | 267,658 at first placement (R01); 330,106 routed with four lanes, hold buffers included | `make cell-report-top`, R29 |
+| Mutants caught | 85%, 70% in control | top 27 of 30, 20 of 20 in control; lane 29 of 30, 19 of 20 in control (30 of 30 on the current bench) | sign-off `mutants`, R29 |
+| Coverage | 90% | top 100% of lines and 100% of branches; lane 100% of lines and 100% of branches | sign-off `coverage`, R29 |
 
 The lane's die is 324.270 x 96.120 um (31,169 um2) and the top's 340.902 x
-608.310 um (R27). The placed total is about twice the plan's 130,000 cells, for
+608.310 um (R29). The placed total is about twice the plan's 130,000 cells, for
 the reasons given in the specification, section 1.
 
 ## Known weaknesses
 
-- The release layout R27 clocks its clk_root registers at a mean of
-  510.6 ps at SS, where the specification's 600 ps is the engines' insertion
-  and the port budgets count from the mean register. Against an engine flop
-  clocked at 600 ps, out*_tready misses setup by 18.4 ps at SS, which
-  neither sign-off nor flat timing saw, because the own clock checks then
-  took 600 ps as a ceiling. They now test it as a target and fail this
-  layout. A common delay at the top's clock root (record R28, a trial that
-  is not signed off) brings the mean to 602.8 ps with the skew and every
-  crossing unchanged, and leaves flat timing 0.3 ps short of setup on
-  out0_tready into lane 0.
+- 64-byte TCP data segments that carry ACK need a check and a departure
+  each, so eight taps of them at full line rate offer 2.96 table requests
+  per cycle against the 2 that the requirement's four banks of one
+  lookup-and-update every two cycles give. About a quarter of the frames
+  leave (`make capacity-probe`). Such data keeps up to 67% of that rate by
+  the count of specification section 5.5, which no run has measured. Data
+  without ACK and pure acknowledgments keep up (design review D1, D6).
+- Some margins of R29 are thin: flat setup +1.9 ps on out0_tready into
+  lane 0 at SS, where the common 600 ps root delay adds about 12 ps of
+  derate with no reconvergence credit (design review D8), and a crossing
+  pair at 99.2 ps against 100 ps. The trial R30 has +8.3 ps and 71.5 ps.
 - A retransmitted SYN or SYN-ACK and a simultaneous open still wait for a
   timeout or a recheck beyond the latency bound (review findings L3 to L5,
   specification section 5.2).
 - An opening SYN that is never checked leaves a reused 5-tuple's old entry
   in force (review finding L2).
-- Two mutants survive the top's mutant run (28 of 30, 20 of 20 in control
-  logic). The register port's start
-  phase (`fresh` inverted) moves the clk_root cycle at which an access
-  samples or writes a register inside its clk_div4 cycle, and the interface
-  specification leaves that cycle open. The release engine's `fate_count`
-  reset value changes only a descriptor that meets a count of 0 or 14,
-  which the design's own assertions forbid, so no passing run can show it.
-  The reasoning for both is in `tests/README.rst`, section 6.1.
-- One mutant survives the lane's mutant run (30 of 30, 19 of 20 in control
-  logic): the output stage's idle flag held at 1 in reset. The flag is
+- Three mutants survive the top's mutant run (27 of 30, 20 of 20 in control
+  logic, R29). The register port's start phase (`fresh` inverted) moves the
+  clk_root cycle at which an access samples or writes a register by one,
+  and no run puts a counter event in that cycle. The release engine's
+  `fate_count` reset value changes only a descriptor that meets a count of
+  0 or 14, which the design's own assertions forbid. A lane divider's
+  release hold with `!rst_i` stuck stops that lane's divided clocks only
+  while rst is high, when every port is held or ignored. The reasoning is
+  in `tests/README.rst`, section 6.1.
+- One mutant survives the lane's mutant run on the current bench (30 of
+  30, 19 of 20 in control logic): the output stage's idle flag held at 1 in
+  reset. The flag is
   redundant, because the release engine reads it only when both directions
   are idle and no beat is in flight, and the output stage is then empty.
   Bit 16 of the frame counters is caught only by the counters run, which
@@ -120,7 +131,7 @@ the reasons given in the specification, section 1.
   nothing new was written. That is the design's behaviour, not a rule of the
   interface specification.
 - The top's drop analysis draws each lane's power at one node in its
-  centre, which is the worst point of the top (0.99%, R27). How a lane's current
+  centre, which is the worst point of the top (0.99%, R29). How a lane's current
   really reaches the top's grid was not checked.
 - The top's ECO sets the delay chain at the root of its register tree from
   the lane build's measured insertion (record R20). That figure reads about
@@ -133,18 +144,18 @@ the reasons given in the specification, section 1.
   against the RTL, which reads no scan_in; hold from those ports is still
   timed. The crossing search then takes scan_in as asynchronous, so it is
   listed as a static crossing in the functional mode. The sdc, constrained
-  and exceptions checks pass with the cut (R27).
+  and exceptions checks pass with the cut (R29).
 - The top's ECO holds the clk_root outputs against a model of flat timing:
   a lane's clk_root pin plus the lane's mean insertion at the late derate
   (record R25). The model matched flat timing within 0.1 ps on the path
   that it was made for, but it is a prediction; `make top-flat` stays the
   judge of hold at the ports through both levels.
-- A whole top sign-off run takes about 3 h 10 min and `make signoff` about
-  4 h 20 min (record R27), on this 47 GB machine. The SDC audit of the shift
-  mode binds the top's run (about 2 h 50 min). The command sizes the memory
-  of each layout session from the database, so the top fills with decaps
-  (183,394 fill instances, 159 MB database; with two-site fillers it was
-  1.4 million and 477 MB, and the sessions ran one at a time, record R26).
+- A whole top sign-off run took about 1 h 45 min and `make signoff` 2 h 18 min
+  in R29 (about 3 h 10 min and 4 h 20 min in R27), on this 47 GB machine.
+  The SDC audits bind the top's run. The command sizes the memory of each
+  layout session from the database, so the top fills with decaps (183,394
+  fill instances in R27; with two-site fillers it was 1.4 million and the
+  sessions ran one at a time, record R26).
 - The top's chains are stitched from the positions of the first global
   placement. Two register port flops that stand in the north-east corner of
   the final placement head chain 0, so its first links run from lane 3's
