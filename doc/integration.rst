@@ -312,55 +312,53 @@ lane's figures below), and the common delay keeps that lag.
 The common delay lengthens every clock path from the pin by about 100 ps
 at SS. The constraints' derates of 5% then take about 10 ps more from a
 port path whose reference register gets no reconvergence credit against
-the capturing register, which leaves out0_tready into lane 0 0.3 ps short
-in the flat timing of R28.
+the capturing register. That path, out0_tready into lane 0, has +1.9 ps of
+setup in the flat timing of R29 and +8.3 ps in the trial R30.
 
-The figures below are from the trial run R28, whose top was built with
-this flow on the lane of R27 and is not signed off, and for comparison
-from the release run R27 (``make signoff`` on a clean checkout of commit
-005c353). Flat timing (``make top-flat``) times both levels flat at SS and
-FF from the netlists and parasitics of each level's sign-off run, whole
-runs in R27 and ``--only parasitics`` in R28. Each level's parasitics are
-one extraction for every corner, so the FF figures differ from the SS ones
-in cell delay only. Each register's arrival is the mean of early and late.
-R27's layout misses the clk_root target by 89.4 ps and every divided range,
-which the earlier checks, with 600 and 700 ps as ceilings, passed.
+The figures below are from the whole run R29 (``make signoff`` on a clean
+checkout of commit 8f937f1) at SS and FF, and from the trial R30 at SS, which
+builds the lane's tap tree change of commit 4d53123 and is not signed off.
+Flat timing (``make top-flat``) times both levels flat from the netlists and
+parasitics of each level's sign-off run, whole runs in R29 and ``--only``
+runs in R30. Each level's parasitics are one extraction for every corner,
+so the FF figures differ from the SS ones in cell delay only. Each
+register's arrival is the mean of early and late.
 
 The following table gives the figures through both levels, from the top's
 clk_root pin.
 
 ========================= ============== ============== ============== ================ ======
-Figure                    R27 SS (ps)    R28 SS (ps)    R28 FF (ps)    Target (ps)      R28
+Figure                    R29 SS (ps)    R29 FF (ps)    R30 SS (ps)    Target (ps)      R29
 ========================= ============== ============== ============== ================ ======
-clk_root insertion        465.3 to 553.2 555.5 to 645.2 353.4 to 427.3 \-               \-
-clk_root mean             510.6          602.8          387.2          600 +/- 20 at SS pass
-clk_root skew             87.8           89.7           73.9           at most 100      pass
-top's own share           485.3 to 532.1 579.8 to 627.0 353.4 to 389.5 \-               \-
-each lane's share, skew   73.4           73.4           52.7           at most 80       pass
-clk_div2 insertion        562.5 to 597.1 652.7 to 689.2 412.7 to 444.4 600 to 700 at SS pass
-clk_div2 skew, each lane  20.1           20.1           18.4           at most 100      pass
-clk_div4 (tap registers)  537.9 to 565.9 628.1 to 658.0 393.5 to 422.3 600 to 700 at SS pass
-clk_div4 skew, each lane  13.6           13.6           15.5           at most 100      pass
-top clk_div4 insertion    523.1 to 563.7 615.5 to 657.2 357.4 to 391.4 600 to 700 at SS pass
-top clk_div4 skew         40.7           41.6           34.0           at most 100      pass
-crossing skew, any pair   83.8           83.8           52.4           at most 100      pass
-crossing skew, data pairs 81.0           81.0           45.9           at most 100      pass
+clk_root insertion        572.9 to 643.4 355.3 to 424.3 582.2 to 659.1 \-               \-
+clk_root mean             606.9          388.4          611.5          600 +/- 20 at SS pass
+clk_root skew             70.5           69.0           76.9           at most 100      pass
+top's own share           572.9 to 640.7 355.3 to 399.5 593.9 to 659.1 \-               \-
+each lane's share, skew   49.2           35.8           41.7           at most 80       pass
+clk_div2 insertion        669.0 to 704.1 416.9 to 453.4 650.4 to 679.0 600 to 700 at SS miss
+clk_div2 skew, each lane  21.0           22.0           14.5           at most 100      pass
+clk_div4 (tap registers)  638.0 to 665.9 407.0 to 430.6 635.9 to 667.6 600 to 700 at SS pass
+clk_div4 skew, each lane  13.8           9.0            17.7           at most 100      pass
+top clk_div4 insertion    587.9 to 621.4 338.4 to 357.9 647.6 to 663.8 600 to 700 at SS miss
+top clk_div4 skew         33.5           19.5           16.1           at most 100      pass
+crossing skew, any pair   99.2           57.3           71.5           at most 100      pass
 ========================= ============== ============== ============== ================ ======
 
 The following table gives the lane's own figures, from the lane's clk_root
-pin, in R27. R28's lane is R27's and gives the same figures.
+pin, in R29.
 
 ================ ================= ================= ===================
 Clock            Insertion SS (ps) Insertion FF (ps) Skew SS, FF (ps)
 ================ ================= ================= ===================
-clk_root         252.9 to 300.8    164.8 to 203.4    47.9, 38.5
-clk_div2         329.8 to 349.2    206.3 to 223.4    19.4, 17.1
-clk_div4_i       329.7 to 343.2    201.1 to 215.3    13.5, 14.2
+clk_root         280.6 to 319.6    176.4 to 211.0    39.0, 34.6
+clk_div2         359.9 to 378.3    220.6 to 239.9    18.4, 19.3
+clk_div4_i       341.9 to 356.8    218.4 to 228.2    14.9, 9.9
 ================ ================= ================= ===================
 
 The forwarded clocks carry no register, and no target applies to them. They
 move with the common delay. The following table gives their rising edge at
-the pin, early and late, from the top's clk_root pin.
+the pin, early and late, from the top's clk_root pin, in the release layout
+R27 and the trial R28. They were not measured on R29.
 
 =================== ================= ================= =================
 Pin                 R27 SS (ps)       R28 SS (ps)       R28 FF (ps)
