@@ -9,25 +9,27 @@ skew-corrected timestamp order. It is built in ASAP7 at 800 MHz as four
 copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
-**Status: the defects found in release 1.0 are repaired, and the repaired
-design is signed off at both levels on commit 8f937f1 with three own checks
-missed; the fix of those is in, without a whole run yet.** Release 1.0 is
-commit 005c353 (record R27). The repairs cover the table requests of
+**Status: the defects found in release 1.0 are repaired, and no commit of
+the repaired design has yet passed every check in one whole run.** Release
+1.0 is commit 005c353 (record R27). The repairs cover the table requests of
 segments without ACK, the release order against the other direction's
 earlier slots, the recheck at a head's timeout, the divider's release from
 rst and the 600 ps insertion target, each with a bench case or own check
-that failed before it (design review, section 6). `make signoff` on a
-clean checkout of commit 8f937f1 (record R29) gives SIGNOFF PASS for
-bcm_lane (28 checks) and bcm_top (29 checks). Among the own checks, the
-lane used 53.2% of its core against 53%, flat timing found three divided
-ranges outside 600 to 700 ps (no negative slack), and the divider checks
-failed on a fault of their own, since corrected and passing on R29's
-netlists. Commit 4d53123 keeps the lane's tap tree shallow, and its trial
-build (record R30) meets the lane's utilization (52.6%) and every check of
-flat timing, with partial sign-off and the netlist simulations passing. Its
-whole run is the next step. Minimum-size data that carries ACK at full
-line rate on all eight taps exceeds the table's capacity, which is listed
-in `signoff/pending` and under Known weaknesses.
+that failed before it (design review, section 6).
+
+`make signoff` on a clean checkout of commit 8f937f1 (record R29) gives
+SIGNOFF PASS for bcm_lane (28 checks) and bcm_top (29 checks), with the
+lane's utilization at 53.2% against 53% and three divided ranges of flat
+timing missed. The current code, commit 1ef276f, keeps the lane's tap tree
+shallow. Its whole run (record R31) gives SIGNOFF PASS for bcm_lane and
+passes every own netlist check, the lane at 52.6%, but bcm_top misses setup
+by 14.0 ps on out0_tready into lane 0 at SS (flat timing by 18.4 ps), and
+the top's own clk_div4 registers sit below 600 ps. That path's margin
+depends on the hold buffers that the top's fast ECO rounds add after its
+setup round, and the fix is the next step (record R31, section 2).
+Minimum-size data that carries ACK at full line rate on all eight taps
+exceeds the table's capacity. Every miss stands in `signoff/pending` and
+under Known weaknesses.
 
 The RTL was frozen at commit eac55c4. Changes since: c762155 arms the
 simulation-only assertion flag after eight cycles of reset (record R11),
