@@ -233,13 +233,16 @@ D7   low      The bench's bank-counter model     Requests are counted as the    
               TCP frame, so a stored segment
               without ACK or SYN would have
               failed it falsely.
-D8   medium   With the 600 ps root delay, flat   None in the flow. Flat timing   ``make top-flat``; records R28,
-              timing missed setup by 0.3 ps on   gives +1.9 ps on that path in   R29, R30
-              out0_tready into lane 0 at SS      R29 and +8.3 ps in R30, so the
-              (R28): the reference register's    margin stays thin.
-              late arrival carries about 12 ps
-              more derate with no
-              reconvergence credit.
+D8   high     With the 600 ps root delay, flat   None yet. Listed as open        top sign-off ``slack``, ``make
+              timing missed setup by 0.3 ps on   (record R31, section 2).        top-flat``; records R28, R29,
+              out0_tready into lane 0 at SS                                      R31
+              (R28). The top's fast ECO rounds
+              pad that input with four hold
+              buffers after its only setup
+              round, so its margin swings
+              with each top netlist: sign-off
+              +20.5 ps in R29, -14.0 ps in
+              R31.
 D9   medium   The repaired lane's tap tree came  BUFx16f joins the lane's clock  ``make cell-report-lane``;
               out one level deeper (199 to 205   buffer list, which keeps the    records R29, R30
               ps against 170 to 180 ps), and     tap tree shallow: 183 to 193

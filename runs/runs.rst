@@ -47,6 +47,7 @@ R27     both      release run +44.6, +16.2 0        +7.6,+13.5 0        pass    
 R28     bcm_top   trial       -0.3         \-       +5.0       \-       0         \-
 R29     both      whole run   +60.3, +20.5 0        +8.1,+12.4 0        pass      lane 10,470
 R30     both      trial       +56.2, +1.9  0        +7.6,+12.7 0        0         \-
+R31     both      whole run   +56.2, -14.0 -14.0    +7.6,+11.0 0        pass      \-
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -140,6 +141,11 @@ The following records give the cause and the fix of each deciding run.
 * R30 Lane tap tree with BUFx16f, a trial of commit 4d53123's change and
   not signed off: the lane at 52.6%, and flat timing passing every check.
   Its slack figures are from ``--only slack`` runs of both levels.
+* R31 Whole run of commit 1ef276f, the lane's tap tree change with the
+  current bench: the lane gives SIGNOFF PASS and every own netlist check
+  passes, and the top fails setup by 14.0 ps on out0_tready, which the ECO's
+  fast hold rounds pad after its setup round. Slack figures are from both
+  sign-off runs.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,
