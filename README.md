@@ -46,6 +46,8 @@ requests (findings D1 to D4).
 |---|---|---|
 | `bcm_lane` | SIGNOFF PASS on commit 8f937f1, 28 checks passed (R29) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r29_signoff.txt` |
 | `bcm_top` | SIGNOFF PASS on commit 8f937f1, 29 checks passed (R29) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r29_signoff.txt` |
+| `bcm_lane` | SIGNOFF PASS on commit 1ef276f (current code), 28 checks passed (R31) | `make signoff`, excerpt in `runs/reports/r31_signoff.txt` |
+| `bcm_top` | SIGNOFF FAIL on commit 1ef276f: slack, setup -14.0 ps on out0_tready at func SS; 28 checks passed (R31) | `make signoff`, excerpt in `runs/reports/r31_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -58,26 +60,26 @@ measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R29 |
-| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths (R27 layout) | bench `latency` and `server_first`, R29; flat timing, R27 |
-| 64-byte TCP data at line rate on eight taps | no frame lost | without ACK: none of 2,400 lost; with ACK: about a quarter of the frames leave (listed miss) | bench `line_rate`, R29; `make capacity-probe` |
-| Lane setup and hold, both modes, SS and FF | slack at least 0 | +60.3 ps and +8.1 ps (R30 trial: +56.2 and +7.6 ps) | lane sign-off, R29 |
-| Top setup and hold, both modes, SS and FF | slack at least 0 | +20.5 ps and +12.4 ps; flat timing through both levels: setup +1.9 ps (func SS), hold +8.1 ps (func FF) | top sign-off and `make top-flat`, R29 |
-| Lane clock insertion, skew and crossing skew at SS | share below 600 ps, 80 ps, 100 ps | 319.6 ps, 39.0 ps, 84.9 ps | `make lane-clocks`, R29 |
-| clk_root insertion and skew through both levels at SS | mean 600 ps within 20 ps, 100 ps | mean 606.9 ps (572.9 to 643.4), 70.5 ps (FF 355.3 to 424.3 ps, 69.0 ps) | `make top-flat`, R29 |
-| Divided-clock insertion through both levels at SS | 600 to 700 ps | 587.9 to 704.1 ps: 3 ranges missed (R30 trial: 635.9 to 679.0 ps, met) | `make top-flat`, R29 and R30 |
-| Crossing skew per flop pair through both levels | 100 ps | 99.2 ps at SS, 57.3 ps at FF (R30 trial: 71.5 and 35.4 ps) | `make crossing-skew`, R29 |
-| Lane utilization, routed | 53% | 53.2%: missed (R30 trial: 52.6%) | `make cell-report-lane`, R29 and R30 |
-| SLVT share of cells | at most 28% | 4.2% in the lane, 4.7% with four lanes | `make cell-report-lane`, `cell-report-top`, R29 |
-| Power at TT | | lane 27.79 mW, top with four lanes 207.57 mW | sign-off `power`, R29 |
-| Static IR drop, top share | 1.5% | 0.99% on VDD, 0.87% on VSS | top sign-off, R29 |
-| Static IR drop, lane share | 1.5% | 0.25% on VDD, 0.36% on VSS | lane sign-off, R29 |
-| Placed cells | about 130,000 | 267,658 at first placement (R01); 330,106 routed with four lanes, hold buffers included | `make cell-report-top`, R29 |
-| Mutants caught | 85%, 70% in control | top 27 of 30, 20 of 20 in control; lane 29 of 30, 19 of 20 in control (30 of 30 on the current bench) | sign-off `mutants`, R29 |
-| Coverage | 90% | top 100% of lines and 100% of branches; lane 100% of lines and 100% of branches | sign-off `coverage`, R29 |
+| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R31 |
+| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths (R27 layout) | bench `latency` and `server_first`, R31; flat timing, R27 |
+| 64-byte TCP data at line rate on eight taps | no frame lost | without ACK: none of 2,400 lost; with ACK: about a quarter of the frames leave (listed miss) | bench `line_rate`, R31; `make capacity-probe` |
+| Lane setup and hold, both modes, SS and FF | slack at least 0 | +56.2 ps and +7.6 ps | lane sign-off, R31 |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | -14.0 ps (out0_tready, func SS; R29: +20.5) and +11.0 ps; flat timing: setup -18.4 ps, hold +7.7 ps (func FF) | top sign-off and `make top-flat`, R31 |
+| Lane clock insertion, skew and crossing skew at SS | share below 600 ps, 80 ps, 100 ps | 311.2 ps, 37.9 ps, 68.7 ps | `make lane-clocks`, R31 |
+| clk_root insertion and skew through both levels at SS | mean 600 ps within 20 ps, 100 ps | mean 602.1 ps (575.2 to 630.6), 55.4 ps (FF 358.6 to 419.6 ps, 61.0 ps) | `make top-flat`, R31 |
+| Divided-clock insertion through both levels at SS | 600 to 700 ps | lanes 628.9 to 671.6 ps; the top's clk_div4 registers 579.1 to 609.3 ps: missed | `make top-flat`, R31 |
+| Crossing skew per flop pair through both levels | 100 ps | 70.8 ps at SS, 46.8 ps at FF | `make crossing-skew`, R31 |
+| Lane utilization, routed | 53% | 52.6% (R29: 53.2%) | `make cell-report-lane`, R31 |
+| SLVT share of cells | at most 28% | 4.9% in the lane, 5.2% with four lanes | `make cell-report-lane`, `cell-report-top`, R31 |
+| Power at TT | | lane 28.29 mW, top with four lanes 210.11 mW | sign-off `power`, R31 |
+| Static IR drop, top share | 1.5% | 1.01% on VDD, 0.89% on VSS | top sign-off, R31 |
+| Static IR drop, lane share | 1.5% | 0.30% on VDD, 0.37% on VSS | lane sign-off, R31 |
+| Placed cells | about 130,000 | 267,658 at first placement (R01); 319,789 routed with four lanes, hold buffers included | `make cell-report-top`, R31 |
+| Mutants caught | 85%, 70% in control | top 27 of 30, 20 of 20 in control; lane 30 of 30, 19 of 20 in control | sign-off `mutants`, R31 |
+| Coverage | 90% | top 100% of lines and 100% of branches; lane 100% of lines and 100% of branches | sign-off `coverage`, R31 |
 
 The lane's die is 324.270 x 96.120 um (31,169 um2) and the top's 340.902 x
-608.310 um (R29). The placed total is about twice the plan's 130,000 cells, for
+608.310 um (R31). The placed total is about twice the plan's 130,000 cells, for
 the reasons given in the specification, section 1.
 
 ## Known weaknesses
@@ -89,17 +91,20 @@ the reasons given in the specification, section 1.
   leave (`make capacity-probe`). Such data keeps up to 67% of that rate by
   the count of specification section 5.5, which no run has measured. Data
   without ACK and pure acknowledgments keep up (design review D1, D6).
-- Some margins of R29 are thin: flat setup +1.9 ps on out0_tready into
-  lane 0 at SS, where the common 600 ps root delay adds about 12 ps of
-  derate with no reconvergence credit (design review D8), and a crossing
-  pair at 99.2 ps against 100 ps. The trial R30 has +8.3 ps and 71.5 ps.
+- out0_tready into lane 0 misses setup at the top by 14.0 ps in R31 (flat
+  timing 18.4 ps), where R29 had +20.5 ps. The top's ECO rounds at FF add
+  four hold buffers (128 ps at SS) to that input after the only setup round
+  at SS, and synthesis gives a different top netlist in every run from the
+  same RTL, so the margin swings from run to run (design review D8, record
+  R31). The top's own clk_div4 registers also sit 21 ps below the 600 ps
+  divided target in R31 (12 ps in R29).
 - A retransmitted SYN or SYN-ACK and a simultaneous open still wait for a
   timeout or a recheck beyond the latency bound (review findings L3 to L5,
   specification section 5.2).
 - An opening SYN that is never checked leaves a reused 5-tuple's old entry
   in force (review finding L2).
 - Three mutants survive the top's mutant run (27 of 30, 20 of 20 in control
-  logic, R29). The register port's start phase (`fresh` inverted) moves the
+  logic, R29 and R31). The register port's start phase (`fresh` inverted) moves the
   clk_root cycle at which an access samples or writes a register by one,
   and no run puts a counter event in that cycle. The release engine's
   `fate_count` reset value changes only a descriptor that meets a count of
@@ -107,9 +112,8 @@ the reasons given in the specification, section 1.
   release hold with `!rst_i` stuck stops that lane's divided clocks only
   while rst is high, when every port is held or ignored. The reasoning is
   in `tests/README.rst`, section 6.1.
-- One mutant survives the lane's mutant run on the current bench (30 of
-  30, 19 of 20 in control logic): the output stage's idle flag held at 1 in
-  reset. The flag is
+- One mutant survives the lane's mutant run (30 of 30, 19 of 20 in control
+  logic, R31): the output stage's idle flag held at 1 in reset. The flag is
   redundant, because the release engine reads it only when both directions
   are idle and no beat is in flight, and the output stage is then empty.
   Bit 16 of the frame counters is caught only by the counters run, which
@@ -133,7 +137,7 @@ the reasons given in the specification, section 1.
   nothing new was written. That is the design's behaviour, not a rule of the
   interface specification.
 - The top's drop analysis draws each lane's power at one node in its
-  centre, which is the worst point of the top (0.99%, R29). How a lane's current
+  centre, which is the worst point of the top (1.01%, R31). How a lane's current
   really reaches the top's grid was not checked.
 - The top's ECO sets the delay chain at the root of its register tree from
   the lane build's measured insertion (record R20). That figure reads about
@@ -152,8 +156,8 @@ the reasons given in the specification, section 1.
   (record R25). The model matched flat timing within 0.1 ps on the path
   that it was made for, but it is a prediction; `make top-flat` stays the
   judge of hold at the ports through both levels.
-- A whole top sign-off run took about 1 h 45 min and `make signoff` 2 h 18 min
-  in R29 (about 3 h 10 min and 4 h 20 min in R27), on this 47 GB machine.
+- A whole top sign-off run took about 1 h 35 min and `make signoff` 2 h 1 min
+  in R31 (about 3 h 10 min and 4 h 20 min in R27), on this 47 GB machine.
   The SDC audits bind the top's run. The command sizes the memory of each
   layout session from the database, so the top fills with decaps (183,394
   fill instances in R27; with two-site fillers it was 1.4 million and the
