@@ -255,9 +255,11 @@ $(TOP_DIR)/eco.inputs: $(TOP_DIR)/route.odb $(LANE_VIEWS) $(LANE_INSERTION) $(TO
 	$(hash_inputs)
 
 # Setup on the extracted wires in the functional mode at SS, then hold one
-# session a mode and corner, fast first.
+# session a mode and corner, fast first, and last the hold delay of the
+# out*_tready inputs with both corners loaded (eco.tcl says why).
 TOP_ECO_ROUNDS := func:ss:$(TOP_SDC) func:ff:$(TOP_SDC) \
-                  shift:ff:constraints/bcm_top_shift.sdc shift:ss:constraints/bcm_top_shift.sdc
+                  shift:ff:constraints/bcm_top_shift.sdc shift:ss:constraints/bcm_top_shift.sdc \
+                  ready:ss+ff:$(TOP_SDC)
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
 	@db=$(TOP_DIR)/route.odb; \

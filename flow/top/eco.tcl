@@ -15,12 +15,15 @@ set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "bu
 
 # One corner a session: with both loaded, the divided clocks take the slow
 # corner's latency up to their dividers at the fast one too, and hold repair
-# chased about 900 misses that one corner alone does not have.
-set corner_names [list $corner]
+# chased about 900 misses that one corner alone does not have. The last
+# round, which sets the hold delay of the out*_tready inputs only, loads both
+# (CORNER ss+ff): those paths run from a clk_root port to a clk_root pin of a
+# lane and pass no divider, so both corners time them right.
+set corner_names [split $corner +]
 define_corners {*}$corner_names
 read_libs $top_macros $corner_names
-foreach corner $corner_names {
-  read_liberty -corner $corner $lane_views/bcm_lane_$corner.lib
+foreach lib_corner $corner_names {
+  read_liberty -corner $lib_corner $lane_views/bcm_lane_$lib_corner.lib
 }
 read_db $input
 set block [ord::get_db_block]
@@ -85,6 +88,11 @@ set lane_build [expr {[info exists ::env(LANE_BUILD)] ? $::env(LANE_BUILD) : "bu
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set insertion_target 600
 set most_added       4
+# The top's divided registers are set 20 ps inside the range in which a
+# divided sink may lie (600 ps as the clk_root sinks to 700 ps through a
+# divider).
+set divided_low      620
+set divided_high     680
 
 proc lane_insertion {file} {
   if {![file readable $file]} {
@@ -127,6 +135,17 @@ proc top_register_arrivals {} {
     lappend values [mean_arrival $pin]
   }
   if {[llength $values] == 0} { utl::error FLW 94 "no clk_root register clock pins at the top" }
+  return $values
+}
+
+# The top's own clk_div4 registers; the lanes' are behind their views.
+proc top_divided_arrivals {} {
+  set values {}
+  foreach pin [all_registers -clock [get_clocks clk_div4] -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} { continue }
+    lappend values [mean_arrival $pin]
+  }
+  if {[llength $values] == 0} { utl::error FLW 110 "no clk_div4 register clock pins at the top" }
   return $values
 }
 
@@ -265,6 +284,49 @@ proc append_stages {last prefix next_index count} {
   }
 }
 
+# A buffer ahead of one load, at its driver's place until the legalizer
+# moves it, and its removal
+proc insert_ahead {load master name {at driver}} {
+  set block [ord::get_db_block]
+  set in_net [$load getNet]
+  set driver [$in_net getFirstOutput]
+  if {$driver eq "NULL"} { utl::error FLW 107 "no driver ahead of [$load getName]" }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net  [odb::dbNet_create $block "${name}_net"]
+  set sink [$load getInst]
+  set held [$sink isDoNotTouch]
+  set net_held [$in_net isDoNotTouch]
+  $sink setDoNotTouch 0
+  $in_net setDoNotTouch 0
+  $load disconnect
+  $load connect $net
+  [$inst findITerm A] connect $in_net
+  [$inst findITerm Y] connect $net
+  $in_net setDoNotTouch $net_held
+  $sink setDoNotTouch $held
+  set place [expr {$at eq "load" ? $sink : [$driver getInst]}]
+  $inst setLocation {*}[$place getLocation]
+  $inst setPlacementStatus PLACED
+  if {[$in_net getWire] ne "NULL"} { odb::dbWire_destroy [$in_net getWire] }
+  return $inst
+}
+
+proc remove_ahead {inst load} {
+  set in_net  [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set lane [$load getInst]
+  set held [$lane isDoNotTouch]
+  $lane setDoNotTouch 0
+  set net_held [$in_net isDoNotTouch]
+  $in_net setDoNotTouch 0
+  $load disconnect
+  $load connect $in_net
+  $in_net setDoNotTouch $net_held
+  $lane setDoNotTouch $held
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
 set chain      [delay_chain top_clock_delay_]
 set root_chain [delay_chain clock_root_delay_]
 
@@ -280,6 +342,7 @@ if {$mode eq "func" && $corner ne "ss"} {
 if {$mode eq "func" && $corner eq "ss"} {
   set figures [clock_balance $lane_build/insertion_$corner.rpt]
   set lines [dict get $figures lines]
+  set div_before [top_divided_arrivals]
 
   # Each count, from four stages added to the whole chain removed, moves the
   # top's registers by that many stages. The count taken gives the least
@@ -343,7 +406,46 @@ if {$mode eq "func" && $corner eq "ss"} {
   } else {
     utl::warn FLW 95 "no delay chain to measure a stage by: the root chain is left as it is"
     lappend lines "  no chain to measure a stage by: root chain left as it is"
+    set root_count 0
   }
+
+  # The top's own clk_div4 registers hang behind the divider's tap, which
+  # follows the top chain, so trimming that chain for the clk_root balance
+  # moves them too (R31: 579.1 to 609.3 ps at SS in flat timing, under the
+  # 600 ps at which a divided sink may start). Delay buffers ahead of the
+  # tap set them apart from the clk_root registers: the fewest that bring
+  # them 20 ps inside the range of 600 to 700 ps.
+  lassign [spread $div_before] div_low div_high div_mean
+  set div_chain [delay_chain divider_clock_delay_]
+  set div_shift [expr {-$trim * $stage + $root_count * $root_stage}]
+  set div_stage [expr {[llength $div_chain] ? [stage_delay $div_chain] : ($stage > 0 ? $stage : $root_stage)}]
+  set best ""
+  for {set count -[llength $div_chain]} {$count <= $most_added + 4} {incr count} {
+    set low  [expr {$div_low  + $div_shift + $count * $div_stage}]
+    set high [expr {$div_high + $div_shift + $count * $div_stage}]
+    set outside [expr {max(0.0, $divided_low - $low) + max(0.0, $high - $divided_high)}]
+    set score [list $outside [expr {abs($count)}]]
+    if {$best eq "" || [ranks_before $score [lindex $best 1]]} {
+      set best [list $count $score $low $high]
+    }
+  }
+  lassign $best div_count score div_low_predicted div_high_predicted
+  if {$div_count < 0} {
+    remove_stages $div_chain [expr {-$div_count}]
+  } elseif {$div_count > 0} {
+    set tap_input [[$block findInst divider_clock_tap] findITerm A]
+    for {set step 0} {$step < $div_count} {incr step} {
+      set index [expr {[llength $div_chain] ? [lindex $div_chain end 0] + 1 + $step : $step}]
+      set inst [insert_ahead $tap_input $clock_delay_buffer divider_clock_delay_$index load]
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
+  lappend lines [format "  top clk_div4 registers %.1f to %.1f ps, mean %.1f, before the change" $div_low $div_high $div_mean]
+  lappend lines [format "  divider chain of %d stages of %.1f ps: %s %d, predicted clk_div4 registers %.1f to %.1f ps (range %d to %d)" \
+                   [llength $div_chain] $div_stage [expr {$div_count < 0 ? "removed" : "added"}] [expr {abs($div_count)}] \
+                   $div_low_predicted $div_high_predicted $divided_low $divided_high]
 
   set after_figures [clock_balance $lane_build/insertion_$corner.rpt]
   set balance [join [concat [list "Clock balance at $corner:"] $lines \
@@ -425,25 +527,195 @@ proc hold_clock_network {} {
   }
   return $held
 }
-set held [hold_clock_network]
-set scan_enable_case [expr {$mode eq "shift" ? 1 : 0}]
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin
-set_case_analysis $scan_enable_case [get_ports scan_en]
-foreach object $held { $object setDoNotTouch 0 }
-# The hold margin covers what sign-off's extraction reads above this one's,
-# which was up to 12 ps on these paths.
-if {$mode eq "func" && $corner eq "ss"} {
-  repair_timing -setup -setup_margin 5
+# ----------------------------------------------------------------------------
+# The out*_tready inputs
+# ----------------------------------------------------------------------------
+
+# Each out*_tready port drives one lane's out_tready pin through buffers
+# only. Its hold is closest at FF in shift mode and its setup at SS in the
+# functional mode, and a session of one corner sees only one of the two:
+# in R31 the functional FF round put four hold buffers on out0_tready (49 ps
+# at FF, 128 ps at SS) after the SS round, and sign-off missed setup there by
+# 14.0 ps. The mode rounds therefore leave these paths out of hold repair and
+# record their hold slack at FF; the last round loads both corners and gives
+# each path the delay that its hold asks for, as far as its setup at SS
+# allows.
+set hold_margin 12
+set ready_setup_margin 10
+set ready_cell BUFx2_ASAP7_75t_R
+
+# Nets and buffers from one port to its lane pin, and that pin
+proc ready_chain {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} { utl::error FLW 100 "no port $port" }
+  set net [$bterm getNet]
+  set nets {}
+  set insts {}
+  while {1} {
+    lappend nets $net
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} {
+      utl::error FLW 101 "$port: net [$net getName] has [llength $loads] loads, not one"
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [list $nets $insts $load]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]] || [$load getMTerm] ne [[$inst findITerm A] getMTerm]} {
+      utl::error FLW 102 "$port: [$inst getName] on the way to the lane is not a buffer"
+    }
+    lappend insts $inst
+    set net [[$inst findITerm Y] getNet]
+  }
 }
-repair_timing -hold -hold_margin 12 -max_buffer_percent 10
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $build_dir/eco_${mode}_${corner}_drc.rpt -verbose 1
+
+set ready_ports [lsort [lmap bterm [[ord::get_db_block] getBTerms] {
+  if {![string match out*_tready [$bterm getName]]} { continue }
+  $bterm getName
+}]]
+if {[llength $ready_ports] != 4} {
+  utl::error FLW 103 "found [llength $ready_ports] out*_tready ports, not 4"
+}
+
+# Worst slack through a port at one corner, in ps
+proc port_slack {port delay corner} {
+  set paths [find_timing_paths -scene $corner -through [get_ports $port] -path_delay $delay \
+               -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { utl::error FLW 104 "no $delay path through $port at $corner" }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+
+# Held nets and buffers stay as they are in hold repair
+proc hold_ready_paths {} {
+  global ready_ports
+  set held {}
+  foreach port $ready_ports {
+    lassign [ready_chain $port] nets insts
+    foreach object [concat $nets $insts] {
+      if {![$object isDoNotTouch]} {
+        $object setDoNotTouch 1
+        lappend held $object
+      }
+    }
+  }
+  return $held
+}
+
+# ----------------------------------------------------------------------------
+# Repair in the mode rounds
+# ----------------------------------------------------------------------------
+
+if {$mode ne "ready"} {
+  set held [hold_clock_network]
+  set scan_enable_case [expr {$mode eq "shift" ? 1 : 0}]
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis $scan_enable_case [get_ports scan_en]
+  foreach object $held { $object setDoNotTouch 0 }
+  # The hold margin covers what sign-off's extraction reads above this one's,
+  # which was up to 12 ps on these paths.
+  if {$mode eq "func" && $corner eq "ss"} {
+    repair_timing -setup -setup_margin 5
+  }
+  set held [hold_ready_paths]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  foreach object $held { $object setDoNotTouch 0 }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_${mode}_${corner}_drc.rpt -verbose 1
+}
+
+# ----------------------------------------------------------------------------
+# Hold delay of the out*_tready inputs in the last round
+# ----------------------------------------------------------------------------
+
+# Delay buffers go in ahead of the lane pin, one at a time, while the hold
+# slack at FF lies under its target and the setup slack at SS stays at or
+# above 10 ps; a buffer that takes setup under that comes out again. The
+# target is the hold margin plus what shift mode at FF reads under the
+# functional mode on the same path in the recorded rounds, since the buffers
+# add the same delay to both.
+proc read_ready_record {file} {
+  if {![file readable $file]} { utl::error FLW 105 "no record of the ready inputs' hold: $file" }
+  set handle [open $file]
+  set record [dict create]
+  foreach line [split [string trim [read $handle]] \n] {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      utl::error FLW 106 "unparsed line in $file: $line"
+    }
+    dict set record {*}$line
+  }
+  close $handle
+  return $record
+}
+
+set ready_lines {}
+if {$mode eq "ready"} {
+  set func_record  [read_ready_record $build_dir/eco_ready_func_ff.tsv]
+  set shift_record [read_ready_record $build_dir/eco_ready_shift_ff.tsv]
+  foreach port $ready_ports {
+    foreach record [list $func_record $shift_record] {
+      if {![dict exists $record $port]} { utl::error FLW 108 "no recorded hold slack for $port" }
+    }
+    set shift_below [expr {max(0.0, [dict get $func_record $port] - [dict get $shift_record $port])}]
+    set target [expr {$hold_margin + $shift_below}]
+    set load [lindex [ready_chain $port] 2]
+    set hold_before  [port_slack $port min ff]
+    set setup_before [port_slack $port max ss]
+    set hold  $hold_before
+    set setup $setup_before
+    set stages 0
+    set stop "hold target met"
+    while {$hold < $target} {
+      set inst [insert_ahead $load $ready_cell "ready_hold_${port}_$stages"]
+      set new_hold  [port_slack $port min ff]
+      set new_setup [port_slack $port max ss]
+      if {$new_setup < $ready_setup_margin} {
+        remove_ahead $inst $load
+        set stop [format "stopped by setup at SS (%.1f ps with one more)" $new_setup]
+        utl::warn FLW 109 "$port: hold slack at FF $hold ps under its target of $target ps, setup at SS allows no more delay"
+        break
+      }
+      set hold $new_hold
+      set setup $new_setup
+      incr stages
+      if {$stages >= 12} {
+        set stop "stopped at 12 buffers"
+        break
+      }
+    }
+    lappend ready_lines [format "  %-12s hold FF %6.1f -> %6.1f (target %.1f = %d + shift mode %.1f lower), setup SS %6.1f -> %6.1f; %d buffers, %s" \
+                           $port $hold_before $hold $target $hold_margin $shift_below $setup_before $setup $stages $stop]
+  }
+  puts [join $ready_lines \n]
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_${mode}_${corner}_drc.rpt -verbose 1
+}
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 
 extract $build_dir/eco_${mode}_${corner}_after.spef
 lappend rows [worst_slacks "$mode, after"]
+# The fast rounds record each ready input's hold slack for the last round.
+if {$mode ne "ready" && $corner eq "ff"} {
+  set handle [open $build_dir/eco_ready_${mode}_${corner}.tsv w]
+  foreach port $ready_ports {
+    puts $handle [format "%s %.2f" $port [port_slack $port min $corner]]
+  }
+  close $handle
+}
+if {$mode eq "ready"} {
+  lappend ready_lines "  on the extracted wires after routing:"
+  foreach port $ready_ports {
+    lappend ready_lines [format "  %-12s hold FF %6.1f, setup SS %6.1f" $port \
+                           [port_slack $port min ff] [port_slack $port max ss]]
+  }
+}
 if {$mode eq "func"} {
   set routed_figures [clock_balance $lane_build/insertion_$corner.rpt]
   set routed_balance [join [concat [list "Clock balance at $corner on the extracted wires after the ECO:"] \
@@ -465,10 +737,17 @@ close $file
 
 set report [open $build_dir/eco_${mode}_${corner}.rpt w]
 puts $report "Worst slack (ps) on extracted wires, all clocks, $mode mode at $corner"
-puts $report [format "%-16s %10s %10s" "" "setup" "hold"]
-foreach row $rows { puts $report [format "%-16s %10s %10s" {*}$row] }
+set line [format "%-16s" ""]
+foreach name $corner_names { append line [format " %10s %10s" "setup $name" "hold $name"] }
+puts $report $line
+foreach row $rows {
+  set line [format "%-16s" [lindex $row 0]]
+  foreach value [lrange $row 1 end] { append line [format " %10s" $value] }
+  puts $report $line
+}
 puts $report ""
 puts $report "Cells added: $added"
+if {[llength $ready_lines]} { puts $report "Ready inputs:\n[join $ready_lines \n]" }
 if {[info exists balance]} { puts $report $balance }
 if {[info exists routed_balance]} { puts $report $routed_balance }
 if {$port_budget ne ""} { puts $report $port_budget }
