@@ -56,8 +56,21 @@ PNR_RUN        = $(PNR) $(PNR_FLAGS) -log $(2) $(1)
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# The top's synthesis reads the lane's slow timing view where one has been
+# built, so a stamp of its content is a prerequisite of the top's netlist.
+LANE_VIEW_STAMP := build/bcm_top/synth/lane_view.sha
+
+$(LANE_VIEW_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@if [ -f build/bcm_lane/views/bcm_lane_ss.lib ]; then sha256sum build/bcm_lane/views/bcm_lane_ss.lib; \
+	  else echo "no lane view"; fi > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 define synth_rules
-build/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)_func.sdc $$(RTL_FILES)
+build/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)_func.sdc $$(RTL_FILES) $$(if $$(filter bcm_top,$(1)),$$(LANE_VIEW_STAMP))
 	mkdir -p build/$(1)/synth
 	$$(SYNTH) tools/synth.tcl $(1) > build/$(1)/synth/synth.log 2>&1 \
 	    || { tail -30 build/$(1)/synth/synth.log; exit 1; }
