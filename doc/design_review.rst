@@ -233,13 +233,13 @@ D7   low      The bench's bank-counter model     Requests are counted as the    
               TCP frame, so a stored segment
               without ACK or SYN would have
               failed it falsely.
-D8   high     With the 600 ps root delay, flat   None yet. Listed as open        top sign-off ``slack``, ``make
-              timing missed setup by 0.3 ps on   (record R31, section 2).        top-flat``; records R28, R29,
-              out0_tready into lane 0 at SS                                      R31
-              (R28). The top's fast ECO rounds
-              pad that input with four hold
-              buffers after its only setup
-              round, so its margin swings
+D8   high     With the 600 ps root delay, flat   The top's ECO leaves the four   top sign-off ``slack``, ``make
+              timing missed setup by 0.3 ps on   out*_tready paths out of its    top-flat``; records R28, R29,
+              out0_tready into lane 0 at SS      single-corner hold rounds and    R31, R32, R33
+              (R28). The top's fast ECO rounds   gives them their hold delay in
+              pad that input with four hold      a last round with SS and FF
+              buffers after its only setup       loaded, bounded by setup at SS
+              round, so its margin swings        (integration notes 3.3).
               with each top netlist: sign-off
               +20.5 ps in R29, -14.0 ps in
               R31.
@@ -250,12 +250,12 @@ D9   medium   The repaired lane's tap tree came  BUFx16f joins the lane's clock 
               cells against 5,536, so the lane   (R30).
               used 53.2% of its core against
               53% (R29).
-D10  low      In R29 the top's clk_div4          None in the flow. With the      ``make top-flat``; records R29,
-              registers started at 587.9 ps and  lane's shorter tap tree every   R30
-              two lanes' clk_div2 registers      range is met (R30).
-              ended at 704.1 ps, outside the
-              600 to 700 ps range of flat
-              timing.
+D10  low      In R29 and R31 the top's clk_div4  The top's ECO sets a divider    ``make top-flat``; records R29,
+              registers started at 587.9 and     chain ahead of the divider's    R30, R31, R32, R33
+              579.1 ps, and in R29 two lanes'    tap after trimming the top
+              clk_div2 registers ended at 704.1  chain, 20 ps inside the range.
+              ps, outside the 600 to 700 ps      The lane's shorter tap tree
+              range of flat timing.              meets the clk_div2 range (R30).
 D11  low      The lane's divider register        The bench presents junk with    lane mutants, 30 of 30 on the
               inverted at its clk_div4 mux       tvalid high until the middle of current bench
               moved the tap capture half a       each clk_div4_w period

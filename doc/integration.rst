@@ -312,62 +312,71 @@ lane's figures below), and the common delay keeps that lag.
 The common delay lengthens every clock path from the pin by about 100 ps
 at SS. The constraints' derates of 5% then take about 10 ps more from a
 port path whose reference register gets no reconvergence credit against
-the capturing register. That path, out0_tready into lane 0, has +1.9 ps of
-setup in the flat timing of R29 and +8.3 ps in the trial R30.
+the capturing register. The out*_tready inputs are such paths, and their
+hold at FF asks for delay that their setup at SS must carry. The top's
+routed ECO therefore gives them their hold delay in a round of its own with
+both corners loaded, up to 10 ps of setup at SS. In R33, out0_tready into
+lane 0 has +36.7 ps of setup in the top's sign-off and +30.5 ps in flat
+timing, with three delay buffers (R31: four hold buffers and -14.0 ps).
 
-The figures below are from the whole run R29 (``make signoff`` on a clean
-checkout of commit 8f937f1) at SS and FF, and from the trial R30 at SS, which
-builds the lane's tap tree change of commit 4d53123 and is not signed off.
-Flat timing (``make top-flat``) times both levels flat from the netlists and
-parasitics of each level's sign-off run, whole runs in R29 and ``--only``
-runs in R30. Each level's parasitics are one extraction for every corner,
+The top's own clk_div4 registers hang behind the divider's tap, which
+follows the top's delay chain. The routed ECO trims that chain for the
+clk_root balance and then sets a divider chain ahead of the tap, so that the
+top's divided registers lie 20 ps inside the range.
+
+The figures below are from the whole run R33 (``make signoff`` on a clean
+checkout of commit dab1af0) at SS and FF. Flat timing (``make top-flat``)
+times both levels flat from the netlists and parasitics of each level's
+sign-off run. Each level's parasitics are one extraction for every corner,
 so the FF figures differ from the SS ones in cell delay only. Each
 register's arrival is the mean of early and late.
 
 The following table gives the figures through both levels, from the top's
 clk_root pin.
 
-========================= ============== ============== ============== ================ ======
-Figure                    R29 SS (ps)    R29 FF (ps)    R30 SS (ps)    Target (ps)      R29
-========================= ============== ============== ============== ================ ======
-clk_root insertion        572.9 to 643.4 355.3 to 424.3 582.2 to 659.1 \-               \-
-clk_root mean             606.9          388.4          611.5          600 +/- 20 at SS pass
-clk_root skew             70.5           69.0           76.9           at most 100      pass
-top's own share           572.9 to 640.7 355.3 to 399.5 593.9 to 659.1 \-               \-
-each lane's share, skew   49.2           35.8           41.7           at most 80       pass
-clk_div2 insertion        669.0 to 704.1 416.9 to 453.4 650.4 to 679.0 600 to 700 at SS miss
-clk_div2 skew, each lane  21.0           22.0           14.5           at most 100      pass
-clk_div4 (tap registers)  638.0 to 665.9 407.0 to 430.6 635.9 to 667.6 600 to 700 at SS pass
-clk_div4 skew, each lane  13.8           9.0            17.7           at most 100      pass
-top clk_div4 insertion    587.9 to 621.4 338.4 to 357.9 647.6 to 663.8 600 to 700 at SS miss
-top clk_div4 skew         33.5           19.5           16.1           at most 100      pass
-crossing skew, any pair   99.2           57.3           71.5           at most 100      pass
-========================= ============== ============== ============== ================ ======
+========================= ============== ============== ================ ======
+Figure                    R33 SS (ps)    R33 FF (ps)    Target (ps)      R33
+========================= ============== ============== ================ ======
+clk_root insertion        575.2 to 630.6 357.4 to 419.6 \-               \-
+clk_root mean             601.7          389.0          600 +/- 20 at SS pass
+clk_root skew             55.4           62.2           at most 100      pass
+top's own share           579.0 to 628.1 357.4 to 397.8 \-               \-
+each lane's share, skew   41.7           32.3           at most 80       pass
+clk_div2 insertion        643.4 to 671.6 396.7 to 426.8 600 to 700 at SS pass
+clk_div2 skew, each lane  14.5           16.3           at most 100      pass
+clk_div4 (tap registers)  628.9 to 660.3 395.5 to 423.7 600 to 700 at SS pass
+clk_div4 skew, each lane  17.7           14.4           at most 100      pass
+top clk_div4 insertion    630.9 to 661.9 362.0 to 389.9 600 to 700 at SS pass
+top clk_div4 skew         30.9           27.9           at most 100      pass
+crossing skew, any pair   70.8           35.0           at most 100      pass
+========================= ============== ============== ================ ======
 
 The following table gives the lane's own figures, from the lane's clk_root
-pin, in R29.
+pin, in R33 (``make lane-clocks``).
 
 ================ ================= ================= ===================
 Clock            Insertion SS (ps) Insertion FF (ps) Skew SS, FF (ps)
 ================ ================= ================= ===================
-clk_root         280.6 to 319.6    176.4 to 211.0    39.0, 34.6
-clk_div2         359.9 to 378.3    220.6 to 239.9    18.4, 19.3
-clk_div4_i       341.9 to 356.8    218.4 to 228.2    14.9, 9.9
+clk_root         273.4 to 311.2    178.8 to 209.1    37.9, 30.3
+clk_div2         338.0 to 351.6    202.6 to 217.4    13.6, 14.9
+clk_div4_i       335.8 to 351.1    210.1 to 222.4    15.2, 12.3
 ================ ================= ================= ===================
 
 The forwarded clocks carry no register, and no target applies to them. They
-move with the common delay. The following table gives their rising edge at
-the pin, early and late, from the top's clk_root pin, in the release layout
-R27 and the trial R28. They were not measured on R29.
+move with the common delay and, since R33, with the top's divider chain.
+The following table gives their rising edge at the pin, early and late, from
+the top's clk_root pin, in the release layout R27, the trial R28 and the
+whole run R33. The R33 figures are from the top's sign-off timing session,
+which reads the lanes' views, with the sign-off parasitics.
 
-=================== ================= ================= =================
-Pin                 R27 SS (ps)       R28 SS (ps)       R28 FF (ps)
-=================== ================= ================= =================
-clk_div4_w          557.6, 638.8      645.7, 736.7      381.2, 433.4
-clk_div4_n          603.0, 689.3      691.9, 788.0      398.1, 452.0
-u_lane0..3          371.1 to 440.2    456.6 to 537.0    283.7 to 336.5
+=================== ================= ================= ================= =================
+Pin                 R27 SS (ps)       R28 SS (ps)       R33 SS (ps)       R33 FF (ps)
+=================== ================= ================= ================= =================
+clk_div4_w          557.6, 638.8      645.7, 736.7      652.3, 743.4      375.1, 425.5
+clk_div4_n          603.0, 689.3      691.9, 788.0      712.5, 810.5      404.3, 457.8
+u_lane0..3          371.1 to 440.2    456.6 to 537.0    427.0 to 510.5    264.9 to 321.3
 clk_div4_o
-=================== ================= ================= =================
+=================== ================= ================= ================= =================
 
 With the common delay the block's clk_root registers stand at the engines'
 insertion at SS, so the engines' tree needs no balancing against the block.

@@ -732,7 +732,11 @@ east band, so the lane keeps its own part of the path to 0.2 ns, so its output d
 ``out_*`` is 1.05 ns against clk_root and the rest is left to the top. ``out_tready`` enters the top's east
 edge with 0.55 ns of input delay and reaches the lane's load enable through
 a buffer in the band, so the lane takes 0.65 ns on it and has about 560 ps
-for the enable tree of about 360 flops. Every other lane port is driven and
+for the enable tree of about 360 flops. The hold of that input at FF can ask
+for more delay in the band than the 0.1 ns left to the top. The top's routed
+ECO then adds delay buffers there only as far as the input's setup at SS,
+with the lane's timing view, keeps 10 ps (three buffers on lanes 0 and 1 in
+R33). Every other lane port is driven and
 received by a flop and is timed at 50% of its clock period at each level. In
 shift mode every port is timed at 50% of the scan_clk period.
 

@@ -22,10 +22,12 @@ SIGNOFF PASS with 28 checks: setup +56.2 ps, hold +7.6 ps, 28.29 mW at
 TT, drop 0.30% on VDD and 0.37% on VSS, mutants 30 of 30 and 19 of 20 in
 control, coverage 100% of lines and branches.
 
-The top was synthesized again from the same RTL as in R29 and R30, and the
-netlist is not the same: synthesis numbers its nets and picks its gates
-differently from run to run (R29, R30 and R31 give three different top
-netlists from one RTL), so each top layout differs. The top's whole run
+The top netlist differs from R29's and R30's, although the RTL is the
+same. The top's synthesis reads the lane's slow timing view, and R29's lane
+differs from this one. The whole run R33, with the same RTL and a
+byte-identical lane view, gave a byte-identical top netlist, so synthesis
+repeats. The trial R30's top was built in a folder that no longer exists,
+and why its netlist differs was not established. The top's whole run
 gives SIGNOFF FAIL: 28 checks pass and slack fails on one path (below),
 with hold +11.0 ps, 210.11 mW at TT, drop 1.01% on VDD and 0.89% on VSS,
 mutants 27 of 30 and 20 of 20 in control, coverage 100% of lines and

@@ -48,6 +48,8 @@ R28     bcm_top   trial       -0.3         \-       +5.0       \-       0       
 R29     both      whole run   +60.3, +20.5 0        +8.1,+12.4 0        pass      lane 10,470
 R30     both      trial       +56.2, +1.9  0        +7.6,+12.7 0        0         \-
 R31     both      whole run   +56.2, -14.0 -14.0    +7.6,+11.0 0        pass      \-
+R32     bcm_top   trial       +36.7        0        +11.0      \-       0         \-
+R33     both      whole run   +56.2, +36.7 0        +7.6,+11.0 0        pass      lane 10,275
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -146,6 +148,14 @@ The following records give the cause and the fix of each deciding run.
   passes, and the top fails setup by 14.0 ps on out0_tready, which the ECO's
   fast hold rounds pad after its setup round. Slack figures are from both
   sign-off runs.
+* R32 Ready inputs and divider chain, a trial of the top ECO's change on
+  R31's layout and not signed off: the out*_tready inputs get their hold
+  delay in a last round with both corners loaded, and the top's clk_div4
+  registers move into their range. Its slack figures are from an ``--only
+  slack,electrical`` run of the top.
+* R33 Whole run of commit dab1af0: SIGNOFF PASS at both levels (28 and 29
+  checks) in 1 h 54 min, with every own check passing. Slack figures are
+  from both sign-off runs.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

@@ -9,27 +9,23 @@ skew-corrected timestamp order. It is built in ASAP7 at 800 MHz as four
 copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
-**Status: the defects found in release 1.0 are repaired, and no commit of
-the repaired design has yet passed every check in one whole run.** Release
-1.0 is commit 005c353 (record R27). The repairs cover the table requests of
-segments without ACK, the release order against the other direction's
-earlier slots, the recheck at a head's timeout, the divider's release from
-rst and the 600 ps insertion target, each with a bench case or own check
-that failed before it (design review, section 6).
+**Status: the design laid out from commit dab1af0 passes sign-off at both
+levels and every own check in one whole run (record R33). Minimum-size
+data that carries ACK at full line rate on all eight taps still exceeds the
+table's capacity.** Release 1.0 is commit 005c353 (record R27). The repairs
+since cover the table requests of segments without ACK, the release order
+against the other direction's earlier slots, the recheck at a head's
+timeout, the divider's release from rst and the 600 ps insertion target,
+each with a bench case or own check that failed before it (design review,
+section 6).
 
-`make signoff` on a clean checkout of commit 8f937f1 (record R29) gives
-SIGNOFF PASS for bcm_lane (28 checks) and bcm_top (29 checks), with the
-lane's utilization at 53.2% against 53% and three divided ranges of flat
-timing missed. The current code, commit 1ef276f, keeps the lane's tap tree
-shallow. Its whole run (record R31) gives SIGNOFF PASS for bcm_lane and
-passes every own netlist check, the lane at 52.6%, but bcm_top misses setup
-by 14.0 ps on out0_tready into lane 0 at SS (flat timing by 18.4 ps), and
-the top's own clk_div4 registers sit below 600 ps. That path's margin
-depends on the hold buffers that the top's fast ECO rounds add after its
-setup round, and the fix is the next step (record R31, section 2).
-Minimum-size data that carries ACK at full line rate on all eight taps
-exceeds the table's capacity. Every miss stands in `signoff/pending` and
-under Known weaknesses.
+`make signoff` on a clean checkout of commit dab1af0 (record R33, 1 h 54
+min) gives SIGNOFF PASS for bcm_lane (28 checks) and bcm_top (29 checks),
+and every own netlist check, flat timing and crossing skew pass. The top's
+routed ECO now gives the out*_tready inputs their hold delay in a round
+with both corners loaded, bounded by their setup at SS, and sets its own
+clk_div4 registers inside their range (records R32, R33). The capacity
+miss stands in `signoff/pending` and under Known weaknesses.
 
 The RTL was frozen at commit eac55c4. Changes since: c762155 arms the
 simulation-only assertion flag after eight cycles of reset (record R11),
@@ -44,10 +40,8 @@ requests (findings D1 to D4).
 
 | Level | Verdict | Run |
 |---|---|---|
-| `bcm_lane` | SIGNOFF PASS on commit 8f937f1, 28 checks passed (R29) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r29_signoff.txt` |
-| `bcm_top` | SIGNOFF PASS on commit 8f937f1, 29 checks passed (R29) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r29_signoff.txt` |
-| `bcm_lane` | SIGNOFF PASS on commit 1ef276f (current code), 28 checks passed (R31) | `make signoff`, excerpt in `runs/reports/r31_signoff.txt` |
-| `bcm_top` | SIGNOFF FAIL on commit 1ef276f: slack, setup -14.0 ps on out0_tready at func SS; 28 checks passed (R31) | `make signoff`, excerpt in `runs/reports/r31_signoff.txt` |
+| `bcm_lane` | SIGNOFF PASS on commit dab1af0, 28 checks passed (R33) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r33_signoff.txt` |
+| `bcm_top` | SIGNOFF PASS on commit dab1af0, 29 checks passed (R33) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r33_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -60,26 +54,26 @@ measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R31 |
-| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths (R27 layout) | bench `latency` and `server_first`, R31; flat timing, R27 |
-| 64-byte TCP data at line rate on eight taps | no frame lost | without ACK: none of 2,400 lost; with ACK: about a quarter of the frames leave (listed miss) | bench `line_rate`, R31; `make capacity-probe` |
-| Lane setup and hold, both modes, SS and FF | slack at least 0 | +56.2 ps and +7.6 ps | lane sign-off, R31 |
-| Top setup and hold, both modes, SS and FF | slack at least 0 | -14.0 ps (out0_tready, func SS; R29: +20.5) and +11.0 ps; flat timing: setup -18.4 ps, hold +7.7 ps (func FF) | top sign-off and `make top-flat`, R31 |
-| Lane clock insertion, skew and crossing skew at SS | share below 600 ps, 80 ps, 100 ps | 311.2 ps, 37.9 ps, 68.7 ps | `make lane-clocks`, R31 |
-| clk_root insertion and skew through both levels at SS | mean 600 ps within 20 ps, 100 ps | mean 602.1 ps (575.2 to 630.6), 55.4 ps (FF 358.6 to 419.6 ps, 61.0 ps) | `make top-flat`, R31 |
-| Divided-clock insertion through both levels at SS | 600 to 700 ps | lanes 628.9 to 671.6 ps; the top's clk_div4 registers 579.1 to 609.3 ps: missed | `make top-flat`, R31 |
-| Crossing skew per flop pair through both levels | 100 ps | 70.8 ps at SS, 46.8 ps at FF | `make crossing-skew`, R31 |
-| Lane utilization, routed | 53% | 52.6% (R29: 53.2%) | `make cell-report-lane`, R31 |
-| SLVT share of cells | at most 28% | 4.9% in the lane, 5.2% with four lanes | `make cell-report-lane`, `cell-report-top`, R31 |
-| Power at TT | | lane 28.29 mW, top with four lanes 210.11 mW | sign-off `power`, R31 |
-| Static IR drop, top share | 1.5% | 1.01% on VDD, 0.89% on VSS | top sign-off, R31 |
-| Static IR drop, lane share | 1.5% | 0.30% on VDD, 0.37% on VSS | lane sign-off, R31 |
-| Placed cells | about 130,000 | 267,658 at first placement (R01); 319,789 routed with four lanes, hold buffers included | `make cell-report-top`, R31 |
-| Mutants caught | 85%, 70% in control | top 27 of 30, 20 of 20 in control; lane 30 of 30, 19 of 20 in control | sign-off `mutants`, R31 |
-| Coverage | 90% | top 100% of lines and 100% of branches; lane 100% of lines and 100% of branches | sign-off `coverage`, R31 |
+| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R33 |
+| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths (R27 layout) | bench `latency` and `server_first`, R33; flat timing, R27 |
+| 64-byte TCP data at line rate on eight taps | no frame lost | without ACK: none of 2,400 lost; with ACK: about a quarter of the frames leave (listed miss) | bench `line_rate`, R33; `make capacity-probe` |
+| Lane setup and hold, both modes, SS and FF | slack at least 0 | +56.2 ps and +7.6 ps | lane sign-off, R33 |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | +36.7 ps (out0_tready, func SS) and +11.0 ps; flat timing: setup +30.5 ps (func SS), hold +7.7 ps (func FF) | top sign-off and `make top-flat`, R33 |
+| Lane clock insertion, skew and crossing skew at SS | share below 600 ps, 80 ps, 100 ps | 311.2 ps, 37.9 ps, 68.7 ps | `make lane-clocks`, R33 |
+| clk_root insertion and skew through both levels at SS | mean 600 ps within 20 ps, 100 ps | mean 601.7 ps (575.2 to 630.6), 55.4 ps (FF 357.4 to 419.6 ps, 62.2 ps) | `make top-flat`, R33 |
+| Divided-clock insertion through both levels at SS | 600 to 700 ps | lanes 628.9 to 671.6 ps; the top's clk_div4 registers 630.9 to 661.9 ps | `make top-flat`, R33 |
+| Crossing skew per flop pair through both levels | 100 ps | 70.8 ps at SS, 35.0 ps at FF | `make crossing-skew`, R33 |
+| Lane utilization, routed | 53% | 52.6% | `make cell-report-lane`, R33 |
+| SLVT share of cells | at most 28% | 4.9% in the lane, 5.2% with four lanes | `make cell-report-lane`, `cell-report-top`, R33 |
+| Power at TT | | lane 28.29 mW, top with four lanes 210.11 mW | sign-off `power`, R33 |
+| Static IR drop, top share | 1.5% | 1.01% on VDD, 0.89% on VSS | top sign-off, R33 |
+| Static IR drop, lane share | 1.5% | 0.30% on VDD, 0.37% on VSS | lane sign-off, R33 |
+| Placed cells | about 130,000 | 267,658 at first placement (R01); 319,797 routed with four lanes, hold buffers included | `make cell-report-top`, R33 |
+| Mutants caught | 85%, 70% in control | top 27 of 30, 20 of 20 in control; lane 30 of 30, 19 of 20 in control | sign-off `mutants`, R33 |
+| Coverage | 90% | top 100% of lines and 100% of branches; lane 100% of lines and 100% of branches | sign-off `coverage`, R33 |
 
 The lane's die is 324.270 x 96.120 um (31,169 um2) and the top's 340.902 x
-608.310 um (R31). The placed total is about twice the plan's 130,000 cells, for
+608.310 um (R33). The placed total is about twice the plan's 130,000 cells, for
 the reasons given in the specification, section 1.
 
 ## Known weaknesses
@@ -91,20 +85,18 @@ the reasons given in the specification, section 1.
   leave (`make capacity-probe`). Such data keeps up to 67% of that rate by
   the count of specification section 5.5, which no run has measured. Data
   without ACK and pure acknowledgments keep up (design review D1, D6).
-- out0_tready into lane 0 misses setup at the top by 14.0 ps in R31 (flat
-  timing 18.4 ps), where R29 had +20.5 ps. The top's ECO rounds at FF add
-  four hold buffers (128 ps at SS) to that input after the only setup round
-  at SS, and synthesis gives a different top netlist in every run from the
-  same RTL, so the margin swings from run to run (design review D8, record
-  R31). The top's own clk_div4 registers also sit 21 ps below the 600 ps
-  divided target in R31 (12 ps in R29).
+- The top's ECO sets the out*_tready inputs' hold delay against a target
+  that takes shift mode from its own FF rounds, which read shift mode 0.5 ps
+  under the functional mode on those paths where sign-off reads 12.6 ps
+  under it (R33). The inputs still hold +13.0 ps in shift mode at FF at
+  sign-off, but the ECO's figure for shift mode is optimistic there.
 - A retransmitted SYN or SYN-ACK and a simultaneous open still wait for a
   timeout or a recheck beyond the latency bound (review findings L3 to L5,
   specification section 5.2).
 - An opening SYN that is never checked leaves a reused 5-tuple's old entry
   in force (review finding L2).
 - Three mutants survive the top's mutant run (27 of 30, 20 of 20 in control
-  logic, R29 and R31). The register port's start phase (`fresh` inverted) moves the
+  logic, R29 to R33). The register port's start phase (`fresh` inverted) moves the
   clk_root cycle at which an access samples or writes a register by one,
   and no run puts a counter event in that cycle. The release engine's
   `fate_count` reset value changes only a descriptor that meets a count of
@@ -113,7 +105,7 @@ the reasons given in the specification, section 1.
   while rst is high, when every port is held or ignored. The reasoning is
   in `tests/README.rst`, section 6.1.
 - One mutant survives the lane's mutant run (30 of 30, 19 of 20 in control
-  logic, R31): the output stage's idle flag held at 1 in reset. The flag is
+  logic, R31 and R33): the output stage's idle flag held at 1 in reset. The flag is
   redundant, because the release engine reads it only when both directions
   are idle and no beat is in flight, and the output stage is then empty.
   Bit 16 of the frame counters is caught only by the counters run, which
@@ -137,7 +129,7 @@ the reasons given in the specification, section 1.
   nothing new was written. That is the design's behaviour, not a rule of the
   interface specification.
 - The top's drop analysis draws each lane's power at one node in its
-  centre, which is the worst point of the top (1.01%, R31). How a lane's current
+  centre, which is the worst point of the top (1.01%, R33). How a lane's current
   really reaches the top's grid was not checked.
 - The top's ECO sets the delay chain at the root of its register tree from
   the lane build's measured insertion (record R20). That figure reads about
@@ -156,8 +148,8 @@ the reasons given in the specification, section 1.
   (record R25). The model matched flat timing within 0.1 ps on the path
   that it was made for, but it is a prediction; `make top-flat` stays the
   judge of hold at the ports through both levels.
-- A whole top sign-off run took about 1 h 35 min and `make signoff` 2 h 1 min
-  in R31 (about 3 h 10 min and 4 h 20 min in R27), on this 47 GB machine.
+- A whole top sign-off run took about 1 h 25 min and `make signoff` 1 h 54
+  min in R33 (about 3 h 10 min and 4 h 20 min in R27), on this 47 GB machine.
   The SDC audits bind the top's run. The command sizes the memory of each
   layout session from the database, so the top fills with decaps (183,394
   fill instances in R27; with two-site fillers it was 1.4 million and the
