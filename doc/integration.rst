@@ -107,9 +107,8 @@ The following table gives, for each port group, the worst figure of the
 view and of the flat model and their difference (view minus flat), and the
 range of the difference port by port. All times are in ps from the clk_root
 rising edge at the port. They are from ``make view-compare`` on the
-working build of commit 005c353, whose final DEFs and netlists equal those
-of the release run R27 byte for byte, with the netlists and parasitics of
-R27's whole sign-off runs (``runs/reports/view_compare_r27.txt``). The tap and output data groups hold all four lanes: the view and
+build of the whole run R33, with the netlists and parasitics of its sign-off
+runs (``runs/reports/view_compare_r33.txt``). The tap and output data groups hold all four lanes: the view and
 flat figures are the worst of any lane, and the difference is theirs. The
 scan_in ports have no setup arc, since setup from them is cut in the
 functional mode (record R21), and the forwarded clocks' rows give their
@@ -120,39 +119,41 @@ clock-to-output.
 ============ ======== ========================================= =========================================
 Group        Check    SS: view / flat / diff (port range)       FF: view / flat / diff (port range)
 ============ ======== ========================================= =========================================
-tap data     setup    263.6 / 252.2 / +11.4 (-0.5 to +49.5)     25.0 / 18.7 / +6.3 (-0.7 to +25.2)
-tap data     hold     269.4 / 272.6 / -3.2 (-41.5 to +9.3)      194.2 / 199.2 / -5.0 (-18.7 to +4.2)
-out*_tready  setup    129.5 / 118.4 / +11.1 (+7.7 to +11.0)     -22.4 / -30.1 / +7.7 (+5.6 to +7.8)
-out*_tready  hold     276.8 / 286.0 / -9.2 (-9.5 to -5.7)       219.1 / 223.6 / -4.5 (-7.0 to -4.6)
-reg inputs   setup    99.9 / 85.1 / +14.8 (-7.5 to +18.6)       -1.7 / -5.5 / +3.8 (-5.1 to +9.4)
-reg inputs   hold     393.6 / 399.8 / -6.2 (-16.7 to +5.7)      239.6 / 242.9 / -3.3 (-9.4 to +4.6)
-rst          setup    -165.9 / -156.8 / -9.1                    -133.5 / -127.7 / -5.8
-rst          hold     296.4 / 289.1 / +7.3                      200.2 / 194.6 / +5.6
-scan_in      hold     -161.2 / -148.0 / -13.2 (-30.3 to -10.2)  5.8 / 10.4 / -4.6 (-11.8 to -2.9)
-out data     late     741.0 / 744.6 / -3.6 (-8.3 to +1.6)       457.1 / 461.5 / -4.4 (-6.7 to -1.3)
-out data     early    665.1 / 666.0 / -0.9 (-8.7 to +1.7)       407.7 / 412.9 / -5.2 (-7.3 to -1.6)
-reg outputs  late     1216.1 / 1218.8 / -2.7 (-8.6 to +11.7)    647.1 / 654.5 / -7.4 (-12.0 to -0.6)
-reg outputs  early    937.7 / 944.4 / -6.7 (-7.4 to +8.8)       522.4 / 533.4 / -11.0 (-11.0 to +0.2)
-scan_out     late     834.0 / 845.0 / -11.0 (-18.0 to -6.8)     494.9 / 504.0 / -9.1 (-16.2 to -5.5)
-scan_out     early    658.4 / 665.1 / -6.7 (-17.0 to -6.7)      395.2 / 400.9 / -5.7 (-14.9 to -5.6)
-clk_div4_w   late     569.6 / 576.8 / -7.2                      341.6 / 348.4 / -6.8
-clk_div4_n   late     611.0 / 613.7 / -2.7                      356.6 / 362.0 / -5.4
+tap data     setup    243.9 / 199.7 / +44.2 (+0.5 to +46.1)     2.2 / -18.3 / +20.5 (+0.7 to +20.9)
+tap data     hold     339.3 / 329.5 / +9.8 (-32.4 to +9.8)      251.6 / 252.5 / -0.9 (-15.3 to +5.2)
+out*_tready  setup    18.1 / 12.0 / +6.1 (+3.6 to +6.2)         -84.8 / -88.9 / +4.1 (+2.4 to +4.3)
+out*_tready  hold     430.1 / 432.6 / -2.5 (-2.5 to +0.4)       302.5 / 305.0 / -2.5 (-2.7 to -0.6)
+reg inputs   setup    242.8 / 244.8 / -2.0 (-17.8 to +9.6)      75.0 / 80.4 / -5.4 (-16.4 to +4.2)
+reg inputs   hold     543.2 / 543.4 / -0.2 (-7.9 to +17.9)      314.9 / 314.4 / +0.5 (-4.6 to +14.7)
+rst          setup    -217.7 / -215.4 / -2.3                    -164.1 / -162.4 / -1.7
+rst          hold     359.4 / 357.3 / +2.1                      243.7 / 242.5 / +1.2
+scan_in      hold     -78.2 / -77.2 / -1.0 (-42.3 to -0.9)      54.0 / 53.6 / +0.4 (-22.8 to +2.7)
+out data     late     874.0 / 872.8 / +1.2 (-1.9 to +6.0)       528.4 / 529.6 / -1.2 (-2.3 to +2.3)
+out data     early    771.0 / 770.3 / +0.7 (-2.0 to +6.6)       470.7 / 472.0 / -1.3 (-2.7 to +2.1)
+reg outputs  late     1282.0 / 1270.9 / +11.1 (-7.0 to +18.2)   675.5 / 678.2 / -2.7 (-8.9 to +4.1)
+reg outputs  early    1042.6 / 1036.9 / +5.7 (-6.9 to +15.3)    578.7 / 578.6 / +0.1 (-8.0 to +4.7)
+scan_out     late     947.2 / 957.2 / -10.0 (-21.0 to -4.9)     565.7 / 578.0 / -12.3 (-20.4 to -7.9)
+scan_out     early    779.1 / 789.4 / -10.3 (-19.8 to -3.7)     473.8 / 486.2 / -12.4 (-19.1 to -7.7)
+clk_div4_w   late     674.4 / 673.6 / +0.8                      389.3 / 390.0 / -0.7
+clk_div4_n   late     732.8 / 732.0 / +0.8                      415.8 / 417.9 / -2.1
 ============ ======== ========================================= =========================================
 
-The worst figure of each group is within 15 ps of flat timing. The
-largest differences are pessimistic: setup at the register inputs (+14.8
-ps at SS), the tap data (+11.4 ps) and out*_tready (+11.1 ps). Three are
-optimistic by up to 13.2 ps: the scan_in hold requirement at SS, and the
-late clock-to-output of scan_out (-11.0 ps at SS) and of the register
-outputs (-7.4 ps at FF). Port by port the view is up to 41.5 ps optimistic
-on tap data hold at SS and 18.7 ps at FF, up to 30.3 ps on the hold
-requirement of one scan_in port at SS, and up to 18.0 ps on the late
-clock-to-output of scan_out, so a chip that times those pins against the
-view should keep that much margin there. The early clock-to-output of the
-data, scan and register outputs is up to 11.0 ps smaller in the view than
-flat, which is pessimistic for hold at the chip, except single ports of
-the data outputs (up to 1.7 ps) and the register outputs (up to 8.8 ps at
-SS, 0.2 ps at FF), where it is optimistic.
+The worst figure of each group is within 12.4 ps of flat timing, except
+the tap data setup, where the view is pessimistic by 44.2 ps at SS and 20.5
+ps at FF. The other large differences are pessimistic: the late
+clock-to-output of the register outputs (+11.1 ps at SS), the early
+clock-to-output of scan_out (-10.3 ps at SS, -12.4 ps at FF) and out*_tready
+setup (+6.1 ps). The largest optimistic ones are the late clock-to-output of
+scan_out (-10.0 ps at SS, -12.3 ps at FF), the early clock-to-output of the
+register outputs (+5.7 ps at SS) and register input setup at FF (-5.4 ps).
+Port by port the view is up to 42.3 ps optimistic on the hold
+requirement of one scan_in port at SS and 22.8 ps at FF, up to 32.4 ps on
+tap data hold at SS and 15.3 ps at FF, up to 21.0 ps on the late
+clock-to-output of scan_out, and up to 17.8 ps on register input setup, so
+a chip that times those pins against the view should keep that much margin
+there. The early clock-to-output is optimistic for hold at the chip where
+the view gives it larger than flat: up to 6.6 ps on single data outputs and
+15.3 ps on single register outputs at SS.
 
 3. Clocks
 =========

@@ -65,4 +65,7 @@ the lanes' tap registers (628.9 to 660.3 ps).
   (signoff/pending, ``table_capacity``). ``make capacity-probe`` was not
   run again, since neither level's RTL changed.
 * The hand-off views were built and checked in the run. The view comparison
-  against flat timing (``make view-compare``) was not run on this layout.
+  against flat timing (``make view-compare``) ran afterwards on the run's
+  build (``runs/reports/view_compare_r33.txt``). The top's view is 44.2 ps
+  pessimistic on tap data setup at SS, and up to 42.3 ps optimistic port by
+  port on scan_in hold (integration notes 2.2).

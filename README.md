@@ -90,6 +90,11 @@ the reasons given in the specification, section 1.
   under the functional mode on those paths where sign-off reads 12.6 ps
   under it (R33). The inputs still hold +13.0 ps in shift mode at FF at
   sign-off, but the ECO's figure for shift mode is optimistic there.
+- The top's timing view differs from flat timing port by port by up to
+  42.3 ps on scan_in hold and 32.4 ps on tap data hold at SS, on the
+  optimistic side, and is 44.2 ps pessimistic on tap data setup (R33,
+  integration notes 2.2). A chip that times those pins against the view
+  needs that margin there.
 - A retransmitted SYN or SYN-ACK and a simultaneous open still wait for a
   timeout or a recheck beyond the latency bound (review findings L3 to L5,
   specification section 5.2).
