@@ -223,11 +223,17 @@ D5   medium   The clk_root registers were built  Delay at the top's clock root  
               the port budgets counted from      to a mean of 600 ps, and the    ``flat-insertion-selftest``;
               their mean of about 510 ps instead own checks test 600 ps as a     records R28, R29
               of the engines' 600 ps.            target (integration notes 3.3).
-D6   high     60-byte TCP data with ACK at line  None within the requirement's   ``make capacity-probe``;
-              rate needs a check and a departure four banks of one lookup-and-   listed in signoff/pending
-              per frame. About a quarter of the  update every two cycles. Listed
-              frames leave, and the dependents   as open (specification 5.5).
-              of lost frames time out.
+D6   high     60-byte TCP data with ACK at line  None yet; listed as open        ``make capacity-probe``;
+              rate needs a check and a departure (specification 5.5). A check    listed in signoff/pending
+              per frame. About a quarter of the  that also writes the departure
+              frames leave, and the dependents   of the same direction's
+              of lost frames time out.           previous segment of its
+                                                 connection would take about one
+                                                 access a segment, with a
+                                                 departure of its own only where
+                                                 no such check follows. It
+                                                 changes the table protocol and
+                                                 its model and is not built.
 D7   low      The bench's bank-counter model     Requests are counted as the     bench ``line_rate``, ``table``
               counted a check for every stored   RTL sends them.
               TCP frame, so a stored segment

@@ -84,7 +84,10 @@ the reasons given in the specification, section 1.
   lookup-and-update every two cycles give. About a quarter of the frames
   leave (`make capacity-probe`). Such data keeps up to 67% of that rate by
   the count of specification section 5.5, which no run has measured. Data
-  without ACK and pure acknowledgments keep up (design review D1, D6).
+  without ACK and pure acknowledgments keep up (design review D1, D6). A
+  check that also writes the departure of the same direction's previous
+  segment of its connection would take about one bank access a segment; it
+  changes the table protocol and its model and is not built.
 - The top's ECO sets the out*_tready inputs' hold delay against a target
   that takes shift mode from its own FF rounds, which read shift mode 0.5 ps
   under the functional mode on those paths where sign-off reads 12.6 ps
