@@ -56,7 +56,8 @@ early: lane-place lane-abstract synth-bcm_top
 # ----------------------------------------------------------------------------
 
 # The line-rate run with 60-byte data frames that carry ACK instead of pure
-# acknowledgments. Each needs a check and a departure, 2.96 requests per
+# acknowledgments. The bench reports its verdict in the log, not in the
+# simulator's exit status, so the log decides. Each needs a check and a departure, 2.96 requests per
 # cycle against the four banks' 2 (specification 5.5), so the run is
 # expected to fail. It is listed as a miss, and its figures are its own.
 PROBE_DIR := build/probe
@@ -69,7 +70,8 @@ capacity-probe:
 	  model/bcm_ref_model.sv tb/bcm_tb_pkg.sv tb/bcm_tb.sv > $(PROBE_DIR)/files.f
 	$(call SIM_RUN,$(PROBE_DIR)/files.f,bcm_tb,1) +test=line_rate +seed=1 +line_pure_pct=0 \
 	  > $(PROBE_DIR)/line_rate_ack.log 2>&1; status=$$?; \
-	  grep -E 'lost|frames left|BENCH' $(PROBE_DIR)/line_rate_ack.log | head -20; exit $$status
+	  grep -E 'lost|frames left|counters|BENCH' $(PROBE_DIR)/line_rate_ack.log | head -20; \
+	  grep -q '^BENCH PASS' $(PROBE_DIR)/line_rate_ack.log || status=1; exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views
