@@ -446,8 +446,9 @@ in the layout. Every scan flop has only an inverted output, so a chain
 inverts once per flop. The scan shift check gives each chain's length and
 inversion.
 
-Change scan_mode only while rst is high, and after leaving scan mode hold
-rst for at least 16 clk_root cycles with clk_root running, as at start-up.
+Change scan_mode only after rst has been high for at least 16 clk_root
+cycles, and after leaving scan mode hold rst for at least 16 clk_root cycles
+with clk_root running, as at start-up.
 Two reasons bind. When scan_mode falls, each divider's bypass mux switches
 from scan_clk to its divider register, and a divided clock rises wherever
 that register is high while scan_clk is low. And capture cycles in scan mode

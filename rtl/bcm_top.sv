@@ -121,8 +121,8 @@ module bcm_top
     .clk_o  (root_clk)
   );
 
-  // Two flops here and one in each divider, so every divider of the chip sees
-  // rst through exactly three flops and all divided clocks stay in phase.
+  // Two flops here and two in each divider, so every divider of the chip sees
+  // rst through exactly four flops and all divided clocks stay in phase.
   always_ff @(posedge root_clk) begin
     rst_pipe_q <= rst;
     rst_lane_q <= rst_pipe_q;
