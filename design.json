@@ -20,7 +20,8 @@
     "rtl/bcm_tap_rx.sv",
     "rtl/bcm_top.sv",
     "rtl/bcm_top_regs.sv",
-    "rtl/bcm_xbar.sv"
+    "rtl/bcm_xbar.sv",
+    "rtl/bcm_xbar_pick.sv"
   ],
   "inc": [],
   "clocks": [

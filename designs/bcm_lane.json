@@ -43,6 +43,7 @@
       "rtl/bcm_top.sv",
       "rtl/bcm_top_regs.sv",
       "rtl/bcm_xbar.sv",
+      "rtl/bcm_xbar_pick.sv",
       "tb/models/fakeram7_256x256.sv",
       "model/bcm_ref_model.sv",
       "tb/bcm_tb_pkg.sv",

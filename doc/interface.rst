@@ -220,21 +220,25 @@ address or resource.
 ================================= ============================================
 Case                              Outcome
 ================================= ============================================
-Two streams, one table entry, one The bank's round robin takes one of them;
-cycle                             the other follows two cycles later and
-                                  sees the first one's update through the
-                                  forwarding select. Which one goes first
-                                  is free.
+Two streams, one table entry, one Two checks: the bank's round robin takes
+cycle                             one of them, and the other follows two
+                                  cycles later and sees the first one's
+                                  update. Which one goes first is free. A
+                                  check and a departure: both are taken, the
+                                  check first, and the departure waits in
+                                  the bank's departure buffer for the next
+                                  request of the entry.
 Check and departure of one        Applied in the order in which the bank
 connection                        accepts them. A check accepted after a
                                   departure sees its next sequence; one
                                   accepted before sees the old value and
                                   may be answered hold, then granted by a
                                   recheck.
-Eight streams on one bank         The bank takes one request every two
-                                  cycles, round robin from the stream after
-                                  the last one served. Each stream waits at
-                                  most seven turns.
+Eight streams on one bank         The bank takes one check every two cycles
+                                  and one departure every cycle, each round
+                                  robin from the stream after the last one
+                                  served. Each stream waits at most seven
+                                  turns of its kind.
 Departure and check on one stream The departure is sent first.
 in one cycle
 SYN-ACK check and the other       A SYN-ACK granted on the departed SYN

@@ -36,8 +36,11 @@ once, the header window holds 768 bits per direction, and the two
 descriptor queues hold 32 slots of about 200 bits. Taps and endcaps add
 34,000 cells and port buffers 14,500. Neither the bank count nor any change
 that keeps the function brings the total near 130,000, so this size is the
-plan. The synthesized netlists stay within the limits of 56,000 (lane) and
-36,000 (top) cells.
+plan. The lane's synthesized netlist stays within its limit of 56,000
+cells. The top's holds 47,975 cells, above its planned 36,000 and within
+the 54,000 that sign-off accepts, because the departure buffers and the
+crossbar's queues that keep the table at line rate (sections 5.3 to 5.5)
+add 9,600 flops to the 21,719 cells that it had without them (R33).
 
 2. Units
 ========
@@ -608,47 +611,105 @@ is one AND after its equality compare, so the term adds one AND and one OR
 level after that compare, in parallel with the wraparound subtract and
 select of ``next_d``, which stay the loop's longest path.
 
+Each bank also holds a departure buffer of eight entries in registers, so
+that a departure does not need the read-modify-write slot. A departure
+enters it through the bank's departure port on any cycle and is answered
+grant two cycles after acceptance, as a request of the read-modify-write
+slot is. The buffer holds at most one entry for each index, with the
+following fields.
+
+============= ================================================================
+Field         Meaning
+============= ================================================================
+index         the entry's 9-bit index
+sig           signature of the latest departure
+first sig     signature of the first departure since the entry was taken
+changed       the signature changed while the entry was buffered
+has, next,    for each direction: a departure is buffered, its end
+syn           sequence and whether it carried SYN
+time          time of the latest departure
+============= ================================================================
+
+A departure whose index is not buffered takes a free entry. One whose index
+is buffered with the same signature joins that entry. In its direction the
+entry keeps the later of the two end sequences by the wraparound compare
+and SYN from either, which equals applying both in turn while the end
+sequences of one direction lie within half the sequence space. A departure
+with another signature would have replaced the entry (section 5.2), so it
+restarts the entry with itself alone, marks it changed and counts the
+replacement in ``BANK_REPL``.
+
+Every read-modify-write of an index takes the buffered entry of that index
+out of the buffer and applies it ahead of its own request. It starts from
+the entry as read, or from an empty one when the buffered entry is changed
+or the entry read is not current for its first signature (which counts a
+replacement). It then applies each buffered direction's departure by the
+rules of section 5.2 and then the request. Where a buffered departure
+writes ``next``, the request's compares take the buffered end sequence,
+compared with the request's value from registers in parallel with the
+read, so the loop gains one select. A read-modify-write slot that no
+request takes writes the lowest occupied buffer entry back. A departure
+accepted on the edge that accepts a read-modify-write request comes after
+that request and does not join the entry that the request takes out. The
+departure port's ready is registered. It is high while the entries in use,
+the departure being inserted and the one accepted in that cycle leave an
+entry free.
+
 5.4 Crossbar
 ------------
 
 The crossbar links the eight request streams (lane L direction D is stream
 2L + D) to the banks. Each stream has an input queue. Its head request goes
-to its bank, which arbitrates round robin among the streams whose heads
-address it. A stream's next request is presented only when its head has been
-accepted, so each stream's responses return in order, each a fixed number of
-cycles after acceptance. The input queue keeps room for the requests that a
-lane can send after ``tbl_req_*_ready`` falls.
+to its bank. Each bank has two ports, each of which arbitrates round robin
+among the streams whose heads address it. The read-modify-write port takes
+a check every two cycles, and while the departure buffer is full a
+departure as well. The departure port takes a departure on any cycle while
+the buffer has room. A stream's next request
+is presented only when its head has been accepted, and both ports answer a
+fixed number of cycles after acceptance, so each stream's responses return
+in order. The input queue holds ten requests. It keeps room for the six that
+a lane can send after ``tbl_req_*_ready`` falls, and the other four keep a
+stream at full rate while its head waits for its bank.
 
 5.5 Capacity
 ------------
 
 With 64-byte frames at 100GbE line rate a direction offers one frame every
-5.4 clk_root cycles, and the four banks together take two requests per
-cycle. The following table gives the requests of each kind of segment and
-the load that eight streams of it offer at that rate.
+5.4 clk_root cycles. A check takes a read-modify-write slot, one every two
+cycles in each bank. A departure takes none when a request of its entry
+follows while it is buffered, and one of its own, in a slot that no check
+takes, when its entry is written back alone. The following table gives the
+capacity measured on all eight taps at once (bench ``line_rate``, seed 1,
+and ``make capacity-probe``, seeds 1 to 8).
 
-=============================== ======== =================== =============
-Segment                         Requests Load (per cycle)    Line rate
-=============================== ======== =================== =============
-pure acknowledgment             1        1.48                kept
-data without ACK (SYN aside)    1        1.48                kept
-data with ACK                   2        2.96                67%
-=============================== ======== =================== =============
+======================================= ========= ===========================
+Traffic                                 Requests  Measured
+======================================= ========= ===========================
+pure acknowledgments, random            1         3,714 frames at line rate,
+connections                                       none lost
+data without ACK, eight connections a   1         2,400 frames at line rate,
+lane in turn, two in each bank                    none lost
+data with ACK, eight connections a lane 2         7,200 frames at line rate
+in turn, two in each bank                         and at one frame every 5.0
+                                                  and 4.8 cycles, none lost
+data with ACK, random connections and   2         none lost for three of
+acknowledgments                                   eight seeds, 3 to 428 of
+                                                  about 3,700 lost for the
+                                                  others
+======================================= ========= ===========================
 
-Data segments with ACK need a check before they leave and a departure after,
-and the requirement's four banks of one lookup-and-update every two cycles
-cannot serve both at line rate. By this count they keep up at 64 bytes to
-one frame every eight cycles in each direction (67% of line rate), and at
-full line rate for frames of 105 bytes or more. A mix keeps up while its
-average stays within two requests per cycle. Beyond that the streams'
-queues fill and frames are lost, and the segments that acknowledge a lost
-frame wait for their timeouts while they hold their queues, so the loss
-grows. At full line rate with 60-byte data frames that carry ACK on all
-eight taps, about a quarter of the frames leave (``make capacity-probe``).
+The buffer saves a departure's slot only while a request of its entry
+follows within the buffer's reach, which holds when each bank serves a few
+connections at a time, as in the runs above. When every departure's entry
+is written back alone, data with ACK costs two slots a segment, and the
+count gives up to one frame every eight cycles in each direction (67% of
+line rate), which no run has measured. At line rate the first frame that
+is lost leaves the segments that acknowledge it to their timeouts while
+they hold their queues, so one loss can grow into many (the random runs).
 
 This figure assumes that the hash spreads the connections evenly over the
-banks. A bank takes one request every two cycles, so streams that all
-address one bank share that rate, and their taps can then lose frames.
+banks. Streams that all address one bank share its slots, and their taps
+can then lose frames.
 
 5.6 Table clear
 ---------------

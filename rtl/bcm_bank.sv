@@ -5,7 +5,8 @@
 module bcm_bank
   import bcm_pkg::*;
 #(
-  parameter int TAG_W = 3
+  parameter int TAG_W     = 3,
+  parameter int DEP_SLOTS = 8
 ) (
   input  logic                 clk_i,
   input  logic                 rst_i,
@@ -16,13 +17,21 @@ module bcm_bank
   input  logic [TBL_REQ_W-1:0] req_data_i,
   input  logic [TAG_W-1:0]     req_tag_i,
 
+  output logic                 dep_ready_o,
+  input  logic                 dep_valid_i,
+  input  logic [TBL_REQ_W-1:0] dep_data_i,
+  input  logic [TAG_W-1:0]     dep_tag_i,
+
   output logic                 rsp_valid_o,
   output logic [TBL_RSP_W-1:0] rsp_data_o,
   output logic [TAG_W-1:0]     rsp_tag_o,
 
+  output logic                 dep_rsp_valid_o,
+  output logic [TAG_W-1:0]     dep_rsp_tag_o,
+
   output logic                 clear_busy_o,
-  output logic                 served_o,
-  output logic                 replaced_o
+  output logic [1:0]           served_o,
+  output logic [1:0]           replaced_o
 );
 
   // --------------------------------------------------------------------------
@@ -42,6 +51,26 @@ module bcm_bank
   localparam int TIME_LSB   = 165;
   localparam int ROW_W      = 256;
   localparam int INDEX_W    = 9;
+  localparam int SLOT_W     = $clog2(DEP_SLOTS);
+
+  // The checks start once a reset has been held for eight cycles, because
+  // the state before it is arbitrary. The flag loads nothing, so synthesis
+  // removes it.
+  logic [3:0] reset_run  = 4'd0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk_i) begin
+    reset_run <= rst_i ? reset_run + 4'(reset_run != 4'd15) : 4'd0;
+    if (rst_i && reset_run >= 4'd7) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  function automatic logic later_or_equal(logic [31:0] a, logic [31:0] b);
+    logic [31:0] diff;
+    diff = a - b;
+    return !diff[31];
+  endfunction
 
   // --------------------------------------------------------------------------
   // Slot phase and table clear
@@ -50,7 +79,8 @@ module bcm_bank
   // Reads and writes alternate on the SRAMs. A request is accepted at the end
   // of a write cycle, read on the next edge, and its update is written on the
   // edge after the following read, so the loop from read data to the write
-  // data register always has exactly one cycle.
+  // data register always has exactly one cycle. Departures also enter the
+  // departure buffer through a port of their own, on any edge.
   logic       write_cycle_q;
   logic       clear_done_q;
   logic [7:0] clear_row_q;
@@ -73,38 +103,98 @@ module bcm_bank
     end
   end
 
+  // Departure buffer occupancy. The departure port's ready is registered, so
+  // it counts the departure in the input register and the one accepted now
+  // as if each needed a slot of its own, and entries freed now only later.
+  logic [DEP_SLOTS-1:0] buf_valid_q;
+  logic                 dep_valid_q;
+  logic                 dep_load;
+  logic [SLOT_W+1:0]    buf_used;
+  logic                 dep_ready_q;
+
+  always_comb begin
+    buf_used = (SLOT_W+2)'(dep_valid_q) + (SLOT_W+2)'(dep_load);
+    for (int k = 0; k < DEP_SLOTS; k++) begin
+      buf_used = buf_used + (SLOT_W+2)'(buf_valid_q[k]);
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      dep_ready_q <= 1'b0;
+    end else begin
+      dep_ready_q <= clear_done_q && (buf_used < (SLOT_W+2)'(DEP_SLOTS));
+    end
+  end
+
   assign clear_busy_o = !clear_done_q;
   assign req_ready_o  = write_cycle_q && clear_done_q;
+  assign dep_ready_o  = dep_ready_q;
+
+  // --------------------------------------------------------------------------
+  // Departure buffer storage
+  // --------------------------------------------------------------------------
+
+  logic [INDEX_W-1:0] buf_index     [DEP_SLOTS];
+  logic [31:0]        buf_sig       [DEP_SLOTS];
+  logic [31:0]        buf_first_sig [DEP_SLOTS];
+  logic [31:0]        buf_time      [DEP_SLOTS];
+  logic [31:0]        buf_value     [DEP_SLOTS][2];
+  logic               buf_syn       [DEP_SLOTS][2];
+  logic [1:0]         buf_has_q     [DEP_SLOTS];
+  logic               buf_changed_q [DEP_SLOTS];
 
   // --------------------------------------------------------------------------
   // Request register
   // --------------------------------------------------------------------------
 
   logic                 req_valid_q;
+  logic                 flush_q;
   logic [TBL_REQ_W-1:0] req_q;
   logic [TAG_W-1:0]     tag_q;
   logic                 req_load;
+  logic                 flush_load;
   logic                 req_clk;
+  logic [SLOT_W-1:0]    flush_slot;
 
   assign req_load = req_ready_o && req_valid_i;
+
+  // An RMW slot with no request writes one buffered entry back.
+  always_comb begin
+    flush_slot = '0;
+    for (int k = DEP_SLOTS - 1; k >= 0; k--) begin
+      if (buf_valid_q[k]) begin
+        flush_slot = SLOT_W'(k);
+      end
+    end
+  end
+
+  assign flush_load = req_ready_o && !req_valid_i && (|buf_valid_q);
 
   always_ff @(posedge clk_i) begin
     if (rst_i) begin
       req_valid_q <= 1'b0;
+      flush_q     <= 1'b0;
     end else if (write_cycle_q) begin
-      req_valid_q <= req_load;
+      req_valid_q <= req_load || flush_load;
+      flush_q     <= flush_load;
     end
   end
 
   bcm_clk_gate u_req_gate (
     .clk_i     (clk_i),
-    .en_i      (req_load),
+    .en_i      (req_load || flush_load),
     .test_en_i (scan_en_i),
     .clk_o     (req_clk)
   );
 
   always_ff @(posedge req_clk) begin
-    req_q <= req_data_i;
+    if (req_load) begin
+      req_q <= req_data_i;
+    end else begin
+      req_q                            <= '0;
+      req_q[REQ_INDEX_LSB +: INDEX_W]  <= buf_index[flush_slot];
+    end
     tag_q <= req_tag_i;
   end
 
@@ -127,10 +217,277 @@ module bcm_bank
   assign req_time     = req_q[REQ_TIME_LSB +: 32];
 
   // --------------------------------------------------------------------------
+  // Departure input register
+  // --------------------------------------------------------------------------
+
+  logic                 dep_clk;
+  logic [TBL_REQ_W-1:0] dep_q;
+  logic [TAG_W-1:0]     dep_tag_q;
+  logic                 dep_rsp_q;
+  logic [TAG_W-1:0]     dep_rsp_tag_q;
+
+  assign dep_load = dep_ready_o && dep_valid_i;
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      dep_valid_q <= 1'b0;
+      dep_rsp_q   <= 1'b0;
+    end else begin
+      dep_valid_q <= dep_load;
+      dep_rsp_q   <= dep_valid_q;
+    end
+  end
+
+  bcm_clk_gate u_dep_gate (
+    .clk_i     (clk_i),
+    .en_i      (dep_load),
+    .test_en_i (scan_en_i),
+    .clk_o     (dep_clk)
+  );
+
+  always_ff @(posedge dep_clk) begin
+    dep_q     <= dep_data_i;
+    dep_tag_q <= dep_tag_i;
+  end
+
+  always_ff @(posedge clk_i) begin
+    dep_rsp_tag_q <= dep_tag_q;
+  end
+
+  logic               dep_syn;
+  logic               dep_dir;
+  logic [INDEX_W-1:0] dep_index;
+  logic [31:0]        dep_sig;
+  logic [31:0]        dep_value;
+  logic [31:0]        dep_time;
+
+  assign dep_syn   = dep_q[REQ_SYN_BIT];
+  assign dep_dir   = dep_q[REQ_DIR_BIT];
+  assign dep_index = dep_q[REQ_INDEX_LSB +: INDEX_W];
+  assign dep_sig   = dep_q[REQ_SIG_LSB +: 32];
+  assign dep_value = dep_q[REQ_VALUE_LSB +: 32];
+  assign dep_time  = dep_q[REQ_TIME_LSB +: 32];
+
+  // --------------------------------------------------------------------------
+  // Buffer insertion, in the cycle after the acceptance
+  // --------------------------------------------------------------------------
+
+  // A departure of an index already buffered joins that entry. With the
+  // same signature the two departures of one direction compose into one,
+  // which is exact while they lie within half the sequence space. A foreign
+  // signature would have replaced the entry, so the entry restarts with the
+  // new departure and counts the replacement now. A departure accepted on
+  // the edge of an RMW acceptance comes after that request, so it does not
+  // join the entry that the request takes out in the same cycle.
+  logic [DEP_SLOTS-1:0] look_hit;
+  logic                 look_take;
+  logic [DEP_SLOTS-1:0] taken;
+  logic [DEP_SLOTS-1:0] ins_hit;
+  logic [DEP_SLOTS-1:0] ins_free;
+  logic [DEP_SLOTS-1:0] ins_sel;
+  logic                 ins_any;
+  logic [DEP_SLOTS-1:0] same_sig;
+  logic                 ins_same;
+  logic                 ins_write;
+
+  always_comb begin
+    ins_hit  = '0;
+    ins_free = '0;
+    for (int k = 0; k < DEP_SLOTS; k++) begin
+      ins_hit[k] = buf_valid_q[k] && !taken[k] && (buf_index[k] == dep_index);
+    end
+    for (int k = DEP_SLOTS - 1; k >= 0; k--) begin
+      if (!buf_valid_q[k] || taken[k]) begin
+        ins_free    = '0;
+        ins_free[k] = 1'b1;
+      end
+    end
+  end
+
+  assign ins_any   = |ins_hit;
+  assign ins_sel   = ins_any ? ins_hit : ins_free;
+  assign ins_write = dep_valid_q;
+
+  // Each slot compares on its own, so no compare waits for a select.
+  always_comb begin
+    for (int k = 0; k < DEP_SLOTS; k++) begin
+      same_sig[k] = buf_sig[k] == dep_sig;
+    end
+  end
+
+  assign ins_same = |(ins_hit & same_sig);
+
+  // --------------------------------------------------------------------------
+  // Buffer lookup, in the read cycle after an RMW acceptance
+  // --------------------------------------------------------------------------
+
+  logic                 look_any;
+  logic [31:0]          look_sig;
+  logic [31:0]          look_first_sig;
+  logic [31:0]          look_time;
+  logic [31:0]          look_value [2];
+  logic                 look_syn   [2];
+  logic [1:0]           look_has;
+  logic                 look_changed;
+
+  assign look_take = req_valid_q && !write_cycle_q;
+
+  always_comb begin
+    for (int k = 0; k < DEP_SLOTS; k++) begin
+      look_hit[k] = buf_valid_q[k] && (buf_index[k] == req_index);
+    end
+  end
+
+  assign taken = look_take ? look_hit : '0;
+
+  assign look_any = |look_hit;
+
+  always_comb begin
+    look_sig       = '0;
+    look_first_sig = '0;
+    look_time      = '0;
+    look_has       = '0;
+    look_changed   = 1'b0;
+    for (int x = 0; x < 2; x++) begin
+      look_value[x] = '0;
+      look_syn[x]   = 1'b0;
+    end
+    for (int k = 0; k < DEP_SLOTS; k++) begin
+      if (look_hit[k]) begin
+        look_sig       = buf_sig[k];
+        look_first_sig = buf_first_sig[k];
+        look_time      = buf_time[k];
+        look_has       = buf_has_q[k];
+        look_changed   = buf_changed_q[k];
+        for (int x = 0; x < 2; x++) begin
+          look_value[x] = buf_value[k][x];
+          look_syn[x]   = buf_syn[k][x];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Buffer slots
+  // --------------------------------------------------------------------------
+
+  for (genvar k = 0; k < DEP_SLOTS; k++) begin : g_slot
+    logic               new_entry;
+    logic               restart;
+    logic               valid_q;
+    logic [1:0]         has_q;
+    logic               changed_q;
+    logic               key_clk;
+    logic               sig_clk;
+    logic               time_clk;
+    logic [INDEX_W-1:0] index_q;
+    logic [31:0]        first_sig_q;
+    logic [31:0]        sig_q;
+    logic [31:0]        time_q;
+
+    assign new_entry = ins_write && ins_sel[k] && !ins_any;
+    assign restart   = ins_write && ins_hit[k] && !same_sig[k];
+
+    always_ff @(posedge clk_i) begin
+      if (rst_i) begin
+        valid_q   <= 1'b0;
+        has_q     <= '0;
+        changed_q <= 1'b0;
+      end else if (ins_write && ins_sel[k]) begin
+        valid_q   <= 1'b1;
+        has_q     <= dep_dir ? {1'b1, has_q[0] && ins_hit[k] && same_sig[k]}
+                             : {has_q[1] && ins_hit[k] && same_sig[k], 1'b1};
+        changed_q <= (changed_q && ins_any) || restart;
+      end else if (look_take && look_hit[k]) begin
+        valid_q <= 1'b0;
+        has_q   <= '0;
+      end
+    end
+
+    bcm_clk_gate u_key_gate (
+      .clk_i     (clk_i),
+      .en_i      (new_entry),
+      .test_en_i (scan_en_i),
+      .clk_o     (key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      index_q     <= dep_index;
+      first_sig_q <= dep_sig;
+    end
+
+    bcm_clk_gate u_sig_gate (
+      .clk_i     (clk_i),
+      .en_i      (new_entry || restart),
+      .test_en_i (scan_en_i),
+      .clk_o     (sig_clk)
+    );
+
+    always_ff @(posedge sig_clk) begin
+      sig_q <= dep_sig;
+    end
+
+    bcm_clk_gate u_time_gate (
+      .clk_i     (clk_i),
+      .en_i      (ins_write && ins_sel[k]),
+      .test_en_i (scan_en_i),
+      .clk_o     (time_clk)
+    );
+
+    always_ff @(posedge time_clk) begin
+      time_q <= dep_time;
+    end
+
+    assign buf_valid_q[k]   = valid_q;
+    assign buf_has_q[k]     = has_q;
+    assign buf_changed_q[k] = changed_q;
+    assign buf_index[k]     = index_q;
+    assign buf_first_sig[k] = first_sig_q;
+    assign buf_sig[k]       = sig_q;
+    assign buf_time[k]      = time_q;
+
+    for (genvar x = 0; x < 2; x++) begin : g_dir
+      logic        write;
+      logic        joined;
+      logic        keep;
+      logic        value_clk;
+      logic [31:0] value_q;
+      logic        syn_q;
+
+      // Two departures of one direction compose into the later value, which
+      // the slot keeps when the new one is earlier, and SYN from either.
+      assign write  = ins_write && ins_sel[k] && dep_dir == 1'(x);
+      assign joined = ins_hit[k] && same_sig[k] && has_q[x];
+      assign keep   = joined && !dep_syn && !later_or_equal(dep_value, value_q);
+
+      bcm_clk_gate u_value_gate (
+        .clk_i     (clk_i),
+        .en_i      (write && !keep),
+        .test_en_i (scan_en_i),
+        .clk_o     (value_clk)
+      );
+
+      always_ff @(posedge value_clk) begin
+        value_q <= dep_value;
+      end
+
+      always_ff @(posedge clk_i) begin
+        if (write) begin
+          syn_q <= dep_syn || (joined && syn_q);
+        end
+      end
+
+      assign buf_value[k][x] = value_q;
+      assign buf_syn[k][x]   = syn_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Write data register
   // --------------------------------------------------------------------------
 
   logic                 write_valid_q;
+  logic                 write_flush_q;
   logic [INDEX_W-1:0]   write_index_q;
   logic [ENTRY_W-1:1]   write_data_q;
   logic [ENTRY_W-1:1]   update;
@@ -157,6 +514,7 @@ module bcm_bank
   always_ff @(posedge write_clk) begin
     write_data_q  <= update;
     write_index_q <= req_index;
+    write_flush_q <= flush_q;
   end
 
   // --------------------------------------------------------------------------
@@ -195,22 +553,31 @@ module bcm_bank
   end
 
   // --------------------------------------------------------------------------
-  // Forwarding select
+  // Forwarding select and buffered entry
   // --------------------------------------------------------------------------
 
   // Precomputed in the read cycle from registers only. The pending write is
   // the update of the previous request, which lands one edge after this read.
   // The next fields feed the compares and get their own copies of the
   // select, one per direction, so the select fanout stays off the longest
-  // path of the loop.
+  // path of the loop. The buffered entry of the same index is taken out of
+  // the buffer on the same edge.
   localparam int SEL_WRITE = 0;
   localparam int SEL_RAM0  = 1;
   localparam int SEL_RAM1  = 2;
 
-  logic [2:0] sel_q;
-  logic [2:0] sel_next_q [2];
-  logic [2:0] sel;
-  logic       forward;
+  logic [2:0]  sel_q;
+  logic [2:0]  sel_next_q [2];
+  logic [2:0]  sel;
+  logic        forward;
+  logic        held_q;
+  logic        held_changed_q;
+  logic [1:0]  held_has_q;
+  logic        held_syn_q   [2];
+  logic [31:0] held_value_q [2];
+  logic [31:0] held_sig_q;
+  logic [31:0] held_time_q;
+  logic [31:0] compare_sig_q;
 
   assign forward         = write_valid_q && (write_index_q == req_index);
   assign sel[SEL_WRITE]  = forward;
@@ -219,9 +586,19 @@ module bcm_bank
 
   always_ff @(posedge clk_i) begin
     if (!write_cycle_q) begin
-      sel_q         <= sel;
-      sel_next_q[0] <= sel;
-      sel_next_q[1] <= sel;
+      sel_q          <= sel;
+      sel_next_q[0]  <= sel;
+      sel_next_q[1]  <= sel;
+      held_q         <= look_any;
+      held_changed_q <= look_changed;
+      held_has_q     <= look_any ? look_has : 2'b00;
+      held_sig_q     <= look_sig;
+      held_time_q    <= look_time;
+      compare_sig_q  <= look_any ? look_first_sig : req_sig;
+      for (int x = 0; x < 2; x++) begin
+        held_syn_q[x]   <= look_syn[x];
+        held_value_q[x] <= look_value[x];
+      end
     end
   end
 
@@ -233,6 +610,18 @@ module bcm_bank
   logic [ENTRY_W-1:0] entry;
   logic [31:0]        entry_next [2];
   logic               current;
+  logic               held_match;
+  logic               held_ahead [2];
+  logic               held_same  [2];
+
+  // Compares between registers, ready long before the SRAM data
+  always_comb begin
+    held_match  = held_sig_q == req_sig;
+    for (int x = 0; x < 2; x++) begin
+      held_ahead[x] = later_or_equal(held_value_q[x], req_value);
+      held_same[x]  = held_value_q[x] == req_value;
+    end
+  end
 
   assign forwarded = {write_data_q, 1'b1};
 
@@ -249,60 +638,79 @@ module bcm_bank
                   | ({32{sel_next_q[1][SEL_RAM0]}}  & ram_rdata[0][NEXT1_LSB +: 32])
                   | ({32{sel_next_q[1][SEL_RAM1]}}  & ram_rdata[1][NEXT1_LSB +: 32]);
 
-    current = entry[0] && (entry[SIG_LSB +: 32] == req_sig);
+    // With a buffered entry the compare is against its first signature,
+    // which decides whether its first departure found the entry current.
+    current = entry[0] && (entry[SIG_LSB +: 32] == compare_sig_q);
+  end
+
+  // --------------------------------------------------------------------------
+  // Buffered departures
+  // --------------------------------------------------------------------------
+
+  // The buffered departures apply first, in acceptance order, then the
+  // request. A signature change while buffered means they start from an
+  // empty entry. The request's compares take the buffered value where a
+  // buffered departure wrote next, precomputed so the loop gains one select.
+  logic        base_keep;
+  logic        pre_keep;
+  logic [31:0] pre_next  [2];
+  logic [31:0] pre_ack   [2];
+  logic        pre_dep   [2];
+  logic        pre_seen  [2];
+  logic        pre_ahead [2];
+  logic        pre_same  [2];
+  logic        take_held [2];
+
+  assign base_keep = current && !(held_q && held_changed_q);
+  assign pre_keep  = !held_q || flush_q || held_match;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      logic base_dep;
+      logic base_seen;
+      base_dep     = base_keep && (x == 0 ? entry[DEP0_BIT] : entry[DEP1_BIT]);
+      base_seen    = base_keep && (x == 0 ? entry[SEEN0_BIT] : entry[SEEN1_BIT]);
+      take_held[x] = held_has_q[x]
+                     && (held_syn_q[x] || !base_dep || !later_or_equal(entry_next[x], held_value_q[x]));
+
+      pre_dep[x]   = pre_keep && (base_dep || held_has_q[x]);
+      pre_seen[x]  = pre_keep && (base_seen || held_has_q[x]);
+      pre_ack[x]   = (pre_keep && base_keep) ? (x == 0 ? entry[ACK0_LSB +: 32] : entry[ACK1_LSB +: 32]) : 32'd0;
+      pre_next[x]  = !pre_keep ? 32'd0 : (take_held[x] ? held_value_q[x] : (base_keep ? entry_next[x] : 32'd0));
+      pre_ahead[x] = take_held[x] ? held_ahead[x] : later_or_equal(entry_next[x], req_value);
+      pre_same[x]  = take_held[x] ? held_same[x] : (entry_next[x] == req_value);
+    end
   end
 
   // --------------------------------------------------------------------------
   // Update
   // --------------------------------------------------------------------------
 
-  // A missing or foreign entry is replaced by an empty one, so every field
-  // that is kept is masked with current.
-  logic [31:0] keep_next [2];
-  logic [31:0] keep_ack  [2];
-  logic        keep_dep  [2];
-  logic        keep_seen [2];
-  logic [31:0] diff      [2];
-  logic        ahead     [2];
   logic [31:0] new_next  [2];
   logic [31:0] new_ack   [2];
   logic        new_dep   [2];
   logic        new_seen  [2];
   logic        grant;
   logic        keep_flag [2];
+  logic        is_depart;
+  logic        is_check;
 
-  always_comb begin
-    keep_next[0] = current ? entry_next[0] : 32'd0;
-    keep_next[1] = current ? entry_next[1] : 32'd0;
-    keep_ack[0]  = current ? entry[ACK0_LSB +: 32] : 32'd0;
-    keep_ack[1]  = current ? entry[ACK1_LSB +: 32] : 32'd0;
-    keep_dep[0]  = current && entry[DEP0_BIT];
-    keep_dep[1]  = current && entry[DEP1_BIT];
-    keep_seen[0] = current && entry[SEEN0_BIT];
-    keep_seen[1] = current && entry[SEEN1_BIT];
-  end
-
-  // One wraparound compare per direction: next_x - value, read as signed.
-  always_comb begin
-    diff[0]  = entry_next[0] - req_value;
-    diff[1]  = entry_next[1] - req_value;
-    ahead[0] = !diff[0][31];
-    ahead[1] = !diff[1][31];
-  end
+  assign is_depart = !flush_q && req_kind == KIND_DEPART;
+  assign is_check  = !flush_q && req_kind == KIND_CHECK;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      new_next[x] = keep_next[x];
-      new_ack[x]  = keep_ack[x];
-      new_dep[x]  = keep_dep[x];
-      new_seen[x] = keep_seen[x];
+      new_next[x] = pre_next[x];
+      new_ack[x]  = pre_ack[x];
+      new_dep[x]  = pre_dep[x];
+      new_seen[x] = pre_seen[x];
 
-      if (req_dir == x[0]) begin
+      if (!flush_q && req_dir == x[0]) begin
         new_seen[x] = 1'b1;
 
         if (req_kind == KIND_DEPART) begin
           new_dep[x] = 1'b1;
-          if (req_syn || !keep_dep[x] || !ahead[x]) begin
+          if (req_syn || !pre_dep[x] || !pre_ahead[x]) begin
             new_next[x] = req_value;
           end
         end else begin
@@ -315,22 +723,15 @@ module bcm_bank
   end
 
   // A SYN-ACK acknowledges exactly the opposite SYN, so it needs equality.
-  logic same [2];
-
   always_comb begin
-    same[0] = (entry_next[0] == req_value);
-    same[1] = (entry_next[1] == req_value);
-  end
-
-  always_comb begin
-    if (req_kind == KIND_DEPART || !req_ack_flag) begin
+    if (!is_check || !req_ack_flag) begin
       grant = 1'b1;
     end else if (req_syn) begin
-      grant = req_dir ? (keep_dep[0] && same[0]) : (keep_dep[1] && same[1]);
+      grant = req_dir ? (pre_dep[0] && pre_same[0]) : (pre_dep[1] && pre_same[1]);
     end else if (req_dir) begin
-      grant = keep_dep[0] && ahead[0];
+      grant = pre_dep[0] && pre_ahead[0];
     end else begin
-      grant = keep_dep[1] && ahead[1];
+      grant = pre_dep[1] && pre_ahead[1];
     end
   end
 
@@ -342,14 +743,14 @@ module bcm_bank
   // server that speaks first is not held behind the client's pure ACK.
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      keep_flag[x] = !(req_kind == KIND_CHECK && req_syn)
+      keep_flag[x] = !(is_check && req_syn)
                      || (req_dir != x[0] && req_ack_flag && grant);
     end
   end
 
   always_comb begin
     update                       = '0;
-    update[SIG_LSB +: 32]        = req_sig;
+    update[SIG_LSB +: 32]        = flush_q ? held_sig_q : req_sig;
     update[NEXT0_LSB +: 32]      = new_next[0];
     update[DEP0_BIT]             = new_dep[0] && keep_flag[0];
     update[SEEN0_BIT]            = new_seen[0];
@@ -358,20 +759,29 @@ module bcm_bank
     update[DEP1_BIT]             = new_dep[1] && keep_flag[1];
     update[SEEN1_BIT]            = new_seen[1];
     update[ACK1_LSB +: 32]       = new_ack[1];
-    update[TIME_LSB +: 32]       = req_time;
+    update[TIME_LSB +: 32]       = flush_q ? held_time_q : req_time;
   end
 
   // --------------------------------------------------------------------------
   // Response and events
   // --------------------------------------------------------------------------
 
+  // An RMW answers with its update and a buffered departure on its own port,
+  // both two edges after acceptance.
+  logic [1:0] replaced_rmw;
+  logic       replaced_ins;
+
+  assign replaced_rmw = 2'(write_load && held_q && !current)
+                      + 2'(write_load && !flush_q && !(held_q ? held_match : current));
+  assign replaced_ins = ins_write && ins_any && !ins_same;
+
   always_ff @(posedge clk_i) begin
     if (rst_i) begin
       rsp_valid_o <= 1'b0;
-      replaced_o  <= 1'b0;
+      replaced_o  <= '0;
     end else begin
-      rsp_valid_o <= write_load;
-      replaced_o  <= write_load && !current;
+      rsp_valid_o <= write_load && !flush_q;
+      replaced_o  <= replaced_rmw + 2'(replaced_ins);
     end
   end
 
@@ -380,6 +790,39 @@ module bcm_bank
     rsp_tag_o  <= tag_q;
   end
 
-  assign served_o = rsp_valid_o;
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      dep_rsp_valid_o <= 1'b0;
+    end else begin
+      dep_rsp_valid_o <= dep_rsp_q;
+    end
+  end
+
+  always_ff @(posedge clk_i) begin
+    dep_rsp_tag_o <= dep_rsp_tag_q;
+  end
+
+  assign served_o = 2'(rsp_valid_o) + 2'(dep_rsp_valid_o);
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  logic dup_index;
+
+  always_comb begin
+    dup_index = 1'b0;
+    for (int k = 0; k < DEP_SLOTS; k++) begin
+      for (int j = k + 1; j < DEP_SLOTS; j++) begin
+        if (buf_valid_q[k] && buf_valid_q[j] && buf_index[k] == buf_index[j]) begin
+          dup_index = 1'b1;
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk_i) disable iff (rst_i !== 1'b0 || !reset_seen) !dup_index);
+  assert property (@(posedge clk_i) disable iff (rst_i !== 1'b0 || !reset_seen) !(dep_load && dep_data_i[REQ_KIND_BIT] != KIND_DEPART));
+  assert property (@(posedge clk_i) disable iff (rst_i !== 1'b0 || !reset_seen) !(ins_write && !ins_any && ins_free == '0));
 
 endmodule

@@ -405,6 +405,12 @@ module bcm_top
   // --------------------------------------------------------------------------
 
   logic [NUM_BANKS-1:0]                 bank_ready;
+  logic [NUM_BANKS-1:0]                 bank_dep_ready;
+  logic [NUM_BANKS-1:0]                 bank_dep_valid;
+  logic [NUM_BANKS-1:0][TBL_REQ_W-1:0]  bank_dep_data;
+  logic [NUM_BANKS-1:0][2:0]            bank_dep_tag;
+  logic [NUM_BANKS-1:0]                 bank_dep_rsp_valid;
+  logic [NUM_BANKS-1:0][2:0]            bank_dep_rsp_tag;
   logic [NUM_BANKS-1:0]                 bank_clear_busy;
   logic [NUM_BANKS-1:0]                 bank_req_valid;
   logic [NUM_BANKS-1:0][TBL_REQ_W-1:0]  bank_req_data;
@@ -412,8 +418,8 @@ module bcm_top
   logic [NUM_BANKS-1:0]                 bank_rsp_valid;
   logic [NUM_BANKS-1:0][TBL_RSP_W-1:0]  bank_rsp_data;
   logic [NUM_BANKS-1:0][2:0]            bank_rsp_tag;
-  logic [NUM_BANKS-1:0]                 bank_served;
-  logic [NUM_BANKS-1:0]                 bank_replaced;
+  logic [NUM_BANKS-1:0][1:0]            bank_served;
+  logic [NUM_BANKS-1:0][1:0]            bank_replaced;
 
   bcm_xbar #(
     .NUM_BANKS (NUM_BANKS)
@@ -426,31 +432,43 @@ module bcm_top
     .str_req_ready_o   (xbar_req_ready),
     .str_rsp_valid_o   (xbar_rsp_valid),
     .str_rsp_data_o    (xbar_rsp_data),
-    .bank_ready_i      (bank_ready),
-    .bank_clear_busy_i (bank_clear_busy),
-    .bank_req_valid_o  (bank_req_valid),
-    .bank_req_data_o   (bank_req_data),
-    .bank_req_tag_o    (bank_req_tag),
-    .bank_rsp_valid_i  (bank_rsp_valid),
-    .bank_rsp_data_i   (bank_rsp_data),
-    .bank_rsp_tag_i    (bank_rsp_tag)
+    .bank_ready_i          (bank_ready),
+    .bank_clear_busy_i     (bank_clear_busy),
+    .bank_req_valid_o      (bank_req_valid),
+    .bank_req_data_o       (bank_req_data),
+    .bank_req_tag_o        (bank_req_tag),
+    .bank_dep_ready_i      (bank_dep_ready),
+    .bank_dep_valid_o      (bank_dep_valid),
+    .bank_dep_data_o       (bank_dep_data),
+    .bank_dep_tag_o        (bank_dep_tag),
+    .bank_rsp_valid_i      (bank_rsp_valid),
+    .bank_rsp_data_i       (bank_rsp_data),
+    .bank_rsp_tag_i        (bank_rsp_tag),
+    .bank_dep_rsp_valid_i  (bank_dep_rsp_valid),
+    .bank_dep_rsp_tag_i    (bank_dep_rsp_tag)
   );
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     bcm_bank u_bank (
-      .clk_i        (root_clk),
-      .rst_i        (rst_top),
-      .scan_en_i    (scan_en),
-      .req_ready_o  (bank_ready[b]),
-      .req_valid_i  (bank_req_valid[b]),
-      .req_data_i   (bank_req_data[b]),
-      .req_tag_i    (bank_req_tag[b]),
-      .rsp_valid_o  (bank_rsp_valid[b]),
-      .rsp_data_o   (bank_rsp_data[b]),
-      .rsp_tag_o    (bank_rsp_tag[b]),
-      .clear_busy_o (bank_clear_busy[b]),
-      .served_o     (bank_served[b]),
-      .replaced_o   (bank_replaced[b])
+      .clk_i            (root_clk),
+      .rst_i            (rst_top),
+      .scan_en_i        (scan_en),
+      .req_ready_o      (bank_ready[b]),
+      .req_valid_i      (bank_req_valid[b]),
+      .req_data_i       (bank_req_data[b]),
+      .req_tag_i        (bank_req_tag[b]),
+      .dep_ready_o      (bank_dep_ready[b]),
+      .dep_valid_i      (bank_dep_valid[b]),
+      .dep_data_i       (bank_dep_data[b]),
+      .dep_tag_i        (bank_dep_tag[b]),
+      .rsp_valid_o      (bank_rsp_valid[b]),
+      .rsp_data_o       (bank_rsp_data[b]),
+      .rsp_tag_o        (bank_rsp_tag[b]),
+      .dep_rsp_valid_o  (bank_dep_rsp_valid[b]),
+      .dep_rsp_tag_o    (bank_dep_rsp_tag[b]),
+      .clear_busy_o     (bank_clear_busy[b]),
+      .served_o         (bank_served[b]),
+      .replaced_o       (bank_replaced[b])
     );
   end
 

@@ -19,8 +19,8 @@ module bcm_top_regs
   output logic [3:0]             lane_srst_o,
   input  logic [3:0]             srst_busy_i,
   input  logic                   clear_busy_i,
-  input  logic [NUM_BANKS-1:0]   served_i,
-  input  logic [NUM_BANKS-1:0]   replaced_i
+  input  logic [NUM_BANKS-1:0][1:0] served_i,
+  input  logic [NUM_BANKS-1:0][1:0] replaced_i
 );
 
   // --------------------------------------------------------------------------
@@ -58,8 +58,8 @@ module bcm_top_regs
   // The event pulses come from the table strip and are registered here
   // first. A write clears the counter and an event of the same cycle still
   // counts.
-  logic [NUM_BANKS-1:0]                 served_q;
-  logic [NUM_BANKS-1:0]                 replaced_q;
+  logic [NUM_BANKS-1:0][1:0]            served_q;
+  logic [NUM_BANKS-1:0][1:0]            replaced_q;
   logic [NUM_BANKS-1:0][REG_DATA_W-1:0] reqs_q;
   logic [NUM_BANKS-1:0][REG_DATA_W-1:0] repl_q;
 

@@ -22,9 +22,15 @@ module bcm_xbar
   output logic [NUM_BANKS-1:0]                 bank_req_valid_o,
   output logic [NUM_BANKS-1:0][TBL_REQ_W-1:0]  bank_req_data_o,
   output logic [NUM_BANKS-1:0][2:0]            bank_req_tag_o,
+  input  logic [NUM_BANKS-1:0]                 bank_dep_ready_i,
+  output logic [NUM_BANKS-1:0]                 bank_dep_valid_o,
+  output logic [NUM_BANKS-1:0][TBL_REQ_W-1:0]  bank_dep_data_o,
+  output logic [NUM_BANKS-1:0][2:0]            bank_dep_tag_o,
   input  logic [NUM_BANKS-1:0]                 bank_rsp_valid_i,
   input  logic [NUM_BANKS-1:0][TBL_RSP_W-1:0]  bank_rsp_data_i,
-  input  logic [NUM_BANKS-1:0][2:0]            bank_rsp_tag_i
+  input  logic [NUM_BANKS-1:0][2:0]            bank_rsp_tag_i,
+  input  logic [NUM_BANKS-1:0]                 bank_dep_rsp_valid_i,
+  input  logic [NUM_BANKS-1:0][2:0]            bank_dep_rsp_tag_i
 );
 
   // The checks start once a reset has been held for eight cycles, because
@@ -47,8 +53,9 @@ module bcm_xbar
   // A lane may send four requests after the ready register at its pins falls.
   // One more is on its way while that register follows the decision made
   // here, and one more is allowed by the decision itself, so ready requires
-  // room for six. The seventh slot keeps a stream at full rate.
-  localparam int DEPTH   = 7;
+  // room for six. The other four slots keep a stream at full rate while its
+  // head waits for its bank.
+  localparam int DEPTH   = 10;
   localparam int ROOM    = 6;
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
@@ -73,12 +80,14 @@ module bcm_xbar
   logic [STREAMS-1:0]                 head_valid;
   logic [STREAMS-1:0][TBL_REQ_W-1:0]  head_data;
   logic [STREAMS-1:0][BANK_W-1:0]     head_bank;
+  logic [STREAMS-1:0]                 head_depart;
   logic [STREAMS-1:0]                 pop;
 
   for (genvar s = 0; s < STREAMS; s++) begin : g_queue
     logic [DEPTH-1:0]   write_ptr_q;
     logic [DEPTH-1:0]   read_ptr_q;
     logic [DEPTH-1:0]   bank_ptr_q;
+    logic [DEPTH-1:0]   kind_ptr_q;
     logic [COUNT_W-1:0] count_q;
     logic               push;
 
@@ -86,14 +95,15 @@ module bcm_xbar
 
     assign push = str_req_valid_i[s];
 
-    // Pointers and fill level. bank_ptr_q is a copy of read_ptr_q that only
-    // selects the head's bank field, so the arbitration path does not carry
-    // the fanout of the head data select.
+    // Pointers and fill level. bank_ptr_q and kind_ptr_q are copies of
+    // read_ptr_q that only select the head's bank and kind fields, so the
+    // arbitration path does not carry the fanout of the head data select.
     always_ff @(posedge clk_i) begin
       if (rst_i) begin
         write_ptr_q <= DEPTH'(1);
         read_ptr_q  <= DEPTH'(1);
         bank_ptr_q  <= DEPTH'(1);
+        kind_ptr_q  <= DEPTH'(1);
         count_q     <= '0;
       end else begin
         if (push) begin
@@ -102,6 +112,7 @@ module bcm_xbar
         if (pop[s]) begin
           read_ptr_q <= {read_ptr_q[DEPTH-2:0], read_ptr_q[DEPTH-1]};
           bank_ptr_q <= {bank_ptr_q[DEPTH-2:0], bank_ptr_q[DEPTH-1]};
+          kind_ptr_q <= {kind_ptr_q[DEPTH-2:0], kind_ptr_q[DEPTH-1]};
         end
         count_q <= count_q + COUNT_W'(push) - COUNT_W'(pop[s]);
       end
@@ -128,11 +139,13 @@ module bcm_xbar
 
     // Head
     always_comb begin
-      head_data[s] = '0;
-      head_bank[s] = '0;
+      head_data[s]   = '0;
+      head_bank[s]   = '0;
+      head_depart[s] = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
-        head_data[s] = head_data[s] | ({TBL_REQ_W{read_ptr_q[i]}} & slot[i]);
-        head_bank[s] = head_bank[s] | ({BANK_W{bank_ptr_q[i]}} & slot[i][REQ_BANK_LSB +: BANK_W]);
+        head_data[s]   = head_data[s] | ({TBL_REQ_W{read_ptr_q[i]}} & slot[i]);
+        head_bank[s]   = head_bank[s] | ({BANK_W{bank_ptr_q[i]}} & slot[i][REQ_BANK_LSB +: BANK_W]);
+        head_depart[s] = head_depart[s] | (kind_ptr_q[i] && slot[i][REQ_KIND_BIT] == KIND_DEPART);
       end
     end
 
@@ -149,67 +162,75 @@ module bcm_xbar
   // --------------------------------------------------------------------------
 
   // Round robin per bank, starting at the stream after the last one served.
+  // A bank has two ports. Its RMW slot, every second cycle, takes a check,
+  // and while the departure buffer is full a departure as well. The departure
+  // port takes a departure on any cycle into that buffer. A stream's head is
+  // one request, so the two ports never take the same stream.
   logic [NUM_BANKS-1:0][STREAMS-1:0] grant;
+  logic [NUM_BANKS-1:0][STREAMS-1:0] grant_dep;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_arb
-    logic [STREAMS-1:0] last_q;
+    logic [STREAMS-1:0] request_check;
+    logic [STREAMS-1:0] request_depart;
     logic [STREAMS-1:0] request;
-    logic [STREAMS-1:0] after_last;
-    logic [STREAMS-1:0] first_after;
-    logic [STREAMS-1:0] first_any;
-    logic [STREAMS-1:0] masked;
 
     always_comb begin
       for (int s = 0; s < STREAMS; s++) begin
-        request[s] = head_valid[s] && (head_bank[s] == BANK_W'(b));
+        request_check[s]  = head_valid[s] && (head_bank[s] == BANK_W'(b)) && !head_depart[s];
+        request_depart[s] = head_valid[s] && (head_bank[s] == BANK_W'(b)) && head_depart[s];
       end
     end
-
-    always_comb begin
-      for (int s = 0; s < STREAMS; s++) begin
-        after_last[s] = |(last_q & ~({STREAMS{1'b1}} << s));
-      end
-    end
-
-    assign masked      = request & after_last;
-    assign first_after = masked & (~masked + STREAMS'(1));
-    assign first_any   = request & (~request + STREAMS'(1));
 
     always_comb begin
       if (!bank_ready_i[b]) begin
-        grant[b] = '0;
-      end else if (masked != '0) begin
-        grant[b] = first_after;
+        request = '0;
+      end else if (bank_dep_ready_i[b]) begin
+        request = request_check;
       end else begin
-        grant[b] = first_any;
+        request = request_check | request_depart;
       end
     end
 
-    always_ff @(posedge clk_i) begin
-      if (rst_i) begin
-        last_q <= STREAMS'(1) << (STREAMS - 1);
-      end else if (grant[b] != '0) begin
-        last_q <= grant[b];
-      end
-    end
+    bcm_xbar_pick #(
+      .STREAMS (STREAMS)
+    ) u_pick (
+      .clk_i     (clk_i),
+      .rst_i     (rst_i),
+      .request_i (request),
+      .grant_o   (grant[b])
+    );
 
-    // Request to the bank
+    bcm_xbar_pick #(
+      .STREAMS (STREAMS)
+    ) u_pick_dep (
+      .clk_i     (clk_i),
+      .rst_i     (rst_i),
+      .request_i (bank_dep_ready_i[b] ? request_depart : '0),
+      .grant_o   (grant_dep[b])
+    );
+
+    // Requests to the bank
     always_comb begin
       bank_req_data_o[b] = '0;
       bank_req_tag_o[b]  = '0;
+      bank_dep_data_o[b] = '0;
+      bank_dep_tag_o[b]  = '0;
       for (int s = 0; s < STREAMS; s++) begin
         bank_req_data_o[b] = bank_req_data_o[b] | ({TBL_REQ_W{grant[b][s]}} & head_data[s]);
         bank_req_tag_o[b]  = bank_req_tag_o[b] | ({3{grant[b][s]}} & 3'(s));
+        bank_dep_data_o[b] = bank_dep_data_o[b] | ({TBL_REQ_W{grant_dep[b][s]}} & head_data[s]);
+        bank_dep_tag_o[b]  = bank_dep_tag_o[b] | ({3{grant_dep[b][s]}} & 3'(s));
       end
     end
 
     assign bank_req_valid_o[b] = (grant[b] != '0);
+    assign bank_dep_valid_o[b] = (grant_dep[b] != '0);
   end
 
   always_comb begin
     pop = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      pop = pop | grant[b];
+      pop = pop | grant[b] | grant_dep[b];
     end
   end
 
@@ -217,8 +238,9 @@ module bcm_xbar
   // Responses
   // --------------------------------------------------------------------------
 
-  // Every bank answers a fixed time after acceptance and a stream is accepted
-  // at most once a cycle, so at most one bank answers a stream in any cycle.
+  // Both ports of every bank answer a fixed time after acceptance and a
+  // stream is accepted at most once a cycle, so at most one port answers a
+  // stream in any cycle. A buffered departure is answered grant.
   logic [STREAMS-1:0]                rsp_valid;
   logic [STREAMS-1:0][TBL_RSP_W-1:0] rsp_data;
 
@@ -230,6 +252,10 @@ module bcm_xbar
         if (bank_rsp_valid_i[b] && bank_rsp_tag_i[b] == 3'(s)) begin
           rsp_valid[s] = 1'b1;
           rsp_data[s]  = rsp_data[s] | bank_rsp_data_i[b];
+        end
+        if (bank_dep_rsp_valid_i[b] && bank_dep_rsp_tag_i[b] == 3'(s)) begin
+          rsp_valid[s] = 1'b1;
+          rsp_data[s]  = rsp_data[s] | {KIND_DEPART, 1'b1};
         end
       end
     end
