@@ -55,12 +55,14 @@ early: lane-place lane-abstract synth-bcm_top
 # Table capacity probe, outside CI
 # ----------------------------------------------------------------------------
 
-# The line-rate run with 60-byte data frames that carry ACK instead of pure
-# acknowledgments. The bench reports its verdict in the log, not in the
-# simulator's exit status, so the log decides. Each needs a check and a departure, 2.96 requests per
-# cycle against the four banks' 2 (specification 5.5), so the run is
-# expected to fail. It is listed as a miss, and its figures are its own.
-PROBE_DIR := build/probe
+# The line-rate run with 60-byte data frames that carry ACK, on random
+# connections with random acknowledgments, instead of pure acknowledgments,
+# for eight seeds. The bench reports its verdict in the log, not in the
+# simulator's exit status, so the log decides. The loss of each seed is
+# printed, and the target fails when any seed loses a frame (specification
+# 5.5 gives the figures).
+PROBE_DIR   := build/probe
+PROBE_SEEDS := 1 2 3 4 5 6 7 8
 
 capacity-probe:
 	mkdir -p $(PROBE_DIR)
@@ -68,10 +70,16 @@ capacity-probe:
 	  $(addprefix --netlist ,$(RTL_FILES)) -o $(PROBE_DIR)/cells.v
 	printf '%s\n' $(PROBE_DIR)/cells.v $(RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv \
 	  model/bcm_ref_model.sv tb/bcm_tb_pkg.sv tb/bcm_tb.sv > $(PROBE_DIR)/files.f
-	$(call SIM_RUN,$(PROBE_DIR)/files.f,bcm_tb,1) +test=line_rate +seed=1 +line_pure_pct=0 \
-	  > $(PROBE_DIR)/line_rate_ack.log 2>&1; status=$$?; \
-	  grep -E 'lost|frames left|counters|BENCH' $(PROBE_DIR)/line_rate_ack.log | head -20; \
-	  grep -q '^BENCH PASS' $(PROBE_DIR)/line_rate_ack.log || status=1; exit $$status
+	status=0; \
+	for seed in $(PROBE_SEEDS); do \
+	  log=$(PROBE_DIR)/line_rate_ack_$$seed.log; \
+	  $(call SIM_RUN,$(PROBE_DIR)/files.f,bcm_tb,$$seed) +test=line_rate +seed=$$seed +line_pure_pct=0 \
+	    +line_ack_frames_a=0 +line_ack_frames_b=0 > $$log 2>&1; \
+	  lost=$$(grep -o 'LOST_C [0-9]* LOST_S [0-9]*' $$log | head -4 | awk '{n++; s += $$2 + $$4} END {print (n == 4) ? s : "unknown"}'); \
+	  frames=$$(grep -o '[0-9]* frames at line rate' $$log | awk '{print $$1}'); \
+	  echo "seed $$seed: $${frames:-unknown} frames, $$lost lost; $$(grep '^BENCH' $$log)"; \
+	  grep -q '^BENCH PASS' $$log || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views
