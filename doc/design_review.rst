@@ -223,17 +223,13 @@ D5   medium   The clk_root registers were built  Delay at the top's clock root  
               the port budgets counted from      to a mean of 600 ps, and the    ``flat-insertion-selftest``;
               their mean of about 510 ps instead own checks test 600 ps as a     records R28, R29
               of the engines' 600 ps.            target (integration notes 3.3).
-D6   high     60-byte TCP data with ACK at line  None yet; listed as open        ``make capacity-probe``;
-              rate needs a check and a departure (specification 5.5). A check    listed in signoff/pending
-              per frame. About a quarter of the  that also writes the departure
-              frames leave, and the dependents   of the same direction's
-              of lost frames time out.           previous segment of its
-                                                 connection would take about one
-                                                 access a segment, with a
-                                                 departure of its own only where
-                                                 no such check follows. It
-                                                 changes the table protocol and
-                                                 its model and is not built.
+D6   high     60-byte TCP data with ACK at line  Each bank takes departures into ``line_rate`` runs A and B;
+              rate on all eight taps lost 3,167  an eight-entry buffer through a ``make capacity-probe`` and
+              of 7,200 frames, and 294 of 4,800  port of its own, merged into    signoff/pending for random
+              at one frame every 9 cycles: a     the next read-modify-write of   connections
+              check and a departure each, 2.96   their entry, and the crossbar's
+              requests per cycle against the     queues hold ten requests
+              banks' 2 read-modify-writes.       (specification 5.3 to 5.5).
 D7   low      The bench's bank-counter model     Requests are counted as the     bench ``line_rate``, ``table``
               counted a check for every stored   RTL sends them.
               TCP frame, so a stored segment
@@ -241,7 +237,7 @@ D7   low      The bench's bank-counter model     Requests are counted as the    
               failed it falsely.
 D8   high     With the 600 ps root delay, flat   The top's ECO leaves the four   top sign-off ``slack``, ``make
               timing missed setup by 0.3 ps on   out*_tready paths out of its    top-flat``; records R28, R29,
-              out0_tready into lane 0 at SS      single-corner hold rounds and    R31, R32, R33
+              out0_tready into lane 0 at SS      single-corner hold rounds and   R31, R32, R33
               (R28). The top's fast ECO rounds   gives them their hold delay in
               pad that input with four hold      a last round with SS and FF
               buffers after its only setup       loaded, bounded by setup at SS

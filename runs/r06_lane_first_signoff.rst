@@ -2,9 +2,9 @@
 .. r06_lane_first_signoff.rst : lane closure and first whole sign-off
 .. ===========================================================================
 
-==============================
+=========================================
 R06 Lane closure and first whole sign-off
-==============================
+=========================================
 
 1. Result
 =========

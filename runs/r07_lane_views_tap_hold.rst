@@ -2,9 +2,9 @@
 .. r07_lane_views_tap_hold.rst : lane views and the tap hold at the top
 .. ===========================================================================
 
-==============================
+======================================
 R07 Lane views and tap hold at the top
-==============================
+======================================
 
 1. Result
 =========
