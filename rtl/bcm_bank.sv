@@ -814,9 +814,7 @@ module bcm_bank
     dup_index = 1'b0;
     for (int k = 0; k < DEP_SLOTS; k++) begin
       for (int j = k + 1; j < DEP_SLOTS; j++) begin
-        if (buf_valid_q[k] && buf_valid_q[j] && buf_index[k] == buf_index[j]) begin
-          dup_index = 1'b1;
-        end
+        dup_index = dup_index || (buf_valid_q[k] && buf_valid_q[j] && buf_index[k] == buf_index[j]);
       end
     end
   end
