@@ -57,12 +57,14 @@ early: lane-place lane-abstract synth-bcm_top
 
 # The line-rate run with 60-byte data frames that carry ACK, on random
 # connections with random acknowledgments, instead of pure acknowledgments,
-# for eight seeds. The bench reports its verdict in the log, not in the
-# simulator's exit status, so the log decides. The loss of each seed is
-# printed, and the target fails when any seed loses a frame (specification
+# for eight seeds, and the table_reach run with four and eight connections of
+# each lane in each bank. The bench reports its verdict in the log, not in
+# the simulator's exit status, so the log decides. The loss of each run is
+# printed, and the target fails when any run loses a frame (specification
 # 5.5 gives the figures).
 PROBE_DIR   := build/probe
 PROBE_SEEDS := 1 2 3 4 5 6 7 8
+PROBE_REACH := 4 8
 
 capacity-probe:
 	mkdir -p $(PROBE_DIR)
@@ -78,6 +80,12 @@ capacity-probe:
 	  lost=$$(grep -o 'LOST_C [0-9]* LOST_S [0-9]*' $$log | head -4 | awk '{n++; s += $$2 + $$4} END {print (n == 4) ? s : "unknown"}'); \
 	  frames=$$(grep -o '[0-9]* frames at line rate' $$log | awk '{print $$1}'); \
 	  echo "seed $$seed: $${frames:-unknown} frames, $$lost lost; $$(grep '^BENCH' $$log)"; \
+	  grep -q '^BENCH PASS' $$log || status=1; \
+	done; \
+	for count in $(PROBE_REACH); do \
+	  log=$(PROBE_DIR)/table_reach_$$count.log; \
+	  $(call SIM_RUN,$(PROBE_DIR)/files.f,bcm_tb,1) +test=table_reach +seed=1 +reach_per_bank=$$count > $$log 2>&1; \
+	  echo "table_reach, $$count a bank: $$(grep -o '[0-9]* frames on eight taps.*lost' $$log | tail -1); $$(grep '^BENCH' $$log)"; \
 	  grep -q '^BENCH PASS' $$log || status=1; \
 	done; exit $$status
 

@@ -211,6 +211,13 @@ A read leaves a counter unchanged. FRAMES_C and FRAMES_S count every frame
 taken at the tap, including frames later dropped or lost. A frame ignored in
 reset is not counted. Bits that a register does not hold read 0.
 
+BANK_REQS counts each check and departure when it is answered, so a bank
+adds up to two in one cycle. BANK_REPL counts a replacement when the bank
+writes the entry, which for a departure waiting in the bank's departure
+buffer (specification 5.3) is when the entry leaves the buffer. A read
+taken in between does not yet include it, and a bank adds up to three in
+one cycle.
+
 5. Requests that meet
 =====================
 
@@ -223,11 +230,16 @@ Case                              Outcome
 Two streams, one table entry, one Two checks: the bank's round robin takes
 cycle                             one of them, and the other follows two
                                   cycles later and sees the first one's
-                                  update. Which one goes first is free. A
-                                  check and a departure: both are taken, the
-                                  check first, and the departure waits in
-                                  the bank's departure buffer for the next
-                                  request of the entry.
+                                  update. A check and a departure: the
+                                  check waits for the bank's next
+                                  read-modify-write slot and the departure
+                                  enters the departure buffer on any cycle,
+                                  so the departure goes first in one cycle
+                                  of two and both are taken together, the
+                                  check first, in the other. Two
+                                  departures: applied in the order taken.
+                                  In every case which one goes first is
+                                  free.
 Check and departure of one        Applied in the order in which the bank
 connection                        accepts them. A check accepted after a
                                   departure sees its next sequence; one
@@ -237,8 +249,10 @@ connection                        accepts them. A check accepted after a
 Eight streams on one bank         The bank takes one check every two cycles
                                   and one departure every cycle, each round
                                   robin from the stream after the last one
-                                  served. Each stream waits at most seven
-                                  turns of its kind.
+                                  served. While its departure buffer is
+                                  full, departures share the checks' slot
+                                  in the same round robin. Each stream waits
+                                  at most seven turns of its port.
 Departure and check on one stream The departure is sent first.
 in one cycle
 SYN-ACK check and the other       A SYN-ACK granted on the departed SYN
@@ -251,9 +265,10 @@ Register write while its counter  A write acts on the second clk_root edge
 updates                           after the clk_div4_n edge that samples
                                   reg_req (top register) or on the fifth
                                   (lane register). It clears the counter,
-                                  and an event in the clk_root cycle that
-                                  ends on that edge still counts, so the
-                                  counter reads 1.
+                                  and the events of the clk_root cycle that
+                                  ends on that edge still count, so the
+                                  counter reads their number (1, or up to 2
+                                  for BANK_REQS and 3 for BANK_REPL).
 Register write to SKEW, TIMEOUT   SKEW and TIMEOUT take effect for slots
 or RECHECK during traffic         reserved, or holds that start, after the
                                   write. RECHECK takes effect from the next

@@ -646,8 +646,9 @@ or the entry read is not current for its first signature (which counts a
 replacement). It then applies each buffered direction's departure by the
 rules of section 5.2 and then the request. Where a buffered departure
 writes ``next``, the request's compares take the buffered end sequence,
-compared with the request's value from registers in parallel with the
-read, so the loop gains one select. A read-modify-write slot that no
+whose compares with the request's value are registered with it. The loop
+thus gains the compare of the read ``next`` with the buffered one, made in
+parallel with the request's own compare, and a select after both. A read-modify-write slot that no
 request takes writes the lowest occupied buffer entry back. A departure
 accepted on the edge that accepts a read-modify-write request comes after
 that request and does not join the entry that the request takes out. The
@@ -679,33 +680,43 @@ With 64-byte frames at 100GbE line rate a direction offers one frame every
 cycles in each bank. A departure takes none when a request of its entry
 follows while it is buffered, and one of its own, in a slot that no check
 takes, when its entry is written back alone. The following table gives the
-capacity measured on all eight taps at once (bench ``line_rate``, seed 1,
-and ``make capacity-probe``, seeds 1 to 8).
+capacity measured on all eight taps at once (bench ``line_rate`` and
+``table_reach``, seed 1, and ``make capacity-probe``, seeds 1 to 8), with
+frames of 60 bytes and every check granted unless stated.
 
 ======================================= ========= ===========================
 Traffic                                 Requests  Measured
 ======================================= ========= ===========================
 pure acknowledgments, random            1         3,714 frames at line rate,
 connections                                       none lost
-data without ACK, eight connections a   1         2,400 frames at line rate,
-lane in turn, two in each bank                    none lost
-data with ACK, eight connections a lane 2         7,200 frames at line rate
-in turn, two in each bank                         and at one frame every 5.0
+data without ACK, each tap in turn over 1         2,400 frames at line rate,
+eight connections, two in each bank               none lost
+data with ACK, each tap in turn over    2         7,200 frames at line rate
+eight connections, two in each bank               and at one frame every 5.0
                                                   and 4.8 cycles, none lost
-data with ACK, random connections and   2         none lost for three of
-acknowledgments                                   eight seeds, 3 to 428 of
-                                                  about 3,700 lost for the
-                                                  others
+data with ACK, each tap in turn over 12 2         7,200 at line rate, none
+connections, three in each bank                   lost
+data with ACK, each tap in turn over 16 2         557 of 7,200 lost at line
+connections, four in each bank                    rate, none at one frame
+                                                  every 6.0 cycles
+data with ACK, each tap in turn over 32 2         2,025 of 7,200 lost at line
+connections, eight in each bank                   rate, none at one frame
+                                                  every 8.1 cycles
+data with ACK, random connections, each 2         none lost for three of
+acknowledging data about 100 cycles               eight seeds, 3 to 428 of
+earlier                                           about 3,714 for the others
 ======================================= ========= ===========================
 
 The buffer saves a departure's slot only while a request of its entry
-follows within the buffer's reach, which holds when each bank serves a few
-connections at a time, as in the runs above. When every departure's entry
-is written back alone, data with ACK costs two slots a segment, and the
-count gives up to one frame every eight cycles in each direction (67% of
-line rate), which no run has measured. At line rate the first frame that
-is lost leaves the segments that acknowledge it to their timeouts while
-they hold their queues, so one loss can grow into many (the random runs).
+follows before the entry must be written back. A bank that serves up to
+twelve connections in turn (three of each lane) keeps that at line rate.
+With more, departures are written back alone, and data with ACK tends to
+two slots a segment, which by count keeps up to one frame every eight
+cycles in each direction (67% of line rate, measured at 8.1 cycles with
+eight connections of each lane in each bank). At line rate the first frame
+that is lost leaves the segments that acknowledge it to their timeouts
+while they hold their queues, so one loss can grow into many (the random
+runs, which lose frames before any hold).
 
 This figure assumes that the hash spreads the connections evenly over the
 banks. Streams that all address one bank share its slots, and their taps

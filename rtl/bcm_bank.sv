@@ -487,7 +487,6 @@ module bcm_bank
   // --------------------------------------------------------------------------
 
   logic                 write_valid_q;
-  logic                 write_flush_q;
   logic [INDEX_W-1:0]   write_index_q;
   logic [ENTRY_W-1:1]   write_data_q;
   logic [ENTRY_W-1:1]   update;
@@ -514,7 +513,6 @@ module bcm_bank
   always_ff @(posedge write_clk) begin
     write_data_q  <= update;
     write_index_q <= req_index;
-    write_flush_q <= flush_q;
   end
 
   // --------------------------------------------------------------------------
@@ -561,7 +559,8 @@ module bcm_bank
   // The next fields feed the compares and get their own copies of the
   // select, one per direction, so the select fanout stays off the longest
   // path of the loop. The buffered entry of the same index is taken out of
-  // the buffer on the same edge.
+  // the buffer on the same edge, with its compares against the request
+  // registered, so that the loop's compares of the read data stay apart.
   localparam int SEL_WRITE = 0;
   localparam int SEL_RAM0  = 1;
   localparam int SEL_RAM1  = 2;
@@ -575,6 +574,8 @@ module bcm_bank
   logic [1:0]  held_has_q;
   logic        held_syn_q   [2];
   logic [31:0] held_value_q [2];
+  logic        held_ahead_q [2];
+  logic        held_same_q  [2];
   logic [31:0] held_sig_q;
   logic [31:0] held_time_q;
   logic [31:0] compare_sig_q;
@@ -598,6 +599,8 @@ module bcm_bank
       for (int x = 0; x < 2; x++) begin
         held_syn_q[x]   <= look_syn[x];
         held_value_q[x] <= look_value[x];
+        held_ahead_q[x] <= later_or_equal(look_value[x], req_value);
+        held_same_q[x]  <= look_value[x] == req_value;
       end
     end
   end
@@ -611,17 +614,9 @@ module bcm_bank
   logic [31:0]        entry_next [2];
   logic               current;
   logic               held_match;
-  logic               held_ahead [2];
-  logic               held_same  [2];
 
-  // Compares between registers, ready long before the SRAM data
-  always_comb begin
-    held_match  = held_sig_q == req_sig;
-    for (int x = 0; x < 2; x++) begin
-      held_ahead[x] = later_or_equal(held_value_q[x], req_value);
-      held_same[x]  = held_value_q[x] == req_value;
-    end
-  end
+  // A compare between registers, ready long before the SRAM data
+  assign held_match = held_sig_q == req_sig;
 
   assign forwarded = {write_data_q, 1'b1};
 
@@ -677,8 +672,8 @@ module bcm_bank
       pre_seen[x]  = pre_keep && (base_seen || held_has_q[x]);
       pre_ack[x]   = (pre_keep && base_keep) ? (x == 0 ? entry[ACK0_LSB +: 32] : entry[ACK1_LSB +: 32]) : 32'd0;
       pre_next[x]  = !pre_keep ? 32'd0 : (take_held[x] ? held_value_q[x] : (base_keep ? entry_next[x] : 32'd0));
-      pre_ahead[x] = take_held[x] ? held_ahead[x] : later_or_equal(entry_next[x], req_value);
-      pre_same[x]  = take_held[x] ? held_same[x] : (entry_next[x] == req_value);
+      pre_ahead[x] = take_held[x] ? held_ahead_q[x] : later_or_equal(entry_next[x], req_value);
+      pre_same[x]  = take_held[x] ? held_same_q[x] : (entry_next[x] == req_value);
     end
   end
 
