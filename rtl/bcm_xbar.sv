@@ -86,24 +86,21 @@ module bcm_xbar
   for (genvar s = 0; s < STREAMS; s++) begin : g_queue
     logic [DEPTH-1:0]   write_ptr_q;
     logic [DEPTH-1:0]   read_ptr_q;
-    logic [DEPTH-1:0]   bank_ptr_q;
-    logic [DEPTH-1:0]   kind_ptr_q;
     logic [COUNT_W-1:0] count_q;
     logic               push;
+    logic [BANK_W-1:0]  head_bank_q;
+    logic               head_depart_q;
+    logic [BANK_W-1:0]  next_bank;
+    logic               next_depart;
 
     logic [DEPTH-1:0][TBL_REQ_W-1:0] slot;
 
     assign push = str_req_valid_i[s];
 
-    // Pointers and fill level. bank_ptr_q and kind_ptr_q are copies of
-    // read_ptr_q that only select the head's bank and kind fields, so the
-    // arbitration path does not carry the fanout of the head data select.
     always_ff @(posedge clk_i) begin
       if (rst_i) begin
         write_ptr_q <= DEPTH'(1);
         read_ptr_q  <= DEPTH'(1);
-        bank_ptr_q  <= DEPTH'(1);
-        kind_ptr_q  <= DEPTH'(1);
         count_q     <= '0;
       end else begin
         if (push) begin
@@ -111,10 +108,32 @@ module bcm_xbar
         end
         if (pop[s]) begin
           read_ptr_q <= {read_ptr_q[DEPTH-2:0], read_ptr_q[DEPTH-1]};
-          bank_ptr_q <= {bank_ptr_q[DEPTH-2:0], bank_ptr_q[DEPTH-1]};
-          kind_ptr_q <= {kind_ptr_q[DEPTH-2:0], kind_ptr_q[DEPTH-1]};
         end
         count_q <= count_q + COUNT_W'(push) - COUNT_W'(pop[s]);
+      end
+    end
+
+    // The head's bank and kind are kept in registers of their own, loaded
+    // from the slot behind the head or from the request pushed into an empty
+    // queue, so the arbitration starts from flops and not from a select.
+    always_comb begin
+      next_bank   = '0;
+      next_depart = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (read_ptr_q[(i + DEPTH - 1) % DEPTH]) begin
+          next_bank   = slot[i][REQ_BANK_LSB +: BANK_W];
+          next_depart = slot[i][REQ_KIND_BIT] == KIND_DEPART;
+        end
+      end
+    end
+
+    always_ff @(posedge clk_i) begin
+      if (pop[s] && count_q != COUNT_W'(1)) begin
+        head_bank_q   <= next_bank;
+        head_depart_q <= next_depart;
+      end else if ((pop[s] || count_q == '0) && push) begin
+        head_bank_q   <= str_req_data_i[s][REQ_BANK_LSB +: BANK_W];
+        head_depart_q <= str_req_data_i[s][REQ_KIND_BIT] == KIND_DEPART;
       end
     end
 
@@ -139,15 +158,14 @@ module bcm_xbar
 
     // Head
     always_comb begin
-      head_data[s]   = '0;
-      head_bank[s]   = '0;
-      head_depart[s] = 1'b0;
+      head_data[s] = '0;
       for (int i = 0; i < DEPTH; i++) begin
-        head_data[s]   = head_data[s] | ({TBL_REQ_W{read_ptr_q[i]}} & slot[i]);
-        head_bank[s]   = head_bank[s] | ({BANK_W{bank_ptr_q[i]}} & slot[i][REQ_BANK_LSB +: BANK_W]);
-        head_depart[s] = head_depart[s] | (kind_ptr_q[i] && slot[i][REQ_KIND_BIT] == KIND_DEPART);
+        head_data[s] = head_data[s] | ({TBL_REQ_W{read_ptr_q[i]}} & slot[i]);
       end
     end
+
+    assign head_bank[s]   = head_bank_q;
+    assign head_depart[s] = head_depart_q;
 
     assign head_valid[s]      = (count_q != '0);
     assign str_req_ready_o[s] = table_ready_q && (count_q <= COUNT_W'(DEPTH - ROOM));
