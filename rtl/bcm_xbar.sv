@@ -77,9 +77,8 @@ module bcm_xbar
   // Input queues
   // --------------------------------------------------------------------------
 
-  logic [STREAMS-1:0]                 head_valid;
   logic [STREAMS-1:0][TBL_REQ_W-1:0]  head_data;
-  logic [STREAMS-1:0][BANK_W-1:0]     head_bank;
+  logic [STREAMS-1:0][NUM_BANKS-1:0]  head_for;
   logic [STREAMS-1:0]                 head_depart;
   logic [STREAMS-1:0]                 pop;
 
@@ -88,10 +87,12 @@ module bcm_xbar
     logic [DEPTH-1:0]   read_ptr_q;
     logic [COUNT_W-1:0] count_q;
     logic               push;
-    logic [BANK_W-1:0]  head_bank_q;
-    logic               head_depart_q;
-    logic [BANK_W-1:0]  next_bank;
-    logic               next_depart;
+    logic [NUM_BANKS-1:0] head_for_q;
+    logic                 head_depart_q;
+    logic [BANK_W-1:0]    next_bank;
+    logic                 next_depart;
+    logic [BANK_W-1:0]    new_bank;
+    logic                 new_valid;
 
     logic [DEPTH-1:0][TBL_REQ_W-1:0] slot;
 
@@ -113,9 +114,10 @@ module bcm_xbar
       end
     end
 
-    // The head's bank and kind are kept in registers of their own, loaded
-    // from the slot behind the head or from the request pushed into an empty
-    // queue, so the arbitration starts from flops and not from a select.
+    // The head's kind and the bank it asks for are kept in registers of
+    // their own, loaded from the slot behind the head or from the request
+    // pushed into an empty queue, so the arbitration starts from flops and
+    // not from the fill level and a select.
     always_comb begin
       next_bank   = '0;
       next_depart = 1'b0;
@@ -127,12 +129,23 @@ module bcm_xbar
       end
     end
 
+    assign new_valid = pop[s] ? (count_q != COUNT_W'(1) || push) : (count_q != '0 || push);
+    assign new_bank  = (pop[s] && count_q != COUNT_W'(1)) ? next_bank : str_req_data_i[s][REQ_BANK_LSB +: BANK_W];
+
+    always_ff @(posedge clk_i) begin
+      if (rst_i) begin
+        head_for_q <= '0;
+      end else if (pop[s] || count_q == '0) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          head_for_q[b] <= new_valid && new_bank == BANK_W'(b);
+        end
+      end
+    end
+
     always_ff @(posedge clk_i) begin
       if (pop[s] && count_q != COUNT_W'(1)) begin
-        head_bank_q   <= next_bank;
         head_depart_q <= next_depart;
       end else if ((pop[s] || count_q == '0) && push) begin
-        head_bank_q   <= str_req_data_i[s][REQ_BANK_LSB +: BANK_W];
         head_depart_q <= str_req_data_i[s][REQ_KIND_BIT] == KIND_DEPART;
       end
     end
@@ -164,15 +177,17 @@ module bcm_xbar
       end
     end
 
-    assign head_bank[s]   = head_bank_q;
+    assign head_for[s]    = head_for_q;
     assign head_depart[s] = head_depart_q;
 
-    assign head_valid[s]      = (count_q != '0);
     assign str_req_ready_o[s] = table_ready_q && (count_q <= COUNT_W'(DEPTH - ROOM));
 
     // A lane that sends beyond its ready contract would overwrite the head
     queue_never_overflows : assert property (@(posedge clk_i) disable iff (rst_i !== 1'b0 || !reset_seen)
       !(push && !pop[s] && count_q == COUNT_W'(DEPTH)));
+
+    head_for_one_bank : assert property (@(posedge clk_i) disable iff (rst_i !== 1'b0 || !reset_seen)
+      $onehot0(head_for_q) && ((head_for_q != '0) == (count_q != '0)));
   end
 
   // --------------------------------------------------------------------------
@@ -194,8 +209,8 @@ module bcm_xbar
 
     always_comb begin
       for (int s = 0; s < STREAMS; s++) begin
-        request_check[s]  = head_valid[s] && (head_bank[s] == BANK_W'(b)) && !head_depart[s];
-        request_depart[s] = head_valid[s] && (head_bank[s] == BANK_W'(b)) && head_depart[s];
+        request_check[s]  = head_for[s][b] && !head_depart[s];
+        request_depart[s] = head_for[s][b] && head_depart[s];
       end
     end
 
