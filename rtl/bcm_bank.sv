@@ -103,33 +103,26 @@ module bcm_bank
     end
   end
 
-  // Departure buffer occupancy. The departure port's ready is registered, so
-  // it counts the departure in the input register and the one accepted now
-  // as if each needed a slot of its own, and entries freed now only later.
+  // Departure buffer occupancy. The crossbar registers a departure before it
+  // arrives, and it is accepted unconditionally, so the port is ready while
+  // the entries in use, the departure being inserted, the one arriving and
+  // the one the crossbar may take now leave room. Each counts as a slot of
+  // its own, and entries freed now only later.
   logic [DEP_SLOTS-1:0] buf_valid_q;
   logic                 dep_valid_q;
   logic                 dep_load;
   logic [SLOT_W+1:0]    buf_used;
-  logic                 dep_ready_q;
 
   always_comb begin
-    buf_used = (SLOT_W+2)'(dep_valid_q) + (SLOT_W+2)'(dep_load);
+    buf_used = (SLOT_W+2)'(dep_valid_q) + (SLOT_W+2)'(dep_valid_i);
     for (int k = 0; k < DEP_SLOTS; k++) begin
       buf_used = buf_used + (SLOT_W+2)'(buf_valid_q[k]);
     end
   end
 
-  always_ff @(posedge clk_i) begin
-    if (rst_i) begin
-      dep_ready_q <= 1'b0;
-    end else begin
-      dep_ready_q <= clear_done_q && (buf_used < (SLOT_W+2)'(DEP_SLOTS));
-    end
-  end
-
   assign clear_busy_o = !clear_done_q;
   assign req_ready_o  = write_cycle_q && clear_done_q;
-  assign dep_ready_o  = dep_ready_q;
+  assign dep_ready_o  = clear_done_q && (buf_used < (SLOT_W+2)'(DEP_SLOTS));
 
   // --------------------------------------------------------------------------
   // Departure buffer storage
@@ -223,18 +216,14 @@ module bcm_bank
   logic                 dep_clk;
   logic [TBL_REQ_W-1:0] dep_q;
   logic [TAG_W-1:0]     dep_tag_q;
-  logic                 dep_rsp_q;
-  logic [TAG_W-1:0]     dep_rsp_tag_q;
 
-  assign dep_load = dep_ready_o && dep_valid_i;
+  assign dep_load = dep_valid_i;
 
   always_ff @(posedge clk_i) begin
     if (rst_i) begin
       dep_valid_q <= 1'b0;
-      dep_rsp_q   <= 1'b0;
     end else begin
       dep_valid_q <= dep_load;
-      dep_rsp_q   <= dep_valid_q;
     end
   end
 
@@ -250,9 +239,6 @@ module bcm_bank
     dep_tag_q <= dep_tag_i;
   end
 
-  always_ff @(posedge clk_i) begin
-    dep_rsp_tag_q <= dep_tag_q;
-  end
 
   logic               dep_syn;
   logic               dep_dir;
@@ -789,12 +775,12 @@ module bcm_bank
     if (rst_i) begin
       dep_rsp_valid_o <= 1'b0;
     end else begin
-      dep_rsp_valid_o <= dep_rsp_q;
+      dep_rsp_valid_o <= dep_valid_q;
     end
   end
 
   always_ff @(posedge clk_i) begin
-    dep_rsp_tag_o <= dep_rsp_tag_q;
+    dep_rsp_tag_o <= dep_tag_q;
   end
 
   assign served_o = 2'(rsp_valid_o) + 2'(dep_rsp_valid_o);

@@ -53,9 +53,9 @@ module bcm_xbar
   // A lane may send four requests after the ready register at its pins falls.
   // One more is on its way while that register follows the decision made
   // here, and one more is allowed by the decision itself, so ready requires
-  // room for six. The other four slots keep a stream at full rate while its
+  // room for six. The other two slots keep a stream at full rate while its
   // head waits for its bank.
-  localparam int DEPTH   = 10;
+  localparam int DEPTH   = 8;
   localparam int ROOM    = 6;
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
@@ -201,6 +201,15 @@ module bcm_xbar
   // one request, so the two ports never take the same stream.
   logic [NUM_BANKS-1:0][STREAMS-1:0] grant;
   logic [NUM_BANKS-1:0][STREAMS-1:0] grant_dep;
+  logic [NUM_BANKS-1:0][STREAMS-1:0] dep_taken_q;
+
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      dep_taken_q <= '0;
+    end else begin
+      dep_taken_q <= grant_dep;
+    end
+  end
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_arb
     logic [STREAMS-1:0] request_check;
@@ -214,13 +223,16 @@ module bcm_xbar
       end
     end
 
+    // A stream whose departure to this bank was taken on the last edge
+    // waits one cycle for the RMW slot, so that the departure is in the
+    // buffer before the stream's next request reads it.
     always_comb begin
       if (!bank_ready_i[b]) begin
         request = '0;
       end else if (bank_dep_ready_i[b]) begin
-        request = request_check;
+        request = request_check & ~dep_taken_q[b];
       end else begin
-        request = request_check | request_depart;
+        request = (request_check | request_depart) & ~dep_taken_q[b];
       end
     end
 
@@ -242,22 +254,47 @@ module bcm_xbar
       .grant_o   (grant_dep[b])
     );
 
-    // Requests to the bank
+    // Requests to the bank. A departure is registered here first, because
+    // the banks stand far from the queues, and the bank answers it one cycle
+    // sooner, so both ports answer at the same time after acceptance.
+    logic [TBL_REQ_W-1:0] dep_data;
+    logic [2:0]           dep_tag;
+    logic                 dep_clk;
+
     always_comb begin
       bank_req_data_o[b] = '0;
       bank_req_tag_o[b]  = '0;
-      bank_dep_data_o[b] = '0;
-      bank_dep_tag_o[b]  = '0;
+      dep_data           = '0;
+      dep_tag            = '0;
       for (int s = 0; s < STREAMS; s++) begin
         bank_req_data_o[b] = bank_req_data_o[b] | ({TBL_REQ_W{grant[b][s]}} & head_data[s]);
         bank_req_tag_o[b]  = bank_req_tag_o[b] | ({3{grant[b][s]}} & 3'(s));
-        bank_dep_data_o[b] = bank_dep_data_o[b] | ({TBL_REQ_W{grant_dep[b][s]}} & head_data[s]);
-        bank_dep_tag_o[b]  = bank_dep_tag_o[b] | ({3{grant_dep[b][s]}} & 3'(s));
+        dep_data           = dep_data | ({TBL_REQ_W{grant_dep[b][s]}} & head_data[s]);
+        dep_tag            = dep_tag | ({3{grant_dep[b][s]}} & 3'(s));
       end
     end
 
     assign bank_req_valid_o[b] = (grant[b] != '0);
-    assign bank_dep_valid_o[b] = (grant_dep[b] != '0);
+
+    always_ff @(posedge clk_i) begin
+      if (rst_i) begin
+        bank_dep_valid_o[b] <= 1'b0;
+      end else begin
+        bank_dep_valid_o[b] <= (grant_dep[b] != '0);
+      end
+    end
+
+    bcm_clk_gate u_dep_gate (
+      .clk_i     (clk_i),
+      .en_i      (grant_dep[b] != '0),
+      .test_en_i (scan_en_i),
+      .clk_o     (dep_clk)
+    );
+
+    always_ff @(posedge dep_clk) begin
+      bank_dep_data_o[b] <= dep_data;
+      bank_dep_tag_o[b]  <= dep_tag;
+    end
   end
 
   always_comb begin
