@@ -613,10 +613,11 @@ select of ``next_d``, which stay the loop's longest path.
 
 Each bank also holds a departure buffer of eight entries in registers, so
 that a departure does not need the read-modify-write slot. A departure
-enters it through the bank's departure port on any cycle and is answered
-grant two cycles after acceptance, as a request of the read-modify-write
-slot is. The buffer holds at most one entry for each index, with the
-following fields.
+enters it through the bank's departure port on any cycle. The crossbar
+registers the departure on its way, the bank takes it on the next edge and
+answers it grant one edge later, so a departure is answered as long after
+the crossbar takes it as a request of the read-modify-write slot. The
+buffer holds at most one entry for each index, with the following fields.
 
 ============= ================================================================
 Field         Meaning
@@ -648,13 +649,14 @@ rules of section 5.2 and then the request. Where a buffered departure
 writes ``next``, the request's compares take the buffered end sequence,
 whose compares with the request's value are registered with it. The loop
 thus gains the compare of the read ``next`` with the buffered one, made in
-parallel with the request's own compare, and a select after both. A read-modify-write slot that no
-request takes writes the lowest occupied buffer entry back. A departure
-accepted on the edge that accepts a read-modify-write request comes after
-that request and does not join the entry that the request takes out. The
-departure port's ready is registered. It is high while the entries in use,
-the departure being inserted and the one accepted in that cycle leave an
-entry free.
+parallel with the request's own compare, and a select after both.
+
+A read-modify-write slot that no request takes writes the lowest occupied
+buffer entry back. A departure that the bank takes on the edge that
+accepts a read-modify-write request comes after that request and does not
+join the entry that the request takes out. The departure port is ready
+while the entries in use, the departure being inserted and the one
+arriving from the crossbar leave room for one more.
 
 5.4 Crossbar
 ------------
@@ -665,12 +667,15 @@ to its bank. Each bank has two ports, each of which arbitrates round robin
 among the streams whose heads address it. The read-modify-write port takes
 a check every two cycles, and while the departure buffer is full a
 departure as well. The departure port takes a departure on any cycle while
-the buffer has room. A stream's next request
+the buffer has room. A stream whose departure to a bank was taken in the
+last cycle waits one cycle before its next request takes that bank's
+read-modify-write slot, so that the departure is in the buffer when the
+request reads it and the stream's own order holds. A stream's next request
 is presented only when its head has been accepted, and both ports answer a
 fixed number of cycles after acceptance, so each stream's responses return
-in order. The input queue holds ten requests. It keeps room for the six that
-a lane can send after ``tbl_req_*_ready`` falls, and the other four keep a
-stream at full rate while its head waits for its bank.
+in order. The input queue holds eight requests. It keeps room for the six
+that a lane can send after ``tbl_req_*_ready`` falls, and the other two
+keep a stream at full rate while its head waits for its bank.
 
 5.5 Capacity
 ------------
@@ -688,7 +693,7 @@ frames of 60 bytes and every check granted unless stated.
 Traffic                                 Requests  Measured
 ======================================= ========= ===========================
 pure acknowledgments, random            1         3,714 frames at line rate,
-connections                                       none lost
+connections                                       none lost (seeds 1 to 4)
 data without ACK, each tap in turn over 1         2,400 frames at line rate,
 eight connections, two in each bank               none lost
 data with ACK, each tap in turn over    2         7,200 frames at line rate
@@ -696,15 +701,15 @@ eight connections, two in each bank               and at one frame every 5.0
                                                   and 4.8 cycles, none lost
 data with ACK, each tap in turn over 12 2         7,200 at line rate, none
 connections, three in each bank                   lost
-data with ACK, each tap in turn over 16 2         557 of 7,200 lost at line
+data with ACK, each tap in turn over 16 2         942 of 7,200 lost at line
 connections, four in each bank                    rate, none at one frame
                                                   every 6.0 cycles
-data with ACK, each tap in turn over 32 2         2,025 of 7,200 lost at line
+data with ACK, each tap in turn over 32 2         2,255 of 7,200 lost at line
 connections, eight in each bank                   rate, none at one frame
                                                   every 8.1 cycles
-data with ACK, random connections, each 2         none lost for three of
-acknowledging data about 100 cycles               eight seeds, 3 to 428 of
-earlier                                           about 3,714 for the others
+data with ACK, random connections, each 2         220 to 795 of about 3,714
+acknowledging data about 100 cycles               lost (seeds 1 to 8)
+earlier
 ======================================= ========= ===========================
 
 The buffer saves a departure's slot only while a request of its entry
