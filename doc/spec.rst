@@ -771,9 +771,11 @@ halos and sets the top's lane pitch, so the width follows from the area
 
 The top uses M1 to M7. From south to north it holds lane 0 (R0), lane 1 (R0),
 the table strip, lane 2 (MX) and lane 3 (MX), so that every lane's north
-edge faces the strip. Channels between partitions are at most 12 um wide and
-hold only wires, repeaters and clock buffers. Bands along the west and east
-edges hold the port buffers.
+edge faces the strip. The strip holds two rows of four SRAMs, each bank's
+pair around its logic, with 10 um of rows between the SRAM rows for the
+crossbar, whose queues and ports reach every bank. Channels between
+partitions are at most 12 um wide and hold only wires, repeaters and clock
+buffers. Bands along the west and east edges hold the port buffers.
 
 8. Power
 ========

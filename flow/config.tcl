@@ -256,3 +256,4 @@ proc report_stage_slack {file} {
 set channel_width(top)       12.0   ;# between partitions, wires and repeaters only
 set edge_band(top)           7.5    ;# west and east port buffer bands
 set bank_logic_width(top)    12.0   ;# between a bank's two SRAMs
+set strip_gap(top)           10.0   ;# between the two SRAM rows, for the crossbar

@@ -63,7 +63,7 @@ set grown_area  [expr {$cell_area * (1 + $growth(top,repair) + $growth(top,hold)
 set inner_width [expr {max($lane_width, $row_width)}]
 set strip_min   [expr {2 * ($sram_height + 2 * $halo)}]
 set free_in_rows [expr {2 * ($sram_height + 2 * $halo) * ($inner_width - 4 * ($sram_width + 2 * $halo))}]
-set middle      [expr {max(4 * $row_height, ($grown_area / $place_density(top) - $free_in_rows) / $inner_width)}]
+set middle      [expr {max(4 * $row_height, $strip_gap(top), ($grown_area / $place_density(top) - $free_in_rows) / $inner_width)}]
 set strip_height [expr {ceil(($strip_min + $middle) / $row_height) * $row_height}]
 
 set margin      $core_margin(top)
