@@ -55,11 +55,11 @@ model:
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    if [ $$code -eq 124 ]; then result=timeout; \
 	    elif [ $$code -eq 0 ] && grep -q "No error found" $(MODEL_OUT)/$$name.log; then result=pass; \
-	    elif [ $$code -ne 0 ] && grep -q "Assertion failed\|Invariant .* failed\|deadlock" $(MODEL_OUT)/$$name.log; then result=fail; \
+	    elif [ $$code -ne 0 ] && grep -q "Assertion failed\|[Ii]nvariant .* failed\|deadlock" $(MODEL_OUT)/$$name.log; then result=fail; \
 	    else result=broken; fi; \
 	  fi; \
 	  states=$$(grep -o "[0-9]* states, [0-9]* rules fired" $(MODEL_OUT)/$$name.log 2>/dev/null | tail -1); \
-	  reason=$$(grep -m1 "Assertion failed\|Invariant .* failed\|deadlock" $(MODEL_OUT)/$$name.log 2>/dev/null | sed 's/^[[:space:]]*//'); \
+	  reason=$$(grep -m1 "Assertion failed\|[Ii]nvariant .* failed\|deadlock" $(MODEL_OUT)/$$name.log 2>/dev/null | sed 's/^[[:space:]]*//'); \
 	  if [ $$result = $$expect ]; then verdict=ok; else verdict=MISS; status=1; fi; \
 	  printf "%-32s %-6s expected %-4s %-4s %6.1f s  %s  %s\n" $$name $$result $$expect $$verdict "$${seconds:-0}" "$$states" "$$reason" \
 	    | tee -a $(MODEL_OUT)/summary.txt; \
