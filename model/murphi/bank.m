@@ -11,7 +11,7 @@ const
   -- which equals applying them in turn only while they lie within half the
   -- sequence space, so WINDOW must not exceed HALF.
   SEQ_FIRST   : 7;
-  WINDOW      : 3;
+  WINDOW      : 2;
 
   SIGS        : 2;
   SLOTS       : 2;
@@ -27,11 +27,22 @@ const
   -- output instead of the merged entry, 4 a request's RMW does not merge
   -- the buffered entry of its index, 5 the merge keeps the SRAM entry as
   -- base after a signature change, 6 the buffered entry leaves the buffer
-  -- at the W-edge after its lookup, 7 a departure accepted at an R-edge
-  -- with no entry free, 8 insertion without the search for the index's
-  -- entry, 9 a signature change at insertion not counted, 10 a buffered
-  -- departure answered one edge late.
+  -- at the W-edge after its lookup, 7 the departure port's ready counts
+  -- only the entries in use, 8 insertion without the search for the
+  -- index's entry, 9 a signature change at insertion not counted, 10 a
+  -- buffered departure answered one edge late, 11 a departure accepted at
+  -- a W-edge joins the entry that its RMW takes out, 12 the departure
+  -- port's ready falls one entry late, 13 a departure accepted at a W-edge
+  -- is inserted before the lookup of its RMW.
   FAULT       : 0;
+
+  -- Requests, numbered for the rulesets
+  DEPARTS     : 2 * SIGS * WINDOW + DEPART1 * SIGS + 2;
+  CHECKS      : 2 * SIGS * WINDOW + SIGS;
+  RMW_PICKS   : SLOTS + DEPARTS + CHECKS;
+
+  RMW_PORT    : 0;
+  DEPART_PORT : 1;
 
 type
   Seq         : 0..SEQ_MOD-1;
@@ -43,13 +54,19 @@ type
   Sig         : 0..SIGS-1;
   SlotId      : 0..SLOTS-1;
   Stage       : 0..1;
+  PortId      : 0..1;
   Pending     : 0..8;
   Count       : 0..3;
+  Occupancy   : 0..SLOTS+2;
+  DepartId    : 0..DEPARTS-1;
+  CheckId     : 0..CHECKS-1;
+  RmwPick     : 0..RMW_PICKS-1;
+  DepartPick  : 0..DEPARTS;
   Kind        : enum { REQ_CHECK, REQ_DEPART };
 
   -- Departures write direction 0 and checks of direction 1 read it, so
   -- every request kind meets every other on one entry.
-  Operation   : enum { OP_NONE, OP_DEPART, OP_DEPART_SYN, OP_DEPART1,
+  Operation   : enum { OP_DEPART, OP_DEPART_SYN, OP_DEPART1,
                        OP_CHECK, OP_CHECK_SYN, OP_CHECK_SYN_ACK };
 
   Entry : record
@@ -109,7 +126,8 @@ var
   write_index   : Index;
   write_data    : Entry;
 
-  -- departure register and its response
+  -- departure port
+  depart_ready  : boolean;
   depart_valid  : boolean;
   depart_req    : Request;
   depart_reply  : Response;
@@ -125,7 +143,7 @@ var
   rmw_expect    : Entry;
   update_expect : Entry;
   write_expect  : Entry;
-  due           : array [Stage] of Response;
+  due           : array [Stage] of array [PortId] of Response;
   uncounted     : Pending;
 
 -- ===========================================================================
@@ -263,29 +281,42 @@ begin
   return r;
 end;
 
--- One rule instance for each distinct request. Index 0 takes every kind.
--- Indices 1 and 2 take plain direction 0 departures of one value and
--- signature, enough to fill the buffer and to meet index 0 at the
--- forwarding select.
-function canonical(operation : Operation; index : Index; sig : Sig;
-                   offset : Offset) : boolean;
+-- Index 0 takes every kind of request. Indices 1 and 2 take plain
+-- direction 0 departures of one value and signature, enough to fill the
+-- buffer and to meet index 0 at the forwarding select. The numbering
+-- leaves no gaps, so no rule instance is disabled by its number alone.
+function departure(p : DepartId) : Request;
+var n : 0..DEPARTS;
 begin
-  if operation = OP_NONE then
-    return index = 0 & sig = 0 & offset = 0;
-  elsif index != 0 then
-    return operation = OP_DEPART & sig = 0 & offset = 0;
-  elsif operation = OP_DEPART1 then
-    return DEPART1 = 1 & offset = 0;
-  elsif operation = OP_CHECK_SYN then
-    return offset = 0;
+  n := p;
+  if n < SIGS * WINDOW then
+    return make_request(OP_DEPART, 0, n / WINDOW, n % WINDOW);
   end;
-  return true;
+  n := n - SIGS * WINDOW;
+  if n < SIGS * WINDOW then
+    return make_request(OP_DEPART_SYN, 0, n / WINDOW, n % WINDOW);
+  end;
+  n := n - SIGS * WINDOW;
+  if n < DEPART1 * SIGS then
+    return make_request(OP_DEPART1, 0, n, 0);
+  end;
+  n := n - DEPART1 * SIGS;
+  return make_request(OP_DEPART, n + 1, 0, 0);
 end;
 
-function is_departure(operation : Operation) : boolean;
+function check(p : CheckId) : Request;
+var n : 0..CHECKS;
 begin
-  return operation = OP_DEPART | operation = OP_DEPART_SYN |
-         operation = OP_DEPART1;
+  n := p;
+  if n < SIGS * WINDOW then
+    return make_request(OP_CHECK, 0, n / WINDOW, n % WINDOW);
+  end;
+  n := n - SIGS * WINDOW;
+  if n < SIGS * WINDOW then
+    return make_request(OP_CHECK_SYN_ACK, 0, n / WINDOW, n % WINDOW);
+  end;
+  n := n - SIGS * WINDOW;
+  return make_request(OP_CHECK_SYN, 0, n, 0);
 end;
 
 function forward_hit(i : Index) : boolean;
@@ -299,14 +330,35 @@ end;
 -- Departure buffer
 -- ===========================================================================
 
-function buffer_free() : boolean;
-begin
-  return exists k : SlotId do !buffer[k].valid endexists;
-end;
-
 function buffer_empty() : boolean;
 begin
   return forall k : SlotId do !buffer[k].valid endforall;
+end;
+
+function entries_in_use() : Occupancy;
+var n : Occupancy;
+begin
+  n := 0;
+  for k : SlotId do
+    if buffer[k].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- The departure port's ready is a register loaded at every edge. It counts
+-- the entries in use before the edge, the departure waiting in the input
+-- register and the one accepted at the edge, and must leave one entry free
+-- for a departure accepted at the next edge. Entries freed at the edge are
+-- not counted free until the edge after.
+function next_ready(accepted : boolean) : boolean;
+var n : 0..SLOTS+3;
+begin
+  n := entries_in_use();
+  if FAULT = 7 then return n < SLOTS; end;
+  if depart_valid then n := n + 1; end;
+  if accepted then n := n + 1; end;
+  if FAULT = 12 then return n <= SLOTS; end;
+  return n < SLOTS;
 end;
 
 procedure clear_slot(var s : Slot);
@@ -406,6 +458,16 @@ begin
   sort_buffer();
 end;
 
+procedure remove(i : Index);
+begin
+  for k : SlotId do
+    if buffer[k].valid & buffer[k].index = i then
+      clear_slot(buffer[k]);
+    end;
+  end;
+  sort_buffer();
+end;
+
 -- Merge steps 1 and 2, the buffered departures on the entry as read
 procedure merge(var e : Entry; b : Slot; var replaced : boolean);
 var base : boolean;
@@ -433,17 +495,19 @@ end;
 -- Reference
 -- ===========================================================================
 
--- The reference takes every request at its acceptance. Its response is due
--- two edges later, and its replacement is owed until the bank counts it.
-procedure accept_reference(r : Request);
+-- The reference takes every request at its acceptance, the RMW port's
+-- ahead of the departure port's at one edge. Each response is due two
+-- edges later on its own port, and each replacement is owed until the
+-- bank counts it.
+procedure accept_reference(r : Request; port : PortId);
 var grant : boolean;
     replaced : boolean;
 begin
   apply(reference[r.index], r, grant, replaced, reference[r.index]);
   if replaced then uncounted := uncounted + 1; end;
-  due[0].valid := true;
-  due[0].kind := r.kind;
-  due[0].grant := grant;
+  due[0][port].valid := true;
+  due[0][port].kind := r.kind;
+  due[0][port].grant := grant;
 end;
 
 procedure count_replaced(n : Count);
@@ -453,13 +517,18 @@ begin
   uncounted := uncounted - n;
 end;
 
-procedure check_response(r : Response);
+-- The RMW port's response is checked first, as the reference took it.
+procedure check_responses(rmw : Response; depart : Response);
+var r : Response;
 begin
-  assert r.valid | !due[1].valid "request not answered at its latency";
-  assert due[1].valid | !r.valid "response without a request";
-  assert same_response(r, due[1]) "response differs from the reference";
+  for p : PortId do
+    if p = RMW_PORT then r := rmw; else r := depart; end;
+    assert r.valid | !due[1][p].valid "request not answered at its latency";
+    assert due[1][p].valid | !r.valid "response without a request";
+    assert same_response(r, due[1][p]) "response differs from the reference";
+  end;
   due[1] := due[0];
-  clear_response(due[0]);
+  for p : PortId do clear_response(due[0][p]); end;
 end;
 
 -- The RMW's snapshot of the reference is the entry after every request
@@ -475,43 +544,81 @@ begin
   end;
 end;
 
+-- The departure port answers one edge after the insertion.
+procedure answer_departure(var response : Response);
+begin
+  clear_response(response);
+  if FAULT = 10 then
+    response := late_reply;
+    late_reply := depart_reply;
+  else
+    response := depart_reply;
+  end;
+  clear_response(depart_reply);
+end;
+
+procedure insert_departure(var count : Count);
+var replaced : boolean;
+begin
+  if depart_valid then
+    insert(depart_req, replaced);
+    if replaced then count := count + 1; end;
+    depart_reply.valid := true;
+    depart_reply.kind := REQ_DEPART;
+    depart_reply.grant := true;
+    depart_valid := false;
+    undefine depart_req;
+  end;
+end;
+
+procedure accept_departure(pick : DepartPick);
+begin
+  if pick != 0 then
+    depart_valid := true;
+    depart_req := departure(pick - 1);
+    accept_reference(depart_req, DEPART_PORT);
+  end;
+end;
+
 -- ===========================================================================
 -- W-edge
 -- ===========================================================================
 
 -- Ends a write cycle. The SRAM writes the write data register, which then
--- takes the update formed at the R-edge, the departure register goes into
--- the buffer, and a request is accepted. Without a request, a buffered
--- entry valid in the cycle is taken as a flush.
-ruleset operation : Operation; index : Index; sig : Sig; offset : Offset;
-        slot : SlotId do
+-- takes the update formed at the R-edge, and the departure accepted at the
+-- R-edge goes into the buffer. The RMW port accepts a check, or a
+-- departure while the departure port is not ready. Without a request, a
+-- buffered entry valid in the cycle is taken as a flush. The departure
+-- port accepts a departure while it is ready.
+ruleset rmw_pick : RmwPick; depart_pick : DepartPick do
   rule "W-edge"
     write_cycle &
-    canonical(operation, index, sig, offset) &
-    (operation != OP_NONE ?
-       slot = 0 :
-       (buffer_empty() ? slot = 0 : buffer[slot].valid))
+    (rmw_pick < SLOTS ?
+       (buffer_empty() ? rmw_pick = 0 : buffer[rmw_pick].valid) :
+       (rmw_pick < SLOTS + DEPARTS ? !depart_ready : true)) &
+    (depart_pick = 0 | depart_ready)
   ==>
-  var response : Response;
-      port     : array [SramId] of 0..2;
-      flush    : boolean;
-      flush_index : Index;
-      replaced : boolean;
-      count    : Count;
+  var rmw_response    : Response;
+      depart_response : Response;
+      port            : array [SramId] of 0..2;
+      flush           : boolean;
+      flush_index     : Index;
+      count           : Count;
+      ready           : boolean;
   begin
     for s : SramId do port[s] := 0; end;
+    ready := next_ready(depart_pick != 0);
 
-    -- response of the request read at the R-edge
-    clear_response(response);
-    if update_valid then response := update_reply; end;
-    if FAULT = 10 & late_reply.valid then response := late_reply; end;
-    clear_response(late_reply);
-    check_response(response);
+    -- responses of the requests accepted at the last W-edge
+    clear_response(rmw_response);
+    if update_valid then rmw_response := update_reply; end;
+    answer_departure(depart_response);
+    check_responses(rmw_response, depart_response);
 
     -- flush choice, before the insertion
-    flush := operation = OP_NONE & !buffer_empty();
+    flush := rmw_pick < SLOTS & !buffer_empty();
     undefine flush_index;
-    if flush then flush_index := buffer[slot].index; end;
+    if flush then flush_index := buffer[rmw_pick].index; end;
 
     -- SRAM write
     if write_valid then
@@ -542,36 +649,27 @@ ruleset operation : Operation; index : Index; sig : Sig; offset : Offset;
     undefine update_expect;
 
     -- insertion
-    if depart_valid then
-      insert(depart_req, replaced);
-      if replaced then count := count + 1; end;
-      depart_reply.valid := true;
-      depart_reply.kind := REQ_DEPART;
-      depart_reply.grant := true;
-      depart_valid := false;
-      undefine depart_req;
-    end;
+    insert_departure(count);
     count_replaced(count);
 
     -- removal after the lookup (fault 6)
     if leaving_valid then
-      for k : SlotId do
-        if buffer[k].valid & buffer[k].index = leaving_index then
-          clear_slot(buffer[k]);
-        end;
-      end;
-      sort_buffer();
+      remove(leaving_index);
       leaving_valid := false;
       undefine leaving_index;
     end;
 
-    -- acceptance
-    if operation != OP_NONE then
+    -- RMW port
+    if rmw_pick >= SLOTS then
       rmw_valid := true;
       rmw_flush := false;
-      rmw_req := make_request(operation, index, sig, offset);
-      accept_reference(rmw_req);
-      rmw_expect := reference[index];
+      if rmw_pick < SLOTS + DEPARTS then
+        rmw_req := departure(rmw_pick - SLOTS);
+      else
+        rmw_req := check(rmw_pick - SLOTS - DEPARTS);
+      end;
+      accept_reference(rmw_req, RMW_PORT);
+      rmw_expect := reference[rmw_req.index];
     elsif flush then
       rmw_valid := true;
       rmw_flush := true;
@@ -579,6 +677,10 @@ ruleset operation : Operation; index : Index; sig : Sig; offset : Offset;
       rmw_req.index := flush_index;
       rmw_expect := reference[flush_index];
     end;
+
+    -- departure port
+    accept_departure(depart_pick);
+    depart_ready := ready;
 
     for s : SramId do
       assert port[s] <= 1 "two accesses to one SRAM port at one edge";
@@ -595,35 +697,36 @@ end;
 -- Ends a read cycle. The SRAM reads the entry of the request accepted at
 -- the W-edge and the buffered entry of its index leaves the buffer. The
 -- update is formed here, because nothing it depends on changes before the
--- W-edge. A departure is accepted while an entry is free.
-ruleset operation : Operation; index : Index; sig : Sig; offset : Offset do
+-- W-edge. The departure accepted at the W-edge is then inserted, and the
+-- departure port accepts a departure while it is ready.
+ruleset depart_pick : DepartPick do
   rule "R-edge"
     !write_cycle &
-    canonical(operation, index, sig, offset) &
-    (operation = OP_NONE |
-     (is_departure(operation) & (buffer_free() | FAULT = 7)))
+    (depart_pick = 0 | depart_ready)
   ==>
-  var response : Response;
-      port     : array [SramId] of 0..2;
-      raw      : Entry;
-      entry    : Entry;
-      slot     : Slot;
-      found    : boolean;
-      grant    : boolean;
-      replaced : boolean;
-      i        : Index;
+  var rmw_response    : Response;
+      depart_response : Response;
+      port            : array [SramId] of 0..2;
+      raw             : Entry;
+      entry           : Entry;
+      slot            : Slot;
+      found           : boolean;
+      grant           : boolean;
+      replaced        : boolean;
+      i               : Index;
+      count           : Count;
+      ready           : boolean;
+      inserted        : boolean;
   begin
     for s : SramId do port[s] := 0; end;
+    ready := next_ready(depart_pick != 0);
+    count := 0;
+    inserted := false;
 
-    -- response of the departure inserted at the W-edge
-    clear_response(response);
-    if FAULT = 10 then
-      late_reply := depart_reply;
-    else
-      response := depart_reply;
-    end;
-    clear_response(depart_reply);
-    check_response(response);
+    -- response of the departure accepted at the last R-edge
+    clear_response(rmw_response);
+    answer_departure(depart_response);
+    check_responses(rmw_response, depart_response);
 
     -- SRAM read and buffer lookup
     if rmw_valid then
@@ -632,6 +735,11 @@ ruleset operation : Operation; index : Index; sig : Sig; offset : Offset do
       port[sram_of(i)] := port[sram_of(i)] + 1;
       if forward_hit(i) then entry := write_data; else entry := raw; end;
 
+      if FAULT = 13 then
+        insert_departure(count);
+        inserted := true;
+      end;
+
       found := false;
       undefine slot;
       if FAULT != 4 | rmw_flush then
@@ -639,15 +747,24 @@ ruleset operation : Operation; index : Index; sig : Sig; offset : Offset do
           if buffer[k].valid & buffer[k].index = i then
             found := true;
             slot := buffer[k];
-            if FAULT = 6 then
-              leaving_valid := true;
-              leaving_index := i;
-            else
-              clear_slot(buffer[k]);
-            end;
           end;
         end;
-        sort_buffer();
+      end;
+
+      -- removal, with the insertion ahead of it in fault 11
+      if FAULT = 11 & found & depart_valid then
+        if depart_req.index = i then
+          insert_departure(count);
+          inserted := true;
+        end;
+      end;
+      if found then
+        if FAULT = 6 then
+          leaving_valid := true;
+          leaving_index := i;
+        else
+          remove(i);
+        end;
       end;
 
       -- merge and request
@@ -681,12 +798,13 @@ ruleset operation : Operation; index : Index; sig : Sig; offset : Offset do
       undefine rmw_expect;
     end;
 
-    -- departure acceptance
-    if operation != OP_NONE then
-      depart_valid := true;
-      depart_req := make_request(operation, index, sig, offset);
-      accept_reference(depart_req);
-    end;
+    -- insertion after the lookup
+    if !inserted then insert_departure(count); end;
+    count_replaced(count);
+
+    -- departure port
+    accept_departure(depart_pick);
+    depart_ready := ready;
 
     for s : SramId do
       assert port[s] <= 1 "two accesses to one SRAM port at one edge";
@@ -747,6 +865,7 @@ begin
   undefine write_index;
   undefine write_data;
   undefine write_expect;
+  depart_ready := true;
   depart_valid := false;
   undefine depart_req;
   clear_response(depart_reply);
@@ -754,6 +873,8 @@ begin
   leaving_valid := false;
   undefine leaving_index;
 
-  for s : Stage do clear_response(due[s]); end;
+  for s : Stage do
+    for p : PortId do clear_response(due[s][p]); end;
+  end;
   uncounted := 0;
 end;

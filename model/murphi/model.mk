@@ -23,17 +23,21 @@ MODEL_RUNS := \
   release_server_first_clear_both:release:FIRST_SCENARIO=5,LAST_SCENARIO=5,TABLE_RULES=2:stuck:fail \
   release_no_ack_skip_all:release:FIRST_SCENARIO=6,LAST_SCENARIO=6,CHECK_RULE=1:stuck:fail \
   bank:bank:FAULT=0:off:pass \
-  bank_both_directions:bank:WINDOW=2,DEPART1=1:off:pass \
+  bank_four_values:bank:SIGS=1,WINDOW=4:off:pass \
+  bank_both_directions:bank:WINDOW=1,DEPART1=1:off:pass \
   bank_no_forward:bank:FAULT=1:off:fail \
   bank_row_compare:bank:FAULT=2:off:fail \
   bank_keep_unforwarded:bank:FAULT=3:off:fail \
   bank_no_merge:bank:FAULT=4:off:fail \
   bank_base_after_change:bank:FAULT=5:off:fail \
   bank_late_removal:bank:FAULT=6:off:fail \
-  bank_accept_full:bank:FAULT=7:off:fail \
+  bank_ready_in_use:bank:FAULT=7:off:fail \
   bank_no_search:bank:FAULT=8:off:fail \
   bank_change_uncounted:bank:FAULT=9:off:fail \
   bank_late_response:bank:FAULT=10:off:fail \
+  bank_join_taken:bank:FAULT=11:off:fail \
+  bank_ready_late:bank:FAULT=12:off:fail \
+  bank_depart_ahead:bank:FAULT=13:off:fail \
   bank_wide_window:bank:WINDOW=5,SIGS=1:off:fail \
   bank_one_count_per_cycle:bank:REPL_PORT=1:off:fail
 
