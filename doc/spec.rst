@@ -673,8 +673,8 @@ read-modify-write slot, so that the departure is in the buffer when the
 request reads it and the stream's own order holds. A stream's next request
 is presented only when its head has been accepted, and both ports answer a
 fixed number of cycles after acceptance, so each stream's responses return
-in order. The input queue holds eight requests. It keeps room for the six
-that a lane can send after ``tbl_req_*_ready`` falls, and the other two
+in order. The input queue holds ten requests. It keeps room for the six
+that a lane can send after ``tbl_req_*_ready`` falls, and the other four
 keep a stream at full rate while its head waits for its bank.
 
 5.5 Capacity

@@ -53,9 +53,9 @@ module bcm_xbar
   // A lane may send four requests after the ready register at its pins falls.
   // One more is on its way while that register follows the decision made
   // here, and one more is allowed by the decision itself, so ready requires
-  // room for six. The other two slots keep a stream at full rate while its
+  // room for six. The other four slots keep a stream at full rate while its
   // head waits for its bank.
-  localparam int DEPTH   = 8;
+  localparam int DEPTH   = 10;
   localparam int ROOM    = 6;
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
