@@ -418,7 +418,11 @@ if {$mode eq "func" && $corner eq "ss"} {
   lassign [spread $div_before] div_low div_high div_mean
   set div_chain [delay_chain divider_clock_delay_]
   set div_shift [expr {-$trim * $stage + $root_count * $root_stage}]
-  set div_stage [expr {[llength $div_chain] ? [stage_delay $div_chain] : ($stage > 0 ? $stage : $root_stage)}]
+  # A chain of one stage is measured with the wire from the top chain to it,
+  # which a stage added at the tap does not have (R34: 56.0 ps against about
+  # 28 ps, and the registers came 55 ps short), so it takes the top chain's
+  # stage instead.
+  set div_stage [expr {[llength $div_chain] > 1 ? [stage_delay $div_chain] : ($stage > 0 ? $stage : $root_stage)}]
   set best ""
   for {set count -[llength $div_chain]} {$count <= $most_added + 4} {incr count} {
     set low  [expr {$div_low  + $div_shift + $count * $div_stage}]
