@@ -685,9 +685,10 @@ With 64-byte frames at 100GbE line rate a direction offers one frame every
 cycles in each bank. A departure takes none when a request of its entry
 follows while it is buffered, and one of its own, in a slot that no check
 takes, when its entry is written back alone. The following table gives the
-capacity measured on all eight taps at once (bench ``line_rate`` and
-``table_reach``, seed 1, and ``make capacity-probe``, seeds 1 to 8), with
-frames of 60 bytes and every check granted unless stated.
+capacity measured on all eight taps at once on the RTL of commit cada589
+(bench ``line_rate`` and ``table_reach``, seed 1, and ``make
+capacity-probe``, seeds 1 to 8), with frames of 60 bytes and every check
+granted unless stated.
 
 ======================================= ========= ===========================
 Traffic                                 Requests  Measured
@@ -701,15 +702,15 @@ eight connections, two in each bank               and at one frame every 5.0
                                                   and 4.8 cycles, none lost
 data with ACK, each tap in turn over 12 2         7,200 at line rate, none
 connections, three in each bank                   lost
-data with ACK, each tap in turn over 16 2         942 of 7,200 lost at line
+data with ACK, each tap in turn over 16 2         614 of 7,200 lost at line
 connections, four in each bank                    rate, none at one frame
                                                   every 6.0 cycles
-data with ACK, each tap in turn over 32 2         2,255 of 7,200 lost at line
+data with ACK, each tap in turn over 32 2         2,333 of 7,200 lost at line
 connections, eight in each bank                   rate, none at one frame
                                                   every 8.1 cycles
-data with ACK, random connections, each 2         220 to 795 of about 3,714
-acknowledging data about 100 cycles               lost (seeds 1 to 8)
-earlier
+data with ACK, random connections, each 2         none of about 3,714 lost
+acknowledging data about 100 cycles               for one of eight seeds, 5
+earlier                                           to 408 for the others
 ======================================= ========= ===========================
 
 The buffer saves a departure's slot only while a request of its entry
