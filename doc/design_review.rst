@@ -266,3 +266,66 @@ D11  low      The lane's divider register        The bench presents junk with   
               the bench held each tap beat for
               the whole period.
 ==== ======== ================================== =============================== ==============================
+
+7. Table capacity
+=================
+
+The following table lists the findings of the review of the table's
+departure buffer, which worked cases through the changed RTL with a bench
+of the crossbar and banks of its own, and of the layouts and the bank model
+that followed. T1 to T6 came from that review, T7 to T9 from the layouts.
+
+==== ======== ================================== =============================== ==============================
+Id   Severity Failing case                       Fix                             Covered by
+==== ======== ================================== =============================== ==============================
+T1   high     With each tap in turn over 16      None in the bank: the buffer's  ``make capacity-probe``
+              connections (four of each lane in  size sets it. Specification 5.5 (``table_reach``);
+              each bank), 64-byte data with ACK  gives the measured bound        signoff/pending
+              at line rate lost 557 of 7,200     (twelve a bank) and the rates
+              frames: the buffer's eight entries kept beyond it; listed as open.
+              write departures back alone.
+T2   high     No bench case filled a departure   Departure buffer cases in the   bench ``table``; coverage
+              buffer, so a read-modify-write of  table run, and a bank model     100%; sign-off ``mutants``;
+              a departure and the full-buffer    with the buffer and both ports. ``make model``
+              routing were never reached, and
+              four buffer mutants survived (a
+              join into an entry being taken
+              out, a foreign signature's check
+              keeping the entry, a buffered SYN
+              ignored, a restart not counted).
+T3   medium   Synthesis shared one subtractor    The buffered value's compares   top sign-off ``slack``, R35
+              between the loop's two compares of with the request are registered
+              the read next sequence, which put  with the lookup (specification
+              them in series (-8.8 ps before     5.3).
+              layout).
+T4   medium   The interface table had a check    Interface section 5 gives the   bench ``table`` buffer cases
+              and a departure of one entry in    order as free, set by the       judge outcomes only
+              one cycle always taken check       slot's phase and the round
+              first; in a read cycle the         robin, with the full-buffer
+              departure goes first, and with a   case.
+              full buffer the round robin
+              decides.
+T5   low      The counter write row said the     Interface section 5 gives the   bank model
+              counter reads 1; a bank adds up to counts, and the bank reports    (``bank_one_count_per_cycle``)
+              two requests and three             them.
+              replacements in one cycle.
+T6   low      BANK_REPL counts a buffered        Interface section 4 says so.    by reasoning; no test
+              departure's replacement only when
+              its entry leaves the buffer.
+T7   high     The first layouts missed setup by  Head bank and kind are          top sign-off ``slack``, trials
+              134.9 and 140.6 ps at SS from a    registers per stream; a         R34 and R35
+              stream's head through the bank     departure is registered in the
+              arbitration to a far bank's input  crossbar and the bank answers
+              register.                          it a cycle sooner; a stream
+                                                 waits a cycle behind its own
+                                                 departure (specification 5.4).
+T8   medium   The top's detailed routing ended   A 10 um gap between the SRAM    trials R34; R35
+              with 959 violations in the strip,  rows (specification 7.2).
+              whose SRAM rows stood four rows
+              apart.
+T9   low      The top ECO measured a divider     A one-stage chain takes the top ``make top-flat``, R35
+              chain of one stage with the wire   chain's stage delay.
+              to it, 56 ps against about 28 ps,
+              and the top's clk_div4 registers
+              came out at 589.0 to 603.0 ps.
+==== ======== ================================== =============================== ==============================
