@@ -78,16 +78,31 @@ the reasons given in the specification, section 1.
 
 ## Known weaknesses
 
-- 64-byte TCP data segments that carry ACK need a check and a departure
-  each, so eight taps of them at full line rate offer 2.96 table requests
-  per cycle against the 2 that the requirement's four banks of one
-  lookup-and-update every two cycles give. About a quarter of the frames
-  leave (`make capacity-probe`). Such data keeps up to 67% of that rate by
-  the count of specification section 5.5, which no run has measured. Data
-  without ACK and pure acknowledgments keep up (design review D1, D6). A
-  check that also writes the departure of the same direction's previous
-  segment of its connection would take about one bank access a segment; it
-  changes the table protocol and its model and is not built.
+- 64-byte TCP data with ACK keeps up at line rate on all eight taps only
+  while each bank serves up to twelve connections in turn (three of each
+  lane), because a departure saves its bank slot only when a request of its
+  entry follows while it waits in the bank's departure buffer of eight
+  entries. With four connections of each lane in each bank 614 of 7,200
+  frames are lost and with eight 2,333 (kept at 6.0 and 8.1 cycles a frame),
+  and random connections with random acknowledgments lose 5 to 408 of about
+  3,714 frames for seven of eight seeds (`make capacity-probe` on commit
+  cada589, specification section 5.5, design review T1). The row stands in
+  `signoff/pending`.
+- The departure buffer composes two departures of one direction by the
+  later-of compare, which equals applying them in turn only while their end
+  sequences lie within half the sequence space (protocol models, finding
+  4.6). A connection whose sequence numbers jump by more than that while its
+  departures wait, or a reused 5-tuple whose old next sequence lies that far
+  off, can leave a next sequence other than the one that applying the
+  departures in turn would give.
+- Two mutants of the buffer's join rule survive the top's mutant run (a
+  later sequence kept for an earlier one in one slot and direction of one
+  bank): the bench's buffer cases join departures in a few slots of two
+  banks only (`tests/README.rst`, section 6).
+- The random pure-acknowledgment run at line rate is near the lanes' check
+  round trip. On commit cada589 it loses no frame at seeds 1 to 16, but
+  release 1.0's table lost frames at seed 7 and an intermediate table of the
+  repair at seeds 2 and 29.
 - The top's ECO sets the out*_tready inputs' hold delay against a target
   that takes shift mode from its own FF rounds, which read shift mode 0.5 ps
   under the functional mode on those paths where sign-off reads 12.6 ps
@@ -130,9 +145,10 @@ the reasons given in the specification, section 1.
   scan_mode does not switch off, then fail. Leaving scan mode with
   clk_root and scan_clk both low makes a rising edge on a divided clock
   whenever its divider register is high. The integration notes (section 5,
-  Scan) therefore require scan_mode to change only while rst is high and
-  rst to follow scan mode for 16 clk_root cycles; the bench's scan capture
-  run keeps that order, and no run leaves scan mode in any other way.
+  Scan) therefore require scan_mode to change only after rst has been high
+  for 16 clk_root cycles and rst to follow scan mode for 16 clk_root cycles;
+  the bench's scan capture run keeps that order, and no run leaves scan mode
+  in any other way.
 - One bench monitor holds out_tdata stable while out_tvalid is low and
   nothing new was written. That is the design's behaviour, not a rule of the
   interface specification.
