@@ -50,6 +50,7 @@ R30     both      trial       +56.2, +1.9  0        +7.6,+12.7 0        0       
 R31     both      whole run   +56.2, -14.0 -14.0    +7.6,+11.0 0        pass      \-
 R32     bcm_top   trial       +36.7        0        +11.0      \-       0         \-
 R33     both      whole run   +56.2, +36.7 0        +7.6,+11.0 0        pass      lane 10,275
+R34     bcm_top   trials      +13.7        0        +13.1      \-       0         \-
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -156,6 +157,11 @@ The following records give the cause and the fix of each deciding run.
 * R33 Whole run of commit dab1af0: SIGNOFF PASS at both levels (28 and 29
   checks) in 1 h 54 min, with every own check passing. Slack figures are
   from both sign-off runs.
+* R34 Trial layouts of the top with the table's departure buffer, not
+  signed off: the arbitration path to a far bank and the strip's routing,
+  repaired by a registered departure path and 10 um between the SRAM rows.
+  Its slack figures are from the ``--only slack,electrical`` run of the last
+  trial (F).
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,
