@@ -95,10 +95,6 @@ the reasons given in the specification, section 1.
   departures wait, or a reused 5-tuple whose old next sequence lies that far
   off, can leave a next sequence other than the one that applying the
   departures in turn would give.
-- Two mutants of the buffer's join rule survive the top's mutant run (a
-  later sequence kept for an earlier one in one slot and direction of one
-  bank): the bench's buffer cases join departures in a few slots of two
-  banks only (`tests/README.rst`, section 6).
 - The random pure-acknowledgment run at line rate is near the lanes' check
   round trip. On commit cada589 it loses no frame at seeds 1 to 16, but
   release 1.0's table lost frames at seed 7 and an intermediate table of the
