@@ -36,11 +36,12 @@ once, the header window holds 768 bits per direction, and the two
 descriptor queues hold 32 slots of about 200 bits. Taps and endcaps add
 34,000 cells and port buffers 14,500. Neither the bank count nor any change
 that keeps the function brings the total near 130,000, so this size is the
-plan. The lane's synthesized netlist stays within its limit of 56,000
-cells. The top's holds 47,975 cells, above its planned 36,000 and within
-the 54,000 that sign-off accepts, because the departure buffers and the
+plan. The table above gives the first synthesis and placement (run R01).
+The lane's synthesized netlist stays within its limit of 56,000 cells. The
+top's holds 48,764 cells in R35, above its planned 36,000 and within the
+54,000 that sign-off accepts, because the departure buffers and the
 crossbar's queues that keep the table at line rate (sections 5.3 to 5.5)
-add 9,600 flops to the 21,719 cells that it had without them (R33).
+add about 9,600 flops to the 21,719 cells that it had without them (R33).
 
 2. Units
 ========
