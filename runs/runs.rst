@@ -51,6 +51,7 @@ R31     both      whole run   +56.2, -14.0 -14.0    +7.6,+11.0 0        pass    
 R32     bcm_top   trial       +36.7        0        +11.0      \-       0         \-
 R33     both      whole run   +56.2, +36.7 0        +7.6,+11.0 0        pass      lane 10,275
 R34     bcm_top   trials      +13.7        0        +13.1      \-       0         \-
+R35     both      whole run   +56.2, +13.7 0        +7.6,+13.1 0        pass      lane 10,275
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -162,6 +163,10 @@ The following records give the cause and the fix of each deciding run.
   repaired by a registered departure path and 10 um between the SRAM rows.
   Its slack figures are from the ``--only slack,electrical`` run of the last
   trial (F).
+* R35 Whole run of commit cada589, the table's departure buffer: the lane
+  gives SIGNOFF PASS, and the top's run was stopped at the landing with
+  its four SDC checks unreported. Slack figures are from both sign-off
+  runs.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

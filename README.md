@@ -9,30 +9,45 @@ skew-corrected timestamp order. It is built in ASAP7 at 800 MHz as four
 copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
-**Status: the design laid out from commit dab1af0 passes sign-off at both
-levels and every own check in one whole run (record R33). Minimum-size
-data that carries ACK at full line rate on all eight taps still exceeds the
-table's capacity.** Release 1.0 is commit 005c353 (record R27). The repairs
-since cover the table requests of segments without ACK, the release order
-against the other direction's earlier slots, the recheck at a head's
-timeout, the divider's release from rst and the 600 ps insertion target,
-each with a bench case or own check that failed before it (design review,
-section 6).
+**Status: the design laid out from commit cada589 is not yet signed off.
+In its whole run (record R35) the lane gives SIGNOFF PASS and every check
+of the top that reported passed, but the top's four SDC checks were still
+running when this was landed. Minimum-size data
+that carries ACK now keeps up at line rate on all eight taps while each bank
+serves up to twelve connections in turn; with more, or on random
+connections, frames are still lost (listed miss).** Release 1.0 is commit
+005c353 (record R27). The repairs since cover the table requests of
+segments without ACK, the release order against the other direction's
+earlier slots, the recheck at a head's timeout, the divider's release from
+rst, the 600 ps insertion target and the table's capacity for data with
+ACK, each with a bench case or own check that failed before it (design
+review, sections 6 and 7).
 
-`make signoff` on a clean checkout of commit dab1af0 (record R33, 1 h 54
-min) gives SIGNOFF PASS for bcm_lane (28 checks) and bcm_top (29 checks),
-and every own netlist check, flat timing and crossing skew pass. The top's
-routed ECO now gives the out*_tready inputs their hold delay in a round
-with both corners loaded, bounded by their setup at SS, and sets its own
-clk_div4 registers inside their range (records R32, R33). The capacity
-miss stands in `signoff/pending` and under Known weaknesses.
+`make signoff` on a clean checkout of commit cada589 (record R35) gave
+SIGNOFF PASS for bcm_lane (28 checks), and 23 of the top's 29 checks and
+every own netlist check of both levels passed. The top's exceptions,
+clocks, constrained and sdc checks, whose SDC audits had run for about
+2 h 20 min, and flat timing and crossing skew had not reported when the
+landing stopped the run; the last whole run with SIGNOFF PASS at both
+levels is R33 (commit dab1af0). Flat timing of trial F of R34, whose top
+DEF is byte-identical to R35's, passes every check. Each bank of the
+table takes departures into a departure buffer of eight entries through a
+port of its own and merges them into the next read-modify-write of their
+entry, the crossbar registers departures on their way to the banks, and the
+top's strip has 10 um between its SRAM rows for the crossbar (records R34,
+R35). The commits after cada589 add the table run's join sweep, whose bench,
+coverage and mutant runs of both levels passed on commit 8c9c759, the feed
+points of the taller die, and documents. The capacity miss stands in
+`signoff/pending` and under Known weaknesses.
 
 The RTL was frozen at commit eac55c4. Changes since: c762155 arms the
 simulation-only assertion flag after eight cycles of reset (record R11),
 c9245a8 keeps the opposite departed flag at a SYN-ACK answered grant
-(review finding L1), and 267941f, 54829b8 and ca4c2ce repair the divider's
+(review finding L1), 267941f, 54829b8 and ca4c2ce repair the divider's
 release, the release engine's start rule and recheck, and the table
-requests (findings D1 to D4).
+requests (findings D1 to D4), and 6c1c052 to 38187dd add the table's
+departure buffer, the crossbar's departure port and its deeper queues
+(findings D6, T2, T3 and T7).
 
 ![Top-level layout](doc/bcm_top.png)
 
@@ -40,8 +55,8 @@ requests (findings D1 to D4).
 
 | Level | Verdict | Run |
 |---|---|---|
-| `bcm_lane` | SIGNOFF PASS on commit dab1af0, 28 checks passed (R33) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r33_signoff.txt` |
-| `bcm_top` | SIGNOFF PASS on commit dab1af0, 29 checks passed (R33) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r33_signoff.txt` |
+| `bcm_lane` | SIGNOFF PASS on commit cada589, 28 checks passed (R35) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r35_signoff.txt` |
+| `bcm_top` | not signed off on commit cada589: 23 checks passed, exceptions, clocks, constrained, sdc, levels and goals not reported when the run was stopped (R35); SIGNOFF PASS on commit dab1af0 (R33) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r35_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -54,26 +69,26 @@ measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R33 |
-| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths (R27 layout) | bench `latency` and `server_first`, R33; flat timing, R27 |
-| 64-byte TCP data at line rate on eight taps | no frame lost | without ACK: none of 2,400 lost; with ACK: about a quarter of the frames leave (listed miss) | bench `line_rate`, R33; `make capacity-probe` |
-| Lane setup and hold, both modes, SS and FF | slack at least 0 | +56.2 ps and +7.6 ps | lane sign-off, R33 |
-| Top setup and hold, both modes, SS and FF | slack at least 0 | +36.7 ps (out0_tready, func SS) and +11.0 ps; flat timing: setup +30.5 ps (func SS), hold +7.7 ps (func FF) | top sign-off and `make top-flat`, R33 |
-| Lane clock insertion, skew and crossing skew at SS | share below 600 ps, 80 ps, 100 ps | 311.2 ps, 37.9 ps, 68.7 ps | `make lane-clocks`, R33 |
-| clk_root insertion and skew through both levels at SS | mean 600 ps within 20 ps, 100 ps | mean 601.7 ps (575.2 to 630.6), 55.4 ps (FF 357.4 to 419.6 ps, 62.2 ps) | `make top-flat`, R33 |
-| Divided-clock insertion through both levels at SS | 600 to 700 ps | lanes 628.9 to 671.6 ps; the top's clk_div4 registers 630.9 to 661.9 ps | `make top-flat`, R33 |
+| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R35 |
+| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths (R27 layout) | bench `latency` and `server_first`, R35; flat timing, R27 |
+| 64-byte TCP data at line rate on eight taps | no frame lost | without ACK none of 2,400 lost, with ACK none of 7,200, each tap in turn over eight connections of its lane (up to twelve in turn a bank); with 16 or 32 in turn a bank, or on random connections, frames are lost (listed miss) | bench `line_rate`, R35; `make capacity-probe` on cada589 |
+| Lane setup and hold, both modes, SS and FF | slack at least 0 | +56.2 ps and +7.6 ps | lane sign-off, R35 |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | +13.7 ps (out0_tready, func SS) and +13.1 ps; flat timing: setup +6.4 ps (func SS), hold +7.7 ps (func FF) | top sign-off, R35; `make top-flat` on trial F of R34 (same top DEF) |
+| Lane clock insertion, skew and crossing skew at SS | share below 600 ps, 80 ps, 100 ps | 311.2 ps, 37.9 ps, 68.7 ps | `make lane-clocks`, R35 |
+| clk_root insertion and skew through both levels at SS | mean 600 ps within 20 ps, 100 ps | mean 609.4 ps (582.0 to 649.6), 67.6 ps (FF 366.0 to 426.5 ps, 60.5 ps) | `make top-flat` on trial F of R34 (same top DEF as R35) |
+| Divided-clock insertion through both levels at SS | 600 to 700 ps | lanes 639.0 to 681.8 ps; the top's clk_div4 registers 637.6 to 647.8 ps | `make top-flat` on trial F of R34 (same top DEF as R35) |
 | Crossing skew per flop pair through both levels | 100 ps | 70.8 ps at SS, 35.0 ps at FF | `make crossing-skew`, R33 |
-| Lane utilization, routed | 53% | 52.6% | `make cell-report-lane`, R33 |
-| SLVT share of cells | at most 28% | 4.9% in the lane, 5.2% with four lanes | `make cell-report-lane`, `cell-report-top`, R33 |
+| Lane utilization, routed | 53% | 52.6% | `make cell-report-lane`, R35 |
+| SLVT share of cells | at most 28% | 4.9% in the lane, 8.7% in the top, 6.1% with four lanes | `make cell-report-lane`, `cell-report-top`, R35 |
 | Power at TT | | lane 28.29 mW, top with four lanes 210.11 mW | sign-off `power`, R33 |
-| Static IR drop, top share | 1.5% | 1.01% on VDD, 0.89% on VSS | top sign-off, R33 |
-| Static IR drop, lane share | 1.5% | 0.30% on VDD, 0.37% on VSS | lane sign-off, R33 |
-| Placed cells | about 130,000 | 267,658 at first placement (R01); 319,797 routed with four lanes, hold buffers included | `make cell-report-top`, R33 |
-| Mutants caught | 85%, 70% in control | top 27 of 30, 20 of 20 in control; lane 30 of 30, 19 of 20 in control | sign-off `mutants`, R33 |
-| Coverage | 90% | top 100% of lines and 100% of branches; lane 100% of lines and 100% of branches | sign-off `coverage`, R33 |
+| Static IR drop, top share | 1.5% | 0.93% on VDD, 0.89% on VSS with the feed points of the 617.220 um die (1.09% on VDD with the former ones in R35 itself) | top sign-off `ir` on R35's layout |
+| Static IR drop, lane share | 1.5% | 0.30% on VDD, 0.37% on VSS | lane sign-off, R35 |
+| Placed cells | about 130,000 | 267,658 at first placement (R01); 368,674 routed with four lanes, hold buffers included | `make cell-report-top`, R35 |
+| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20 in control; lane 30 of 30, 19 of 20 in control | sign-off `mutants` on 8c9c759 (R35 on cada589: top 27 of 30, 19 of 20) |
+| Coverage | 90% | top 100% of lines and 100% of branches; lane 100% of lines and 100% of branches | sign-off `coverage` on 8c9c759 |
 
 The lane's die is 324.270 x 96.120 um (31,169 um2) and the top's 340.902 x
-608.310 um (R33). The placed total is about twice the plan's 130,000 cells, for
+617.220 um (R35). The placed total is about twice the plan's 130,000 cells, for
 the reasons given in the specification, section 1.
 
 ## Known weaknesses
@@ -108,7 +123,8 @@ the reasons given in the specification, section 1.
   42.3 ps on scan_in hold and 32.4 ps on tap data hold at SS, on the
   optimistic side, and is 44.2 ps pessimistic on tap data setup (R33,
   integration notes 2.2). A chip that times those pins against the view
-  needs that margin there.
+  needs that margin there. The comparison was not made again on R35's
+  layout, whose top is new.
 - A retransmitted SYN or SYN-ACK and a simultaneous open still wait for a
   timeout or a recheck beyond the latency bound (review findings L3 to L5,
   specification section 5.2).
@@ -168,7 +184,9 @@ the reasons given in the specification, section 1.
   (record R25). The model matched flat timing within 0.1 ps on the path
   that it was made for, but it is a prediction; `make top-flat` stays the
   judge of hold at the ports through both levels.
-- A whole top sign-off run took about 1 h 25 min and `make signoff` 1 h 54
+- The top's SDC audits ran more than 2 h 20 min in R35 on a top of twice
+  R33's cells, and the landing stopped that run. A whole top sign-off run
+  took about 1 h 25 min and `make signoff` 1 h 54
   min in R33 (about 3 h 10 min and 4 h 20 min in R27), on this 47 GB machine.
   The SDC audits bind the top's run. The command sizes the memory of each
   layout session from the database, so the top fills with decaps (183,394
