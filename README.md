@@ -77,10 +77,10 @@ measured figure and the run that gave it.
 | Lane clock insertion, skew and crossing skew at SS | share below 600 ps, 80 ps, 100 ps | 311.2 ps, 37.9 ps, 68.7 ps | `make lane-clocks`, R35 |
 | clk_root insertion and skew through both levels at SS | mean 600 ps within 20 ps, 100 ps | mean 609.4 ps (582.0 to 649.6), 67.6 ps (FF 366.0 to 426.5 ps, 60.5 ps) | `make top-flat` on trial F of R34 (same top DEF as R35) |
 | Divided-clock insertion through both levels at SS | 600 to 700 ps | lanes 639.0 to 681.8 ps; the top's clk_div4 registers 637.6 to 647.8 ps | `make top-flat` on trial F of R34 (same top DEF as R35) |
-| Crossing skew per flop pair through both levels | 100 ps | 70.8 ps at SS, 35.0 ps at FF | `make crossing-skew`, R33 |
+| Crossing skew per flop pair through both levels | 100 ps | 70.8 ps at SS, 35.0 ps at FF in R33; not run on R35's layout | `make crossing-skew`, R33 |
 | Lane utilization, routed | 53% | 52.6% | `make cell-report-lane`, R35 |
 | SLVT share of cells | at most 28% | 4.9% in the lane, 8.7% in the top, 6.1% with four lanes | `make cell-report-lane`, `cell-report-top`, R35 |
-| Power at TT | | lane 28.29 mW, top with four lanes 210.11 mW | sign-off `power`, R33 |
+| Power at TT | | lane 28.29 mW (R35); top with four lanes 210.11 mW in R33, and R35's figure was not reported before its run was stopped | sign-off `power` |
 | Static IR drop, top share | 1.5% | 0.93% on VDD, 0.89% on VSS with the feed points of the 617.220 um die (1.09% on VDD with the former ones in R35 itself) | top sign-off `ir` on R35's layout |
 | Static IR drop, lane share | 1.5% | 0.30% on VDD, 0.37% on VSS | lane sign-off, R35 |
 | Placed cells | about 130,000 | 267,658 at first placement (R01); 368,674 routed with four lanes, hold buffers included | `make cell-report-top`, R35 |
