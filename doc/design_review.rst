@@ -323,7 +323,7 @@ T8   medium   The top's detailed routing ended   A 10 um gap between the SRAM   
               with 959 violations in the strip,  rows (specification 7.2).
               whose SRAM rows stood four rows
               apart.
-T9   low      The top ECO measured a divider     A one-stage chain takes the top ``make top-flat``, R35
+T9   low      The top ECO measured a divider     A one-stage chain takes the top ``make top-flat``, R36
               chain of one stage with the wire   chain's stage delay.
               to it, 56 ps against about 28 ps,
               and the top's clk_div4 registers

@@ -106,54 +106,55 @@ read at 20 ps of slew and 5 fF of load.
 The following table gives, for each port group, the worst figure of the
 view and of the flat model and their difference (view minus flat), and the
 range of the difference port by port. All times are in ps from the clk_root
-rising edge at the port. They are from ``make view-compare`` on the
-build of the whole run R33, with the netlists and parasitics of its sign-off
-runs (``runs/reports/view_compare_r33.txt``). The tap and output data groups hold all four lanes: the view and
-flat figures are the worst of any lane, and the difference is theirs. The
-scan_in ports have no setup arc, since setup from them is cut in the
-functional mode (record R21), and the forwarded clocks' rows give their
-edge at the pin. A positive difference is pessimistic for
-setup, hold and the late clock-to-output, and optimistic for the early
-clock-to-output.
+rising edge at the port. They are from the steps of ``make view-compare``
+on the build of the whole run R36, with the netlists and parasitics of its
+sign-off runs (``runs/reports/view_compare_r36.txt``). The tap and output
+data groups hold all four lanes: the view and flat figures are the worst of
+any lane, and the difference is theirs. The scan_in ports have no setup
+arc, since setup from them is cut in the functional mode (record R21), and
+the forwarded clocks' rows give their edge at the pin. A positive
+difference is pessimistic for setup, hold and the late clock-to-output, and
+optimistic for the early clock-to-output.
 
 ============ ======== ========================================= =========================================
 Group        Check    SS: view / flat / diff (port range)       FF: view / flat / diff (port range)
 ============ ======== ========================================= =========================================
-tap data     setup    243.9 / 199.7 / +44.2 (+0.5 to +46.1)     2.2 / -18.3 / +20.5 (+0.7 to +20.9)
-tap data     hold     339.3 / 329.5 / +9.8 (-32.4 to +9.8)      251.6 / 252.5 / -0.9 (-15.3 to +5.2)
-out*_tready  setup    18.1 / 12.0 / +6.1 (+3.6 to +6.2)         -84.8 / -88.9 / +4.1 (+2.4 to +4.3)
-out*_tready  hold     430.1 / 432.6 / -2.5 (-2.5 to +0.4)       302.5 / 305.0 / -2.5 (-2.7 to -0.6)
-reg inputs   setup    242.8 / 244.8 / -2.0 (-17.8 to +9.6)      75.0 / 80.4 / -5.4 (-16.4 to +4.2)
-reg inputs   hold     543.2 / 543.4 / -0.2 (-7.9 to +17.9)      314.9 / 314.4 / +0.5 (-4.6 to +14.7)
-rst          setup    -217.7 / -215.4 / -2.3                    -164.1 / -162.4 / -1.7
-rst          hold     359.4 / 357.3 / +2.1                      243.7 / 242.5 / +1.2
-scan_in      hold     -78.2 / -77.2 / -1.0 (-42.3 to -0.9)      54.0 / 53.6 / +0.4 (-22.8 to +2.7)
-out data     late     874.0 / 872.8 / +1.2 (-1.9 to +6.0)       528.4 / 529.6 / -1.2 (-2.3 to +2.3)
-out data     early    771.0 / 770.3 / +0.7 (-2.0 to +6.6)       470.7 / 472.0 / -1.3 (-2.7 to +2.1)
-reg outputs  late     1282.0 / 1270.9 / +11.1 (-7.0 to +18.2)   675.5 / 678.2 / -2.7 (-8.9 to +4.1)
-reg outputs  early    1042.6 / 1036.9 / +5.7 (-6.9 to +15.3)    578.7 / 578.6 / +0.1 (-8.0 to +4.7)
-scan_out     late     947.2 / 957.2 / -10.0 (-21.0 to -4.9)     565.7 / 578.0 / -12.3 (-20.4 to -7.9)
-scan_out     early    779.1 / 789.4 / -10.3 (-19.8 to -3.7)     473.8 / 486.2 / -12.4 (-19.1 to -7.7)
-clk_div4_w   late     674.4 / 673.6 / +0.8                      389.3 / 390.0 / -0.7
-clk_div4_n   late     732.8 / 732.0 / +0.8                      415.8 / 417.9 / -2.1
+tap data     setup    240.0 / 197.1 / +42.9 (+2.6 to +49.1)     1.6 / -18.6 / +20.2 (+2.5 to +23.8)
+tap data     hold     340.1 / 334.0 / +6.0 (-34.7 to +6.4)      254.8 / 258.7 / -3.9 (-18.6 to +2.9)
+out*_tready  setup    41.3 / 34.8 / +6.5 (+6.0 to +9.9)         -63.8 / -68.4 / +4.6 (+4.2 to +7.5)
+out*_tready  hold     382.9 / 385.2 / -2.2 (-6.6 to -2.2)       288.4 / 291.6 / -3.2 (-6.3 to -2.6)
+reg inputs   setup    -37.9 / -44.6 / +6.7 (-14.1 to +6.7)      -66.1 / -65.5 / -0.6 (-16.2 to +2.4)
+reg inputs   hold     456.5 / 449.7 / +6.8 (-3.2 to +16.4)      270.5 / 267.4 / +3.1 (-2.2 to +14.4)
+rst          setup    -288.3 / -288.8 / +0.6                    -213.8 / -211.9 / -2.0
+rst          hold     424.9 / 423.1 / +1.8                      290.4 / 287.5 / +2.9
+scan_in      hold     -195.2 / -191.5 / -3.7 (-26.1 to -0.2)    18.2 / 18.5 / -0.4 (-12.6 to +1.2)
+out data     late     846.9 / 846.2 / +0.7 (-4.9 to +3.6)       528.3 / 529.0 / -0.8 (-5.4 to +0.1)
+out data     early    747.1 / 749.8 / -2.7 (-5.3 to +3.7)       469.2 / 470.7 / -1.5 (-5.9 to +0.0)
+reg outputs  late     1304.1 / 1294.8 / +9.2 (-0.3 to +17.0)    691.6 / 693.8 / -2.2 (-9.1 to +1.9)
+reg outputs  early    1040.6 / 1035.8 / +4.9 (-2.4 to +13.3)    573.4 / 576.1 / -2.7 (-8.3 to +2.4)
+scan_out     late     947.8 / 943.3 / +4.4 (-4.1 to +4.4)       578.8 / 578.8 / -0.0 (-6.9 to -0.0)
+scan_out     early    775.1 / 771.7 / +3.4 (-3.0 to +5.3)       475.3 / 476.1 / -0.8 (-6.3 to -0.1)
+clk_div4_w   late     651.9 / 651.5 / +0.3                      379.4 / 380.9 / -1.5
+clk_div4_n   late     702.4 / 698.8 / +3.7                      397.5 / 397.1 / +0.4
 ============ ======== ========================================= =========================================
 
-The worst figure of each group is within 12.4 ps of flat timing, except
-the tap data setup, where the view is pessimistic by 44.2 ps at SS and 20.5
-ps at FF. The other large differences are pessimistic: the late
-clock-to-output of the register outputs (+11.1 ps at SS), the early
-clock-to-output of scan_out (-10.3 ps at SS, -12.4 ps at FF) and out*_tready
-setup (+6.1 ps). The largest optimistic ones are the late clock-to-output of
-scan_out (-10.0 ps at SS, -12.3 ps at FF), the early clock-to-output of the
-register outputs (+5.7 ps at SS) and register input setup at FF (-5.4 ps).
-Port by port the view is up to 42.3 ps optimistic on the hold
-requirement of one scan_in port at SS and 22.8 ps at FF, up to 32.4 ps on
-tap data hold at SS and 15.3 ps at FF, up to 21.0 ps on the late
-clock-to-output of scan_out, and up to 17.8 ps on register input setup, so
-a chip that times those pins against the view should keep that much margin
-there. The early clock-to-output is optimistic for hold at the chip where
-the view gives it larger than flat: up to 6.6 ps on single data outputs and
-15.3 ps on single register outputs at SS.
+The worst figure of each group is within 9.2 ps of flat timing, except the
+tap data setup, where the view is pessimistic by 42.9 ps at SS and 20.2 ps
+at FF. The other large differences are pessimistic: the late
+clock-to-output of the register outputs (+9.2 ps at SS), register input
+setup and hold (+6.7 and +6.8 ps at SS), out*_tready setup (+6.5 ps) and
+tap data hold (+6.0 ps at SS). The largest optimistic ones are the early
+clock-to-output of the register outputs (+4.9 ps at SS) and of scan_out
+(+3.4 ps at SS), scan_in hold (-3.7 ps at SS) and tap data hold at FF
+(-3.9 ps). Port by port the view is up to 34.7 ps optimistic on tap data
+hold at SS and 18.6 ps at FF, up to 26.1 ps on the hold requirement of one
+scan_in port at SS and 12.6 ps at FF, up to 16.2 ps on register input
+setup at FF, up to 9.1 ps on the late clock-to-output of the register
+outputs at FF and up to 6.9 ps on that of scan_out, so a chip that times
+those pins against the view should keep that much margin there. The early
+clock-to-output is optimistic for hold at the chip where the view gives it
+larger than flat: up to 5.3 ps on single scan_out ports and 13.3 ps on
+single register outputs at SS.
 
 3. Clocks
 =========
@@ -316,17 +317,18 @@ port path whose reference register gets no reconvergence credit against
 the capturing register. The out*_tready inputs are such paths, and their
 hold at FF asks for delay that their setup at SS must carry. The top's
 routed ECO therefore gives them their hold delay in a round of its own with
-both corners loaded, up to 10 ps of setup at SS. In R33, out0_tready into
-lane 0 has +36.7 ps of setup in the top's sign-off and +30.5 ps in flat
-timing, with three delay buffers (R31: four hold buffers and -14.0 ps).
+both corners loaded, up to 10 ps of setup at SS. In R36, out0_tready into
+lane 0 has +13.7 ps of setup in the top's sign-off and +6.4 ps in flat
+timing, with four delay buffers, and is the worst clk_root setup path of
+both (R33: +36.7 ps and +30.5 ps with three).
 
 The top's own clk_div4 registers hang behind the divider's tap, which
 follows the top's delay chain. The routed ECO trims that chain for the
 clk_root balance and then sets a divider chain ahead of the tap, so that the
 top's divided registers lie 20 ps inside the range.
 
-The figures below are from the whole run R33 (``make signoff`` on a clean
-checkout of commit dab1af0) at SS and FF. Flat timing (``make top-flat``)
+The figures below are from the whole run R36 (``make signoff`` on a clean
+checkout of commit e488ce7) at SS and FF. Flat timing (``make top-flat``)
 times both levels flat from the netlists and parasitics of each level's
 sign-off run. Each level's parasitics are one extraction for every corner,
 so the FF figures differ from the SS ones in cell delay only. Each
@@ -336,24 +338,24 @@ The following table gives the figures through both levels, from the top's
 clk_root pin.
 
 ========================= ============== ============== ================ ======
-Figure                    R33 SS (ps)    R33 FF (ps)    Target (ps)      R33
+Figure                    R36 SS (ps)    R36 FF (ps)    Target (ps)      R36
 ========================= ============== ============== ================ ======
-clk_root insertion        575.2 to 630.6 357.4 to 419.6 \-               \-
-clk_root mean             601.7          389.0          600 +/- 20 at SS pass
-clk_root skew             55.4           62.2           at most 100      pass
-top's own share           579.0 to 628.1 357.4 to 397.8 \-               \-
+clk_root insertion        582.0 to 649.6 366.0 to 426.5 \-               \-
+clk_root mean             609.4          393.3          600 +/- 20 at SS pass
+clk_root skew             67.6           60.5           at most 100      pass
+top's own share           582.0 to 649.6 366.0 to 417.9 \-               \-
 each lane's share, skew   41.7           32.3           at most 80       pass
-clk_div2 insertion        643.4 to 671.6 396.7 to 426.8 600 to 700 at SS pass
+clk_div2 insertion        653.5 to 681.8 400.8 to 433.7 600 to 700 at SS pass
 clk_div2 skew, each lane  14.5           16.3           at most 100      pass
-clk_div4 (tap registers)  628.9 to 660.3 395.5 to 423.7 600 to 700 at SS pass
+clk_div4 (tap registers)  639.0 to 670.5 399.6 to 430.6 600 to 700 at SS pass
 clk_div4 skew, each lane  17.7           14.4           at most 100      pass
-top clk_div4 insertion    630.9 to 661.9 362.0 to 389.9 600 to 700 at SS pass
-top clk_div4 skew         30.9           27.9           at most 100      pass
-crossing skew, any pair   70.8           35.0           at most 100      pass
+top clk_div4 insertion    637.6 to 647.8 362.1 to 376.1 600 to 700 at SS pass
+top clk_div4 skew         10.2           14.0           at most 100      pass
+crossing skew, any pair   75.7           36.8           at most 100      pass
 ========================= ============== ============== ================ ======
 
 The following table gives the lane's own figures, from the lane's clk_root
-pin, in R33 (``make lane-clocks``).
+pin, in R36 (``make lane-clocks``; the lane's layout is R33's).
 
 ================ ================= ================= ===================
 Clock            Insertion SS (ps) Insertion FF (ps) Skew SS, FF (ps)
@@ -367,17 +369,20 @@ The forwarded clocks carry no register, and no target applies to them. They
 move with the common delay and, since R33, with the top's divider chain.
 The following table gives their rising edge at the pin, early and late, from
 the top's clk_root pin, in the release layout R27, the trial R28 and the
-whole run R33. The R33 figures are from the top's sign-off timing session,
-which reads the lanes' views, with the sign-off parasitics.
+whole runs R33 and R36. The R27 to R33 figures are from the top's sign-off
+timing session, which reads the lanes' views, with the sign-off
+parasitics. The R36 figures are from flat timing (``make top-flat``), which
+reads the lanes' netlists and parasitics; R36's sign-off session was not
+queried for them.
 
-=================== ================= ================= ================= =================
-Pin                 R27 SS (ps)       R28 SS (ps)       R33 SS (ps)       R33 FF (ps)
-=================== ================= ================= ================= =================
-clk_div4_w          557.6, 638.8      645.7, 736.7      652.3, 743.4      375.1, 425.5
-clk_div4_n          603.0, 689.3      691.9, 788.0      712.5, 810.5      404.3, 457.8
-u_lane0..3          371.1 to 440.2    456.6 to 537.0    427.0 to 510.5    264.9 to 321.3
+=================== ================= ================= ================= ================= ================= =================
+Pin                 R27 SS (ps)       R28 SS (ps)       R33 SS (ps)       R33 FF (ps)       R36 SS flat (ps)  R36 FF flat (ps)
+=================== ================= ================= ================= ================= ================= =================
+clk_div4_w          557.6, 638.8      645.7, 736.7      652.3, 743.4      375.1, 425.5      642.8, 732.0      368.3, 418.2
+clk_div4_n          603.0, 689.3      691.9, 788.0      712.5, 810.5      404.3, 457.8      693.2, 787.5      387.2, 438.4
+u_lane0..3          371.1 to 440.2    456.6 to 537.0    427.0 to 510.5    264.9 to 321.3    443.8 to 520.2    272.0 to 327.4
 clk_div4_o
-=================== ================= ================= ================= =================
+=================== ================= ================= ================= ================= ================= =================
 
 With the common delay the block's clk_root registers stand at the engines'
 insertion at SS, so the engines' tree needs no balancing against the block.

@@ -38,7 +38,7 @@ descriptor queues hold 32 slots of about 200 bits. Taps and endcaps add
 that keeps the function brings the total near 130,000, so this size is the
 plan. The table above gives the first synthesis and placement (run R01).
 The lane's synthesized netlist stays within its limit of 56,000 cells. The
-top's holds 48,764 cells in R35, above its planned 36,000 and within the
+top's holds 48,764 cells in R35 and R36, above its planned 36,000 and within the
 54,000 that sign-off accepts, because the departure buffers and the
 crossbar's queues that keep the table at line rate (sections 5.3 to 5.5)
 add about 9,600 flops to the 21,719 cells that it had without them (R33).

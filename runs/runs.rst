@@ -52,6 +52,7 @@ R32     bcm_top   trial       +36.7        0        +11.0      \-       0       
 R33     both      whole run   +56.2, +36.7 0        +7.6,+11.0 0        pass      lane 10,275
 R34     bcm_top   trials      +13.7        0        +13.1      \-       0         \-
 R35     both      whole run   +56.2, +13.7 0        +7.6,+13.1 0        pass      lane 10,275
+R36     both      whole run   +56.2, +13.7 0        +7.6,+13.1 0        pass      lane 10,275
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -167,6 +168,10 @@ The following records give the cause and the fix of each deciding run.
   gives SIGNOFF PASS, and the top's run was stopped at the landing with
   its four SDC checks unreported. Slack figures are from both sign-off
   runs.
+* R36 Whole run of commit e488ce7, the same layout as R35: SIGNOFF PASS at
+  both levels (28 and 29 checks), every own netlist check, flat timing and
+  crossing skew passing, and the top's views compared with flat timing.
+  Slack figures are from both sign-off runs.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

@@ -16,15 +16,15 @@ bcm_lane,wire_length_um,594172
 bcm_top,bench_latency_cycles,27
 bcm_top,bench_server_first_latency_cycles,27
 bcm_top,bench_throughput_gbps,204.54
-bcm_top,cell_area_um2,8596.18
-bcm_top,core_area_um2,205839
-bcm_top,die_area_um2,207374
+bcm_top,cell_area_um2,16305.8
+bcm_top,core_area_um2,208862
+bcm_top,die_area_um2,210412
 bcm_top,excepted_endpoints,8
 bcm_top,exceptions,5
-bcm_top,hold_slack_ns,0.011045
+bcm_top,hold_slack_ns,0.013074
 bcm_top,period_ns,1.25
-bcm_top,power_mw,210.112
-bcm_top,setup_slack_ns,0.036727
-bcm_top,synth_cells,21719
-bcm_top,timed_endpoints,55456
-bcm_top,wire_length_um,705434
+bcm_top,power_mw,213.605
+bcm_top,setup_slack_ns,0.013715
+bcm_top,synth_cells,48752
+bcm_top,timed_endpoints,95696
+bcm_top,wire_length_um,1.07739e+06

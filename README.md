@@ -9,36 +9,31 @@ skew-corrected timestamp order. It is built in ASAP7 at 800 MHz as four
 copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
-**Status: the design laid out from commit cada589 is not yet signed off.
-In its whole run (record R35) the lane gives SIGNOFF PASS and every check
-of the top that reported passed, but the top's four SDC checks were still
-running when this was landed. Minimum-size data
-that carries ACK now keeps up at line rate on all eight taps while each bank
-serves up to twelve connections in turn; with more, or on random
-connections, frames are still lost (listed miss).** Release 1.0 is commit
-005c353 (record R27). The repairs since cover the table requests of
+**Status: both levels give SIGNOFF PASS on commit e488ce7 (record R36),
+with every own netlist check, flat timing and crossing skew passing.
+Minimum-size data that carries ACK keeps up at line rate on all eight taps
+while each bank serves up to twelve connections in turn; with more, or on
+random connections, frames are still lost (listed miss).** Release 1.0 is
+commit 005c353 (record R27). The repairs since cover the table requests of
 segments without ACK, the release order against the other direction's
 earlier slots, the recheck at a head's timeout, the divider's release from
 rst, the 600 ps insertion target and the table's capacity for data with
 ACK, each with a bench case or own check that failed before it (design
 review, sections 6 and 7).
 
-`make signoff` on a clean checkout of commit cada589 (record R35) gave
-SIGNOFF PASS for bcm_lane (28 checks), and 23 of the top's 29 checks and
-every own netlist check of both levels passed. The top's exceptions,
-clocks, constrained and sdc checks, whose SDC audits had run for about
-2 h 20 min, and flat timing and crossing skew had not reported when the
-landing stopped the run; the last whole run with SIGNOFF PASS at both
-levels is R33 (commit dab1af0). Flat timing of trial F of R34, whose top
-DEF is byte-identical to R35's, passes every check. Each bank of the
-table takes departures into a departure buffer of eight entries through a
-port of its own and merges them into the next read-modify-write of their
-entry, the crossbar registers departures on their way to the banks, and the
-top's strip has 10 um between its SRAM rows for the crossbar (records R34,
-R35). The commits after cada589 add the table run's join sweep, whose bench,
-coverage and mutant runs of both levels passed on commit 8c9c759, the feed
-points of the taller die, and documents. The capacity miss stands in
-`signoff/pending` and under Known weaknesses.
+`make signoff` on a clean checkout of commit e488ce7 (record R36) gave
+SIGNOFF PASS for bcm_lane (28 checks) and bcm_top (29 checks), and every
+own netlist check of both levels, flat timing and crossing skew passed.
+Its layout is byte-identical to that of commit cada589 (R35, whose top run
+was stopped before its SDC checks reported), since no RTL, constraint or
+layout script changed after it. No ECO or metal patch of an earlier
+layout was made for the repairs since release 1.0: both levels were laid
+out again by the flow, so no such script stands in the tree. Each bank of the table takes departures
+into a departure buffer of eight entries through a port of its own and
+merges them into the next read-modify-write of their entry, the crossbar
+registers departures on their way to the banks, and the top's strip has
+10 um between its SRAM rows for the crossbar (records R34 to R36). The
+capacity miss stands in `signoff/pending` and under Known weaknesses.
 
 The RTL was frozen at commit eac55c4. Changes since: c762155 arms the
 simulation-only assertion flag after eight cycles of reset (record R11),
@@ -55,8 +50,8 @@ departure buffer, the crossbar's departure port and its deeper queues
 
 | Level | Verdict | Run |
 |---|---|---|
-| `bcm_lane` | SIGNOFF PASS on commit cada589, 28 checks passed (R35) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r35_signoff.txt` |
-| `bcm_top` | not signed off on commit cada589: 23 checks passed, exceptions, clocks, constrained, sdc, levels and goals not reported when the run was stopped (R35); SIGNOFF PASS on commit dab1af0 (R33) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r35_signoff.txt` |
+| `bcm_lane` | SIGNOFF PASS on commit e488ce7, 28 checks passed (R36) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r36_signoff.txt` |
+| `bcm_top` | SIGNOFF PASS on commit e488ce7, 29 checks passed (R36) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r36_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
@@ -69,26 +64,26 @@ measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R35 |
-| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths (R27 layout) | bench `latency` and `server_first`, R35; flat timing, R27 |
-| 64-byte TCP data at line rate on eight taps | no frame lost | without ACK none of 2,400 lost, with ACK none of 7,200, each tap in turn over eight connections of its lane (up to twelve in turn a bank); with 16 or 32 in turn a bank, or on random connections, frames are lost (listed miss) | bench `line_rate`, R35; `make capacity-probe` on cada589 |
-| Lane setup and hold, both modes, SS and FF | slack at least 0 | +56.2 ps and +7.6 ps | lane sign-off, R35 |
-| Top setup and hold, both modes, SS and FF | slack at least 0 | +13.7 ps (out0_tready, func SS) and +13.1 ps; flat timing: setup +6.4 ps (func SS), hold +7.7 ps (func FF) | top sign-off, R35; `make top-flat` on trial F of R34 (same top DEF) |
-| Lane clock insertion, skew and crossing skew at SS | share below 600 ps, 80 ps, 100 ps | 311.2 ps, 37.9 ps, 68.7 ps | `make lane-clocks`, R35 |
-| clk_root insertion and skew through both levels at SS | mean 600 ps within 20 ps, 100 ps | mean 609.4 ps (582.0 to 649.6), 67.6 ps (FF 366.0 to 426.5 ps, 60.5 ps) | `make top-flat` on trial F of R34 (same top DEF as R35) |
-| Divided-clock insertion through both levels at SS | 600 to 700 ps | lanes 639.0 to 681.8 ps; the top's clk_div4 registers 637.6 to 647.8 ps | `make top-flat` on trial F of R34 (same top DEF as R35) |
-| Crossing skew per flop pair through both levels | 100 ps | 70.8 ps at SS, 35.0 ps at FF in R33; not run on R35's layout | `make crossing-skew`, R33 |
-| Lane utilization, routed | 53% | 52.6% | `make cell-report-lane`, R35 |
-| SLVT share of cells | at most 28% | 4.9% in the lane, 8.7% in the top, 6.1% with four lanes | `make cell-report-lane`, `cell-report-top`, R35 |
-| Power at TT | | lane 28.29 mW (R35); top with four lanes 210.11 mW in R33, and R35's figure was not reported before its run was stopped | sign-off `power` |
-| Static IR drop, top share | 1.5% | 0.93% on VDD, 0.89% on VSS with the feed points of the 617.220 um die (1.09% on VDD with the former ones in R35 itself) | top sign-off `ir` on R35's layout |
-| Static IR drop, lane share | 1.5% | 0.30% on VDD, 0.37% on VSS | lane sign-off, R35 |
-| Placed cells | about 130,000 | 267,658 at first placement (R01); 368,674 routed with four lanes, hold buffers included | `make cell-report-top`, R35 |
-| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20 in control; lane 30 of 30, 19 of 20 in control | sign-off `mutants` on 8c9c759 (R35 on cada589: top 27 of 30, 19 of 20) |
-| Coverage | 90% | top 100% of lines and 100% of branches; lane 100% of lines and 100% of branches | sign-off `coverage` on 8c9c759 |
+| Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R36 |
+| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths (R27 layout) | bench `latency` and `server_first`, R36; flat timing, R27 |
+| 64-byte TCP data at line rate on eight taps | no frame lost | without ACK none of 2,400 lost, with ACK none of 7,200, each tap in turn over eight connections of its lane (up to twelve in turn a bank); with 16 or 32 in turn a bank, or on random connections, frames are lost (listed miss) | bench `line_rate`, R36; `make capacity-probe` on cada589 (same RTL) |
+| Lane setup and hold, both modes, SS and FF | slack at least 0 | +56.2 ps and +7.6 ps | lane sign-off, R36 |
+| Top setup and hold, both modes, SS and FF | slack at least 0 | +13.7 ps (out0_tready, func SS) and +13.1 ps; flat timing: setup +6.4 ps (func SS), hold +7.7 ps (func FF) | top sign-off and `make top-flat`, R36 |
+| Lane clock insertion, skew and crossing skew at SS | share below 600 ps, 80 ps, 100 ps | 311.2 ps, 37.9 ps, 68.7 ps | `make lane-clocks`, R36 |
+| clk_root insertion and skew through both levels at SS | mean 600 ps within 20 ps, 100 ps | mean 609.4 ps (582.0 to 649.6), 67.6 ps (FF 366.0 to 426.5 ps, 60.5 ps) | `make top-flat`, R36 |
+| Divided-clock insertion through both levels at SS | 600 to 700 ps | lanes 639.0 to 681.8 ps; the top's clk_div4 registers 637.6 to 647.8 ps | `make top-flat`, R36 |
+| Crossing skew per flop pair through both levels | 100 ps | 75.7 ps at SS, 36.8 ps at FF | `make crossing-skew`, R36 |
+| Lane utilization, routed | 53% | 52.6% | `make cell-report-lane`, R36 |
+| SLVT share of cells | at most 28% | 4.9% in the lane, 8.7% in the top, 6.1% with four lanes | `make cell-report-lane`, `cell-report-top`, R36 |
+| Power at TT | | lane 28.29 mW; top with four lanes 213.60 mW | sign-off `power`, R36 |
+| Static IR drop, top share | 1.5% | 0.93% on VDD, 0.89% on VSS | top sign-off `ir`, R36 |
+| Static IR drop, lane share | 1.5% | 0.30% on VDD, 0.37% on VSS | lane sign-off, R36 |
+| Placed cells | about 130,000 | 267,658 at first placement (R01); 368,674 routed with four lanes, hold buffers included | `make cell-report-top`, R36 |
+| Mutants caught | 85%, 70% in control | top 28 of 30, 20 of 20 in control; lane 30 of 30, 19 of 20 in control | sign-off `mutants`, R36 |
+| Coverage | 90% | top 100% of lines and 100% of branches; lane 100% of lines and 100% of branches | sign-off `coverage`, R36 |
 
 The lane's die is 324.270 x 96.120 um (31,169 um2) and the top's 340.902 x
-617.220 um (R35). The placed total is about twice the plan's 130,000 cells, for
+617.220 um (R36). The placed total is about twice the plan's 130,000 cells, for
 the reasons given in the specification, section 1.
 
 ## Known weaknesses
@@ -117,30 +112,28 @@ the reasons given in the specification, section 1.
 - The top's ECO sets the out*_tready inputs' hold delay against a target
   that takes shift mode from its own FF rounds, which read shift mode 0.5 ps
   under the functional mode on those paths where sign-off reads 12.6 ps
-  under it (R33). The inputs still hold +13.0 ps in shift mode at FF at
-  sign-off, but the ECO's figure for shift mode is optimistic there.
+  under it (R33). In R36 the inputs hold +30.0 ps in shift mode at FF at
+  sign-off (+43.5 ps in the functional mode), but the ECO's figure for
+  shift mode is optimistic there.
 - The top's timing view differs from flat timing port by port by up to
-  42.3 ps on scan_in hold and 32.4 ps on tap data hold at SS, on the
-  optimistic side, and is 44.2 ps pessimistic on tap data setup (R33,
+  34.7 ps on tap data hold and 26.1 ps on scan_in hold at SS, on the
+  optimistic side, and is 42.9 ps pessimistic on tap data setup (R36,
   integration notes 2.2). A chip that times those pins against the view
-  needs that margin there. The comparison was not made again on R35's
-  layout, whose top is new.
+  needs that margin there.
 - A retransmitted SYN or SYN-ACK and a simultaneous open still wait for a
   timeout or a recheck beyond the latency bound (review findings L3 to L5,
   specification section 5.2).
 - An opening SYN that is never checked leaves a reused 5-tuple's old entry
   in force (review finding L2).
-- Three mutants survive the top's mutant run (27 of 30, 20 of 20 in control
-  logic, R29 to R33). The register port's start phase (`fresh` inverted) moves the
+- Two mutants survive the top's mutant run (28 of 30, 20 of 20 in control
+  logic, R36). The register port's start phase (`fresh` inverted) moves the
   clk_root cycle at which an access samples or writes a register by one,
-  and no run puts a counter event in that cycle. The release engine's
-  `fate_count` reset value changes only a descriptor that meets a count of
-  0 or 14, which the design's own assertions forbid. A lane divider's
+  and no run puts a counter event in that cycle. A lane divider's
   release hold with `!rst_i` stuck stops that lane's divided clocks only
   while rst is high, when every port is held or ignored. The reasoning is
   in `tests/README.rst`, section 6.1.
 - One mutant survives the lane's mutant run (30 of 30, 19 of 20 in control
-  logic, R31 and R33): the output stage's idle flag held at 1 in reset. The flag is
+  logic, R31 to R36): the output stage's idle flag held at 1 in reset. The flag is
   redundant, because the release engine reads it only when both directions
   are idle and no beat is in flight, and the output stage is then empty.
   Bit 16 of the frame counters is caught only by the counters run, which
@@ -165,7 +158,7 @@ the reasons given in the specification, section 1.
   nothing new was written. That is the design's behaviour, not a rule of the
   interface specification.
 - The top's drop analysis draws each lane's power at one node in its
-  centre, which is the worst point of the top (1.01%, R33). How a lane's current
+  centre, which was the worst point of the top in R33 (1.01%). How a lane's current
   really reaches the top's grid was not checked.
 - The top's ECO sets the delay chain at the root of its register tree from
   the lane build's measured insertion (record R20). That figure reads about
@@ -184,11 +177,12 @@ the reasons given in the specification, section 1.
   (record R25). The model matched flat timing within 0.1 ps on the path
   that it was made for, but it is a prediction; `make top-flat` stays the
   judge of hold at the ports through both levels.
-- The top's SDC audits ran more than 2 h 20 min in R35 on a top of twice
-  R33's cells, and the landing stopped that run. A whole top sign-off run
-  took about 1 h 25 min and `make signoff` 1 h 54
-  min in R33 (about 3 h 10 min and 4 h 20 min in R27), on this 47 GB machine.
-  The SDC audits bind the top's run. The command sizes the memory of each
+- A whole top sign-off run takes about 2 h 31 min and `make signoff`
+  3 h 2 min (R36, on this 47 GB machine), against 1 h 25 min and 1 h 54
+  min in R33, whose top had half the cells. The two SDC audits, one thread
+  each, bind the top's run: they ran 2 h 19 min, and every other check had
+  reported after 1 h. An earlier whole run (R35) was stopped before they
+  ended. The command sizes the memory of each
   layout session from the database, so the top fills with decaps (183,394
   fill instances in R27; with two-site fillers it was 1.4 million and the
   sessions ran one at a time, record R26).
