@@ -407,25 +407,25 @@ its phase and on a lane whose divider is reset by srst.
 The specification's bound is 40 clk_root cycles from the last beat in to the
 first beat out, and the bench's latency run measures 27 cycles between the
 tap registers and the output registers. The bound holds at both corners. Each
-port path meets its budget in flat timing (west slack at least 1533.7 ps at
-SS, east at least 358.0 ps), so the registers capture and launch in the
+port path meets its budget in flat timing (west slack at least 1502.2 ps at
+SS, east at least 339.9 ps), so the registers capture and launch in the
 cycles that the bench counts. The following table adds the worst port paths
 of the four lanes as time.
 
 ============================================= ============ ============
 Figure                                        SS           FF
 ============================================= ============ ============
-west tap pin to tap register (ps)             722.5        336.7
-clk_root pin to east output pin (ps)          813.4        497.8
-of which output register to pin (ps)          272.9        135.0
+west tap pin to tap register (ps)             742.0        335.4
+clk_root pin to east output pin (ps)          930.3        572.2
+of which output register to pin (ps)          289.8        142.9
 bench latency, 27 cycles (ps)                 33,750       33,750
-total at the pins (ps)                        35,285.9     34,584.5
-total in clk_root cycles                      28.2         27.7
+total at the pins (ps)                        35,422.3     34,657.6
+total in clk_root cycles                      28.3         27.7
 bound (cycles)                                40           40
 ============================================= ============ ============
 
 The bench figure is from the latency run of the lane's whole sign-off in
-the release run R27. The port paths are from its flat timing, as in
+the whole run R36. The port paths are from its flat timing, as in
 section 3.3.
 
 4. Reset and start-up

@@ -65,7 +65,7 @@ measured figure and the run that gave it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R36 |
-| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.2 cycles at SS and 27.7 at FF with the port paths (R27 layout) | bench `latency` and `server_first`, R36; flat timing, R27 |
+| Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.3 cycles at SS and 27.7 at FF with the port paths | bench `latency` and `server_first`, and flat timing, R36 |
 | 64-byte TCP data at line rate on eight taps | no frame lost | without ACK none of 2,400 lost, with ACK none of 7,200, each tap in turn over eight connections of its lane (up to twelve in turn a bank); with 16 or 32 in turn a bank, or on random connections, frames are lost (listed miss) | bench `line_rate`, R36; `make capacity-probe` on cada589 (same RTL) |
 | Lane setup and hold, both modes, SS and FF | slack at least 0 | +56.2 ps and +7.6 ps | lane sign-off, R36 |
 | Top setup and hold, both modes, SS and FF | slack at least 0 | +13.7 ps (out0_tready, func SS) and +13.1 ps; flat timing: setup +6.4 ps (func SS), hold +7.7 ps (func FF) | top sign-off and `make top-flat`, R36 |
@@ -171,7 +171,7 @@ the reasons given in the specification, section 1.
   against the RTL, which reads no scan_in; hold from those ports is still
   timed. The crossing search then takes scan_in as asynchronous, so it is
   listed as a static crossing in the functional mode. The sdc, constrained
-  and exceptions checks pass with the cut (R29).
+  and exceptions checks pass with the cut (R29 to R36).
 - The top's ECO holds the clk_root outputs against a model of flat timing:
   a lane's clk_root pin plus the lane's mean insertion at the late derate
   (record R25). The model matched flat timing within 0.1 ps on the path
