@@ -55,16 +55,26 @@ early: lane-place lane-abstract synth-bcm_top
 # Table capacity probe, outside CI
 # ----------------------------------------------------------------------------
 
-# The line-rate run with 60-byte data frames that carry ACK, on random
-# connections with random acknowledgments, instead of pure acknowledgments,
-# for eight seeds, and the table_reach run with four and eight connections of
+# The line_rate run's random phases for sixteen seeds (data with ACK and
+# pure acknowledgments, 32 connections a tap), the data phase alone with
+# eight connections a tap and with 32 at one frame every 8.1 and 9.0 cycles,
+# then the line-rate run with random acknowledgments instead of pure ones for
+# eight seeds, and the table_reach run with four and eight connections of
 # each lane in each bank. The bench reports its verdict in the log, not in
 # the simulator's exit status, so the log decides. The loss of each run is
-# printed, and the target fails when any run loses a frame (specification
-# 5.5 gives the figures).
-PROBE_DIR   := build/probe
-PROBE_SEEDS := 1 2 3 4 5 6 7 8
-PROBE_REACH := 4 8
+# printed, a figure missing from the log reads unknown, and the target fails
+# when any run loses a frame (specification 5.5 gives the figures).
+PROBE_DIR    := build/probe
+PROBE_SEEDS  := 1 2 3 4 5 6 7 8
+PROBE_REACH  := 4 8
+RANDOM_SEEDS := $(shell seq 1 16)
+RANDOM_ONLY  := +line_data_frames=0 +line_ack_frames_a=0 +line_ack_frames_b=0 +line_random_pure=0
+RANDOM_VARIANTS := taps8:+line_random_per_bank=2 \
+                   period8.1:+line_random_period=8.1,+line_random_frames=600 \
+                   period9.0:+line_random_period=9.0,+line_random_frames=600
+
+# Loss of one phase from its summary line, or unknown
+probe_loss = $$(grep -o '^NOTE.*$(1): [0-9]* of [0-9]* frames lost' $(2) | sed 's/.*: //' | tail -1)
 
 capacity-probe:
 	mkdir -p $(PROBE_DIR)
@@ -73,10 +83,29 @@ capacity-probe:
 	printf '%s\n' $(PROBE_DIR)/cells.v $(RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv \
 	  model/bcm_ref_model.sv tb/bcm_tb_pkg.sv tb/bcm_tb.sv > $(PROBE_DIR)/files.f
 	status=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	  log=$(PROBE_DIR)/line_rate_random_$$seed.log; \
+	  $(call SIM_RUN,$(PROBE_DIR)/files.f,bcm_tb,$$seed) +test=line_rate +seed=$$seed > $$log 2>&1; \
+	  data=$(call probe_loss,random ACK data,$$log); \
+	  pure=$(call probe_loss,random pure ACK,$$log); \
+	  echo "random, seed $$seed: data with ACK $${data:-unknown}, pure acknowledgments $${pure:-unknown}; $$(grep '^BENCH' $$log)"; \
+	  case "$$data/$$pure" in 0\ of\ */0\ of\ *) ;; *) status=1 ;; esac; \
+	  grep -q '^BENCH PASS' $$log || status=1; \
+	done; \
+	for variant in $(RANDOM_VARIANTS); do \
+	  name=$${variant%%:*}; \
+	  log=$(PROBE_DIR)/line_rate_random_$$name.log; \
+	  $(call SIM_RUN,$(PROBE_DIR)/files.f,bcm_tb,1) +test=line_rate +seed=1 $(RANDOM_ONLY) \
+	    $$(echo $${variant#*:} | tr , ' ') > $$log 2>&1; \
+	  data=$(call probe_loss,random ACK data,$$log); \
+	  echo "random, $$name: data with ACK $${data:-unknown}; $$(grep '^BENCH' $$log)"; \
+	  case "$$data" in 0\ of\ *) ;; *) status=1 ;; esac; \
+	  grep -q '^BENCH PASS' $$log || status=1; \
+	done; \
 	for seed in $(PROBE_SEEDS); do \
 	  log=$(PROBE_DIR)/line_rate_ack_$$seed.log; \
 	  $(call SIM_RUN,$(PROBE_DIR)/files.f,bcm_tb,$$seed) +test=line_rate +seed=$$seed +line_pure_pct=0 \
-	    +line_ack_frames_a=0 +line_ack_frames_b=0 > $$log 2>&1; \
+	    +line_ack_frames_a=0 +line_ack_frames_b=0 +line_random_frames=0 +line_random_pure=0 > $$log 2>&1; \
 	  lost=$$(grep -o 'LOST_C [0-9]* LOST_S [0-9]*' $$log | head -4 | awk '{n++; s += $$2 + $$4} END {print (n == 4) ? s : "unknown"}'); \
 	  frames=$$(grep -o '[0-9]* frames at line rate' $$log | awk '{print $$1}'); \
 	  echo "seed $$seed: $${frames:-unknown} frames, $$lost lost; $$(grep '^BENCH' $$log)"; \
@@ -85,7 +114,7 @@ capacity-probe:
 	for count in $(PROBE_REACH); do \
 	  log=$(PROBE_DIR)/table_reach_$$count.log; \
 	  $(call SIM_RUN,$(PROBE_DIR)/files.f,bcm_tb,1) +test=table_reach +seed=1 +reach_per_bank=$$count > $$log 2>&1; \
-	  echo "table_reach, $$count a bank: $$(grep -o '[0-9]* frames on eight taps.*lost' $$log | tail -1); $$(grep '^BENCH' $$log)"; \
+	  echo "table_reach, $$count a bank: $$(grep -o '[0-9]* of [0-9]* frames lost' $$log | tail -1); $$(grep '^BENCH' $$log)"; \
 	  grep -q '^BENCH PASS' $$log || status=1; \
 	done; exit $$status
 
