@@ -63,7 +63,8 @@ early: lane-place lane-abstract synth-bcm_top
 # each lane in each bank. The bench reports its verdict in the log, not in
 # the simulator's exit status, so the log decides. The loss of each run is
 # printed, a figure missing from the log reads unknown, and the target fails
-# when any run loses a frame (specification 5.5 gives the figures).
+# when any run loses a frame (specification 5.5 and the netlist checks,
+# section 6.4, give the figures).
 PROBE_DIR    := build/probe
 PROBE_SEEDS  := 1 2 3 4 5 6 7 8
 PROBE_REACH  := 4 8
