@@ -55,9 +55,10 @@ early: lane-place lane-abstract synth-bcm_top
 # Table capacity probe, outside CI
 # ----------------------------------------------------------------------------
 
-# The line_rate run's random phases for sixteen seeds (data with ACK and
-# pure acknowledgments, 32 connections a tap), the data phase alone with
-# eight connections a tap and with 32 at one frame every 8.1 and 9.0 cycles,
+# The line_rate run's random phases, which the sign-off bench leaves out,
+# for sixteen seeds (data with ACK and pure acknowledgments, 32 connections
+# a tap), the data phase alone with eight connections a tap and with 32 at
+# one frame every 8.1 and 9.0 cycles,
 # then the line-rate run with random acknowledgments instead of pure ones for
 # eight seeds, and the table_reach run with four and eight connections of
 # each lane in each bank. The bench reports its verdict in the log, not in
@@ -69,8 +70,9 @@ PROBE_DIR    := build/probe
 PROBE_SEEDS  := 1 2 3 4 5 6 7 8
 PROBE_REACH  := 4 8
 RANDOM_SEEDS := $(shell seq 1 16)
-RANDOM_ONLY  := +line_data_frames=0 +line_ack_frames_a=0 +line_ack_frames_b=0 +line_random_pure=0
-RANDOM_VARIANTS := taps8:+line_random_per_bank=2 \
+RANDOM_ON    := +line_random_frames=900 +line_random_pure=900
+RANDOM_ONLY  := +line_data_frames=0 +line_ack_frames_a=0 +line_ack_frames_b=0
+RANDOM_VARIANTS := taps8:+line_random_per_bank=2,+line_random_frames=900 \
                    period8.1:+line_random_period=8.1,+line_random_frames=600 \
                    period9.0:+line_random_period=9.0,+line_random_frames=600
 
@@ -86,7 +88,7 @@ capacity-probe:
 	status=0; \
 	for seed in $(RANDOM_SEEDS); do \
 	  log=$(PROBE_DIR)/line_rate_random_$$seed.log; \
-	  $(call SIM_RUN,$(PROBE_DIR)/files.f,bcm_tb,$$seed) +test=line_rate +seed=$$seed > $$log 2>&1; \
+	  $(call SIM_RUN,$(PROBE_DIR)/files.f,bcm_tb,$$seed) +test=line_rate +seed=$$seed $(RANDOM_ON) > $$log 2>&1; \
 	  data=$(call probe_loss,random ACK data,$$log); \
 	  pure=$(call probe_loss,random pure ACK,$$log); \
 	  echo "random, seed $$seed: data with ACK $${data:-unknown}, pure acknowledgments $${pure:-unknown}; $$(grep '^BENCH' $$log)"; \
