@@ -273,7 +273,8 @@ D11  low      The lane's divider register        The bench presents junk with   
 The following table lists the findings of the review of the table's
 departure buffer, which worked cases through the changed RTL with a bench
 of the crossbar and banks of its own, and of the layouts and the bank model
-that followed. T1 to T6 came from that review, T7 to T9 from the layouts.
+that followed. T1 to T6 came from that review, T7 to T9 from the layouts,
+and T10 from runs on random connections.
 
 ==== ======== ================================== =============================== ==============================
 Id   Severity Failing case                       Fix                             Covered by
@@ -328,4 +329,16 @@ T9   low      The top ECO measured a divider     A one-stage chain takes the top
               to it, 56 ps against about 28 ps,
               and the top's clk_div4 registers
               came out at 589.0 to 603.0 ps.
+T10  high     Connections drawn at random lost   None within the limits. A       ``make capacity-probe``
+              frames at line rate: with ACK      segment's check and departure   (line_rate random phases);
+              2,455 of 7,200 on 32 connections   can share one read-modify-write signoff/pending; record R37
+              a tap and 741 on eight, 172 of     only if the bank holds the
+              4,800 at 8.1 cycles, and pure      entry read by the check for
+              acknowledgments 3 of 7,200. The    about 21 cycles. A buffer of
+              buffer rarely saves a departure,   whole entries needs more than
+              and random draws bunch streams on  24 slots a bank and 89,212
+              one bank.                          cells at the top with 16,
+                                                 against 54,000 (R37).
+                                                 Specification 5.5 gives the
+                                                 capacity; listed as open.
 ==== ======== ================================== =============================== ==============================

@@ -40,8 +40,8 @@ plan. The table above gives the first synthesis and placement (run R01).
 The lane's synthesized netlist stays within its limit of 56,000 cells. The
 top's holds 48,764 cells in R35 and R36, above its planned 36,000 and within the
 54,000 that sign-off accepts, because the departure buffers and the
-crossbar's queues that keep the table at line rate (sections 5.3 to 5.5)
-add about 9,600 flops to the 21,719 cells that it had without them (R33).
+crossbar's queues of the table (sections 5.3 to 5.5) add about 9,600 flops
+to the 21,719 cells that it had without them (R33).
 
 2. Units
 ========
@@ -682,48 +682,75 @@ keep a stream at full rate while its head waits for its bank.
 ------------
 
 With 64-byte frames at 100GbE line rate a direction offers one frame every
-5.4 clk_root cycles. A check takes a read-modify-write slot, one every two
-cycles in each bank. A departure takes none when a request of its entry
+5.4 clk_root cycles, so the eight taps offer 1.48 segments a cycle against
+the two read-modify-writes a cycle of the four banks. A check takes a
+read-modify-write slot. A departure takes none when a request of its entry
 follows while it is buffered, and one of its own, in a slot that no check
 takes, when its entry is written back alone. The following table gives the
-capacity measured on all eight taps at once on the RTL of commit cada589
-(bench ``line_rate`` and ``table_reach``, seed 1, and ``make
-capacity-probe``, seeds 1 to 8), with frames of 60 bytes and every check
-granted unless stated.
+capacity measured on all eight taps at once on the RTL of commit cada589,
+which the later commits keep (bench ``line_rate`` and ``table_reach``, and
+``make capacity-probe``, record R37 for the rows of 8 and 32 random
+connections a tap), with frames of 60 bytes and every check granted at
+once unless stated. Random connections are drawn with equal chance for
+every frame from the tap's own.
 
 ======================================= ========= ===========================
-Traffic                                 Requests  Measured
+Traffic                                 Requests  Frames lost
 ======================================= ========= ===========================
-pure acknowledgments, random            1         3,714 frames at line rate,
-connections                                       none lost (seeds 1 to 4)
-data without ACK, each tap in turn over 1         2,400 frames at line rate,
-eight connections, two in each bank               none lost
-data with ACK, each tap in turn over    2         7,200 frames at line rate
-eight connections, two in each bank               and at one frame every 5.0
-                                                  and 4.8 cycles, none lost
-data with ACK, each tap in turn over 12 2         7,200 at line rate, none
-connections, three in each bank                   lost
-data with ACK, each tap in turn over 16 2         614 of 7,200 lost at line
-connections, four in each bank                    rate, none at one frame
-                                                  every 6.0 cycles
-data with ACK, each tap in turn over 32 2         2,333 of 7,200 lost at line
+pure acknowledgments, 8 random          1         none of about 3,714 at line
+connections a lane                                rate (seeds 1 to 4)
+data without ACK, each tap in turn over 1         none of 2,400 at line rate
+eight connections, two in each bank
+data with ACK, each tap in turn over    2         none of 7,200 at line rate,
+eight connections, two in each bank               and none at one frame every
+                                                  5.0 and 4.8 cycles
+data with ACK, each tap in turn over 12 2         none of 7,200 at line rate
+connections, three in each bank
+data with ACK, each tap in turn over 16 2         614 of 7,200 at line rate,
+connections, four in each bank                    none at one frame every 6.0
+                                                  cycles
+data with ACK, each tap in turn over 32 2         2,333 of 7,200 at line
 connections, eight in each bank                   rate, none at one frame
                                                   every 8.1 cycles
-data with ACK, random connections, each 2         none of about 3,714 lost
-acknowledging data about 100 cycles               for one of eight seeds, 5
-earlier                                           to 408 for the others
+data with ACK, 8 random connections a   2         741 of 7,200 at line rate
+tap, two in each bank
+data with ACK, 32 random connections a  2         2,307 to 2,477 of 7,200 at
+tap, eight in each bank                           line rate (seeds 1 to 16),
+                                                  172 of 4,800 at one frame
+                                                  every 8.1 cycles, none at
+                                                  9.0 cycles
+pure acknowledgments, 32 random         1         3 of 7,200 at line rate at
+connections a tap                                 seed 1, none at seeds 2 to
+                                                  16
+data with ACK, random connections, each 2         none of about 3,714 at line
+acknowledging data about 100 cycles               rate for one of seeds 1 to
+earlier                                           8, 5 to 408 for the others
 ======================================= ========= ===========================
 
 The buffer saves a departure's slot only while a request of its entry
-follows before the entry must be written back. A bank that serves up to
-twelve connections in turn (three of each lane) keeps that at line rate.
-With more, departures are written back alone, and data with ACK tends to
-two slots a segment, which by count keeps up to one frame every eight
-cycles in each direction (67% of line rate, measured at 8.1 cycles with
-eight connections of each lane in each bank). At line rate the first frame
-that is lost leaves the segments that acknowledge it to their timeouts
-while they hold their queues, so one loss can grow into many (the random
-runs, which lose frames before any hold).
+follows before the entry must be written back. Connections taken in turn
+return within the buffer's eight entries while a bank serves up to twelve
+of them (three of each lane). With more, or with connections drawn at
+random, departures are written back alone, and data with ACK tends to two
+slots a segment. Random draws also bunch several streams on one bank, so
+data with ACK on 32 random connections a tap keeps up at one frame every
+9.0 cycles (60% of line rate) and not at 8.1. Pure acknowledgments use 74%
+of the banks' slots. Each stream's requests are answered in order, so a
+head that waits for a busy bank holds the stream's other requests, and a
+draw that crowds one bank can fill a lane's descriptor queue. At line rate
+the first frame that is lost leaves the segments that acknowledge it to
+their timeouts while they hold their queues, so one loss can grow into
+many.
+
+Data with ACK would keep up within one read-modify-write a segment only if
+its check and its departure shared one. The bank would then hold the entry
+that the check read until the departure arrives, 20.7 cycles later on
+average, which is about eight entries a bank at line rate. A buffer of whole
+entries needs 16 slots a bank to lose no frame with connections in turn,
+still loses frames on random connections with 24, and puts the top above
+89,000 synthesized cells with 16, against the 54,000 of section 1 (record
+R37). Line rate on random connections is therefore not met, and the miss is
+listed as open.
 
 This figure assumes that the hash spreads the connections evenly over the
 banks. Streams that all address one bank share its slots, and their taps

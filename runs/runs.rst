@@ -53,6 +53,7 @@ R33     both      whole run   +56.2, +36.7 0        +7.6,+11.0 0        pass    
 R34     bcm_top   trials      +13.7        0        +13.1      \-       0         \-
 R35     both      whole run   +56.2, +13.7 0        +7.6,+13.1 0        pass      lane 10,275
 R36     both      whole run   +56.2, +13.7 0        +7.6,+13.1 0        pass      lane 10,275
+R37     bcm_top   synthesis   \-           \-       \-         \-       \-        \-
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -172,6 +173,10 @@ The following records give the cause and the fix of each deciding run.
   both levels (28 and 29 checks), every own netlist check, flat timing and
   crossing skew passing, and the top's views compared with flat timing.
   Slack figures are from both sign-off runs.
+* R37 Table capacity on random connections, on the RTL of R36, and a trial
+  that replaced the departure buffer by a buffer of whole entries, in
+  simulation and in the top's synthesis, not laid out: no repair fits the
+  top's cell limit, and the miss stays open.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

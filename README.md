@@ -12,8 +12,11 @@ that holds the shared connection table.
 **Status: both levels give SIGNOFF PASS on commit e488ce7 (record R36),
 with every own netlist check, flat timing and crossing skew passing.
 Minimum-size data that carries ACK keeps up at line rate on all eight taps
-while each bank serves up to twelve connections in turn; with more, or on
-random connections, frames are still lost (listed miss).** Release 1.0 is
+only while each bank serves up to twelve connections in turn. On random
+connections it loses about a third of its frames at line rate and keeps up
+at 60% of it, and pure acknowledgments lose a few frames. No repair fits
+the table's rate and the top's cell limit (record R37), so this stays a
+listed miss.** Release 1.0 is
 commit 005c353 (record R27). The repairs since cover the table requests of
 segments without ACK, the release order against the other direction's
 earlier slots, the recheck at a head's timeout, the divider's release from
@@ -33,7 +36,9 @@ into a departure buffer of eight entries through a port of its own and
 merges them into the next read-modify-write of their entry, the crossbar
 registers departures on their way to the banks, and the top's strip has
 10 um between its SRAM rows for the crossbar (records R34 to R36). The
-capacity miss stands in `signoff/pending` and under Known weaknesses.
+capacity miss stands in `signoff/pending` and under Known weaknesses, and
+the line-rate runs on random connections that show it are in the bench
+but run only in `make capacity-probe`, since they fail.
 
 The RTL was frozen at commit eac55c4. Changes since: c762155 arms the
 simulation-only assertion flag after eight cycles of reset (record R11),
@@ -66,7 +71,7 @@ measured figure and the run that gave it.
 |---|---|---|---|
 | Throughput per lane, both taps at full rate | at least 204.0 Gb/s | 204.54 Gb/s | bench `workload`, R36 |
 | Store-and-forward latency | at most 40 cycles | 27 cycles, and 27 for the data of a server that speaks first; 28.3 cycles at SS and 27.7 at FF with the port paths | bench `latency` and `server_first`, and flat timing, R36 |
-| 64-byte TCP data at line rate on eight taps | no frame lost | without ACK none of 2,400 lost, with ACK none of 7,200, each tap in turn over eight connections of its lane (up to twelve in turn a bank); with 16 or 32 in turn a bank, or on random connections, frames are lost (listed miss) | bench `line_rate`, R36; `make capacity-probe` on cada589 (same RTL) |
+| 64-byte TCP data at line rate on eight taps | no frame lost | without ACK none of 2,400 lost, with ACK none of 7,200, each tap in turn over eight connections of its lane (up to twelve in turn a bank); with ACK on 32 random connections a tap 2,307 to 2,477 of 7,200 lost, none at one frame every 9.0 cycles; pure acknowledgments on 32 random connections a tap 3 of 7,200 lost at one of 16 seeds (listed miss) | bench `line_rate`, R36; `make capacity-probe`, R37 |
 | Lane setup and hold, both modes, SS and FF | slack at least 0 | +56.2 ps and +7.6 ps | lane sign-off, R36 |
 | Top setup and hold, both modes, SS and FF | slack at least 0 | +13.7 ps (out0_tready, func SS) and +13.1 ps; flat timing: setup +6.4 ps (func SS), hold +7.7 ps (func FF) | top sign-off and `make top-flat`, R36 |
 | Lane clock insertion, skew and crossing skew at SS | share below 600 ps, 80 ps, 100 ps | 311.2 ps, 37.9 ps, 68.7 ps | `make lane-clocks`, R36 |
@@ -92,12 +97,18 @@ the reasons given in the specification, section 1.
   while each bank serves up to twelve connections in turn (three of each
   lane), because a departure saves its bank slot only when a request of its
   entry follows while it waits in the bank's departure buffer of eight
-  entries. With four connections of each lane in each bank 614 of 7,200
-  frames are lost and with eight 2,333 (kept at 6.0 and 8.1 cycles a frame),
-  and random connections with random acknowledgments lose 5 to 408 of about
-  3,714 frames for seven of eight seeds (`make capacity-probe` on commit
-  cada589, specification section 5.5, design review T1). The row stands in
-  `signoff/pending`.
+  entries. On 32 random connections a tap 2,307 to 2,477 of 7,200 frames
+  are lost at line rate and 172 of 4,800 at one frame every 8.1 cycles
+  (none at 9.0), on eight random connections a tap 741, and with four and
+  eight connections of each lane in each bank taken in turn 614 and 2,333.
+  Pure acknowledgments on 32 random connections a tap lose 3 of 7,200 at
+  seed 1, because each stream's requests are answered in order and random
+  draws crowd one bank (`make capacity-probe`, record R37, specification
+  section 5.5, design review T10). A bank that held each checked entry
+  until its departure would need more than 24 entries a bank and puts the
+  top at 89,212 synthesized cells with 16, against the 54,000 that
+  sign-off accepts, so the miss needs a change of the requirements. The
+  row stands in `signoff/pending`.
 - The departure buffer composes two departures of one direction by the
   later-of compare, which equals applying them in turn only while their end
   sequences lie within half the sequence space (protocol models, finding
@@ -105,10 +116,14 @@ the reasons given in the specification, section 1.
   departures wait, or a reused 5-tuple whose old next sequence lies that far
   off, can leave a next sequence other than the one that applying the
   departures in turn would give.
-- The random pure-acknowledgment run at line rate is near the lanes' check
-  round trip. On commit cada589 it loses no frame at seeds 1 to 16, but
-  release 1.0's table lost frames at seed 7 and an intermediate table of the
-  repair at seeds 2 and 29.
+- The capacity probe's pure acknowledgments on 32 random connections a tap
+  lose frames on the present RTL only at 5 of 48 stream offsets and one
+  seed of 16 with the offset kept, so a change of the bench can hide the
+  loss (netlist checks, section 6.4).
+- The line_rate run's pure acknowledgments on eight random connections a
+  lane are near the lanes' check round trip. On commit cada589 they lose no
+  frame at seeds 1 to 16, but release 1.0's table lost frames at seed 7 and
+  an intermediate table of the repair at seeds 2 and 29.
 - The top's ECO sets the out*_tready inputs' hold delay against a target
   that takes shift mode from its own FF rounds, which read shift mode 0.5 ps
   under the functional mode on those paths where sign-off reads 12.6 ps
@@ -131,7 +146,7 @@ the reasons given in the specification, section 1.
   and no run puts a counter event in that cycle. A lane divider's
   release hold with `!rst_i` stuck stops that lane's divided clocks only
   while rst is high, when every port is held or ignored. The reasoning is
-  in `tests/README.rst`, section 6.1.
+  in the netlist checks, section 6.1.
 - One mutant survives the lane's mutant run (30 of 30, 19 of 20 in control
   logic, R31 to R36): the output stage's idle flag held at 1 in reset. The flag is
   redundant, because the release engine reads it only when both directions
@@ -206,6 +221,7 @@ step. `build/` is a scratch folder and may be a link.
 | `make handoff` | GDS, LEF, Liberty (SS, FF, TT), netlists, SPEF and SDC of both levels in `build/handoff`, with a check of each LEF and Liberty view against its level's DEF |
 | `make view-compare` | the top's SS and FF views against a timing model of the flat top, by port group |
 | `make signoff` | both levels to GDS and the hand-off views, the whole sign-off of the lane and then of the top (each with `--record`), and the own netlist checks; the lane's run goes beside the top's layout, the netlist simulations beside the top's run, flat timing and crossing skew last |
+| `make capacity-probe` | the table's capacity runs of specification section 5.5, outside CI; it fails while frames are lost |
 | `make model` | the protocol models (needs the `rumur` package) |
 
 ## Documents
