@@ -30,7 +30,8 @@ Three more runs looked for a repair, none of which is kept in the RTL.
   and the buffer writes an entry back once a departure has joined it, or
   any while it is nearly full. A data segment's check and departure then
   share one read and one write. The trial ran with 8, 12, 16 and 24
-  slots a bank.
+  slots a bank. With 8 it passed the bench's table and workload runs. It
+  was not run against the bank model, and its timing was not judged.
 * Synthesis of the top, without the lane's timing view, with the
   departure buffer of 4 and 8 entries and with the entry buffer of 8, 12,
   16 and 24 slots.
