@@ -54,6 +54,7 @@ R34     bcm_top   trials      +13.7        0        +13.1      \-       0       
 R35     both      whole run   +56.2, +13.7 0        +7.6,+13.1 0        pass      lane 10,275
 R36     both      whole run   +56.2, +13.7 0        +7.6,+13.1 0        pass      lane 10,275
 R37     bcm_top   synthesis   \-           \-       \-         \-       \-        \-
+R38     both      whole run   +56.2, +13.7 0        +7.6,+13.1 0        pass      lane 10,275
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -177,6 +178,11 @@ The following records give the cause and the fix of each deciding run.
   that replaced the departure buffer by a buffer of whole entries, in
   simulation and in the top's synthesis, not laid out: no repair fits the
   top's cell limit, and the miss stays open.
+* R38 Whole run of commit 1d2a331, whose bench gained the hold and drop
+  checks of its line-rate data runs: SIGNOFF PASS at both levels (28 and 29
+  checks), every own netlist check, flat timing and crossing skew passing,
+  on a layout byte-identical to R35's and R36's, with R36's figures. Excerpt
+  in ``runs/reports/r38_signoff.txt``; no record of its own.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,

@@ -9,7 +9,7 @@ skew-corrected timestamp order. It is built in ASAP7 at 800 MHz as four
 copies of a hardened lane partition (`bcm_lane`) and a top (`bcm_top`)
 that holds the shared connection table.
 
-**Status: both levels give SIGNOFF PASS on commit e488ce7 (record R36),
+**Status: both levels give SIGNOFF PASS on commit 1d2a331 (record R38),
 with every own netlist check, flat timing and crossing skew passing.
 Minimum-size data that carries ACK keeps up at line rate on all eight taps
 only while each bank serves up to twelve connections in turn. On random
@@ -24,12 +24,14 @@ rst, the 600 ps insertion target and the table's capacity for data with
 ACK, each with a bench case or own check that failed before it (design
 review, sections 6 and 7).
 
-`make signoff` on a clean checkout of commit e488ce7 (record R36) gave
+`make signoff` on a clean checkout of commit 1d2a331 (record R38) gave
 SIGNOFF PASS for bcm_lane (28 checks) and bcm_top (29 checks), and every
 own netlist check of both levels, flat timing and crossing skew passed.
-Its layout is byte-identical to that of commit cada589 (R35, whose top run
-was stopped before its SDC checks reported), since no RTL, constraint or
-layout script changed after it. No ECO or metal patch of an earlier
+Its layout is byte-identical to that of commits cada589 and e488ce7 (R35
+and R36), since no RTL, constraint or layout script changed after them,
+and its sign-off figures equal R36's, which the targets below cite. Only
+the bench changed since R36: its data runs at line rate also fail on a
+check answered hold or a frame dropped. No ECO or metal patch of an earlier
 layout was made for the repairs since release 1.0: both levels were laid
 out again by the flow, so no such script stands in the tree. Each bank of the table takes departures
 into a departure buffer of eight entries through a port of its own and
@@ -55,8 +57,8 @@ departure buffer, the crossbar's departure port and its deeper queues
 
 | Level | Verdict | Run |
 |---|---|---|
-| `bcm_lane` | SIGNOFF PASS on commit e488ce7, 28 checks passed (R36) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r36_signoff.txt` |
-| `bcm_top` | SIGNOFF PASS on commit e488ce7, 29 checks passed (R36) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r36_signoff.txt` |
+| `bcm_lane` | SIGNOFF PASS on commit 1d2a331, 28 checks passed (R38) | `make signoff`: `signoff run signoff/bcm_lane.toml --record`, excerpt in `runs/reports/r38_signoff.txt` |
+| `bcm_top` | SIGNOFF PASS on commit 1d2a331, 29 checks passed (R38) | `make signoff`: `signoff run signoff/bcm_top.toml --record`, excerpt in `runs/reports/r38_signoff.txt` |
 
 Every miss stands in `signoff/pending` with its figure. The sign-off rows
 whose reason starts with 'tool:' are faults or limits of the `signoff`
