@@ -343,7 +343,7 @@ pointer returns to the frame's start.
 4.4 Descriptor queue
 --------------------
 
-Each direction has a descriptor queue of 16 slots, kept in order. A slot is
+Each direction has a descriptor queue of 32 slots, kept in order. A slot is
 reserved when a frame's first beat reaches the segment buffer and records
 the frame's corrected timestamp, which is ``tuser`` plus the direction's
 signed skew register. A frame that finds no free slot is lost: it is not
@@ -351,6 +351,13 @@ stored, and its dependents are released by their timeout. The slot is filled
 by the segment buffer's record of the frame (start, beat count, bytes in the
 last beat, dropped) and by the header extractor's descriptor, which arrive
 in frame order. The slot is then complete.
+
+A slot is freed only after its segment's table answers, so the queue must
+cover the time that a direction's answers fall behind its frames. At line
+rate a direction offers a 64-byte frame every 5.4 cycles, and 32 slots hold
+173 cycles of them. On pure acknowledgments the banks are 74% busy, and a
+random draw of connections that crowds a bank can delay a stream's in-order
+answers by tens of cycles over several hundred cycles (section 5.5).
 
 ============= =================================================================
 Slot kind     Meaning

@@ -83,6 +83,13 @@ module bcm_release
   // Shared between the directions
   // --------------------------------------------------------------------------
 
+  // Descriptor queue slots of each direction (specification 4.4). Pointers
+  // carry one bit more than a slot index, so a full queue differs from an
+  // empty one.
+  localparam int SLOTS = 32;
+  localparam int IDX_W = $clog2(SLOTS);
+  localparam int PTR_W = IDX_W + 1;
+
   logic [1:0]            cand;
   logic [1:0]            start;
   logic [1:0]            head_moved;
@@ -213,62 +220,61 @@ module bcm_release
 
     // Slots run from free (oldest not yet retired) through head (next to
     // start), ans (first not yet answered), hx (next descriptor) and rec
-    // (next buffer record) to tail (next to reserve). Five bits each, so a
-    // full queue differs from an empty one.
-    logic [4:0] tail;
-    logic [4:0] rec_ptr;
-    logic [4:0] hx_ptr;
-    logic [4:0] chk_ptr;
-    logic [4:0] ans_ptr;
-    logic [4:0] head;
-    logic [4:0] free;
+    // (next buffer record) to tail (next to reserve).
+    logic [PTR_W-1:0] tail;
+    logic [PTR_W-1:0] rec_ptr;
+    logic [PTR_W-1:0] hx_ptr;
+    logic [PTR_W-1:0] chk_ptr;
+    logic [PTR_W-1:0] ans_ptr;
+    logic [PTR_W-1:0] head;
+    logic [PTR_W-1:0] free;
     logic       reserve;
 
     assign reserve      = frm_valid[d] && frm_slot[d];
-    assign slot_free[d] = (tail ^ free) != 5'b10000;
+    assign slot_free[d] = (tail ^ free) != PTR_W'(SLOTS);
 
     // ------------------------------------------------------------------
     // Slots
     // ------------------------------------------------------------------
 
-    logic [TS_W-1:0] s_ts    [16];
-    logic [7:0]      s_start [16];
-    logic [5:0]      s_beats [16];
-    logic [4:0]      s_bytes [16];
-    logic            s_drop     [16];
-    logic            s_tcp      [16];
-    logic            s_pure_ack [16];
-    logic            s_syn      [16];
-    logic            s_ack_flag [16];
-    logic            s_dir      [16];
-    logic [1:0]      s_bank  [16];
-    logic [8:0]      s_index [16];
-    logic [31:0]     s_sig   [16];
-    logic [31:0]     s_ack   [16];
-    logic [31:0]     s_end   [16];
+    logic [TS_W-1:0] s_ts    [SLOTS];
+    logic [7:0]      s_start [SLOTS];
+    logic [5:0]      s_beats [SLOTS];
+    logic [4:0]      s_bytes [SLOTS];
+    logic            s_drop     [SLOTS];
+    logic            s_tcp      [SLOTS];
+    logic            s_pure_ack [SLOTS];
+    logic            s_syn      [SLOTS];
+    logic            s_ack_flag [SLOTS];
+    logic            s_dir      [SLOTS];
+    logic [1:0]      s_bank  [SLOTS];
+    logic [8:0]      s_index [SLOTS];
+    logic [31:0]     s_sig   [SLOTS];
+    logic [31:0]     s_ack   [SLOTS];
+    logic [31:0]     s_end   [SLOTS];
 
-    for (genvar i = 0; i < 16; i++) begin : g_slot
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
       logic ts_clk;
       logic rec_clk;
       logic desc_clk;
 
       bcm_clk_gate u_ts_gate (
         .clk_i     (clk),
-        .en_i      (reserve && tail[3:0] == 4'(i)),
+        .en_i      (reserve && tail[IDX_W-1:0] == IDX_W'(i)),
         .test_en_i (scan_en),
         .clk_o     (ts_clk)
       );
 
       bcm_clk_gate u_rec_gate (
         .clk_i     (clk),
-        .en_i      (rec_valid[d] && rec_ptr[3:0] == 4'(i)),
+        .en_i      (rec_valid[d] && rec_ptr[IDX_W-1:0] == IDX_W'(i)),
         .test_en_i (scan_en),
         .clk_o     (rec_clk)
       );
 
       bcm_clk_gate u_desc_gate (
         .clk_i     (clk),
-        .en_i      (fate_keep && hx_ptr[3:0] == 4'(i)),
+        .en_i      (fate_keep && hx_ptr[IDX_W-1:0] == IDX_W'(i)),
         .test_en_i (scan_en),
         .clk_o     (desc_clk)
       );
@@ -331,16 +337,16 @@ module bcm_release
     end
 
     // Slot status
-    logic [15:0] s_pend;
-    logic [15:0] s_ans;
-    logic [15:0] s_grant;
-    logic [15:0] s_held;
+    logic [SLOTS-1:0] s_pend;
+    logic [SLOTS-1:0] s_ans;
+    logic [SLOTS-1:0] s_grant;
+    logic [SLOTS-1:0] s_held;
 
     // ------------------------------------------------------------------
     // Head
     // ------------------------------------------------------------------
 
-    logic [3:0] h;
+    logic [IDX_W-1:0] h;
     logic       h_complete;
     logic       h_data;
     logic       h_bypass;
@@ -351,7 +357,7 @@ module bcm_release
     logic       skip;
     logic [3:0] timer_zero;
 
-    assign h          = head[3:0];
+    assign h          = head[IDX_W-1:0];
     assign h_complete = head != hx_ptr;
     assign h_data     = s_tcp[h] && !s_drop[h];
     assign h_bypass   = !s_tcp[h] && !s_drop[h];
@@ -384,10 +390,10 @@ module bcm_release
     // First unanswered slot
     // ------------------------------------------------------------------
 
-    logic [3:0] a;
+    logic [IDX_W-1:0] a;
     logic       a_pass;
 
-    assign a            = ans_ptr[3:0];
+    assign a            = ans_ptr[IDX_W-1:0];
     assign a_pass       = (ans_ptr != hx_ptr)
                           && (s_drop[a] || !s_tcp[a] || s_ans[a] || !(s_ack_flag[a] || s_syn[a]));
     assign ans_valid[d] = ans_ptr != tail;
@@ -397,8 +403,8 @@ module bcm_release
     // Checks
     // ------------------------------------------------------------------
 
-    logic [3:0] c;
-    logic [4:0] c_offset;
+    logic [IDX_W-1:0] c;
+    logic [PTR_W-1:0] c_offset;
     logic       c_complete;
     logic       c_data;
     logic       first_due;
@@ -407,11 +413,11 @@ module bcm_release
     // A TCP segment with neither ACK nor SYN is granted whatever the entry
     // holds, so it sends no check and counts as granted. A data segment of
     // that kind then costs one table request, its departure.
-    assign c          = chk_ptr[3:0];
+    assign c          = chk_ptr[IDX_W-1:0];
     assign c_offset   = chk_ptr - head;
     assign c_complete = chk_ptr != hx_ptr;
     assign c_data     = s_tcp[c] && !s_drop[c] && (s_ack_flag[c] || s_syn[c]);
-    assign first_due  = c_complete && c_data && (c_offset < 5'd4) && !drain;
+    assign first_due  = c_complete && c_data && (c_offset < PTR_W'(4)) && !drain;
     assign c_skip     = c_complete && !c_data;
 
     // Recheck interval of the head
@@ -427,20 +433,20 @@ module bcm_release
     // Departures and retirement
     // ------------------------------------------------------------------
 
-    logic [3:0] f;
+    logic [IDX_W-1:0] f;
     logic       f_started;
     logic       f_beats;
     logic       f_departs;
     logic       f_ready;
     logic       depart_due;
     logic       retire;
-    logic [4:0] done_count;
+    logic [PTR_W-1:0] done_count;
 
-    assign f          = free[3:0];
+    assign f          = free[IDX_W-1:0];
     assign f_started  = free != head;
     assign f_beats    = !s_drop[f];
     assign f_departs  = s_tcp[f] && !s_pure_ack[f];
-    assign f_ready    = f_started && (!f_beats || done_count != 5'd0);
+    assign f_ready    = f_started && (!f_beats || done_count != '0);
     assign depart_due = f_ready && f_departs;
 
     // ------------------------------------------------------------------
@@ -454,7 +460,7 @@ module bcm_release
     logic        send_recheck;
     logic        send_first;
     logic        send;
-    logic [15:0] check_sel;
+    logic [SLOTS-1:0] check_sel;
 
     assign can_send     = ready_q && (outstanding != 4'd8);
     assign send_depart  = can_send && depart_due;
@@ -464,8 +470,8 @@ module bcm_release
     assign retire       = f_ready && (!f_departs || send_depart);
 
     always_comb begin
-      for (int i = 0; i < 16; i++) begin
-        check_sel[i] = (send_recheck && h == 4'(i)) || (send_first && c == 4'(i));
+      for (int i = 0; i < SLOTS; i++) begin
+        check_sel[i] = (send_recheck && h == IDX_W'(i)) || (send_first && c == IDX_W'(i));
       end
     end
 
@@ -473,7 +479,7 @@ module bcm_release
     // register, which keeps the pointer compares off the wide read.
     logic       req_go_q;
     logic       req_depart_q;
-    logic [3:0] req_slot_q;
+    logic [IDX_W-1:0] req_slot_q;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -530,11 +536,11 @@ module bcm_release
     logic       rsp_valid_q;
     logic       rsp_grant_q;
     logic       rsp_kind_q;
-    logic [4:0] tag_q [8];
+    logic [IDX_W:0] tag_q [8];
     logic [2:0] tag_wr;
     logic [2:0] tag_rd;
     logic       rsp_check;
-    logic [3:0] rsp_slot;
+    logic [IDX_W-1:0] rsp_slot;
     logic       rsp_hold;
 
     always_ff @(posedge clk) begin
@@ -568,8 +574,8 @@ module bcm_release
       end
     end
 
-    assign rsp_check = rsp_valid_q && tag_q[tag_rd][4];
-    assign rsp_slot  = tag_q[tag_rd][3:0];
+    assign rsp_check = rsp_valid_q && tag_q[tag_rd][IDX_W];
+    assign rsp_slot  = tag_q[tag_rd][IDX_W-1:0];
     assign rsp_hold  = rsp_check && !rsp_grant_q;
 
     // ------------------------------------------------------------------
@@ -583,13 +589,13 @@ module bcm_release
         s_grant <= '0;
         s_held  <= '0;
       end else begin
-        for (int i = 0; i < 16; i++) begin
-          if (reserve && tail[3:0] == 4'(i)) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          if (reserve && tail[IDX_W-1:0] == IDX_W'(i)) begin
             s_pend[i]  <= 1'b0;
             s_ans[i]   <= 1'b0;
             s_grant[i] <= 1'b0;
             s_held[i]  <= 1'b0;
-          end else if (rsp_check && rsp_slot == 4'(i)) begin
+          end else if (rsp_check && rsp_slot == IDX_W'(i)) begin
             s_pend[i]  <= 1'b0;
             s_ans[i]   <= 1'b1;
             s_grant[i] <= rsp_grant_q;
@@ -648,14 +654,14 @@ module bcm_release
         free       <= '0;
         done_count <= '0;
       end else begin
-        tail       <= tail + 5'(reserve);
-        rec_ptr    <= rec_ptr + 5'(rec_valid[d]);
-        hx_ptr     <= hx_ptr + 5'(fate_keep);
-        chk_ptr    <= chk_ptr + 5'(c_skip || send_first);
-        ans_ptr    <= ans_ptr + 5'(a_pass);
-        head       <= head + 5'(start[d] || skip);
-        free       <= free + 5'(retire);
-        done_count <= done_count + 5'(east_done[d]) - 5'(retire && f_beats);
+        tail       <= tail + PTR_W'(reserve);
+        rec_ptr    <= rec_ptr + PTR_W'(rec_valid[d]);
+        hx_ptr     <= hx_ptr + PTR_W'(fate_keep);
+        chk_ptr    <= chk_ptr + PTR_W'(c_skip || send_first);
+        ans_ptr    <= ans_ptr + PTR_W'(a_pass);
+        head       <= head + PTR_W'(start[d] || skip);
+        free       <= free + PTR_W'(retire);
+        done_count <= done_count + PTR_W'(east_done[d]) - PTR_W'(retire && f_beats);
       end
     end
 
@@ -768,7 +774,7 @@ module bcm_release
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(hx_event && fate_count == 4'd0));
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(reserve && !slot_free[d]));
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(rsp_valid_q && outstanding == 4'd0));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(rsp_valid_q && rsp_kind_q == tag_q[tag_rd][4]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(rsp_valid_q && rsp_kind_q == tag_q[tag_rd][IDX_W]));
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(fate_push && fate_count == 4'd8));
     assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !(start[d] && (s_pend[h] || check_sel[h])));
 
