@@ -55,10 +55,10 @@ early: lane-place lane-abstract synth-bcm_top
 # Table capacity probe, outside CI
 # ----------------------------------------------------------------------------
 
-# The line_rate run's random phases, which the sign-off bench leaves out,
-# for sixteen seeds (data with ACK and pure acknowledgments, 32 connections
-# a tap), the data phase alone with eight connections a tap and with 32 at
-# one frame every 8.1 and 9.0 cycles,
+# The line_rate run's random phases on 32 connections a tap for seeds 1 to
+# 64, the data with ACK that the sign-off bench leaves out and the bench's
+# draws of pure acknowledgments, then the data phase alone with eight
+# connections a tap and with 32 at one frame every 8.1 and 9.0 cycles,
 # then the line-rate run with random acknowledgments instead of pure ones for
 # eight seeds, and the table_reach run with four and eight connections of
 # each lane in each bank. The bench reports its verdict in the log, not in
@@ -69,9 +69,9 @@ early: lane-place lane-abstract synth-bcm_top
 PROBE_DIR    := build/probe
 PROBE_SEEDS  := 1 2 3 4 5 6 7 8
 PROBE_REACH  := 4 8
-RANDOM_SEEDS := $(shell seq 1 16)
+RANDOM_SEEDS := $(shell seq 1 64)
 RANDOM_ON    := +line_random_frames=900 +line_random_pure=900
-RANDOM_ONLY  := +line_data_frames=0 +line_ack_frames_a=0 +line_ack_frames_b=0
+RANDOM_ONLY  := +line_data_frames=0 +line_ack_frames_a=0 +line_ack_frames_b=0 +line_random_pure=0
 RANDOM_VARIANTS := taps8:+line_random_per_bank=2,+line_random_frames=900 \
                    period8.1:+line_random_period=8.1,+line_random_frames=600 \
                    period9.0:+line_random_period=9.0,+line_random_frames=600
