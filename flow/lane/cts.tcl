@@ -441,7 +441,9 @@ report_stage_slack $build_dir/cts_before_repair.rpt
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
+
+# No buffer removal, which can take out a port buffer
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 check_placement -verbose -report_file_name $build_dir/cts_check.rpt
 estimate_parasitics -placement

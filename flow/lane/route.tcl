@@ -37,8 +37,9 @@ estimate_parasitics -global_routing
 report_stage_slack $build_dir/route_global.rpt
 
 # Setup only: hold was repaired at each corner after the tree, and the
-# tap clock's loop is that of the session's first corner.
-repair_timing -setup -setup_margin 0
+# tap clock's loop is that of the session's first corner. Buffer removal is
+# off because it can take out a port buffer and leave logic on the port.
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 
 # Setup repair moves and resizes cells, clock gates too, so slews are
 # repaired again on the routes. The case on scan_en is lifted for it, as
