@@ -30,14 +30,15 @@ top    bcm_top   1            21,323       51,490       8 x fakeram7_256x256
 ====== ========= ============ ============ ============ ====================
 
 The first plan estimated 28,000 cells per lane and 18,000 at the top, about
-130,000 placed in all. The design as built places about 268,000 cells (run
-R01), because the lane holds 14,527 flops: the 1,284 tap bits are captured
-once, the header window holds 768 bits per direction, and the two
-descriptor queues hold 32 slots of about 200 bits. Taps and endcaps add
+130,000 placed in all. The design as built placed about 268,000 cells at
+its first placement (run R01), because the lane holds many flops: the 1,284
+tap bits are captured once, the header window holds 768 bits per direction,
+and each descriptor slot holds about 200 bits. Taps and endcaps add
 34,000 cells and port buffers 14,500. Neither the bank count nor any change
 that keeps the function brings the total near 130,000, so this size is the
 plan. The table above gives the first synthesis and placement (run R01).
-The lane's synthesized netlist stays within its limit of 56,000 cells. The
+With the 64 slots of section 4.4 the lane synthesizes to 54,983 cells with
+20,962 flops (record R39), within its limit of 56,000 cells. The
 top's holds 48,764 cells in R35 and R36, above its planned 36,000 and within the
 54,000 that sign-off accepts, because the departure buffers and the
 crossbar's queues of the table (sections 5.3 to 5.5) add about 9,600 flops
@@ -352,8 +353,9 @@ by the segment buffer's record of the frame (start, beat count, bytes in the
 last beat, dropped) and by the header extractor's descriptor, which arrive
 in frame order. The slot is then complete.
 
-A slot is freed only after its segment's table answers, so the queue must
-cover the time that a direction's answers fall behind its frames. At line
+A slot stays taken at least until its segment starts, and a data segment
+starts only once its check is answered (section 4.6), so the queue must
+cover the time by which a direction's answers fall behind its frames. At line
 rate a direction offers a 64-byte frame every 5.4 cycles, and 32 slots hold
 173 cycles of them. On pure acknowledgments the banks are 74% busy, and a
 random draw of connections that crowds a bank can delay a stream's in-order
@@ -432,9 +434,11 @@ its departure and leaves the queue when it reaches the head, and an empty
 slot leaves at once.
 
 The timeout must be long enough for the opposite segment to arrive, yet a
-held head blocks its buffer. At full tap rate a direction fills its 256
-beats in 512 clk_root cycles, so a ``TIMEOUT`` above about 400 cycles drops
-frames behind a held head whose dependency was lost. The reset value is
+held head blocks its queue and its buffer. Behind it, 64-byte frames at line
+rate fill the 32 slots in about 173 clk_root cycles, and full-size frames
+fill the 256 beats in 512 cycles. A ``TIMEOUT`` above about 150 cycles
+therefore loses minimum-size frames behind a held head whose dependency was
+lost, and one above about 400 loses frames of any size. The reset value is
 256 cycles (320 ns), and the useful range is 64 to 400.
 
 4.7 Output

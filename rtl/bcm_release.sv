@@ -90,6 +90,11 @@ module bcm_release
   localparam int IDX_W = $clog2(SLOTS);
   localparam int PTR_W = IDX_W + 1;
 
+  // The pointers wrap by their width, so the queue size must be a power of two
+  if (SLOTS != (1 << IDX_W)) begin : g_slots_check
+    $error("bcm_release: SLOTS = %0d is not a power of two", SLOTS);
+  end
+
   logic [1:0]            cand;
   logic [1:0]            start;
   logic [1:0]            head_moved;
