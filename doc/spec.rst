@@ -698,18 +698,19 @@ the two read-modify-writes a cycle of the four banks. A check takes a
 read-modify-write slot. A departure takes none when a request of its entry
 follows while it is buffered, and one of its own, in a slot that no check
 takes, when its entry is written back alone. The following table gives the
-capacity measured on all eight taps at once on the RTL of commit cada589,
-which the later commits keep (bench ``line_rate`` and ``table_reach``, and
-``make capacity-probe``, record R37 for the rows of 8 and 32 random
-connections a tap), with frames of 60 bytes and every check granted at
-once unless stated. Random connections are drawn with equal chance for
-every frame from the tap's own.
+capacity measured on all eight taps at once on the RTL of commit 4cb1d74
+(``make capacity-probe``, bench ``line_rate`` and ``table_reach``, record
+R39), with frames of 60 bytes and every check granted at once unless
+stated. Random connections are drawn with equal chance for every frame from
+the tap's own, and each line-rate run of them presents 900 frames a tap.
 
 ======================================= ========= ===========================
 Traffic                                 Requests  Frames lost
 ======================================= ========= ===========================
 pure acknowledgments, 8 random          1         none of about 3,714 at line
 connections a lane                                rate (seeds 1 to 4)
+pure acknowledgments, 32 random         1         none of 36,000 (five draws)
+connections a tap, eight in each bank             at each of seeds 1 to 64
 data without ACK, each tap in turn over 1         none of 2,400 at line rate
 eight connections, two in each bank
 data with ACK, each tap in turn over    2         none of 7,200 at line rate,
@@ -717,26 +718,27 @@ eight connections, two in each bank               and none at one frame every
                                                   5.0 and 4.8 cycles
 data with ACK, each tap in turn over 12 2         none of 7,200 at line rate
 connections, three in each bank
-data with ACK, each tap in turn over 16 2         614 of 7,200 at line rate,
-connections, four in each bank                    none at one frame every 6.0
-                                                  cycles
-data with ACK, each tap in turn over 32 2         2,333 of 7,200 at line
-connections, eight in each bank                   rate, none at one frame
-                                                  every 8.1 cycles
-data with ACK, 8 random connections a   2         741 of 7,200 at line rate
+data with ACK, each tap in turn over 16 2         464 of 7,200 at line rate
+connections, four in each bank
+data with ACK, each tap in turn over 32 2         1,956 of 7,200 at line rate
+connections, eight in each bank
+data with ACK, 8 random connections a   2         576 of 7,200 at line rate
 tap, two in each bank
-data with ACK, 32 random connections a  2         2,307 to 2,477 of 7,200 at
-tap, eight in each bank                           line rate (seeds 1 to 16),
-                                                  172 of 4,800 at one frame
+data with ACK, 32 random connections a  2         2,133 to 2,430 of 7,200 at
+tap, eight in each bank                           line rate (seeds 1 to 64),
+                                                  62 of 4,800 at one frame
                                                   every 8.1 cycles, none at
                                                   9.0 cycles
-pure acknowledgments, 32 random         1         3 of 7,200 at line rate at
-connections a tap                                 seed 1, none at seeds 2 to
-                                                  16
-data with ACK, random connections, each 2         none of about 3,714 at line
-acknowledging data about 100 cycles               rate for one of seeds 1 to
-earlier                                           8, 5 to 408 for the others
+data with ACK, random connections, each 2         1 of about 3,715 at line
+acknowledging data about 100 cycles               rate at seed 4, none at
+earlier                                           seeds 1 to 3 and 5 to 8
 ======================================= ========= ===========================
+
+Pure acknowledgments use 74% of the banks' slots. Each stream's requests
+are answered in order, so a head that waits for a crowded bank delays the
+stream's later answers, and the start rule holds both directions of a lane
+together. The 32 slots of each descriptor queue (section 4.4) cover that
+delay on every draw measured.
 
 The buffer saves a departure's slot only while a request of its entry
 follows before the entry must be written back. Connections taken in turn
@@ -745,13 +747,9 @@ of them (three of each lane). With more, or with connections drawn at
 random, departures are written back alone, and data with ACK tends to two
 slots a segment. Random draws also bunch several streams on one bank, so
 data with ACK on 32 random connections a tap keeps up at one frame every
-9.0 cycles (60% of line rate) and not at 8.1. Pure acknowledgments use 74%
-of the banks' slots. Each stream's requests are answered in order, so a
-head that waits for a busy bank holds the stream's other requests, and a
-draw that crowds one bank can fill a lane's descriptor queue. At line rate
-the first frame that is lost leaves the segments that acknowledge it to
-their timeouts while they hold their queues, so one loss can grow into
-many.
+9.0 cycles (60% of line rate) and not at 8.1. At line rate the first frame
+that is lost leaves the segments that acknowledge it to their timeouts while
+they hold their queues, so one loss can grow into many.
 
 Data with ACK would keep up within one read-modify-write a segment only if
 its check and its departure shared one. The bank would then hold the entry
@@ -760,7 +758,8 @@ average, which is about eight entries a bank at line rate. A buffer of whole
 entries needs 16 slots a bank to lose no frame with connections in turn,
 still loses frames on random connections with 24, and puts the top above
 89,000 synthesized cells with 16, against the 54,000 of section 1 (record
-R37). Line rate on random connections is therefore not met, and the miss is
+R37). Line rate for data with ACK on random connections, or on more than
+twelve connections in turn a bank, is therefore not met, and the miss is
 listed as open.
 
 This figure assumes that the hash spreads the connections evenly over the
