@@ -274,7 +274,9 @@ The following table lists the findings of the review of the table's
 departure buffer, which worked cases through the changed RTL with a bench
 of the crossbar and banks of its own, and of the layouts and the bank model
 that followed. T1 to T6 came from that review, T7 to T9 from the layouts,
-and T10 from runs on random connections.
+T10 from runs on random connections, and T11 to T15 from the review of the
+descriptor queue of 32 slots, which worked cases through the changed RTL,
+its synthesis and floorplan, and the bench.
 
 ==== ======== ================================== =============================== ==============================
 Id   Severity Failing case                       Fix                             Covered by
@@ -341,4 +343,29 @@ T10  high     Connections drawn at random lost   None within the limits. A      
                                                  against 54,000 (R37).
                                                  Specification 5.5 gives the
                                                  capacity; listed as open.
+T11  high     Pure acknowledgments on 32 random  Descriptor queues of 32 slots   bench ``line_rate`` (five
+              connections a tap lost frames at   (specification 4.4). The        draws, 14 of 36,000 lost on
+              32 of 64 seeds (154 in all): at    probe's 64 seeds lose none, and 16 slots); ``make
+              74% of the banks' rate a crowded   a monitor saw at most 21 slots  capacity-probe``; record R39
+              bank delays a stream's in-order    taken (R39).
+              answers, and 16 slots filled.
+T12  high     At 53% routed utilization the      None within the goal: the lane  signoff/pending; record R39
+              32-slot lane needs a die of        keeps the requirements' 53%,
+              399.978 x 96.120 um (38,446 um2)   and the die goal, derived from
+              against the goal of 31,200.        the 16-slot content, is listed
+                                                 as open.
+T13  low      With minimum-size frames behind a  Specification 4.6 gives the     record R39
+              held head whose dependency was     queue's bound beside the
+              lost, 22 of 60 frames were lost at buffer's.
+              the reset TIMEOUT of 256, 6 at
+              170 and none at 64: 32 slots fill
+              in about 173 cycles, before the
+              buffer's 512.
+T14  low      The table run's recheck case made  32 rounds; a probe saw every    bench ``table``
+              a held head of only 16 of the 32   slot of every queue held.
+              client slots.
+T15  low      The release run's recheck case put 31 frames between A and B. A    bench ``release``
+              B 16 slots after A, not into A's   copy that sends a recheck as
+              slot, and passed a release engine  the timeout ends now fails.
+              that rechecks as the timeout ends.
 ==== ======== ================================== =============================== ==============================
