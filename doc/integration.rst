@@ -108,7 +108,8 @@ view and of the flat model and their difference (view minus flat), and the
 range of the difference port by port. All times are in ps from the clk_root
 rising edge at the port. They are from the steps of ``make view-compare``
 on the build of the whole run R36, with the netlists and parasitics of its
-sign-off runs (``runs/reports/view_compare_r36.txt``). The tap and output
+sign-off runs (``runs/reports/view_compare_r36.txt``), on the 16-slot lane.
+The comparison was not run again on the layout of R39. The tap and output
 data groups hold all four lanes: the view and flat figures are the worst of
 any lane, and the difference is theirs. The scan_in ports have no setup
 arc, since setup from them is cut in the functional mode (record R21), and
@@ -318,17 +319,19 @@ the capturing register. The out*_tready inputs are such paths, and their
 hold at FF asks for delay that their setup at SS must carry. The top's
 routed ECO therefore gives them their hold delay in a round of its own with
 both corners loaded, up to 10 ps of setup at SS. In R36, out0_tready into
-lane 0 has +13.7 ps of setup in the top's sign-off and +6.4 ps in flat
-timing, with four delay buffers, and is the worst clk_root setup path of
-both (R33: +36.7 ps and +30.5 ps with three).
+lane 0 had +13.7 ps of setup in the top's sign-off and +6.4 ps in flat
+timing, with four delay buffers. In R39 the top's worst setup is +87.6 ps
+(a scan link between lanes) and flat timing's +55.2 ps.
 
 The top's own clk_div4 registers hang behind the divider's tap, which
 follows the top's delay chain. The routed ECO trims that chain for the
 clk_root balance and then sets a divider chain ahead of the tap, so that the
 top's divided registers lie 20 ps inside the range.
 
-The figures below are from the whole run R36 (``make signoff`` on a clean
-checkout of commit e488ce7) at SS and FF. Flat timing (``make top-flat``)
+The figures below are from the whole run R39 (``make signoff`` on a clean
+checkout of commit 41b0ada, with the 32-slot lane) at SS and FF. That run
+misses the clk_root skew, one lane's clk_div2 range and the crossing skew
+at SS, for the causes that record R39 gives. Flat timing (``make top-flat``)
 times both levels flat from the netlists and parasitics of each level's
 sign-off run. Each level's parasitics are one extraction for every corner,
 so the FF figures differ from the SS ones in cell delay only. Each
@@ -338,49 +341,49 @@ The following table gives the figures through both levels, from the top's
 clk_root pin.
 
 ========================= ============== ============== ================ ======
-Figure                    R36 SS (ps)    R36 FF (ps)    Target (ps)      R36
+Figure                    R39 SS (ps)    R39 FF (ps)    Target (ps)      R39
 ========================= ============== ============== ================ ======
-clk_root insertion        582.0 to 649.6 366.0 to 426.5 \-               \-
-clk_root mean             609.4          393.3          600 +/- 20 at SS pass
-clk_root skew             67.6           60.5           at most 100      pass
-top's own share           582.0 to 649.6 366.0 to 417.9 \-               \-
-each lane's share, skew   41.7           32.3           at most 80       pass
-clk_div2 insertion        653.5 to 681.8 400.8 to 433.7 600 to 700 at SS pass
-clk_div2 skew, each lane  14.5           16.3           at most 100      pass
-clk_div4 (tap registers)  639.0 to 670.5 399.6 to 430.6 600 to 700 at SS pass
-clk_div4 skew, each lane  17.7           14.4           at most 100      pass
-top clk_div4 insertion    637.6 to 647.8 362.1 to 376.1 600 to 700 at SS pass
-top clk_div4 skew         10.2           14.0           at most 100      pass
-crossing skew, any pair   75.7           36.8           at most 100      pass
+clk_root insertion        492.2 to 650.2 318.0 to 413.3 \-               \-
+clk_root mean             595.8          378.2          600 +/- 20 at SS pass
+clk_root skew             158.0          95.3           at most 100      fail
+top's own share           573.0 to 632.4 351.7 to 402.4 \-               \-
+each lane's share, skew   120.0          71.7           at most 80       fail
+clk_div2 insertion        657.8 to 712.7 415.1 to 453.3 600 to 700 at SS fail
+clk_div2 skew, each lane  17.0           14.9           at most 100      pass
+clk_div4 (tap registers)  633.6 to 682.4 395.4 to 434.6 600 to 700 at SS pass
+clk_div4 skew, each lane  10.8           16.0           at most 100      pass
+top clk_div4 insertion    611.9 to 621.8 348.7 to 359.4 600 to 700 at SS pass
+top clk_div4 skew         9.8            10.7           at most 100      pass
+crossing skew, any pair   121.0          71.0           at most 100      fail
 ========================= ============== ============== ================ ======
 
 The following table gives the lane's own figures, from the lane's clk_root
-pin, in R36 (``make lane-clocks``; the lane's layout is R33's).
+pin, in R39 (``make lane-clocks``).
 
 ================ ================= ================= ===================
 Clock            Insertion SS (ps) Insertion FF (ps) Skew SS, FF (ps)
 ================ ================= ================= ===================
-clk_root         273.4 to 311.2    178.8 to 209.1    37.9, 30.3
-clk_div2         338.0 to 351.6    202.6 to 217.4    13.6, 14.9
-clk_div4_i       335.8 to 351.1    210.1 to 222.4    15.2, 12.3
+clk_root         325.1 to 372.0    195.9 to 228.4    47.0, 32.5
+clk_div2         408.6 to 425.7    254.8 to 267.8    17.1, 13.0
+clk_div4_i       396.2 to 404.9    241.9 to 254.6    8.7, 12.7
 ================ ================= ================= ===================
 
 The forwarded clocks carry no register, and no target applies to them. They
 move with the common delay and, since R33, with the top's divider chain.
 The following table gives their rising edge at the pin, early and late, from
 the top's clk_root pin, in the release layout R27, the trial R28 and the
-whole runs R33 and R36. The R27 to R33 figures are from the top's sign-off
+whole runs R33 and R39. The R27 to R33 figures are from the top's sign-off
 timing session, which reads the lanes' views, with the sign-off
-parasitics. The R36 figures are from flat timing (``make top-flat``), which
-reads the lanes' netlists and parasitics; R36's sign-off session was not
+parasitics. The R39 figures are from flat timing (``make top-flat``), which
+reads the lanes' netlists and parasitics; R39's sign-off session was not
 queried for them.
 
 =================== ================= ================= ================= ================= ================= =================
-Pin                 R27 SS (ps)       R28 SS (ps)       R33 SS (ps)       R33 FF (ps)       R36 SS flat (ps)  R36 FF flat (ps)
+Pin                 R27 SS (ps)       R28 SS (ps)       R33 SS (ps)       R33 FF (ps)       R39 SS flat (ps)  R39 FF flat (ps)
 =================== ================= ================= ================= ================= ================= =================
-clk_div4_w          557.6, 638.8      645.7, 736.7      652.3, 743.4      375.1, 425.5      642.8, 732.0      368.3, 418.2
-clk_div4_n          603.0, 689.3      691.9, 788.0      712.5, 810.5      404.3, 457.8      693.2, 787.5      387.2, 438.4
-u_lane0..3          371.1 to 440.2    456.6 to 537.0    427.0 to 510.5    264.9 to 321.3    443.8 to 520.2    272.0 to 327.4
+clk_div4_w          557.6, 638.8      645.7, 736.7      652.3, 743.4      375.1, 425.5      641.6, 728.9      372.9, 422.1
+clk_div4_n          603.0, 689.3      691.9, 788.0      712.5, 810.5      404.3, 457.8      660.2, 750.5      371.2, 420.3
+u_lane0..3          371.1 to 440.2    456.6 to 537.0    427.0 to 510.5    264.9 to 321.3    439.5 to 539.1    268.8 to 330.4
 clk_div4_o
 =================== ================= ================= ================= ================= ================= =================
 
@@ -407,25 +410,25 @@ its phase and on a lane whose divider is reset by srst.
 The specification's bound is 40 clk_root cycles from the last beat in to the
 first beat out, and the bench's latency run measures 27 cycles between the
 tap registers and the output registers. The bound holds at both corners. Each
-port path meets its budget in flat timing (west slack at least 1502.2 ps at
-SS, east at least 339.9 ps), so the registers capture and launch in the
+port path meets its budget in flat timing (west slack at least 1481.9 ps at
+SS, east at least 219.3 ps), so the registers capture and launch in the
 cycles that the bench counts. The following table adds the worst port paths
 of the four lanes as time.
 
 ============================================= ============ ============
 Figure                                        SS           FF
 ============================================= ============ ============
-west tap pin to tap register (ps)             742.0        335.4
-clk_root pin to east output pin (ps)          930.3        572.2
-of which output register to pin (ps)          289.8        142.9
+west tap pin to tap register (ps)             754.2        344.6
+clk_root pin to east output pin (ps)          1,032.7      607.5
+of which output register to pin (ps)          412.0        197.6
 bench latency, 27 cycles (ps)                 33,750       33,750
-total at the pins (ps)                        35,422.3     34,657.6
-total in clk_root cycles                      28.3         27.7
+total at the pins (ps)                        35,536.9     34,702.1
+total in clk_root cycles                      28.4         27.8
 bound (cycles)                                40           40
 ============================================= ============ ============
 
 The bench figure is from the latency run of the lane's whole sign-off in
-the whole run R36. The port paths are from its flat timing, as in
+the whole run R39. The port paths are from its flat timing, as in
 section 3.3.
 
 4. Reset and start-up
@@ -480,13 +483,13 @@ M8 positions for which the top's drop was computed.
 ============ ============================ ============================
 Net          M7 strap centres (um)        M8 strap centres (um)
 ============ ============================ ============================
-VDD          x = 3.546 + 5.4 k, k = 0..62 y = 10.0 + 20 j, j = 0..30
-VSS          x = 2.810 + 5.4 k, k = 0..62 y = 20.0 + 20 j, j = 0..29
+VDD          x = 3.546 + 5.4 k, k = 0..76 y = 10.0 + 20 j, j = 0..30
+VSS          x = 2.810 + 5.4 k, k = 0..76 y = 20.0 + 20 j, j = 0..29
 ============ ============================ ============================
 
 Each M7 strap is 0.544 um wide and runs the full height of the core. The
 drop was computed for these M8 positions only: sign-off's drop analysis
-takes the crossings of each net on the 340.902 x 617.220 um die (1,953 of
-VDD and 1,890 of VSS) as ideal supplies (generated by
-``scripts/power_sources.py``), and in the release run R27 gave 0.99% on VDD
-and 0.87% on VSS at the top, on the former 608.310 um die.
+takes the crossings of each net on the 416.610 x 617.220 um die (2,387 of
+VDD and 2,310 of VSS) as ideal supplies (generated by
+``scripts/power_sources.py``), and in the whole run R39 gave 0.97% on VDD
+and 1.04% on VSS at the top.

@@ -55,6 +55,7 @@ R35     both      whole run   +56.2, +13.7 0        +7.6,+13.1 0        pass    
 R36     both      whole run   +56.2, +13.7 0        +7.6,+13.1 0        pass      lane 10,275
 R37     bcm_top   synthesis   \-           \-       \-         \-       \-        \-
 R38     both      whole run   +56.2, +13.7 0        +7.6,+13.1 0        pass      lane 10,275
+R39     both      whole run   +46.8, +87.6 0        +6.5,+10.4 0        pass      lane 13,971
 ======= ========= =========== ============ ======== ========== ======== ========= ======================
 
 2. Records
@@ -183,6 +184,13 @@ The following records give the cause and the fix of each deciding run.
   checks), every own netlist check, flat timing and crossing skew passing,
   on a layout byte-identical to R35's and R36's, with R36's figures. Excerpt
   in ``runs/reports/r38_signoff.txt``; no record of its own.
+* R39 Whole run of commit 41b0ada, whose descriptor queues hold 32 slots a
+  direction: SIGNOFF OPEN at both levels (lane 27 checks passed with its
+  die-area goal open, top 28 with levels open on the lane's verdict), own
+  netlist checks passing, flat timing without negative slack but with seven
+  clock limits missed, and crossing skew over its limit on ten pairs.
+  Record ``runs/r39_descriptor_queue.rst``, excerpt in
+  ``runs/reports/r39_signoff.txt``.
 * R09 and R10 have no record of their own: they are the whole sign-off
   runs of both levels after R08, with excerpts in ``runs/reports``. R09 gave
   SIGNOFF PASS. R10 was stopped at the session's end before its routing,
