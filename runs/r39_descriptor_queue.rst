@@ -135,3 +135,11 @@ crossing skew, SS and FF (ps)          75.7, 36.8         121.0, 71.0
 * The lane's own crossing skew rose to 89.5 ps against its limit of 100 ps.
 * ``make view-compare`` did not run on this build, so the integration
   notes' comparison of the top's views with flat timing is R36's.
+
+After the run, one trial in the project's own build (commit 2a97dc4 with
+the SRAM clock's search radius at 80 um in place of 40, not committed)
+placed the four SRAM clocks 31 to 46 ps ahead of their input registers and
+gave the lane a clk_root skew of 42.8 ps at SS. The lane's clk_div2 still
+lagged clk_root by 76.9 ps and its worst crossing read 91.8 ps, and the top
+was not laid out on that lane, so the trial shows the cause of the lane's
+120 ps span and leaves the crossings and the top's balance open.
